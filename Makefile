@@ -9,10 +9,9 @@ export QT_QPA_PLATFORM := offscreen
 
 BUILD := build/$(BLOCK)
 OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
-SESSION := flow/$(BLOCK).settings.tcl flow/open.tcl flow/$(BLOCK)_func.sdc
 
-.PHONY: all bench model xcheck synth floorplan pins pdn scan global_place place congestion image check-floorplan ci \
-        cts route finish views signoff eco clean
+.PHONY: all bench model xcheck synth floorplan pins pdn scan global_place place congestion image check-floorplan ci bumps signoff \
+        views eco clean
 
 all: place
 
@@ -31,9 +30,30 @@ model:
 xcheck:
 	tests/xcheck/run.sh
 
+# Each stage depends on a digest of its inputs' content, which is rewritten only when the
+# content changes, so a fresh checkout with new file dates reuses a build folder that matches.
+SETTINGS := flow/$(BLOCK).settings.tcl
+SESSION := $(SETTINGS) flow/open.tcl flow/report.tcl flow/$(BLOCK)_func.sdc flow/$(BLOCK)_shift.sdc
+INPUTS_synth := $(RTL_FILES) design.json flow/synth.tcl $(SETTINGS)
+INPUTS_floorplan := flow/floorplan.tcl $(SESSION)
+INPUTS_pins := flow/pins.tcl $(SESSION)
+INPUTS_pdn := flow/pdn.tcl $(SESSION)
+INPUTS_scan_swap := flow/scan_swap.tcl $(SESSION)
+INPUTS_global_place := flow/global_place.tcl flow/scan_stitch.tcl $(SESSION)
+INPUTS_place := flow/place.tcl $(SESSION)
+INPUTS_cts := flow/cts.tcl $(SESSION)
+INPUTS_route := flow/route.tcl $(SESSION)
+INPUTS_finish := flow/finish.tcl $(SESSION)
+
+.PHONY: FORCE
+$(BUILD)/inputs/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # synthesis
 synth: $(BUILD)/synth.v
-$(BUILD)/synth.v: $(RTL_FILES) flow/synth.tcl flow/$(BLOCK).settings.tcl
+$(BUILD)/synth.v: $(BUILD)/inputs/synth.sha256
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files; design.json lists them"; exit 1; }
 	@mkdir -p $(BUILD)
 	@echo "== synth"
@@ -42,24 +62,24 @@ $(BUILD)/synth.v: $(RTL_FILES) flow/synth.tcl flow/$(BLOCK).settings.tcl
 
 # floorplan, pins and power grid
 floorplan: $(BUILD)/4_pdn.odb
-$(BUILD)/2_floorplan.odb: $(BUILD)/synth.v flow/floorplan.tcl $(SESSION)
+$(BUILD)/2_floorplan.odb: $(BUILD)/synth.v $(BUILD)/inputs/floorplan.sha256
 	$(call stage,floorplan)
 pins: $(BUILD)/3_pins.odb
-$(BUILD)/3_pins.odb: $(BUILD)/2_floorplan.odb flow/pins.tcl $(SESSION)
+$(BUILD)/3_pins.odb: $(BUILD)/2_floorplan.odb $(BUILD)/inputs/pins.sha256
 	$(call stage,pins)
 pdn: $(BUILD)/4_pdn.odb
-$(BUILD)/4_pdn.odb: $(BUILD)/3_pins.odb flow/pdn.tcl $(SESSION)
+$(BUILD)/4_pdn.odb: $(BUILD)/3_pins.odb $(BUILD)/inputs/pdn.sha256
 	$(call stage,pdn)
 
 # scan swap, global placement with chain stitching, and placement with repair
 scan: $(BUILD)/5_scan.odb
-$(BUILD)/5_scan.odb: $(BUILD)/4_pdn.odb flow/scan_swap.tcl $(SESSION)
+$(BUILD)/5_scan.odb: $(BUILD)/4_pdn.odb $(BUILD)/inputs/scan_swap.sha256
 	$(call stage,scan_swap)
 global_place: $(BUILD)/6_global_place.odb
-$(BUILD)/6_global_place.odb: $(BUILD)/5_scan.odb flow/global_place.tcl flow/scan_stitch.tcl $(SESSION)
+$(BUILD)/6_global_place.odb: $(BUILD)/5_scan.odb $(BUILD)/inputs/global_place.sha256
 	$(call stage,global_place)
 place: $(BUILD)/7_place.odb
-$(BUILD)/7_place.odb: $(BUILD)/6_global_place.odb flow/place.tcl $(SESSION)
+$(BUILD)/7_place.odb: $(BUILD)/6_global_place.odb $(BUILD)/inputs/place.sha256
 	$(call stage,place)
 
 # floorplan judgement: global route of the placed design, and a picture of it
@@ -81,9 +101,24 @@ ci:
 	signoff run signoff/$(BLOCK).toml --early $(BUILD)/6_global_place.odb
 	$(MAKE) check-floorplan PLACED=$(BUILD)/6_global_place.odb
 
+# clock tree, routing, fill and GDS, and the own sign-off scripts
+include flow/back_end.mk
+
+# bump feed points on the power grid, for the static drop at sign-off
+bumps: $(BUILD)/4_pdn.odb scripts/write_bump_sources.tcl
+	@BUILD_DIR=$(BUILD) $(OPENROAD) scripts/write_bump_sources.tcl | grep -E "^(FAIL|write_bump_sources:)"
+
+# Rebuild the block to GDS, run the sign-off command and the own scripts, and fail at the
+# end if either failed, so that one run shows every miss.
+signoff: finish
+	@status=0; \
+	signoff run signoff/$(BLOCK).toml || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	exit $$status
+
 # later stages
-cts route finish views signoff eco:
-	@echo "make $@: this stage is not in the flow yet; the flow ends at placement (make place)"
+views eco:
+	@echo "make $@: this stage is not in the flow yet"
 	@exit 1
 
 clean:

@@ -4,7 +4,8 @@ Design review
 
 The architecture plan was reviewed against the requirements before design work
 began, by working concrete cases through it. Findings R1 to R11 come from that
-review and S1 to S4 from a second review of the decisions that followed it. Each
+review, S1 to S4 from a second review of the decisions that followed it, and S5 from
+the review of the floorplan change that the first routing runs called for. Each
 finding is fixed in the specification. The last column names the test or run and its
 result so far, and "to be run" where the run does not exist yet.
 
@@ -147,3 +148,17 @@ result so far, and "to be run" where the run does not exist yet.
        starts a job.
      - +case=faults, where each pivot fault finds a panel header already waiting and
        each fault is followed by a clean job (passes)
+   * - S5
+     - high
+     - With the banks in eight columns of two along the top edge, every channel opens
+       only at its south end, and the crossbar's 1,024 read bits and four write buses
+       meet in one band under the banks. Global route of the placed block overflowed
+       by 6,951 (M4 and M6), and four other arrangements of the same banks did no
+       better.
+     - Banks in two rows of four facing pairs with a 40 um hub band between them,
+       update sets against the west and east edges, index maps above update set
+       {0, 1}, descriptor table in the north-east corner, and the read multiplexer
+       reduced in a west and an east half.
+     - Global route of the placed block: 394 overflow with the new arrangement alone,
+       1,159 with the split multiplexer on the first two-row cut (2,642 without),
+       runs/placement.rst; the routed run (see runs/)

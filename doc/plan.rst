@@ -448,10 +448,9 @@ fakeram7_256x32          2      8.36 x 42.0     351.1            index map
 fakeram7_128x64          1      16.72 x 21.6    361.2            descriptor table
 =======================  =====  ==============  ===============  =================
 
-The 23 macros take 11,175 um2. With the first estimate of 7,000 um2 of cells, the
-core is (7,000 + 11,175) / 0.52 = 34,950 um2, or about 229 x 153 um. The outline is
-fixed at RTL freeze from the measured cell area, and the arrangement below is fitted
-to it. Both figures are estimates until then.
+The 23 macros take 11,175 um2. The outline follows from the measured cell area at
+52% and 1.5:1. With the 15,394 um2 of the synthesized cells the core is
+(15,394 + 11,175) / 0.52 = 51,100 um2, or 277.0 x 184.7 um.
 
 Arrangement
 -----------
@@ -460,33 +459,36 @@ Macros are placed R0 or MY only. Every pin face opens onto a channel at least 20
 wide or onto open core, and gaps under 15 um between macros are blocked for
 placement.
 
-* The south band (y = 0 to 84 um) holds, from west to east, the two index-map macros
-  stacked on the west edge facing east (2 x 42 = 84 um), the scatter lanes and bank
-  arbiter, update set {0, 1} as a facing pair, the array and diagonal unit, and update
-  set {2, 3} as a facing pair against the east edge.
-* The north band (y = 84 um to the top) holds the sixteen panel banks in eight
-  columns of two, as four facing pairs (MY then R0) across 20 um channels. A pair is
-  8.36 + 20 + 8.36 = 36.72 um wide, so the banks span 146.9 x 67.2 um. The bank port
-  registers and the crossbar's bank end sit in the channels. Stream-in logic and the
-  descriptor table (west edge, facing east) are in the north-west corner under the
-  ``s_axis`` pins, and the stream-out packer is in the north-east corner under the
-  ``m_axis`` pins. Stream wires cross the banks on M5 to M7.
+* Update set {0, 1} stands against the west edge and update set {2, 3} against the
+  east edge, each a facing pair (MY then R0) 16.72 + 20 + 16.72 = 53.4 um wide and
+  84 um high from the south edge, with its backs outward.
+* The two index-map macros are stacked on the west edge above update set {0, 1}
+  (y = 84 to 168 um), facing east. The descriptor table stands in the north-east
+  corner, facing west.
+* The sixteen panel banks stand in two rows of four facing pairs, one bank to a
+  column, centred between the update sets. A pair is 8.36 + 20 + 8.36 = 36.72 um
+  wide, so each row spans 146.9 x 33.6 um. The upper row (banks 8 to 15) is flush with
+  the top edge, and the lower row (banks 0 to 7) stands 40 um below it. Every channel
+  therefore opens at both ends, and the crossbar fills the 40 um hub band between the
+  rows, beside all sixteen channel mouths. The lower row's channels also open south
+  onto the array and diagonal unit, which take the 77 um below it.
+* ``rst_n`` and the scan ports sit at the top of the west edge, clear of the index
+  maps' backs.
 
-No macro has pins facing north or south, so the bands abut. The stack is
-84 + 2 x 33.6 = 151.2 um high, and the arrangement fits only while the core height is
-at least that, which at 52% and 1.5:1 means at least about 6,700 um2 of cells. Each
-update set is 16.72 + 20 + 16.72 = 53.4 um wide, and the south band keeps about
-120 um for the lanes, arbiter, array and diagonal unit.
+The crossbar's read multiplexer is reduced in two halves of eight banks, split by
+bank bit 2. Banks 0 to 3 and 8 to 11 form the west half of both rows. The two halves'
+results are kept as nets through synthesis, so each half is reduced beside its own
+banks and 256 bits a half, not 512, cross to the consumers.
 
 The crossbar from four lanes to sixteen banks and the array's operand reads all end
-on the banks' pin faces, so channel overflow there, not cell area, sets the
-floorplan. This cut is judged at global placement and global route by the overflow at
-those faces and by the crossbar's wire length. The channels must also hold the hold
-buffers at the 3,013 macro data and control inputs, one to five each at FF, or 3,000
-to 15,000 cells. That estimate rests on a 50 ps hold check from typical-only macro
-views. The arbiter's neighbourhood is kept below the mean density and its clock
-leaves keep spare fanout, so the revision B cells and flops fit without moving
-macros, pins, power grid or clock tree.
+on the banks' pin faces, so routing overflow around them, not cell area, sets the
+floorplan. The arrangement is judged at placement by the global route's overflow
+and the crossbar's wire length, as recorded in the runs. The channels must also hold
+the hold buffers at the 3,013 macro data and control inputs, one to five each at FF,
+or 3,000 to 15,000 cells. That estimate rests on a 50 ps hold check from typical-only
+macro views. The bank arbiter's registers are padded during placement, so that its
+neighbourhood stays below the mean density and the revision B cells fit there without
+moving macros, pins, power grid or clock tree. Its clock leaves keep spare fanout.
 
 The floorplan script finds each macro by master name and places it from the core
 outline.
@@ -509,7 +511,7 @@ total                                 67
 ============================  ======  ===========
 
 The panel banks alone put 48 mW on about 147 x 67 um, or 4.9 W/mm2, so the mesh over
-the north band is sized first. Static drop is at most 3% per rail at the typical
+the bank rows is sized first. Static drop is at most 3% per rail at the typical
 corner. SLVT is used on at most 25% of the cells, with LVT everywhere else.
 
 The grid assumes that the chip feeds each rail from bumps 50 um apart, VDD and VSS

@@ -9,23 +9,23 @@ export BUILD_DIR := $(BUILD)
 # clock tree and routing
 cts: $(BUILD)/8_cts.odb
 	@echo "cts: $<"
-$(BUILD)/8_cts.odb: $(BUILD)/7_place.odb flow/cts.tcl $(SESSION)
+$(BUILD)/8_cts.odb: $(BUILD)/7_place.odb $(BUILD)/inputs/cts.sha256
 	$(call stage,cts)
 route: $(BUILD)/9_route.odb
 	@echo "route: $<"
-$(BUILD)/9_route.odb: $(BUILD)/8_cts.odb flow/route.tcl $(SESSION)
+$(BUILD)/9_route.odb: $(BUILD)/8_cts.odb $(BUILD)/inputs/route.sha256
 	$(call stage,route)
 
 # fill, final database, DEF, netlist, GDS and parasitics
 finish: $(BUILD)/final.gds
 	@echo "finish: $(BUILD)/final.odb, $(BUILD)/final.def and $<"
-$(BUILD)/final.gds: $(BUILD)/9_route.odb flow/finish.tcl $(SESSION)
+$(BUILD)/final.gds: $(BUILD)/9_route.odb $(BUILD)/inputs/finish.sha256
 	$(call stage,finish)
 	@grep -E "^final:" $(BUILD)/finish.log
 
 # Run every own check on the final layout, and fail afterwards if any of them failed.
-SIGNOFF_SCRIPTS := scripts/check_insertion_delay.tcl scripts/check_vt_mix.tcl \
-  $(wildcard scripts/scan_shift_sim/*)
+SIGNOFF_SCRIPTS := scripts/check_insertion_delay.tcl scripts/check_vt_mix.tcl scripts/check_port_registers.tcl \
+  scripts/check_outline.tcl scripts/check_eco_room.tcl $(wildcard scripts/scan_shift_sim/*) $(wildcard tests/xcheck/*)
 signoff-scripts: $(BUILD)/final.gds $(SIGNOFF_SCRIPTS)
 	@echo "== signoff scripts"
 	@failed=""; \
@@ -37,6 +37,13 @@ signoff-scripts: $(BUILD)/final.gds $(SIGNOFF_SCRIPTS)
 	done; \
 	$(OPENROAD) scripts/check_vt_mix.tcl > $(BUILD)/check_vt_mix.log 2>&1 || failed="$$failed check_vt_mix"; \
 	grep -E "^(PASS|FAIL|check_vt_mix:)" $(BUILD)/check_vt_mix.log || tail -20 $(BUILD)/check_vt_mix.log; \
+	$(OPENROAD) scripts/check_port_registers.tcl > $(BUILD)/check_port_registers.log 2>&1 || failed="$$failed check_port_registers"; \
+	grep -E "^(PASS|FAIL|check_port_registers:)" $(BUILD)/check_port_registers.log || tail -20 $(BUILD)/check_port_registers.log; \
+	$(OPENROAD) scripts/check_outline.tcl > $(BUILD)/check_outline.log 2>&1 || failed="$$failed check_outline"; \
+	grep -E "^(PASS|FAIL|check_outline:)" $(BUILD)/check_outline.log || tail -20 $(BUILD)/check_outline.log; \
+	$(OPENROAD) scripts/check_eco_room.tcl > $(BUILD)/check_eco_room.log 2>&1 || failed="$$failed check_eco_room"; \
+	grep -E "^(PASS|FAIL|check_eco_room:)" $(BUILD)/check_eco_room.log || tail -20 $(BUILD)/check_eco_room.log; \
 	scripts/scan_shift_sim/run.sh || failed="$$failed scan_shift_sim"; \
+	tests/xcheck/run.sh || failed="$$failed xcheck"; \
 	if [ -n "$$failed" ]; then echo "signoff scripts failed:$$failed"; exit 1; fi; \
 	echo "signoff scripts passed"

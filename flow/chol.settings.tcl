@@ -51,7 +51,7 @@ set synth_clock_period_ps 1111
 set synth_abc_script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
 
 # floorplan: standard-cell area from the last synthesis report, in um2
-set floorplan_cell_area 15934
+set floorplan_cell_area 15394
 set floorplan_utilization 0.52
 set floorplan_aspect 1.5
 set floorplan_core_margin 2.16
@@ -61,22 +61,23 @@ set site_width 0.054
 
 # floorplan: macro arrangement
 set macro_channel 20.0
-set bank_hub_width 0.0
+set bank_hub_height 40.0
 set macro_keepout 15.0
 set macro_halo 2.0
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
-# pins: side and span along it, as fractions from the west or south end, clear of the
-# macros' back faces on the east and west edges
+# pins: side and span along it, as fractions from the west or south end. The stream pins lie
+# over open core west and east of the upper bank row, where the port registers have room,
+# and the west pins lie clear of the index maps' backs.
 set pin_groups {
   clk       north {0.49 0.51}
-  s_axis_*  north {0.04 0.47}
-  m_axis_*  north {0.53 0.96}
+  s_axis_*  north {0.015 0.225}
+  m_axis_*  north {0.775 0.935}
   done      east  {0.62 0.68}
   error     east  {0.62 0.68}
-  rst_n     west  {0.58 0.62}
-  scan_*    west  {0.62 0.80}
+  rst_n     west  {0.915 0.93}
+  scan_*    west  {0.93 0.99}
 }
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
@@ -107,6 +108,12 @@ set scan_excluded {u_reset_sync.*}
 
 # placement
 set place_density 0.60
+set arbiter_padding 2
+
+# clock tree: sinks a leaf buffer drives, and the largest leaf allowed once the revision B
+# flops join it
+set cts_sink_cluster 20
+set leaf_fanout_limit 24
 set setup_margin_ps 0
 set hold_margin_ps 10
 set slvt_max_fraction 0.25

@@ -8,7 +8,8 @@ if {[info exists ::env(BUILD_DIR)]} {
 open_stage $build_dir/7_place.odb
 set block [ord::get_db_block]
 
-# The platform's clock wire value is three times the resistance of M5, where the trunks run.
+# The platform's clock wire value is nearly three times the resistance of M5, where the
+# trunks run.
 set_wire_rc -clock -layer M5
 
 # Take the macro clock pins off clk, so that the tree builder gives them no macro tree of
@@ -38,7 +39,7 @@ clock_tree_synthesis \
   -root_buf BUFx24_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
   -sink_clustering_enable \
-  -sink_clustering_size 20 \
+  -sink_clustering_size $cts_sink_cluster \
   -sink_clustering_max_diameter 40 \
   -macro_clustering_size 10 \
   -macro_clustering_max_diameter 40 \
@@ -80,10 +81,10 @@ foreach net [buffered_nets [[$block findBTerm $design_clock_port] getNet]] {
 }
 
 # Give each macro a buffer of its own at its clock pins, fed from the net one level above
-# the one that feeds the nearest leaf buffer. The macro is then clocked up to 30 ps before the
-# flops around it, which eases the 50 ps hold time of its inputs, whose paths start at single
-# registers with setup to spare. A macro wired to a leaf was clocked 40 to 80 ps after its
-# flops by the long wire to its pins.
+# the one that feeds the nearest leaf buffer. Once the leaves are balanced below, the macro
+# is clocked about 50 ps before the flops around it, which covers the 50 ps hold time of its
+# inputs, whose paths start at single registers with setup to spare. A macro wired to a leaf
+# was clocked 40 to 80 ps after its flops by the long wire to its pins.
 set macro_clock_pins_by_inst {}
 foreach iterm $macro_clock_pins {
   dict lappend macro_clock_pins_by_inst [$iterm getInst] $iterm
@@ -131,6 +132,50 @@ puts "8_cts: [llength $macro_clock_pins] macro clock pins hung on $index buffers
 estimate_parasitics -placement
 detailed_placement
 
+# Return {net {mean late arrival} {flop clock pins}} for each net of the tree that clocks flops.
+proc leaf_latencies {} {
+  global macro_masters
+  set pins {}
+  set times {}
+  foreach pin [all_registers -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $master] || $master in $macro_masters} continue
+    set net [get_nets -of_objects $pin]
+    dict lappend pins $net $pin
+    dict lappend times $net [get_property $pin arrival_max_rise]
+  }
+  set found {}
+  dict for {net values} $times {
+    lappend found [list $net [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [dict get $pins $net]]
+  }
+  return $found
+}
+
+# Delay the flops of each early leaf by buffers in front of them, until its late arrival at
+# the slow corner is within one buffer of the target. The late arrival carries the 5% derate,
+# so the target of 362 ps puts the leaves at about 320 to 340 ps midway between early and
+# late, which keeps the port registers in the 320 to 350 ps window of the neighbouring
+# blocks' trees and every leaf under the limit.
+set skew_target_ps 362.0
+set skew_step_ps 20.0
+set skew_buffers 0
+set_propagated_clock [all_clocks]
+foreach pass {1 2 3} {
+  estimate_parasitics -placement
+  set leaves [lsort -real -index 1 [leaf_latencies]]
+  foreach leaf $leaves {
+    lassign $leaf net latency pins
+    set steps [expr {int(($skew_target_ps - $latency - 5.0) / $skew_step_ps)}]
+    for {set step 0} {$step < $steps} {incr step} {
+      insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -load_pins $pins -buffer_name clkskew_
+      incr skew_buffers
+    }
+  }
+  detailed_placement
+  puts [format "8_cts: leaves from %.1f to %.1f ps late before pass %d, %d skew buffers in all" \
+    [lindex $leaves 0 1] [lindex $leaves end 1] $pass $skew_buffers]
+}
+
 # Read the constraints again, now that port budgets can count from the built tree, and free
 # scan_en as the session setup does.
 set ::clock_tree_built 1
@@ -139,17 +184,19 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 
-# Repair setup, then hold, at the slow and fast corners together. Setup is repaired once
-# more, since the hold buffers take some of it.
+# Repair setup, then hold, at the slow and fast corners together. What the hold buffers take
+# from setup is repaired on the global routes.
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 set cells_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin_ps
 puts "8_cts: [expr {[llength [$block getInsts]] - $cells_before}] hold buffers added"
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 detailed_placement
 check_placement -verbose
+write_db $build_dir/8_cts_repaired.odb
 
-# Put the tree's nets on a rule of double width and spacing, on every routing layer it uses.
+# Put the tree's nets above the leaves on a rule of double width and spacing. The leaf nets,
+# which reach some twenty flops each in the dense rows, keep the default rule: with the rule on
+# every clock net, global routing overflowed and spent its rounds lifting it net by net.
 set tech [ord::get_db_tech]
 set widths {}
 set spacings {}
@@ -160,6 +207,17 @@ foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
 }
 create_ndr -name clock_double -width $widths -spacing $spacings
 assign_ndr -ndr clock_double -all_clocks
+set leaf_nets {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" || ![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [dict exists $leaf_nets [$net getId]]} continue
+    dict set leaf_nets [$net getId] 1
+    $net setNonDefaultRule NULL
+  }
+}
+puts "8_cts: [dict size $leaf_nets] leaf nets left on the default rule"
 
 # connect the supplies of the new cells
 global_connect

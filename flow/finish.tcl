@@ -83,6 +83,7 @@ write_spef $build_dir/final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/final.spef
 }
+# The cell count in this line includes the fill.
 report_stage final
 foreach corner {slow fast} {
   set scene [sta::find_scene $corner]

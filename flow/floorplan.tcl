@@ -63,19 +63,10 @@ lassign [macro_size fakeram_256x128] update_width update_height
 lassign [macro_size fakeram7_128x64] table_width table_height
 lassign [macro_size fakeregfile_128x64] bank_width bank_height
 
-# south band: index maps stacked on the west edge, facing east
-set y 0.0
-foreach inst [macros_of fakeram7_256x32] {
-  place_in_core $inst 0.0 $y MY
-  set y [expr {$y + $map_height}]
-}
-
-# south band: update buffer sets {0,1} and {2,3} as facing pairs, set {2,3} against the east edge
+# update buffer sets {0,1} and {2,3} as facing pairs against the west and east edges, backs outward
 set pair_width [expr {2 * $update_width + $macro_channel}]
-set east_set_x [expr {$core_width - $pair_width}]
-set west_set_x [expr {$map_width + ($east_set_x - $map_width - $pair_width) / 2}]
 set buffers [macros_of fakeram_256x128]
-foreach index {0 1 2 3} set_x [list $west_set_x $west_set_x $east_set_x $east_set_x] {
+foreach index {0 1 2 3} set_x [list 0.0 0.0 [expr {$core_width - $pair_width}] [expr {$core_width - $pair_width}]] {
   set inst [lindex $buffers $index]
   if {$index % 2 == 0} {
     place_in_core $inst $set_x 0.0 MY
@@ -84,22 +75,30 @@ foreach index {0 1 2 3} set_x [list $west_set_x $west_set_x $east_set_x $east_se
   }
 }
 
-# north band: descriptor table in the north-west corner, facing east
-set table [lindex [macros_of fakeram7_128x64] 0]
-place_in_core $table 0.0 [expr {$core_height - $table_height}] MY
+# index maps stacked on the west edge above update set {0,1}, facing east
+set y $update_height
+foreach inst [macros_of fakeram7_256x32] {
+  place_in_core $inst 0.0 $y MY
+  set y [expr {$y + $map_height}]
+}
 
-# north band: sixteen panel banks in eight columns of two, as four facing pairs, flush with the
-# top edge and centred east of the table. The two western pairs and the two eastern pairs stand
-# apart by the hub width, which leaves open core between them for the crossbar.
+# descriptor table in the north-east corner, facing west
+set table [lindex [macros_of fakeram7_128x64] 0]
+place_in_core $table [expr {$core_width - $table_width}] [expr {$core_height - $table_height}] R0
+
+# sixteen panel banks in two rows of four facing pairs, one bank to a column, centred
+# between the update buffer sets. The upper row is flush with the top edge, and the crossbar
+# hub lies in a band of bank_hub_height between the rows, beside every channel mouth.
 set bank_pair_width [expr {2 * $bank_width + $macro_channel}]
-set banks_x [expr {$table_width + ($core_width - $table_width - 4 * $bank_pair_width - $bank_hub_width) / 2}]
-set banks_y [expr {$core_height - 2 * $bank_height}]
+set banks_x [expr {($core_width - 4 * $bank_pair_width) / 2}]
+set upper_y [expr {$core_height - $bank_height}]
+set row_y [list [expr {$upper_y - $bank_hub_height - $bank_height}] $upper_y]
 set index 0
 foreach inst [macros_of fakeregfile_128x64] {
-  set column [expr {$index / 2}]
+  set column [expr {$index % 8}]
   set pair [expr {$column / 2}]
-  set x [expr {$banks_x + $pair * $bank_pair_width + ($pair >= 2 ? $bank_hub_width : 0)}]
-  set y [expr {$banks_y + ($index % 2) * $bank_height}]
+  set x [expr {$banks_x + $pair * $bank_pair_width}]
+  set y [lindex $row_y [expr {$index / 8}]]
   if {$column % 2 == 0} {
     place_in_core $inst $x $y MY
   } else {

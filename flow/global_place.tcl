@@ -3,6 +3,36 @@
 source flow/open.tcl
 open_stage $build_dir/5_scan.odb
 
+# Pad the bank arbiter's registers and the logic that feeds them, which keeps the arbiter's
+# neighbourhood below the mean density and leaves room there for the revision B cells.
+set arbiter_cells {}
+set pending {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match u_bank_arbiter.* [$inst getName]]} {
+    dict set arbiter_cells [$inst getName] 1
+    lappend pending $inst
+  }
+}
+while {[llength $pending] > 0} {
+  set inst [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {SI SE CLK}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set source [$driver getInst]
+      set master [$source getMaster]
+      if {[$master isBlock] || [$master isSequential] || [dict exists $arbiter_cells [$source getName]]} continue
+      dict set arbiter_cells [$source getName] 1
+      lappend pending $source
+    }
+  }
+}
+set_placement_padding -instances [get_cells [dict keys $arbiter_cells]] -left $arbiter_padding -right $arbiter_padding
+puts "6_global_place: [dict size $arbiter_cells] arbiter registers and cells padded by $arbiter_padding sites"
+
 global_placement -routability_driven -density $place_density
 source flow/scan_stitch.tcl
 

@@ -11,9 +11,10 @@ set block [ord::get_db_block]
 set_wire_rc -clock -layer M5
 file delete -force $build_dir/reports/congestion_route.rpt $build_dir/reports/route_drc.rpt
 
-# Route globally on M1 to M7, with M8 and M9 left to the supplies. A small overflow is
-# passed on to the detailed router rather than stopping the stage, and is counted here.
-global_route -congestion_iterations 30 -allow_congestion -verbose \
+# Route globally on M1 to M7, with M8 and M9 left to the supplies. The overflow is passed on
+# to the detailed router rather than stopping the stage, and is counted here. The rounds are
+# capped at ten, since each took about two minutes on this block.
+global_route -congestion_iterations 10 -allow_congestion -verbose \
   -congestion_report_file $build_dir/reports/congestion_route.rpt
 set overflow 0
 if {[file exists $build_dir/reports/congestion_route.rpt]} {
@@ -38,6 +39,7 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build_d
 global_connect
 estimate_parasitics -global_routing
 report_stage 9_global_repair
+write_db $build_dir/9_global_route.odb
 
 # The kit has no antenna rules and no diode cell, so the repair can only add jumpers, and
 # it finds nothing unless the technology LEF gains rules.
@@ -45,8 +47,8 @@ if {[check_antennas -report_file $build_dir/reports/antenna_global.txt]} {
   repair_antennas -jumper_only -iterations 5 -ratio_margin 20
 }
 
-# Pin the router to eight threads, because its result depends on the thread count.
-set_thread_count 8
+# Pin the router to twelve threads, because its result depends on the thread count.
+set_thread_count 12
 detailed_route \
   -output_drc $build_dir/reports/route_drc.rpt \
   -output_maze $build_dir/reports/route_maze.log \

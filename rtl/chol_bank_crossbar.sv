@@ -293,13 +293,30 @@ module chol_bank_crossbar
     end
   end
 
+  // Reduce each bus in two halves of eight banks, split by bank bit 2, which are the west and
+  // east halves of both bank rows. The halves are kept as nets so that each is reduced beside
+  // its own banks and only 64 bits a bus cross from each half to the consumers.
+  (* keep *) logic [63:0] west_data [BUSES];
+  (* keep *) logic [63:0] east_data [BUSES];
+
+  always_comb begin
+    for (int bus = 0; bus < BUSES; bus++) begin
+      west_data[bus] = '0;
+      east_data[bus] = '0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (bank[2]) begin
+          east_data[bus] = east_data[bus] | ({64{return_bank_d[bus] == 4'(bank)}} & bank_read_data[bank]);
+        end else begin
+          west_data[bus] = west_data[bus] | ({64{return_bank_d[bus] == 4'(bank)}} & bank_read_data[bank]);
+        end
+      end
+    end
+  end
+
   // return the read data to the lanes and the compute requesters
   always_comb begin
     for (int bus = 0; bus < BUSES; bus++) begin
-      return_data[bus] = '0;
-      for (int bank = 0; bank < BANKS; bank++) begin
-        return_data[bus] = return_data[bus] | ({64{return_bank_d[bus] == 4'(bank)}} & bank_read_data[bank]);
-      end
+      return_data[bus] = west_data[bus] | east_data[bus];
       rd_data[bus] = return_data[bus];
       lane_read_data[bus] = return_data[bus];
     end

@@ -175,7 +175,8 @@ foreach {pattern side span} $pin_groups {
   verdict [expr {$count > 0 && [llength $misplaced] == 0}] "pins $pattern: $count on the $side side, misplaced: [lrange $misplaced 0 4]"
 }
 
-# routing layers: signals and clocks on M1 to M7, and nothing but supplies above
+# Hold the routing layers to M1 to M7 for signals and clocks, with no signal pin above. The
+# routed wires are checked on the final layout by check_outline.tcl.
 set top_signal [lindex $signal_layers end]
 set top_clock [lindex $clock_layers end]
 verdict [expr {$top_signal in {M1 M2 M3 M4 M5 M6 M7} && $top_clock in {M1 M2 M3 M4 M5 M6 M7}}] \
@@ -192,17 +193,8 @@ foreach net [$block getNets] {
       }
     }
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[$shape isVia]} continue
-      if {[[$shape getTechLayer] getName] in {M8 M9}} {
-        incr high_shapes
-      }
-    }
-  }
 }
-verdict [expr {$high_shapes == 0}] "signal pins and wires on M8 or M9: $high_shapes"
+verdict [expr {$high_shapes == 0}] "signal pins on M8 or M9: $high_shapes"
 
 # scan ports and chains
 set port_names {scan_en}

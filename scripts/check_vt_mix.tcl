@@ -23,8 +23,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# report the SLVT cells by kind, most first
-foreach {kind count} [lsort -stride 2 -index 1 -integer -decreasing $fast_masters] {
+# report the ten commonest kinds of SLVT cell
+foreach {kind count} [lrange [lsort -stride 2 -index 1 -integer -decreasing $fast_masters] 0 19] {
   puts [format "check_vt_mix: %6d SLVT %s" $count $kind]
 }
 

@@ -1,6 +1,6 @@
 # Englewood-CHOL sign-off configuration
 
-include = "signoff/chol.limits.toml"
+include = ["signoff/chol.limits.toml", "signoff/chol_bumps.toml"]
 design = "design.json"
 
 [files]

@@ -3,12 +3,19 @@
 set -e
 cd "$(dirname "$0")/../.."
 
+# A design description other than design.json (CHOL_DESIGN, for example the revision B copy)
+# gives the RTL, and its runs go beside it.
+design=${CHOL_DESIGN:-design.json}
 out=build/bench
+if [ "$design" != design.json ]; then
+  out=$(dirname "$design")/bench
+  echo "design $design"
+fi
 mkdir -p "$out/logs"
 
 # take the RTL and the runs from the design description
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
 
 # run only the plusargs given on the command line
 if [ $# -gt 0 ]; then

@@ -1,0 +1,102 @@
+# Englewood-CHOL revision B sign-off configuration
+
+include = "signoff/chol_eco.limits.toml"
+design = "build/chol_eco/design.json"
+
+[files]
+synth = "build/chol_eco/synth.v"
+odb = "build/chol_eco/final.odb"
+gds = "build/chol_eco/final.gds"
+
+# The ECO is a script on revision A's routed database. Only the bank arbiter may change, and the
+# macros, pins, outline, power grid and clock tree stay as revision A left them.
+[frozen]
+start = "build/chol/final.odb"
+keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+layers = ["M8", "M9"]
+except = ["u_bank_arbiter*"]
+reason = "revision B changes only the issue policy of chol_bank_arbiter; its new pointer flops join an existing clock leaf and an existing scan chain between arbiter flops, and M8 and M9 carry only the power mesh"
+
+# ECO size, cells added or moved
+[[goal]]
+figure = "eco_cells_changed"
+value = "cells_added + cells_moved"
+max = 400
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["flow/chol_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/chol_shift.sdc"]
+
+# Scan ports, which the locked budgets leave out, get half the period of each mode. The
+# stream and status ports keep their functional budgets while the chains shift.
+[[timing.port]]
+name = ["scan_en", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = ["scan_en", "scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = ["done", "error"]
+modes = ["shift"]
+output_ns = [0.0, 0.445]
+
+# SRAM macros with their own models
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched into chains after global placement"
+
+# reset
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+reason = "asynchronous reset pin, synchronized by the two flops of u_reset_sync"
