@@ -43,6 +43,7 @@ INPUTS_global_place := flow/global_place.tcl flow/scan_stitch.tcl $(SESSION)
 INPUTS_place := flow/place.tcl $(SESSION)
 INPUTS_cts := flow/cts.tcl $(SESSION)
 INPUTS_route := flow/route.tcl $(SESSION)
+INPUTS_detail_route := flow/detail_route.tcl $(SESSION)
 INPUTS_finish := flow/finish.tcl $(SESSION)
 
 .PHONY: FORCE

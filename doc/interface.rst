@@ -320,9 +320,17 @@ One child on one parent word                           at most one update, since
 Two lanes on the two halves of one bank entry          one read and one masked write with
                                                        both words, the same words as two
                                                        separate adds
-Two lanes on one word in one cycle                     a conflict, the lower lane first and
-                                                       the other adds to its sum
-Two lanes on different entries of one bank             a conflict, the lower lane first
+Two lanes on one word in one cycle                     a conflict. In revision A the lower
+                                                       lane adds first. In revision B the
+                                                       older update adds first, or within
+                                                       one group the lane nearer the
+                                                       pointer. The other adds to its sum.
+Two lanes on different entries of one bank             a conflict. In revision A the lower
+                                                       lane goes first, in revision B the
+                                                       higher-ranked lane.
+Two updates of one word in different groups            added in group order in both
+                                                       revisions, the later one to the
+                                                       earlier sum
 A later update of a word whose sum is still in the     it adds to that sum, never to the
 pipeline                                               word in the bank
 Revision A and revision B                              the same words and packets, and
@@ -334,5 +342,7 @@ Two pending update matrices                            each in its own set, the 
 =====================================================  ====================================
 
 Here add(x, y) is the FP32 addition of the specification with one rounding. In a bank
-conflict, revision A holds all four lanes for the cycle and revision B holds only the
-losing lane, which gets priority in the next cycle.
+conflict, revision A holds all four lanes for the cycle. Revision B holds only the
+losing lane, which issues in the next cycle unless it waits for a sum, while the other
+lanes go on by at most one group. A lane ranked between the two halves of one entry
+does not stop them from merging.

@@ -229,12 +229,44 @@ which is why the same half is a conflict.
 
 In revision A the lanes move in lockstep, one tile or one panel beat at a time. A lane
 that loses or is held makes all four lanes wait, the winners of that cycle issue, and
-the group moves on when every lane of it has issued. In revision B only the losing or
-held lane waits, and a rotating pointer gives it priority in the next cycle. That
-change is about 100 gates and four flops in ``chol_bank_arbiter``. Lookup and address
-forming already sit ahead of the lane queues in revision A, so revision B touches
-nothing else. Each parent word gets at most one update per update matrix, and two
-matrices into one parent start from +0, so both revisions give the same words.
+the group moves on when every lane of it has issued. Lookup and address forming
+already sit ahead of the lane queues, so revision B changes nothing but
+``chol_bank_arbiter``. Each parent word gets at most one update per update matrix, and
+two matrices into one parent start from +0, so both revisions give the same words.
+
+Revision B arbitration
+~~~~~~~~~~~~~~~~~~~~~~
+
+In revision B each lane issues on its own. A lane that wins its bank issues its update
+and takes the next one from its queue in the same cycle, and only a lane that loses
+its bank or is held waits. The lanes stay within one group of each other. A lane that
+has issued its update of the oldest group may issue from the next group only in the
+cycle in which the last update of the oldest group issues. Every older update that a
+lane could pass is therefore at the head of a lane behind it, where the conflict and
+hold checks see it, and two updates of one word always issue in group order.
+
+The lanes are ranked in every cycle. Lanes still in the oldest group rank above lanes
+one group ahead. Within each of the two sets the order starts at the lane that the
+pointer names and rises from it, with lane 0 following lane 3. The first requesting
+lane of a bank picks its entry, and the rules of the table above then apply with
+"higher-ranked" in place of "lower". A lane ahead that owns its bank and is not held
+reads the bank even while its group is not complete, and its data is then unused. The
+forwarding and hold distances apply between any two lanes unchanged, because they are
+checked per word.
+
+========  ===========  =============  ============================================
+Register  Width        Reset          Content
+========  ===========  =============  ============================================
+pointer   4, one-hot   0001 (lane 0)  lane that ranks first in its set
+issued    4            0              lane has issued its update of the oldest group
+========  ===========  =============  ============================================
+
+At the end of a cycle in which a lane lost its bank, the pointer moves to the
+highest-ranked lane that lost, so that lane ranks first in the next cycle. The pointer
+stays put while no lane loses. The change is about 110 two-input gates and three flops
+after synthesis (242 ASAP7 cells), because the pointer's lane 0 flop drives nothing.
+The RTL change is the patch eco/chol_bank_arbiter.patch, which ``eco/apply.sh``
+applies to a copy of the frozen RTL.
 
 Compute-side bank port
 ----------------------

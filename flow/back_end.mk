@@ -13,8 +13,10 @@ $(BUILD)/8_cts.odb: $(BUILD)/7_place.odb $(BUILD)/inputs/cts.sha256
 	$(call stage,cts)
 route: $(BUILD)/9_route.odb
 	@echo "route: $<"
-$(BUILD)/9_route.odb: $(BUILD)/8_cts.odb $(BUILD)/inputs/route.sha256
+$(BUILD)/9_global_route.odb: $(BUILD)/8_cts.odb $(BUILD)/inputs/route.sha256
 	$(call stage,route)
+$(BUILD)/9_route.odb: $(BUILD)/9_global_route.odb $(BUILD)/inputs/detail_route.sha256
+	$(call stage,detail_route)
 
 # fill, final database, DEF, netlist, GDS and parasitics
 finish: $(BUILD)/final.gds

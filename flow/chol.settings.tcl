@@ -67,13 +67,14 @@ set macro_halo 2.0
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
-# pins: side and span along it, as fractions from the west or south end. The stream pins lie
-# over open core west and east of the upper bank row, where the port registers have room,
-# and the west pins lie clear of the index maps' backs.
+# pins: side and span along it, as fractions from the west or south end. The stream pins
+# spread along the north edge over the upper bank row, inputs on the west half and outputs on
+# the east, which left the least global-route overflow of the pin arrangements tried. The west
+# pins lie clear of the index maps' backs.
 set pin_groups {
   clk       north {0.49 0.51}
-  s_axis_*  north {0.015 0.225}
-  m_axis_*  north {0.775 0.935}
+  s_axis_*  north {0.04 0.47}
+  m_axis_*  north {0.53 0.96}
   done      east  {0.62 0.68}
   error     east  {0.62 0.68}
   rst_n     west  {0.915 0.93}

@@ -1,4 +1,4 @@
-# Global and detailed routing
+# Global routing and repair on the global routes
 
 source flow/open.tcl
 if {[info exists ::env(BUILD_DIR)]} {
@@ -40,51 +40,3 @@ global_connect
 estimate_parasitics -global_routing
 report_stage 9_global_repair
 write_db $build_dir/9_global_route.odb
-
-# The kit has no antenna rules and no diode cell, so the repair can only add jumpers, and
-# it finds nothing unless the technology LEF gains rules.
-if {[check_antennas -report_file $build_dir/reports/antenna_global.txt]} {
-  repair_antennas -jumper_only -iterations 5 -ratio_margin 20
-}
-
-# Pin the router to twelve threads, because its result depends on the thread count.
-set_thread_count 12
-detailed_route \
-  -output_drc $build_dir/reports/route_drc.rpt \
-  -output_maze $build_dir/reports/route_maze.log \
-  -drc_report_iter_step 5 \
-  -top_routing_layer M7 \
-  -verbose 1
-set_thread_count $::env(THREADS)
-
-# repair antennas found on the detailed routes, routing again after each repair
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas -jumper_only -iterations 5 -ratio_margin 20
-  detailed_route \
-    -output_drc $build_dir/reports/route_drc.rpt \
-    -top_routing_layer M7 \
-    -verbose 1
-  incr rounds
-}
-check_antennas -report_file $build_dir/reports/antenna_route.txt
-
-# count the router's remaining markers
-set markers 0
-if {[file exists $build_dir/reports/route_drc.rpt]} {
-  set report [open $build_dir/reports/route_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read $report]]
-  close $report
-}
-puts "9_route: $markers routing markers left"
-
-estimate_parasitics -global_routing
-report_stage 9_route
-foreach corner {slow fast} {
-  set scene [sta::find_scene $corner]
-  puts [format "9_route: %s corner, setup WNS %.1f ps, TNS %.0f ps, hold WNS %.1f ps" $corner \
-    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-    [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
-}
-write_db $build_dir/9_route.odb

@@ -1,5 +1,5 @@
-Placement at SS and the first floorplan
-=======================================
+Placement at SS and the floorplan
+=================================
 
 Run ``place_25b23b6``: ``make place`` on commit 3847565 (RTL of 25b23b6), 8 threads,
 12 minutes 45 seconds from synthesis to the legalized, repaired placement. Timing is at
@@ -67,3 +67,57 @@ floorplan is judged not routable and no arrangement tried fixes it. A fix probab
 crossbar or read multiplexer that sends less data east to west across the bank band, or an
 arrangement change that goes through review. Detailed routing has not started from this
 floorplan.
+
+
+Second floorplan
+----------------
+
+The overflow of the first cut sat where every bank channel emptied into one band, so
+the banks were split into two rows of four facing pairs, one bank to a column, and the
+crossbar given the band between the rows. Each trial below ran ``make place`` and
+``make congestion`` on the working tree of the day (RTL of 25b23b6, cell area 15,394 um2,
+core 277.02 x 184.68 um, 6 threads), in a scratch copy of the repository. These trials
+were not committed one by one, and their databases were not kept.
+
+=============================================================  ========  =========
+Arrangement                                                    WNS (ps)  Overflow
+=============================================================  ========  =========
+two rows, lower row on the south band, 33.5 um hub band        +0.7      2,642
+two rows, lower row 15 um above the south band, 18.5 um hub    +0.7      3,496
+first two-row cut with the read multiplexer split in halves    +0.2      1,159
+update sets against the edges, banks centred, 40 um hub band   +2.0      394
+the same with the split multiplexer                            +1.9      9
+=============================================================  ========  =========
+
+The hub band had to be tall. Splitting the read multiplexer into a west and an east
+half of eight banks, with the halves kept as nets through synthesis, more than halved
+the overflow on the same floorplan, because each half is reduced beside its banks. Both
+went into commit f7cf7af.
+
+A trial clock tree on the 394 arrangement stopped in legalization (``DPL-0036``) on 23
+stream-in port registers and two hold buffers, packed between the upper bank row and
+the ``s_axis`` pins, which then lay over the banks. The stream pins were moved to the
+open corners west and east of the upper row, and the arbiter's registers and their
+fan-in logic (3,441 cells) were padded by two sites for the revision B cells. That run
+(``place_f7cf7af``) placed at +1.4 ps and 127,240 cells, but the stream data now ran
+east to west over the upper bank row, and the overflow rose to 725 (M6 370, M4 222,
+M2 127), centred at x = 120 to 140 um, y = 140 to 180 um. The same run with the stream
+pins back over the banks gave 7.
+
+=============================================  ========  ==========  =========  ========
+Run                                            WNS (ps)  Hold (ps)   Cells      Overflow
+=============================================  ========  ==========  =========  ========
+place_f7cf7af, stream pins in the corners      +1.4      +7.3        127,240    725
+place_pins_over_banks, pins as in the plan     +1.1      +8.0        126,670    7
+=============================================  ========  ==========  =========  ========
+
+The padding did not bring the arbiter below the mean density. Its registers' central
+region (62.3 x 10.5 um) holds 56.2% of cells against a mean of 45.5%, because the
+arbiter sits in the crossbar hub, the densest part of the block. Padding the registers
+alone by four sites gave 53.8% against 45.2%. This is listed as a miss of the revision
+B room check (``scripts/check_eco_room.tcl``).
+
+The block went on to the clock tree and routing with the stream pins over the banks,
+which the settings now hold. The corner-pin run reached the clock tree (setup -2.0 ps,
+hold -20.9 ps at FF, 148,059 cells) and then stopped in global routing after 2 hours
+27 minutes with the congestion too high (``GRT-0232``), so it was dropped.

@@ -1,6 +1,6 @@
 # Englewood-CHOL revision B sign-off configuration
 
-include = "signoff/chol_eco.limits.toml"
+include = ["signoff/chol_eco.limits.toml", "signoff/chol_bumps.toml"]
 design = "build/chol_eco/design.json"
 
 [files]
