@@ -11,7 +11,7 @@ BUILD := build/$(BLOCK)
 OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
 
 .PHONY: all bench model xcheck synth floorplan pins pdn scan global_place place congestion image check-floorplan ci bumps signoff \
-        views eco clean
+        eco clean
 
 all: place
 
@@ -104,6 +104,7 @@ ci:
 
 # clock tree, routing, fill and GDS, and the own sign-off scripts
 include flow/back_end.mk
+include flow/views.mk
 
 # bump feed points on the power grid, for the static drop at sign-off
 bumps: $(BUILD)/4_pdn.odb scripts/write_bump_sources.tcl
@@ -118,7 +119,7 @@ signoff: finish
 	exit $$status
 
 # later stages
-views eco:
+eco:
 	@echo "make $@: this stage is not in the flow yet"
 	@exit 1
 

@@ -484,6 +484,12 @@ The 23 macros take 11,175 um2. The outline follows from the measured cell area a
 52% and 1.5:1. With the 15,394 um2 of the synthesized cells the core is
 (15,394 + 11,175) / 0.52 = 51,100 um2, or 277.0 x 184.7 um.
 
+The RTL is frozen at commit f7cf7af, whose synthesis measures 15,393 um2 of cells
+(121,525 cells) beside the macros. That is the area the outline was sized from, so the
+outline of 277.02 x 184.68 um stands at 51.9% and is fixed. An RTL change after the
+freeze needs a reason from a report, a review finding or a failing test, written in
+its commit message. Revision B changes only ``chol_bank_arbiter``, by its patch.
+
 Arrangement
 -----------
 
