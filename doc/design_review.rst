@@ -33,8 +33,8 @@ result so far, and "to be run" where the run does not exist yet.
      - The stitched chains load from ``scan_in`` and drive ``scan_out`` in func as
        well, so 16 scan ports without delays are unconstrained there.
      - Scan ports carry delays against core_clk in func and scan_clk in shift.
-     - ``signoff run --early`` on the placed block, both modes (passes in CI), and
-       the full run (to be run)
+     - ``signoff run --early`` on the placed block, both modes (passes in CI). The
+       full run in both modes waits for a routed database (run route_38e50b1)
    * - R3
      - medium
      - Two copies of one 1,024-entry map hold only 17 supernodes with r = 60, and
@@ -85,22 +85,26 @@ result so far, and "to be run" where the run does not exist yet.
      - Lookup and address forming once per tile ahead of the lane queues, in
        revision A already.
      - ECO run, at most 400 cells added or moved and frozen logic clean outside the
-       arbiter (to be run)
+       arbiter (to be run). Revision B's RTL passes the testbench and changes only
+       ``chol_bank_arbiter``
    * - R9
      - low
      - The 3,013 macro inputs need 3,000 to 15,000 hold buffers at FF, in neither
        the cell estimate nor the channels.
      - Hold repair is budgeted and the bank channels leave room for it.
-     - Routed run record with hold buffers, channel density and hold slack at FF
-       (to be run; a trial clock tree on an earlier placement added 18,371 hold
-       buffers)
+     - Run route_38e50b1: hold repair added 3,032 buffers at placement, 14,857 after
+       the clock tree and 4,701 at global route, 22,590 in all, with hold at +7.8 ps
+       on global-route wires. That is over the budget, and the arbiter's neighbourhood
+       is at 62.0% cell density against a mean of 53.5% (both open). Channel density
+       on routed wires waits for a routed database
    * - R10
      - low
      - A 235 x 155 um core gave 49.9% utilization, and at 52% the macro stack did not
        fit.
      - The bands abut (151.2 um), and the outline follows the measured cell area at
        RTL freeze.
-     - Floorplan check in CI: 51.5% at the floorplan and 1.500 (passes)
+     - Floorplan check in CI and ``scripts/check_outline.tcl``: 51.9% with the
+       15,393 um2 of the frozen RTL and 1.500 (pass, run route_38e50b1)
    * - R11
      - low
      - m = 90 left one spare word, so aligned pairs or reciprocals kept in the banks
@@ -135,8 +139,9 @@ result so far, and "to be run" where the run does not exist yet.
        takes 150 ps from the neighbour's hold margin.
      - Port registers are clocked between 320 ps and 350 ps at SS, a rule for the
        clock tree and for chip integration.
-     - Flow check on the routed block (not built yet, listed as open in the
-       README)
+     - ``scripts/check_port_registers.tcl``: with global-route wires 249 of 266
+       port registers are clocked outside 320 to 350 ps at SS (289.7 to 339.3 ps),
+       run route_38e50b1 (fails, open)
    * - S4
      - medium
      - After a pivot fault in a ten-supernode window the sender already holds the first
@@ -161,4 +166,6 @@ result so far, and "to be run" where the run does not exist yet.
        reduced in a west and an east half.
      - Global route of the placed block: 394 overflow with the new arrangement alone,
        1,159 with the split multiplexer on the first two-row cut (2,642 without),
-       runs/placement.rst; the routed run (see runs/)
+       runs/placement.rst. After the clock tree the global route has no overflow, but
+       detailed routing was stopped unconverged at 43,657 violations (run
+       route_38e50b1, open)

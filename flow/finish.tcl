@@ -10,6 +10,29 @@ open_stage $build_dir/9_route.odb
 set block [ord::get_db_block]
 set_wire_rc -clock -layer M5
 
+# Remove the old drivers of the scan_out ports. Stitching moved each port onto its chain's
+# last net and left the port's output buffer and tie cell driving nets without loads. The
+# netlist would give the buffer's net the port's name, so the port would seem to have two
+# drivers.
+foreach port [$block getBTerms] {
+  set old_net [$block findNet [$port getName]]
+  if {![string match scan_out* [$port getName]] || $old_net eq "NULL" || $old_net eq [$port getNet]} continue
+  set net $old_net
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    set input_net NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input_net [$iterm getNet]
+      }
+    }
+    puts "final: removing [$driver getName] ([[$driver getMaster] getName]), which drove [$net getName] without loads"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input_net
+  }
+}
+
 # Fill every row with plain fillers of both Vt implants, so that each gap takes the implant
 # of its neighbours. Decap cells carry M1 obstructions that the routed wires were not kept
 # away from, so none go in after routing.

@@ -21,9 +21,13 @@ foreach corner {slow fast} {
 
 # Open a stage's database with its constraints, wire models and cell restrictions.
 proc open_stage {odb} {
-  global platform_dir design_sdc_func dont_use_cells signal_layers clock_layers layer_adjustment
+  global platform_dir design_sdc_func dont_use_cells signal_layers clock_layers layer_adjustment cell_padding
   read_db $odb
   read_sdc $design_sdc_func
+
+  # Keep a free site on each side of every cell, because abutting cells left the detailed
+  # router's first pass with 124,516 violations, most of them end-of-line and spacing on M2.
+  set_placement_padding -global -left $cell_padding -right $cell_padding
 
   # Free scan_en, so that repair buffers its tree and repairs hold on the shift paths. Its setup
   # counts only in the shift mode, at nine times the period, so it is left out here.

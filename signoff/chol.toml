@@ -3,6 +3,9 @@
 include = ["signoff/chol.limits.toml", "signoff/chol_bumps.toml"]
 design = "design.json"
 
+# The routed block has about 155,000 cells, so every tool gets four times its usual time-out.
+patience = 4
+
 [files]
 synth = "build/chol/synth.v"
 odb = "build/chol/final.odb"

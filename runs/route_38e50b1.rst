@@ -1,0 +1,90 @@
+First routing of the full block
+===============================
+
+Run ``route_38e50b1`` took the placement with the stream pins over the banks
+(``place_pins_over_banks`` in the placement record) through the clock tree, global
+routing with repair, and detailed routing. The clock tree and global routing ran in a
+scratch copy of the repository with the scripts of commit 38e50b1, 6 threads, and the
+settings file differed from the commit's only in a comment. Detailed routing ran from the
+saved global-route database with ``flow/detail_route.tcl`` of 38e50b1, 12 threads. Timing
+is at SS for setup and at the worst of SS and FF for hold, with wires estimated from the
+placement or the global routes.
+
+====================  ========  =========  =========  =======  ===========  ============
+Stage                 WNS (ps)  TNS (ps)   Hold (ps)  Cells    Cell area    Time
+====================  ========  =========  =========  =======  ===========  ============
+placement             +1.1      0          +8.0       126,670  17,866 um2   --
+clock tree            -1.4      -1         -15.4      149,426  20,817 um2   23 min
+global route          -183.0    -12,099    -27.2      149,426  20,817 um2   --
+global-route repair   -58.5     -1,001     +7.8       154,353  21,195 um2   72 min
+====================  ========  =========  =========  =======  ===========  ============
+
+Clock tree
+----------
+
+The 39 macro clock pins were taken off the clock before the tree was built and hung on
+23 buffers of their own afterwards. Skew buffers brought the leaves from 259.9 to
+364.0 ps late before the first pass to 337.2 to 366.2 ps after the third, with 4,233 skew
+buffers in all, so the latest leaves sit up to 16 ps over the 350 ps insertion limit.
+Hold repair added 3,032 buffers at placement, 14,857 after the tree and 4,701 at global
+route, 22,590 in all. That is over the 3,000 to 15,000 that review finding R9 expected,
+and the hold buffers are 15% of the block's cells.
+
+Global routing
+--------------
+
+Global routing on M2 to M7 ended with no overflow after its extra rounds, at 31% of the
+routing resources (M2 46%, M3 43%, M4 36%, M5 20%, M6 28%, M7 6%). The repair then left 69
+setup endpoints failing. The worst is the read enable of bank 9, whose last gate
+(``AOI21x1``) drives 20.3 fF of wire at a slew of 220 ps, from the scatter's read pointer
+through 26 cells. The other failing endpoints are the scatter's queue counts, the operand
+registers of PE (0, 0) and (1, 0), and the banks' read clock gates, all within 35 ps.
+
+Detailed routing
+----------------
+
+Detailed routing did not converge and was stopped in its fourth pass.
+
+=====  ==========  ==============
+Pass   Violations  Time (minutes)
+=====  ==========  ==============
+0      124,516     51
+1      52,888      45
+2      48,413      47
+3      43,657      31, stopped at half
+=====  ==========  ==============
+
+After the first pass, 18,065 of the violations were end-of-line keep-outs on M2 and most
+of the rest spacing, short and rectangle-only markers on M2 to M5. Global routing had
+found room on every layer, so the markers point at pin access in rows where cells abut.
+The placement had no padding except around the arbiter, and the core was 63.7% full
+after repair, macros included. Passes of 45 minutes that removed 8% to 10% of the
+markers each would not have ended in this session.
+
+Sign-off on the global-route database
+-------------------------------------
+
+With no routed database, the checks that need only the netlist were run with
+``signoff run signoff/chol.toml --only gatesim,size,equiv,rtl,structure,crossings`` on
+the global-route database in place of the final one. These are not a sign-off of the
+block: the routed layout may differ only by fill and the final cleanup.
+
+==========  ======  =====  ===========================================================
+Check       Result  Time   Note
+==========  ======  =====  ===========================================================
+size        pass    42 s   121,525 synthesized cells
+structure   fail    50 s   8 nets with drivers that can fight: ``scan_out[0]`` to ``[7]``
+crossings   pass    129 s  the shift mode only shifts the chains and was not searched
+equiv       pass    146 s  compared with scan_en = 0, scan outputs not compared
+gatesim     pass    638 s  24 of 24 runs on the synthesized and the global-route netlists
+rtl         pass    698 s  compared with scan_en = 0
+==========  ======  =====  ===========================================================
+
+The ``structure`` miss is real. Before stitching, each ``scan_out`` port was driven by an
+output buffer from a tie cell. Stitching moved the port onto its chain's last net and
+left the buffer driving a net without loads that still carried the port's name, so the
+written netlist drove the port twice. The finish stage now removes those buffers and tie
+cells before fill (16 cells). A trial on the global-route database printed each removal,
+and the netlist it wrote drives each ``scan_out`` port once.
+
+The timing, clock and electrical checks need extracted wires and could not run.

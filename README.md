@@ -10,16 +10,20 @@ descriptor table, two index-map macros, four update buffers and sixteen panel ba
 
 ![Placed block](runs/chol_place.png)
 
-The picture is the placed block (commit 3847565, run place_25b23b6, drawn by `make image`):
-the sixteen panel banks in the north band, the descriptor table in the north-west corner,
-the index maps and the update buffers in the south band, and the standard cells in red.
-Its global-route congestion is in runs/placement.rst.
+The picture is the placed block (commit 3847565, run place_25b23b6, drawn by `make image`)
+from the first floorplan: the sixteen panel banks in the north band, the descriptor table
+in the north-west corner, the index maps and the update buffers in the south band, and
+the standard cells in red. The floorplan has since changed to two rows of banks around a
+hub band (doc/plan.rst, Arrangement), and no picture of it is committed yet.
 
-The block is **not signed off**. The RTL, its testbench, the reference model and the flow
-through placement are complete, and the placed design meets timing at SS with estimated
-wires. The clock tree, routing, GDS, the full `signoff run` in both modes, the hand-off
-views and the revision B ECO have not been run on the main flow yet. The block is flat, so
-flat timing across a hierarchy does not apply to it. RTL freeze has not been declared.
+The block is **not signed off**. The RTL is frozen at commit f7cf7af with 15,393 um2 of
+synthesized cells, which keeps the outline of 277.02 x 184.68 um at 51.9%. From then on an
+RTL change needs a reason from a report, a review finding or a failing test, written in
+its commit. The block has been taken through the clock tree and global routing (run
+route_38e50b1), but detailed routing did not converge and was stopped, so there is no
+routed database, GDS or full `signoff run` yet. The block is flat, so flat timing across
+a hierarchy does not apply to it. Revision B exists as RTL and passes its testbench, but
+it has not been laid out.
 
 ## Targets and measured results
 
@@ -31,33 +35,48 @@ Every figure names the commit and the run that made it; the runs are recorded in
 | top-level testbench, 12 runs | all pass | 12 of 12 | 3847565, ci_3847565 | met at RTL |
 | coverage, lines and branches | 90% | 98.9% and 98.4% | d53056e, func_check | met at RTL |
 | mutants caught, all and control | 26 of 30, 14 of 20 | bars met, 4 survivors argued unreachable | 3847565, ci_3847565 | met at RTL |
-| setup at SS, 900 MHz, OCV | WNS >= 0 signed off | +1.1 ps placed, ideal clock | 3847565, place_25b23b6 | open: not routed |
-| hold at SS and FF | >= 0 signed off | +7.5 ps placed, ideal clock | 3847565, place_25b23b6 | open: not routed |
-| port budgets and constraints, both modes | sdc, constrained, exceptions | pass (early run) | 3847565, ci_3847565 | met before routing |
-| clock insertion delay | at most 350 ps at SS | not measured | no tree on the main flow | open |
-| outline and utilization | 1.5:1 at 52% | 1.500 at 51.5% | 3847565, ci_3847565 | met at floorplan |
-| signal layers | M1 to M7 | M2 to M7 set, no signal on M8 or M9 | 3847565, ci_3847565 | met before routing |
-| global-route overflow | 0 | 6,951 (M4 3,855, M6 2,440) | 3847565, congestion_25b23b6 | open: floorplan change |
-| SLVT share | at most 25% | 0.2% (203 of 127,427) placed | 3847565, place_25b23b6 | met before routing |
+| setup at SS, 900 MHz, OCV | WNS >= 0 signed off | -58.5 ps, TNS -1,001 ps, global-route wires | 38e50b1, route_38e50b1 | open: not routed |
+| hold at SS and FF | >= 0 signed off | +7.8 ps, global-route wires | 38e50b1, route_38e50b1 | open: not routed |
+| port budgets and constraints, both modes | sdc, constrained, exceptions | pass (early run on the placed block) | 38e50b1, route_38e50b1 | met before routing |
+| netlist against RTL and synthesis | equiv, rtl, gatesim | pass on the global-route netlist | 38e50b1, route_38e50b1 | open: not on a final netlist |
+| clock insertion delay | at most 350 ps at SS | 286.3 to 342.4 ps at flops, global-route wires | 38e50b1, route_38e50b1 | met before routing |
+| port registers' clock | 320 to 350 ps at SS | 249 of 266 outside, 289.7 to 339.3 ps | 38e50b1, route_38e50b1 | open |
+| outline and utilization | 1.5:1 at 52% | 1.500 at 51.9% | 38e50b1, route_38e50b1 | met at floorplan |
+| signal layers | M1 to M7 | M2 to M7 set, no signal on M8 or M9 | 38e50b1, route_38e50b1 | met before routing |
+| global-route overflow | 0 | 0 | 38e50b1, route_38e50b1 | met |
+| detailed-route violations | 0 | 43,657 when stopped (124,516 after the first pass) | 38e50b1, route_38e50b1 | open: placement change |
+| SLVT share | at most 25% | 5.1% (7,931 of 154,353) after global-route repair | 38e50b1, route_38e50b1 | met before routing |
 | static IR drop | at most 3% per rail | not measured | | open |
-| cell count | about 50,000 (estimate) | 121,386 synthesized | 25b23b6, synth_25b23b6 | open: 2.4 times the estimate |
+| cell count | about 50,000 (estimate) | 121,525 synthesized, 154,353 after global-route repair | f7cf7af, route_38e50b1 | open: 2.4 times the estimate |
 | DRC, LVS, antennas | clean | not run | | open |
-| revision B (ECO) | same targets, 400 cells | not started | | open |
+| revision B (ECO) | same targets, 400 cells | RTL only: 12 of 12 bench runs, 10,317 cycles | f7cf7af, rtl_bench_mutants | open: not laid out |
 
-Open items, besides the routed stages above:
+Open items, besides the routed stages above (each miss also stands in signoff/pending):
 
-- The first floorplan overflows at global route (6,951, horizontal, over the bank
-  columns), and four other arrangements did no better. The crossbar or the arrangement
-  must change before detailed routing (runs/placement.rst).
-- The port registers must be clocked between 320 and 350 ps at SS so that the
-  neighbours' 350 ps trees see the budgets that sign-off assumes. The check for it is not
-  built, because the main flow has no clock tree yet.
+- Detailed routing of the full block did not converge: passes of 45 minutes removed 8%
+  to 10% of the markers each, most of them end-of-line and spacing markers on M2 that
+  point at pin access between abutting cells. Every cell now keeps a free site on each
+  side. That placement met timing as before (+1.1 ps, run route_38e50b1), and it has not
+  been routed yet.
+- The port registers are clocked at 304 ps on average at SS, below the 320 to 350 ps
+  window that the port budgets assume. The skew buffers of the clock stage aim at
+  placement-estimated wires, and the tree came out earlier with global-route wires.
+- The bank arbiter's neighbourhood is at 62.0% cell density against a mean of 53.5%,
+  not below the mean as the revision B room check asks.
+- Hold repair added 22,590 buffers, 15% of the cells and more than the 3,000 to 15,000
+  that review finding R9 expected.
+- The `m_axis_tready` input reaches its 133 registers through three logic levels, not
+  one.
 - The cell count is 2.4 times the 50,000-cell estimate. `ARRAY_COLS` stays at 2, the only
   value the RTL is written for (runs/trial_synthesis.rst).
 - The holds at scatter distances 1 and 2 are reached only by the bank unit testbench, not
-  from the ports.
+  from the ports. The bank unit testbench fails 2 of its 16 cases on revision B, because
+  it expects revision A's lockstep issue order.
 - Four mutants survive that, by reading the RTL, cannot change an output
   (runs/rtl_bench_mutants.rst).
+- The hand-off views (`make views`) have been built only from the global-route database
+  in a trial, since there is no final database. The Liberty models list the supply pins
+  VDD and VSS as plain inputs.
 
 ## Using the repository
 
@@ -71,8 +90,9 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run signoff/chol.toml --only lock,design,bench`, the flow through global
-placement, `signoff run --early` on the placed database and the floorplan check.
+It runs `signoff run signoff/chol.toml --only lock,design,bench,coverage,mutants`, the
+flow through global placement, `signoff run --early` on the placed database and the
+floorplan check.
 
 | target | what it does |
 |---|---|
@@ -81,7 +101,15 @@ placement, `signoff run --early` on the placed database and the floorplan check.
 | `make model` | the reference model's self-checks and the test cases |
 | `make synth`, `make floorplan`, `make place` | flow stages, each saving a database in build/chol/ |
 | `make congestion`, `make image` | global route of the placed block and its picture |
-| `make -f Makefile -f flow/back_end.mk cts route finish signoff-scripts` | clock tree, routing, fill and GDS, and the own checks (insertion delay, Vt mix, scan shift simulation); not yet run on the main flow |
+| `make cts`, `make route`, `make finish` | clock tree, global and detailed routing, fill, GDS and parasitics |
+| `make signoff` | the block to GDS, then `signoff run signoff/chol.toml` and the own checks |
+| `make signoff-scripts` | the own checks alone: insertion delay in both modes, Vt share, port registers' clock, outline and layers, revision B room, scan shift simulation and the four-state reset simulation |
+| `make views` | LEF, Liberty at SS, TT and FF, netlist, SPEF, GDS and SDC in build/chol/views/ |
+| `make bumps` | the bump feed points for the static drop, in signoff/chol_bumps.toml |
+
+Each stage is rerun when the content of its scripts or settings changes, not their dates,
+so a build folder that matches the checkout is reused. The own checks fail on a missing
+database or report. The revision B layout (`make eco`) is not in the flow yet.
 
 ## Documents
 
