@@ -11,7 +11,7 @@ BUILD := build/$(BLOCK)
 OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
 
 .PHONY: all bench model xcheck synth floorplan pins pdn scan global_place place congestion image check-floorplan ci bumps signoff \
-        eco clean
+        clean
 
 all: place
 
@@ -105,6 +105,7 @@ ci:
 # clock tree, routing, fill and GDS, and the own sign-off scripts
 include flow/back_end.mk
 include flow/views.mk
+include eco/eco.mk
 
 # bump feed points on the power grid, for the static drop at sign-off
 bumps: $(BUILD)/4_pdn.odb scripts/write_bump_sources.tcl
@@ -117,11 +118,6 @@ signoff: finish
 	signoff run signoff/$(BLOCK).toml || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	exit $$status
-
-# later stages
-eco:
-	@echo "make $@: this stage is not in the flow yet"
-	@exit 1
 
 clean:
 	rm -rf $(BUILD)

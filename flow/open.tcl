@@ -25,9 +25,11 @@ proc open_stage {odb} {
   read_db $odb
   read_sdc $design_sdc_func
 
-  # Keep a free site on each side of every cell, because abutting cells left the detailed
+  # Keep a free site between neighbouring cells, because abutting cells left the detailed
   # router's first pass with 124,516 violations, most of them end-of-line and spacing on M2.
-  set_placement_padding -global -left $cell_padding -right $cell_padding
+  # The site is kept on the left only: with one on each side, legalization after the clock
+  # tree's hold repair failed on 118 cells between the upper bank row and the stream pins.
+  set_placement_padding -global -left $cell_padding -right 0
 
   # Free scan_en, so that repair buffers its tree and repairs hold on the shift paths. Its setup
   # counts only in the shift mode, at nine times the period, so it is left out here.

@@ -88,3 +88,45 @@ cells before fill (16 cells). A trial on the global-route database printed each 
 and the netlist it wrote drives each ``scan_out`` port once.
 
 The timing, clock and electrical checks need extracted wires and could not run.
+
+Own checks on the global-route database
+---------------------------------------
+
+The own checks of ``make signoff-scripts`` were run on the global-route database, with
+``FINAL_DB`` pointing at it and its wires estimated from the global routes
+(``estimate_parasitics -global_routing -spef_file``). The outline check could not judge the
+signal layers, because the database has no routed wires.
+
+=========================  ======  ==========================================================
+Check                      Result  Figure
+=========================  ======  ==========================================================
+insertion delay, func      pass    flops 286.3 to 342.4 ps at SS, macro clock pins 251.6 to
+                                   286.6 ps, at most 350 ps
+insertion delay, shift     pass    the same tree and figures as func
+port registers             fail    249 of 266 clocked outside 320 to 350 ps at SS, 289.7 to
+                                   339.3 ps, mean 304.4 ps
+Vt share                   pass    7,931 of 154,353 cells SLVT (5.1%), at most 25%
+revision B room            fail    arbiter region 91.6 x 18.6 um at 62.0% density, mean 53.5%;
+                                   365 arbiter registers on chains; 22 clock leaves of at most
+                                   20 sinks against a limit of 24
+outline and layers         fail    outline 1.500 and 51.9% pass; no routed wires to check
+scan shift simulation      pass    8 chains of 2,520 or 2,521 flops, 65 or 66 bits checked at
+                                   each scan_out after a full shift, no mismatch
+=========================  ======  ==========================================================
+
+The skew buffers of the clock stage aim each leaf at 362 ps late at SS with wires
+estimated from the placement. With global-route wires the tree arrives earlier, and the
+port registers, whose leaves lie near the north edge, come out 15 to 30 ps before the
+window. A fix is to measure the port registers' leaves again after global routing and
+delay those that are early, in the global-route repair, where the new clock buffers are
+routed with the rest.
+
+Padding trial
+-------------
+
+A first trial with a free site on both sides of every cell placed at +1.1 ps, hold
++6.9 ps and 126,663 cells, like the unpadded placement. Its clock stage then failed to
+legalize 118 cells after hold repair (``DPL-0036``), port registers of ``u_stream_in`` and
+``u_stream_out`` and hold buffers packed between the upper bank row and the stream pins.
+The flow now keeps the free site on the left of each cell only, which still parts every
+pair of neighbours by one site at half the area.

@@ -5,13 +5,18 @@ Each row is one run that decided something. Timing is at SS unless noted; hold i
 worst hold slack of the run's corners. A dash means that the stage did not produce the
 figure.
 
-====================  ========  ============  ========  =========  =========  ========  ====  ===========  ==========================
-Run                   Commit    Stage         WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC   Cell area    Record
-====================  ========  ============  ========  =========  =========  ========  ====  ===========  ==========================
-func_check            d53056e   RTL bench     --        --         --         --        --    --           rtl_bench_mutants.rst
-synth_25b23b6         25b23b6   synthesis     --        --         --         --        --    15,394 um2   trial_synthesis.rst
-place_25b23b6         3847565   global place  -321.4    -13,669    -14.2      --        --    17,101 um2   placement.rst
-place_25b23b6         3847565   placement     +1.1      0          +7.5       --        --    17,933 um2   placement.rst
-congestion_25b23b6    3847565   global route  --        --         --         6,951     --    17,933 um2   placement.rst
-ci_3847565            3847565   CI            --        --         --         --        --    --           rtl_bench_mutants.rst
-====================  ========  ============  ========  =========  =========  ========  ====  ===========  ==========================
+=====================  ========  ============  ========  =========  =========  ========  =====  ===========  ==========================
+Run                    Commit    Stage         WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC    Cell area    Record
+=====================  ========  ============  ========  =========  =========  ========  =====  ===========  ==========================
+func_check             d53056e   RTL bench     --        --         --         --        --     --           rtl_bench_mutants.rst
+synth_25b23b6          25b23b6   synthesis     --        --         --         --        --     15,394 um2   trial_synthesis.rst
+place_25b23b6          3847565   global place  -321.4    -13,669    -14.2      --        --     17,101 um2   placement.rst
+place_25b23b6          3847565   placement     +1.1      0          +7.5       --        --     17,933 um2   placement.rst
+congestion_25b23b6     3847565   global route  --        --         --         6,951     --     17,933 um2   placement.rst
+ci_3847565             3847565   CI            --        --         --         --        --     --           rtl_bench_mutants.rst
+place_pins_over_banks  38e50b1   placement     +1.1      0          +8.0       7         --     17,866 um2   placement.rst
+route_38e50b1          38e50b1   clock tree    -1.4      -1         -15.4      --        --     20,817 um2   route_38e50b1.rst
+route_38e50b1          38e50b1   global route  -58.5     -1,001     +7.8       0         --     21,195 um2   route_38e50b1.rst
+route_38e50b1          38e50b1   detail route  --        --         --         --        43657  21,195 um2   route_38e50b1.rst
+place_e25f61f          e25f61f   placement     +1.1      0          +6.9       --        --     17,867 um2   route_38e50b1.rst
+=====================  ========  ============  ========  =========  =========  ========  =====  ===========  ==========================
