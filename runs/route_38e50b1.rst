@@ -61,6 +61,22 @@ The placement had no padding except around the arbiter, and the core was 63.7% f
 after repair, macros included. Passes of 45 minutes that removed 8% to 10% of the
 markers each would not have ended in this session.
 
+To find where the markers lie, the first pass was run again on its own from the same
+database (``detailed_route -droute_end_iter 0``, 7 threads, 57 minutes), and the 60,765
+markers that it left in the database were counted in 10 um squares. Half of them (30,909)
+lie below y = 84 um, south of the lower bank row, and the worst squares, up to 2,021 markers
+each, lie at x = 70 to 100 um and y = 20 to 60 um, south of banks 0 and 1. Only 3,966 lie
+within 5 um of a macro's side, so the macro pin faces are not the cause. That 30 x 40 um
+area holds 1,112 um2 of cells, 93% of its area: 1,597 hold buffers, about 1,100 clock
+and skew buffers and the operand strips of ``u_array``. The repairs after placement added
+their buffers where their loads were, and legalization packed them into the rows.
+
+So the next run must keep the local density down after the clock tree and hold repair,
+not only at global placement. The measures are, in order: fewer hold buffers (the review
+finding R9), fewer skew buffers by a leaf target that follows the global-route wires, and
+a spreading step after hold repair. The one-site padding alone adds about 10% in such an
+area and does not cure it.
+
 Sign-off on the global-route database
 -------------------------------------
 
@@ -129,4 +145,7 @@ A first trial with a free site on both sides of every cell placed at +1.1 ps, ho
 legalize 118 cells after hold repair (``DPL-0036``), port registers of ``u_stream_in`` and
 ``u_stream_out`` and hold buffers packed between the upper bank row and the stream pins.
 The flow now keeps the free site on the left of each cell only, which still parts every
-pair of neighbours by one site at half the area.
+pair of neighbours by one site at half the area. That placement (``place_288f29d``, 8
+threads) met +2.1 ps, hold +7.0 ps, 126,672 cells and 17,868 um2. Its clock stage
+failed to legalize 3 cells at the same place, and ``flow/cts.tcl`` now lets that
+legalization search twice as far.

@@ -10,11 +10,11 @@ descriptor table, two index-map macros, four update buffers and sixteen panel ba
 
 ![Placed block](runs/chol_place.png)
 
-The picture is the placed block (commit 3847565, run place_25b23b6, drawn by `make image`)
-from the first floorplan: the sixteen panel banks in the north band, the descriptor table
-in the north-west corner, the index maps and the update buffers in the south band, and
-the standard cells in red. The floorplan has since changed to two rows of banks around a
-hub band (doc/plan.rst, Arrangement), and no picture of it is committed yet.
+The picture is the placed block (commit 38e50b1, run place_pins_over_banks, drawn by
+`make image`): the sixteen panel banks in two rows of four facing pairs around the
+crossbar's hub band, the update buffers against the west and east edges, the index maps
+above the west pair, the descriptor table in the north-east corner, and the standard
+cells in red. Its global route and first routing are in runs/route_38e50b1.rst.
 
 The block is **not signed off**. The RTL is frozen at commit f7cf7af with 15,393 um2 of
 synthesized cells, which keeps the outline of 277.02 x 184.68 um at 51.9%. From then on an
@@ -44,7 +44,7 @@ Every figure names the commit and the run that made it; the runs are recorded in
 | outline and utilization | 1.5:1 at 52% | 1.500 at 51.9% | 38e50b1, route_38e50b1 | met at floorplan |
 | signal layers | M1 to M7 | M2 to M7 set, no signal on M8 or M9 | 38e50b1, route_38e50b1 | met before routing |
 | global-route overflow | 0 | 0 | 38e50b1, route_38e50b1 | met |
-| detailed-route violations | 0 | 43,657 when stopped (124,516 after the first pass) | 38e50b1, route_38e50b1 | open: placement change |
+| detailed-route violations | 0 | 43,657 when stopped (124,516 after the first pass) | 38e50b1, route_38e50b1 | open: density after repair |
 | SLVT share | at most 25% | 5.1% (7,931 of 154,353) after global-route repair | 38e50b1, route_38e50b1 | met before routing |
 | static IR drop | at most 3% per rail | not measured | | open |
 | cell count | about 50,000 (estimate) | 121,525 synthesized, 154,353 after global-route repair | f7cf7af, route_38e50b1 | open: 2.4 times the estimate |
@@ -54,10 +54,11 @@ Every figure names the commit and the run that made it; the runs are recorded in
 Open items, besides the routed stages above (each miss also stands in signoff/pending):
 
 - Detailed routing of the full block did not converge: passes of 45 minutes removed 8%
-  to 10% of the markers each, most of them end-of-line and spacing markers on M2 that
-  point at pin access between abutting cells. Every cell now keeps a free site on each
-  side. That placement met timing as before (+1.1 ps, run route_38e50b1), and it has not
-  been routed yet.
+  to 10% of the markers each. The markers crowd south of the lower bank row, where
+  hold, clock and skew buffers filled a 30 x 40 um area to 93% after the repairs
+  (runs/route_38e50b1.rst). Every cell now keeps a free site on its left, which placed
+  at +2.1 ps (run place_288f29d). The next run must also keep the density down after
+  hold repair, with fewer hold and skew buffers.
 - The port registers are clocked at 304 ps on average at SS, below the 320 to 350 ps
   window that the port budgets assume. The skew buffers of the clock stage aim at
   placement-estimated wires, and the tree came out earlier with global-route wires.
