@@ -190,7 +190,10 @@ repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 set cells_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin_ps
 puts "8_cts: [expr {[llength [$block getInsts]] - $cells_before}] hold buffers added"
-detailed_placement
+
+# Let legalization search twice as far as usual, because the rows between the upper bank
+# row and the stream pins fill up with port registers and their hold buffers.
+detailed_placement -max_displacement {1000 200}
 check_placement -verbose
 write_db $build_dir/8_cts_repaired.odb
 
