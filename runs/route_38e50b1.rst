@@ -148,4 +148,6 @@ The flow now keeps the free site on the left of each cell only, which still part
 pair of neighbours by one site at half the area. That placement (``place_288f29d``, 8
 threads) met +2.1 ps, hold +7.0 ps, 126,672 cells and 17,868 um2. Its clock stage
 failed to legalize 3 cells at the same place, and ``flow/cts.tcl`` now lets that
-legalization search twice as far.
+legalization search twice as far. With that (``cts_dd9121d``, 12 threads, 15 minutes) the
+clock stage legalized every cell, at setup -36.5 ps, TNS -897 ps, hold -15.9 ps at FF and
+149,534 cells, so the far moves cost 35 ps of setup against the unpadded tree.
