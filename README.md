@@ -22,8 +22,8 @@ RTL change needs a reason from a report, a review finding or a failing test, wri
 its commit. The block has been taken through the clock tree and global routing (run
 route_38e50b1), but detailed routing did not converge and was stopped, so there is no
 routed database, GDS or full `signoff run` yet. The block is flat, so flat timing across
-a hierarchy does not apply to it. Revision B exists as RTL and passes its testbench, but
-it has not been laid out.
+a hierarchy does not apply to it. Revision B passes the testbench as RTL, and its ECO stage has
+run only as a trial on the global-route database (runs/eco_trial.rst).
 
 ## Targets and measured results
 
@@ -49,7 +49,7 @@ Every figure names the commit and the run that made it; the runs are recorded in
 | static IR drop | at most 3% per rail | not measured | | open |
 | cell count | about 50,000 (estimate) | 121,525 synthesized, 154,353 after global-route repair | f7cf7af, route_38e50b1 | open: 2.4 times the estimate |
 | DRC, LVS, antennas | clean | not run | | open |
-| revision B (ECO) | same targets, 400 cells | RTL only: 12 of 12 bench runs, 10,317 cycles | f7cf7af, rtl_bench_mutants | open: not laid out |
+| revision B (ECO) | same targets, 400 cells | trial on the global-route database: 315 added, 0 moved, cones proved equal, new logic -148.2 ps at SS | 288f29d, eco_trial_288f29d | open: timing, no final database |
 
 Open items, besides the routed stages above (each miss also stands in signoff/pending):
 
@@ -75,6 +75,9 @@ Open items, besides the routed stages above (each miss also stands in signoff/pe
   it expects revision A's lockstep issue order.
 - Four mutants survive that, by reading the RTL, cannot change an output
   (runs/rtl_bench_mutants.rst).
+- Revision B's new logic misses setup by 148 ps in the trial, partly in the patch itself
+  (runs/eco_trial.rst), and its frozen check needs exceptions for the registers that the
+  arbiter's outputs feed and for the removed gates.
 - The hand-off views (`make views`) have been built only from the global-route database
   in a trial, since there is no final database. The Liberty models list the supply pins
   VDD and VSS as plain inputs.
@@ -110,7 +113,8 @@ floorplan check.
 
 Each stage is rerun when the content of its scripts or settings changes, not their dates,
 so a build folder that matches the checkout is reused. The own checks fail on a missing
-database or report. The revision B layout (`make eco`) is not in the flow yet.
+database or report. `make eco` builds revision B on revision A's final database (patch,
+synthesis, cone copy, routing, proof and finish), and has run only as a trial.
 
 ## Documents
 
