@@ -41,7 +41,7 @@ Every figure names the commit and the run that made it; the runs are recorded in
 | netlist against RTL and synthesis | equiv, rtl, gatesim | pass on the global-route netlist | 38e50b1, route_38e50b1 | open: not on a final netlist |
 | clock insertion delay | at most 350 ps at SS | 286.3 to 342.4 ps at flops, global-route wires | 38e50b1, route_38e50b1 | met before routing |
 | port registers' clock | 320 to 350 ps at SS | 249 of 266 outside, 289.7 to 339.3 ps | 38e50b1, route_38e50b1 | open |
-| outline and utilization | 1.5:1 at 52% | 1.500 at 51.9% (52.4% with the taps and ties of the floorplan database) | 38e50b1, route_38e50b1 | met at floorplan |
+| outline and utilization | 1.5:1 at 52% | 1.500 at 51.9% with the Liberty area of synthesis, 52.4% with the cells' LEF outlines (15,631 um2) | 38e50b1, route_38e50b1 | met at floorplan |
 | signal layers | M1 to M7 | M2 to M7 set, no signal on M8 or M9 | 38e50b1, route_38e50b1 | met before routing |
 | global-route overflow | 0 | 0 | 38e50b1, route_38e50b1 | met |
 | detailed-route violations | 0 | 43,657 when stopped (124,516 after the first pass) | 38e50b1, route_38e50b1 | open: density after repair |
