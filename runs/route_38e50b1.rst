@@ -150,4 +150,9 @@ threads) met +2.1 ps, hold +7.0 ps, 126,672 cells and 17,868 um2. Its clock stag
 failed to legalize 3 cells at the same place, and ``flow/cts.tcl`` now lets that
 legalization search twice as far. With that (``cts_dd9121d``, 12 threads, 15 minutes) the
 clock stage legalized every cell, at setup -36.5 ps, TNS -897 ps, hold -15.9 ps at FF and
-149,534 cells, so the far moves cost 35 ps of setup against the unpadded tree.
+149,534 cells, so the far moves cost 35 ps of setup against the unpadded tree. Its
+global route (``route_dd9121d``, 12 threads, 40 minutes with ten extra rounds) ended with
+10 overflow (M6 8, M4 2) at 34.4% of the resources, and before repair at setup
+-218.1 ps, TNS -45,242 ps and hold -44.6 ps, against -183.0 ps, -12,099 ps and -27.2 ps
+without padding. Its repair had not finished when these figures were taken. The padding
+alone makes timing worse and does not remove the crowding that the repairs cause.

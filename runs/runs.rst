@@ -21,5 +21,6 @@ route_38e50b1          38e50b1   detail route  --        --         --         -
 place_e25f61f          e25f61f   placement     +1.1      0          +6.9       --        --     17,867 um2   route_38e50b1.rst
 place_288f29d          288f29d   placement     +2.1      0          +7.0       --        --     17,868 um2   route_38e50b1.rst
 cts_dd9121d            dd9121d   clock tree    -36.5     -897       -15.9      --        --     20,845 um2   route_38e50b1.rst
+route_dd9121d          dd9121d   global route  -218.1    -45,242    -44.6      10        --     20,845 um2   route_38e50b1.rst
 eco_trial_288f29d      288f29d   ECO trial     -148.2    --         +11.1      --        --     --           eco_trial.rst
 =====================  ========  ============  ========  =========  =========  ========  =====  ===========  ==========================
