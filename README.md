@@ -57,8 +57,9 @@ Open items, besides the routed stages above (each miss also stands in signoff/pe
   to 10% of the markers each. The markers crowd south of the lower bank row, where
   hold, clock and skew buffers filled a 30 x 40 um area to 93% after the repairs
   (runs/route_38e50b1.rst). Every cell now keeps a free site on its left, which placed
-  at +2.1 ps (run place_288f29d). The next run must also keep the density down after
-  hold repair, with fewer hold and skew buffers.
+  at +2.1 ps (run place_288f29d) but reached global route at -218.1 ps before repair
+  (run route_dd9121d), worse than without it. The next run must keep the density down
+  after hold repair, with fewer hold and skew buffers.
 - The port registers are clocked at 304 ps on average at SS, below the 320 to 350 ps
   window that the port budgets assume. The skew buffers of the clock stage aim at
   placement-estimated wires, and the tree came out earlier with global-route wires.
