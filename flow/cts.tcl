@@ -176,6 +176,9 @@ foreach pass {1 2 3} {
     [lindex $leaves 0 1] [lindex $leaves end 1] $pass $skew_buffers]
 }
 
+# Visit each scan chain's flops leaf by leaf, now that the leaves are known.
+source flow/scan_reorder.tcl
+
 # Read the constraints again, now that port budgets can count from the built tree, and free
 # scan_en as the session setup does.
 set ::clock_tree_built 1
@@ -183,6 +186,9 @@ read_sdc $design_sdc_func
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
+
+# The reordered chains end on new flops, some far from their scan_out buffers: repair slew.
+repair_design
 
 # Repair setup, then hold, at the slow and fast corners together. What the hold buffers take
 # from setup is repaired on the global routes.

@@ -9,10 +9,11 @@ buffer_ports -inputs -outputs
 repair_design
 detailed_placement
 
-# repair setup at the slow corner, then hold at the fast corner
+# Repair setup at the slow corner. Hold waits for the clock tree: repaired here on ideal clocks,
+# it took 3,032 buffers in run route_38e50b1, most of them on shift paths that the chains'
+# reordering after the tree replaces.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin_ps
 detailed_placement
 optimize_mirroring
 check_placement -verbose
