@@ -457,8 +457,11 @@ The macros have a single, typical timing view, which is used at every corner. Th
 constraints derate those instances by 10% instead of 5%, and every slack on a path to
 or from a macro pin is an estimate until real memory views exist.
 
-Full scan uses 8 chains, stitched in placement order. The ASAP7 flow has no scan
-replacement step, so a script on the database swaps each DFFHQN for an SDFH. Register
+Full scan uses 8 chains, stitched by location at global placement, one band of the die
+each. Once the clock tree is built, each chain keeps its flops and ports but is
+reordered to visit them leaf by leaf, so that most shift paths share their whole clock
+path and need no hold buffer. The ASAP7 flow has no scan replacement step, so a script
+on the database swaps each DFFHQN for an SDFH. Register
 groups that hold still most cycles are clocked through ``chol_clock_gate``
 (ICGx*_ASAP7_75t), whose test enable is ``scan_en``, so every flop shifts in the
 shift mode.

@@ -79,6 +79,21 @@ proc scan_trace {block chain} {
   return [list $flops $head_net $tail_hop]
 }
 
+# Move a pin, named as the timing network names it, onto a net. The edit goes through the
+# timing network, which keeps it and the database in step for the repairs that follow.
+proc scan_move_pin {pin_name net} {
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL"} {
+    error "scan_reorder: no pin $pin_name"
+  }
+  set sta_net [sta::find_net [$net getName]]
+  if {$sta_net eq "NULL"} {
+    error "scan_reorder: no net [$net getName]"
+  }
+  sta::disconnect_pin_cmd $pin
+  sta::connect_pin_cmd [$pin instance] [$pin port] $sta_net
+}
+
 proc scan_distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
@@ -154,24 +169,23 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   # scan_out from the last flop's QN
   set previous $head_net
   foreach inst $order {
-    set si [$inst findITerm SI]
-    $si disconnect
-    $si connect $previous
+    scan_move_pin "[$inst getName]/SI" $previous
     set previous [[$inst findITerm QN] getNet]
   }
   # Move the scan_out port's own output buffer, not the first cell after the old last flop,
   # which may also feed functional loads.
   set port [$block findBTerm "scan_out\[$chain\]"]
-  set tail $port
+  set tail [$port getName]
+  set tail_net [$port getNet]
   foreach iterm [[$port getNet] getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isOutputSignal] && [scan_is_buffer $inst] && [llength [[$port getNet] getITerms]] == 1} {
-      set tail [$inst findITerm A]
+      set tail "[$inst getName]/A"
+      set tail_net [[$inst findITerm A] getNet]
     }
   }
-  if {[$tail getNet] ne $previous} {
-    $tail disconnect
-    $tail connect $previous
+  if {$tail_net ne $previous} {
+    scan_move_pin $tail $previous
   }
   puts "scan_reorder: chain $chain holds [llength $order] flops"
 }
@@ -187,9 +201,9 @@ while {$again} {
     set net [$output getNet]
     if {$net ne "NULL" && ([$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0
         || [llength [$net getITerms]] > 1)} continue
-    odb::dbInst_destroy $inst
+    sta::delete_instance_cmd [sta::find_instance [$inst getName]]
     if {$net ne "NULL"} {
-      odb::dbNet_destroy $net
+      sta::delete_net_cmd [sta::find_net [$net getName]]
     }
     incr removed
     set again 1
