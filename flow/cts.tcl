@@ -187,9 +187,6 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 
-# The reordered chains end on new flops, some far from their scan_out buffers: repair slew.
-repair_design
-
 # Repair setup, then hold, at the slow and fast corners together. What the hold buffers take
 # from setup is repaired on the global routes.
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
