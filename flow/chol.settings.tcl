@@ -110,7 +110,7 @@ set scan_excluded {u_reset_sync.*}
 # placement
 set place_density 0.60
 set arbiter_padding 2
-set cell_padding 1
+set cell_padding 0
 
 # clock tree: sinks a leaf buffer drives, and the largest leaf allowed once the revision B
 # flops join it

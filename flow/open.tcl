@@ -25,10 +25,10 @@ proc open_stage {odb} {
   read_db $odb
   read_sdc $design_sdc_func
 
-  # Keep a free site between neighbouring cells, because abutting cells left the detailed
-  # router's first pass with 124,516 violations, most of them end-of-line and spacing on M2.
-  # The site is kept on the left only: with one on each side, legalization after the clock
-  # tree's hold repair failed on 118 cells between the upper bank row and the stream pins.
+  # Padding of a free site left of every cell was tried against the detailed router's M2
+  # end-of-line and spacing markers. With the chains reordered after the tree, it left 1
+  # overflow and -178.1 ps of setup on the global routes against 0 and -126.3 ps without, so
+  # the settings keep it at zero.
   set_placement_padding -global -left $cell_padding -right 0
 
   # Free scan_en, so that repair buffers its tree and repairs hold on the shift paths. Its setup

@@ -26,15 +26,12 @@ puts "9_route: $overflow global route cells overflow"
 estimate_parasitics -global_routing
 report_stage 9_global_route
 
-# repair slew, setup and hold on the global routes, then route the moved cells again
-global_route -start_incremental
-
 # Delay the stream port registers into the 320 to 350 ps window of the neighbouring blocks'
 # trees. The tree's leaves were balanced on placement estimates, and on the global routes the
 # port registers of run route_38e50b1 were clocked at 289.7 to 339.3 ps. The window is judged
 # midway between early and late arrival at the slow corner; with derates of 0.95 and 1.05 that
-# is the late arrival divided by 1.05. Each pass puts one buffer in front of the port registers
-# of a leaf whose earliest register is below the window and whose latest has room for it.
+# is the late arrival divided by 1.05. The port registers of each leaf get as many buffers of
+# about 15 ps as bring the earliest into the window and keep the latest in it.
 source flow/port_registers.tcl
 port_register_clock_pins
 set port_cells [port_register_names $block]
@@ -42,35 +39,42 @@ puts "9_route: [llength $port_cells] port registers"
 set port_window_low_ps 325.0
 set port_window_high_ps 348.0
 set port_step_ps 15.0
+set groups {}
+foreach name $port_cells {
+  set pin [get_pins $name/CLK]
+  dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set port_steps {}
+set times {}
+dict for {net pins} $groups {
+  set mids {}
+  foreach pin $pins {
+    lappend mids [expr {[get_property $pin arrival_max_rise] / 1.05}]
+  }
+  lappend times {*}$mids
+  set low [tcl::mathfunc::min {*}$mids]
+  set high [tcl::mathfunc::max {*}$mids]
+  set steps [expr {int(ceil(($port_window_low_ps - $low) / $port_step_ps))}]
+  set room [expr {int(floor(($port_window_high_ps - $high) / $port_step_ps))}]
+  dict set port_steps $net [expr {max(0, min($steps, $room))}]
+}
+puts [format "9_route: %d port registers on %d leaves clocked at %.1f to %.1f ps" \
+  [llength $times] [dict size $groups] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+
+# repair slew, setup and hold on the global routes, then route the moved cells again
+global_route -start_incremental
+# Put the port registers' buffers in. They are placed through the legalizer, which must have
+# seen the rows first.
+detailed_placement
 set port_buffers 0
-foreach pass {1 2 3} {
-  estimate_parasitics -global_routing
-  set groups {}
-  foreach name $port_cells {
-    set pin [get_pins $name/CLK]
-    dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+dict for {net pins} $groups {
+  for {set step 0} {$step < [dict get $port_steps $net]} {incr step} {
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -load_pins $pins -buffer_name clkport_
+    incr port_buffers
   }
-  set inserted 0
-  set times {}
-  dict for {net pins} $groups {
-    set mids {}
-    foreach pin $pins {
-      lappend mids [expr {[get_property $pin arrival_max_rise] / 1.05}]
-    }
-    lappend times {*}$mids
-    set low [tcl::mathfunc::min {*}$mids]
-    set high [tcl::mathfunc::max {*}$mids]
-    if {$low < $port_window_low_ps && $high + $port_step_ps <= $port_window_high_ps} {
-      insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -load_pins $pins -buffer_name clkport_
-      incr inserted
-    }
-  }
-  incr port_buffers $inserted
-  puts [format "9_route: pass %d, %d port registers on %d leaves clocked at %.1f to %.1f ps, %d buffers added" \
-    $pass [llength $times] [dict size $groups] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $inserted]
-  if {$inserted == 0} break
 }
 puts "9_route: $port_buffers port register buffers in all"
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 set cells_before [llength [$block getInsts]]
