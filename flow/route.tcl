@@ -30,15 +30,16 @@ report_stage 9_global_route
 # trees. The tree's leaves were balanced on placement estimates, and on the global routes the
 # port registers of run route_38e50b1 were clocked at 289.7 to 339.3 ps. The window is judged
 # midway between early and late arrival at the slow corner; with derates of 0.95 and 1.05 that
-# is the late arrival divided by 1.05. The port registers of each leaf get as many buffers of
-# about 15 ps as bring the earliest into the window and keep the latest in it.
+# is the late arrival divided by 1.05. The port registers of each leaf get as many buffers as
+# bring the earliest into the window and keep the latest in it. Each BUFx8 adds about 20 ps: in
+# a trial on placement estimates, three moved a leaf from 293 to 355 ps.
 source flow/port_registers.tcl
 port_register_clock_pins
 set port_cells [port_register_names $block]
 puts "9_route: [llength $port_cells] port registers"
 set port_window_low_ps 325.0
 set port_window_high_ps 348.0
-set port_step_ps 15.0
+set port_step_ps 20.0
 set groups {}
 foreach name $port_cells {
   set pin [get_pins $name/CLK]
