@@ -93,10 +93,13 @@ result so far, and "to be run" where the run does not exist yet.
        the cell estimate nor the channels.
      - Hold repair is budgeted and the bank channels leave room for it.
      - Run route_38e50b1: hold repair added 3,032 buffers at placement, 14,857 after
-       the clock tree and 4,701 at global route, 22,590 in all, with hold at +7.8 ps
-       on global-route wires. That is over the budget, and the arbiter's neighbourhood
-       is at 62.0% cell density against a mean of 53.5% (both open). Channel density
-       on routed wires waits for a routed database
+       the clock tree and 4,701 at global route, 22,590 in all, 12,260 of them on
+       shift paths between clock leaves. Run route_d4637bf, with the chains reordered
+       by leaf after the tree and no hold repair on ideal clocks: 9,455 after the tree
+       and 251 at global route, 9,706 in all, within the budget, with hold at +6.8 ps on
+       global-route wires (met before routing). The arbiter's neighbourhood is at
+       59.4% cell density against a mean of 51.1% (open). Channel density on routed
+       wires waits for a routed database
    * - R10
      - low
      - A 235 x 155 um core gave 49.9% utilization, and at 52% the macro stack did not
