@@ -10,7 +10,7 @@ export QT_QPA_PLATFORM := offscreen
 BUILD := build/$(BLOCK)
 OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
 
-.PHONY: all bench model xcheck synth floorplan pins pdn scan global_place place congestion image check-floorplan ci bumps signoff \
+.PHONY: all bench model xcheck synth floorplan pins pdn scan global_place place congestion image image-final check-floorplan ci bumps signoff \
         clean
 
 all: place
@@ -89,6 +89,9 @@ congestion: $(BUILD)/7_place.odb
 image: $(BUILD)/7_place.odb
 	@$(OPENROAD) flow/image.tcl > $(BUILD)/image.log 2>&1 || { tail -20 $(BUILD)/image.log; exit 1; }
 	@echo "image: $(BUILD)/$(BLOCK)_place.png"
+image-final: $(BUILD)/final.gds
+	@$(OPENROAD) flow/image_final.tcl > $(BUILD)/image_final.log 2>&1 || { tail -20 $(BUILD)/image_final.log; exit 1; }
+	@echo "image-final: $(BUILD)/$(BLOCK)_final.png"
 
 # The floorplan check holds the placed database (PLACED) and the settings to the floorplan and scan targets.
 PLACED ?= $(BUILD)/7_place.odb
