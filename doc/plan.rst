@@ -263,8 +263,10 @@ issued    4            0              lane has issued its update of the oldest g
 
 At the end of a cycle in which a lane lost its bank, the pointer moves to the
 highest-ranked lane that lost, so that lane ranks first in the next cycle. The pointer
-stays put while no lane loses. The change is about 110 two-input gates and three flops
-after synthesis (242 ASAP7 cells), because the pointer's lane 0 flop drives nothing.
+stays put while no lane loses, and a lane that did not request its bank never counts as
+having lost it. The change adds three flops after synthesis, because the pointer's lane 0
+flop drives nothing, and the arbiter grows from 3,302 to 3,496 ASAP7 cells in the block's
+synthesis.
 The RTL change is the patch eco/chol_bank_arbiter.patch, which ``eco/apply.sh``
 applies to a copy of the frozen RTL.
 

@@ -1,6 +1,6 @@
 --- a/rtl/chol_bank_arbiter.sv
 +++ b/rtl/chol_bank_arbiter.sv
-@@ -90,60 +90,121 @@
+@@ -90,60 +90,142 @@
      end
    end
  
@@ -11,70 +11,86 @@
 +  // oldest group. No lane is then more than one group ahead, so every older update that a lane
 +  // could pass is at the head of a lane behind it, where the checks below can see it.
    logic [LANES-1:0] issued;
++  logic [LANES-1:0] pointer;
++  logic [LANES-1:0] pointer_next;
    logic [LANES-1:0] request;
 -  logic [LANES-1:0] claimed;
 +  logic [LANES-1:0] outranks [LANES];
++  logic [LANES-1:0] rival [LANES];
 +  logic [LANES-1:0] first;
    logic [LANES-1:0] lost;
    logic [LANES-1:0] owner;
++  logic [LANES-1:0] ready;
    logic [LANES-1:0] lane_issue;
    logic             group_complete;
-+  logic [LANES-1:0] pointer;
-+  logic [LANES-1:0] pointer_next;
  
 -  // The lowest requesting lane of a bank picks its entry. A higher lane shares it when it wants the
+-  // other half of that entry, and loses on another entry or on a word already requested.
 +  // Rank every lane still in the oldest group above every lane one group ahead, and order each
 +  // of the two sets from the pointer, so that of two updates of one word the older goes first.
-+  always_comb begin
-+    for (int lane = 0; lane < LANES; lane++) begin
-+      for (int other = 0; other < LANES; other++) begin
++  // Each pair is ranked once, and the other lane of the pair takes the inverse.
+   always_comb begin
+     for (int lane = 0; lane < LANES; lane++) begin
+-      request[lane] = head_valid[lane] && head_active[lane] && !issued[lane];
++      outranks[lane][lane] = 1'b0;
++      for (int other = 0; other < lane; other++) begin
 +        logic passed;
 +        passed = 1'b0;
-+        for (int step = 0; step < LANES; step++) begin
-+          if ((step > ((other < lane) ? other : lane)) && (step <= ((other < lane) ? lane : other))) begin
-+            passed = passed || pointer[step];
-+          end
++        for (int step = other + 1; step <= lane; step++) begin
++          passed = passed || pointer[step];
 +        end
-+        if (other == lane) begin
-+          outranks[lane][other] = 1'b0;
-+        end else if (issued[other] != issued[lane]) begin
++        if (issued[other] != issued[lane]) begin
 +          outranks[lane][other] = issued[lane];
 +        end else begin
-+          outranks[lane][other] = (other < lane) != passed;
++          outranks[lane][other] = !passed;
 +        end
++      end
++    end
++    for (int lane = 0; lane < LANES; lane++) begin
++      for (int other = lane + 1; other < LANES; other++) begin
++        outranks[lane][other] = !outranks[other][lane];
 +      end
 +    end
 +  end
 +
-+  // The first requesting lane of a bank picks its entry. A later lane shares it when it wants the
-   // other half of that entry, and loses on another entry or on a word already requested.
-   always_comb begin
-     for (int lane = 0; lane < LANES; lane++) begin
--      request[lane] = head_valid[lane] && head_active[lane] && !issued[lane];
++  // find the higher-ranked lanes that request the same bank
++  always_comb begin
++    for (int lane = 0; lane < LANES; lane++) begin
 +      request[lane] = head_valid[lane] && head_active[lane];
 +    end
 +    for (int lane = 0; lane < LANES; lane++) begin
-+      first[lane] = request[lane];
 +      for (int other = 0; other < LANES; other++) begin
-+        if (outranks[lane][other] && request[other] && (bank_of[other] == bank_of[lane])) begin
-+          first[lane] = 1'b0;
-+        end
++        rival[lane][other] = outranks[lane][other] && request[other] && (bank_of[other] == bank_of[lane]);
 +      end
++      first[lane] = request[lane] && !(|rival[lane]);
      end
++  end
++
++  // The first requesting lane of a bank picks its entry. A later lane shares it when it wants the
++  // other half of that entry, and loses on another entry or on a word already requested. Each term
++  // tests the rivals of the other lane itself rather than waiting for the first-lane results, which
++  // keeps a gate level off the path back to the scatter queues.
++  always_comb begin
      for (int lane = 0; lane < LANES; lane++) begin
        lost[lane] = 1'b0;
 -      claimed[lane] = 1'b0;
        for (int other = 0; other < LANES; other++) begin
 -        if ((other < lane) && request[other] && (bank_of[other] == bank_of[lane])) begin
 -          if (!claimed[lane] && (row_of[other] != row_of[lane])) begin
-+        if (outranks[lane][other] && request[other] && (bank_of[other] == bank_of[lane])) begin
-+          if (first[other] && (row_of[other] != row_of[lane])) begin
-             lost[lane] = 1'b1;
+-            lost[lane] = 1'b1;
++        logic leads;
++        leads = rival[lane][other] && (row_of[other] != row_of[lane]);
++        for (int third = 0; third < LANES; third++) begin
++          if ((third != lane) && (third != other)) begin
++            leads = leads && !rival[other][third];
            end
-           if ((row_of[other] == row_of[lane]) && (head_half[other] == head_half[lane])) begin
-             lost[lane] = 1'b1;
-           end
+-          if ((row_of[other] == row_of[lane]) && (head_half[other] == head_half[lane])) begin
+-            lost[lane] = 1'b1;
+-          end
 -          claimed[lane] = 1'b1;
++        end
++        if (leads || (rival[lane][other] && (row_of[other] == row_of[lane]) && (head_half[other] == head_half[lane]))) begin
++          lost[lane] = 1'b1;
          end
        end
      end
@@ -82,39 +98,49 @@
    end
  
 -  // issue the owners that are not held, move on when the whole group has issued
-+  // issue the owners that are not held, the lanes ahead only as the oldest group completes
++  // Issue the owners that are not held, the lanes ahead only as the oldest group completes. A lane
++  // ahead takes the other three lanes' results directly rather than the group's, for the same
++  // reason.
    always_comb begin
 -    lane_issue = abort ? '0 : (owner & ~hold);
 -    group_complete = !abort && (&head_valid) && (&(~head_active | issued | lane_issue));
 -    lane_pop = {LANES{group_complete}};
-+    group_complete = !abort;
 +    for (int lane = 0; lane < LANES; lane++) begin
-+      group_complete = group_complete
-+                       && (issued[lane] || (head_valid[lane] && (!head_active[lane] || (owner[lane] && !hold[lane]))));
++      ready[lane] = head_valid[lane] && !(head_active[lane] && (lost[lane] || hold[lane]));
 +    end
-+    lane_issue = abort ? '0 : (owner & ~hold & (~issued | {LANES{group_complete}}));
-+    lane_pop = abort ? '0 : (head_valid & (~head_active | lane_issue) & (~issued | {LANES{group_complete}}));
++    group_complete = !abort && (&(issued | ready));
++    for (int lane = 0; lane < LANES; lane++) begin
++      lane_pop[lane] = !abort && ready[lane];
++      for (int other = 0; other < LANES; other++) begin
++        if (other != lane) begin
++          lane_pop[lane] = lane_pop[lane] && (!issued[lane] || issued[other] || ready[other]);
++        end
++      end
++    end
++    lane_issue = lane_pop & head_active;
    end
  
++  // keep a lane ahead until its group completes, then only if it issued from the next group
    always_ff @(posedge clk) begin
 -    if (!rst_n || abort || group_complete) begin
 +    if (!rst_n || abort) begin
        issued <= '0;
-+    end else if (group_complete) begin
-+      issued <= issued & lane_pop;
      end else begin
 -      issued <= issued | lane_issue;
-+      issued <= issued | lane_pop;
++      for (int lane = 0; lane < LANES; lane++) begin
++        issued[lane] <= issued[lane] ? (!group_complete || ready[lane]) : (ready[lane] && !group_complete);
++      end
      end
    end
  
 -  // request the bank reads of stage I
-+  // move the pointer to the first lane that lost, and hold it while no lane loses
++  // Move the pointer to the highest-ranked requesting lane that lost, and hold it while no lane
++  // loses. A lane without a request loses nothing, whatever its head holds.
 +  always_comb begin
 +    pointer_next = pointer;
-+    if (|lost) begin
++    if (|(lost & request)) begin
 +      for (int lane = 0; lane < LANES; lane++) begin
-+        pointer_next[lane] = lost[lane] && !(|(lost & outranks[lane]));
++        pointer_next[lane] = lost[lane] && request[lane] && !(|(lost & request & outranks[lane]));
 +      end
 +    end
 +  end
@@ -140,7 +166,7 @@
      end
      read_bank = head_bank;
      read_row = head_row;
-@@ -229,4 +290,12 @@
+@@ -229,4 +311,12 @@
      end
    end
  
