@@ -49,3 +49,37 @@ against revision A's 428 ps, so a fresh revision B would likely miss the path fr
 The rest comes from the new cells loading revision A's nets, where buffering stopped on
 nets marked dont_touch. Either the patch must take ``lane_pop`` off the full ranking, or
 the ECO must be allowed a wider timing repair.
+
+Second trial, with the shortened patch
+--------------------------------------
+
+Run ``eco_trial_ddfba0c`` ran the same stage with the patch of commit ddfba0c, 2 threads,
+on a copy of the same global-route database. As in the first trial, the placement part of
+the frozen check ran without the placement padding of the later settings, because the
+database was placed without it.
+
+=========================================  =============================================
+Figure                                     Result
+=========================================  =============================================
+arbiter worst path in the block's          457.3 ps (revision A 427.6 ps, first patch
+synthesis (ABC, SS)                        528.2 ps)
+cells added                                332 (3 flops), 0 hold buffers
+revision A cells removed                   147
+cells moved                                0
+setup of the new logic at SS               -81.9 ps placed, -9.5 ps after repair
+whole block, same estimate                 WNS -9.5 ps, TNS -57 ps (revision A on the
+                                           same database -9.3 ps, -47.8 ps)
+hold of the new logic                      +22.6 ps
+testbench on revision B                    12 of 12 runs pass
+``signoff run ... --only frozen,goals``    frozen passes 10 of 10 with the new
+                                           exceptions, and fails logic (148) and
+                                           placement (147) without them
+=========================================  =============================================
+
+The worst new end point is the read clock gate enable of bank 2, at -9.5 ps against
++44.3 ps in revision A. In synthesis that path is only about 5 ps slower than in revision
+A, so most of the loss comes from the placement and repair of the new cells. The removed
+gates are listed by name in the frozen check's exceptions, so the list must be made again
+from the stage's removed-cell report once the stage runs on revision A's final database.
+The goal ``supernode_cycles_x_pes`` had no figure in that run, because the bench was left
+out.

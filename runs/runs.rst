@@ -23,6 +23,7 @@ place_288f29d          288f29d   placement     +2.1      0          +7.0       -
 cts_dd9121d            dd9121d   clock tree    -36.5     -897       -15.9      --        --     20,845 um2   route_38e50b1.rst
 route_dd9121d          dd9121d   global route  -218.1    -45,242    -44.6      10        --     20,845 um2   route_38e50b1.rst
 eco_trial_288f29d      288f29d   ECO trial     -148.2    --         +11.1      --        --     --           eco_trial.rst
+eco_trial_ddfba0c      ddfba0c   ECO trial     -9.5      -57        +22.6      --        --     --           eco_trial.rst
 route_pad_d4637bf      d4637bf   GR no repair  -178.1    -19,251    -19.6      1         --     20,188 um2   route_d4637bf.rst
 route_d4637bf          d4637bf   clock tree    +0.2      0          -2.3       --        --     20,156 um2   route_d4637bf.rst
 route_d4637bf          d4637bf   global route  -7.6      -23        +6.8       0         --     20,220 um2   route_d4637bf.rst
