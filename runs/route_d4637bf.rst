@@ -47,3 +47,32 @@ Global routing on M2 to M7 ended with no overflow at 30.6% of the routing resour
 (M2 46.9%, M3 40.0%, M4 37.3%, M5 18.8%, M6 27.9%, M7 5.3%). Before the port-register
 step, the port registers were clocked at 297.6 to 329.3 ps on the global routes, and 47
 buffers went in front of them.
+
+Detailed routing
+----------------
+
+The router's first pass took 43 minutes and left 112,716 violations, against 124,516 in
+run route_38e50b1. The run was then stopped, because at the earlier run's rate of about
+10% fewer markers a pass it could not converge in the time left, and the cores went to
+the next trials.
+
+==============  =====  =====  =====  =====  =====  =====  =====  =====  =====
+Marker          M1     M2     V2     M3     V3     M4     V4     M5     M6
+==============  =====  =====  =====  =====  =====  =====  =====  =====  =====
+eolKeepOut      0      16645  0      4325   0      5050   0      1175   197
+Metal Spacing   577    2535   0      8270   0      8542   0      2940   588
+Short           0      6803   331    3006   74     3273   117    1368   424
+Rect Only       0      6051   0      2521   0      8141   0      7835   400
+Recheck         19     6167   0      4353   0      1523   0      422    121
+EOL             0      3282   0      1185   0      774    0      145    34
+CutSpcTbl       0      0      0      0      1666   0      1412   169    0
+==============  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+The table leaves out the M7, V1, V5 and V6 columns and the corner and NS Metal rows, which
+hold fewer than 400 markers together. The routing itself is not short of tracks: global
+routing used 30.6% of them. A map of cell density in 10 um bins of the global-route
+database puts 12 of the 488 open bins over 85%, all south of the lower bank row
+between x = 60 and 110 um and y = 20 and 60 um. That area is 82.6% full, and of its
+cells 1,528 belong to the clock tree (881 skew buffers) and 767 are hold buffers, beside
+the registers of the array's two strips. The next placement must therefore spend fewer
+cells on skew and hold there.
