@@ -65,11 +65,11 @@ Short           0      6803   331    3006   74     3273   117    1368   424
 Rect Only       0      6051   0      2521   0      8141   0      7835   400
 Recheck         19     6167   0      4353   0      1523   0      422    121
 EOL             0      3282   0      1185   0      774    0      145    34
-CutSpcTbl       0      0      0      0      1666   0      1412   169    0
+CutSpcTbl       0      0      0      0      1666   0      1412   0      0
 ==============  =====  =====  =====  =====  =====  =====  =====  =====  =====
 
-The table leaves out the M7, V1, V5 and V6 columns and the corner and NS Metal rows, which
-hold fewer than 400 markers together. The routing itself is not short of tracks: global
+The table leaves out the V1, V5, V6 and M7 columns and the Corner Spacing and NS Metal
+rows, which hold 425 markers together. The routing itself is not short of tracks: global
 routing used 30.6% of them. A map of cell density in 10 um bins of the global-route
 database puts 12 of the 488 open bins over 85%, all south of the lower bank row
 between x = 60 and 110 um and y = 20 and 60 um. That area is 82.6% full, and of its
