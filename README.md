@@ -19,9 +19,9 @@ cells in red. Its global route and first routing are in runs/route_38e50b1.rst.
 The block is **not signed off**. The RTL is frozen at commit f7cf7af with 15,393 um2 of
 synthesized cells, which keeps the outline of 277.02 x 184.68 um at 51.9%. From then on an
 RTL change needs a reason from a report, a review finding or a failing test, written in
-its commit. The block has been taken through the clock tree and global routing (run
-route_38e50b1), but detailed routing did not converge and was stopped, so there is no
-routed database, GDS or full `signoff run` yet. The block is flat, so flat timing across
+its commit. The block has been taken through the clock tree and global routing (runs
+route_38e50b1 and route_d4637bf), but detailed routing has not converged in either run
+and was stopped, so there is no routed database, GDS or full `signoff run` yet. The block is flat, so flat timing across
 a hierarchy does not apply to it. Revision B passes the testbench as RTL, and its ECO stage has
 run only as a trial on the global-route database (runs/eco_trial.rst).
 
@@ -35,38 +35,40 @@ Every figure names the commit and the run that made it; the runs are recorded in
 | top-level testbench, 12 runs | all pass | 12 of 12 | 3847565, ci_3847565 | met at RTL |
 | coverage, lines and branches | 90% | 98.9% and 98.4% | d53056e, func_check | met at RTL |
 | mutants caught, all and control | 26 of 30, 14 of 20 | bars met, 4 survivors argued unreachable | 3847565, ci_3847565 | met at RTL |
-| setup at SS, 900 MHz, OCV | WNS >= 0 signed off | -58.5 ps, TNS -1,001 ps, global-route wires | 38e50b1, route_38e50b1 | open: not routed |
-| hold at SS and FF | >= 0 signed off | +7.8 ps, global-route wires | 38e50b1, route_38e50b1 | open: not routed |
+| setup at SS, 900 MHz, OCV | WNS >= 0 signed off | -7.6 ps, TNS -23 ps, global-route wires | d4637bf, route_d4637bf | open: not routed |
+| hold at SS and FF | >= 0 signed off | +6.8 ps, global-route wires | d4637bf, route_d4637bf | open: not routed |
+| hold buffers (review finding R9) | 3,000 to 15,000 | 9,706 (9,455 after the tree, 251 at global route) | d4637bf, route_d4637bf | met before routing |
 | port budgets and constraints, both modes | sdc, constrained, exceptions | pass (early run on the placed block) | 38e50b1, route_38e50b1 | met before routing |
 | netlist against RTL and synthesis | equiv, rtl, gatesim | pass on the global-route netlist | 38e50b1, route_38e50b1 | open: not on a final netlist |
 | clock insertion delay | at most 350 ps at SS | 286.3 to 342.4 ps at flops, global-route wires | 38e50b1, route_38e50b1 | met before routing |
 | port registers' clock | 320 to 350 ps at SS | 249 of 266 outside, 289.7 to 339.3 ps | 38e50b1, route_38e50b1 | open |
 | outline and utilization | 1.5:1 at 52% | 1.500 at 51.9% with the Liberty area of synthesis, 52.4% with the cells' LEF outlines (15,631 um2) | 38e50b1, route_38e50b1 | met at floorplan |
 | signal layers | M1 to M7 | M2 to M7 set, no signal on M8 or M9 | 38e50b1, route_38e50b1 | met before routing |
-| global-route overflow | 0 | 0 | 38e50b1, route_38e50b1 | met |
-| detailed-route violations | 0 | 43,657 when stopped (124,516 after the first pass) | 38e50b1, route_38e50b1 | open: density after repair |
+| global-route overflow | 0 | 0 | d4637bf, route_d4637bf | met |
+| detailed-route violations | 0 | 112,716 after the first pass, then stopped (route_38e50b1: 124,516, and 43,657 after three and a half passes) | d4637bf, route_d4637bf | open: density after repair |
 | SLVT share | at most 25% | 5.1% (7,931 of 154,353) after global-route repair | 38e50b1, route_38e50b1 | met before routing |
 | static IR drop | at most 3% per rail | not measured | | open |
-| cell count | about 50,000 (estimate) | 121,525 synthesized, 154,353 after global-route repair | f7cf7af, route_38e50b1 | open: 2.4 times the estimate |
+| cell count | about 50,000 (estimate) | 121,525 synthesized, 141,180 after global-route repair | f7cf7af, route_d4637bf | open: 2.4 times the estimate |
+| revision B room | arbiter's neighbourhood below mean density | 59.4% against a mean of 51.1% (`scripts/check_eco_room.tcl` on the global-route database) | d4637bf, route_d4637bf | open |
 | DRC, LVS, antennas | clean | not run | | open |
-| revision B (ECO) | same targets, 400 cells | trial on the global-route database: 315 added, 0 moved, cones proved equal, new logic -148.2 ps at SS | 288f29d, eco_trial_288f29d | open: timing, no final database |
+| revision B (ECO) | same targets, 400 cells | trial on a global-route database: 332 added, 0 moved, cones proved equal, new logic -9.5 ps at SS, frozen check 10 of 10 | ddfba0c, eco_trial_ddfba0c | open: timing, no final database |
 
 Open items, besides the routed stages above (each miss also stands in signoff/pending):
 
-- Detailed routing of the full block did not converge: passes of 45 minutes removed 8%
-  to 10% of the markers each. The markers crowd south of the lower bank row, where
-  hold, clock and skew buffers filled a 30 x 40 um area to 93% after the repairs
-  (runs/route_38e50b1.rst). Every cell now keeps a free site on its left, which placed
-  at +2.1 ps (run place_288f29d) but reached global route at -218.1 ps before repair
-  (run route_dd9121d), worse than without it. The next run must keep the density down
-  after hold repair, with fewer hold and skew buffers.
-- The port registers are clocked at 304 ps on average at SS, below the 320 to 350 ps
-  window that the port budgets assume. The skew buffers of the clock stage aim at
-  placement-estimated wires, and the tree came out earlier with global-route wires.
-- The bank arbiter's neighbourhood is at 62.0% cell density against a mean of 53.5%,
-  not below the mean as the revision B room check asks.
-- Hold repair added 22,590 buffers, 15% of the cells and more than the 3,000 to 15,000
-  that review finding R9 expected.
+- Detailed routing of the full block has not converged. In run route_38e50b1, passes of
+  45 minutes removed 8% to 10% of the markers each. Run route_d4637bf reordered the scan
+  chains by clock leaf after the tree, which cut the hold buffers from 22,590 to 9,706
+  and the cells from 154,353 to 141,180, but its first routing pass still left 112,716
+  markers. They follow cell density, not track use (30.6% of the tracks): the area
+  south of the lower bank row is 82.6% full, and a third of its cells are skew, clock
+  and hold buffers (runs/route_d4637bf.rst). Padding every cell by a site made global
+  routing worse in both runs that tried it and is off.
+- The port registers were clocked at 304 ps on average at SS in run route_38e50b1, below
+  the 320 to 350 ps window that the port budgets assume. The global-route stage now puts
+  buffers in front of early port registers (47 in run route_d4637bf), which the own
+  check has not yet measured on a routed database.
+- The bank arbiter's neighbourhood is above the mean cell density (59.4% against 51.1%),
+  not below it as the revision B room check asks.
 - The `m_axis_tready` input reaches its 133 registers through three logic levels, not
   one.
 - The cell count is 2.4 times the 50,000-cell estimate. `ARRAY_COLS` stays at 2, the only
@@ -76,9 +78,11 @@ Open items, besides the routed stages above (each miss also stands in signoff/pe
   it expects revision A's lockstep issue order.
 - Four mutants survive that, by reading the RTL, cannot change an output
   (runs/rtl_bench_mutants.rst).
-- Revision B's new logic misses setup by 148 ps in the trial, partly in the patch itself
-  (runs/eco_trial.rst), and its frozen check needs exceptions for the registers that the
-  arbiter's outputs feed and for the removed gates.
+- Revision B's new logic misses setup by 9.5 ps in the second trial, at the read clock
+  gate enable of bank 2, mostly from the placement and repair of the new cells
+  (runs/eco_trial.rst). The frozen check lists the revision A gates that the ECO removes
+  by name, so the list must be made again from the stage's removed-cell report once it
+  runs on revision A's final database.
 - The hand-off views (`make views`) have been built only from the global-route database
   in a trial, since there is no final database. The Liberty models list the supply pins
   VDD and VSS as plain inputs.
@@ -107,6 +111,7 @@ floorplan check.
 | `make synth`, `make floorplan`, `make place` | flow stages, each saving a database in build/chol/ |
 | `make congestion`, `make image` | global route of the placed block and its picture |
 | `make cts`, `make route`, `make finish` | clock tree, global and detailed routing, fill, GDS and parasitics |
+| `make image-final` | picture of the routed block, build/chol/chol_final.png |
 | `make signoff` | the block to GDS, then `signoff run signoff/chol.toml` and the own checks |
 | `make signoff-scripts` | the own checks alone: insertion delay in both modes, Vt share, port registers' clock, outline and layers, revision B room, scan shift simulation and the four-state reset simulation |
 | `make views` | LEF, Liberty at SS, TT and FF, netlist, SPEF, GDS and SDC in build/chol/views/ |
