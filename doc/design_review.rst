@@ -34,7 +34,8 @@ result so far, and "to be run" where the run does not exist yet.
        well, so 16 scan ports without delays are unconstrained there.
      - Scan ports carry delays against core_clk in func and scan_clk in shift.
      - ``signoff run --early`` on the placed block, both modes (passes in CI). The
-       full run in both modes waits for a routed database (run route_38e50b1)
+       full run in both modes waits for a routed database (runs route_38e50b1 and
+       route_d4637bf)
    * - R3
      - medium
      - Two copies of one 1,024-entry map hold only 17 supernodes with r = 60, and
@@ -171,4 +172,4 @@ result so far, and "to be run" where the run does not exist yet.
        1,159 with the split multiplexer on the first two-row cut (2,642 without),
        runs/placement.rst. After the clock tree the global route has no overflow, but
        detailed routing was stopped unconverged at 43,657 violations (run
-       route_38e50b1, open)
+       route_38e50b1) and after a first pass with 112,716 (run route_d4637bf, open)
