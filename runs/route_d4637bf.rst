@@ -76,3 +76,34 @@ between x = 60 and 110 um and y = 20 and 60 um. That area is 82.6% full, and of 
 cells 1,528 belong to the clock tree (881 skew buffers) and 767 are hold buffers, beside
 the registers of the array's two strips. The next placement must therefore spend fewer
 cells on skew and hold there.
+
+Trials on the same placement
+----------------------------
+
+Two changes were tried from the placement of this run, each through the clock tree and
+global routing with 7 or 8 threads, in scratch copies of the repository that differ from
+commit 0077519 only as stated.
+
+=========================  ==============================  ==============================
+Figure                     ``cts_hb_bufx4``                ``cts_hb``
+=========================  ==============================  ==============================
+change                     HB delay cells allowed in hold  HB delay cells allowed in hold
+                           repair; skew buffers BUFx4      repair
+hold buffers, tree         4,491                           4,528
+leaves late, after skew    337.8 to 381.9 ps               337.8 to 366.1 ps
+clock tree                 -4.8 ps, hold +1.5 ps,          -0.6 ps, hold -2.1 ps,
+                           135,691 cells                   135,728 cells, 19,929 um2
+global route               0 overflow, -165.9 ps,          0 overflow, -119.3 ps,
+                           TNS -18,497 ps                  TNS -8,867 ps, hold +1.0 ps
+global-route repair        stopped by GRT-0228 (an edge    -25.7 ps, TNS -1,706 ps, hold
+                           usage of 65,534) during         +5.6 ps, 136,110 cells,
+                           incremental routing             19,985 um2, 126 hold buffers
+=========================  ==============================  ==============================
+
+The HB cells halve the hold buffers, but the area south of the lower bank row stays
+82.3% full (11 bins over 85%), because the clock tree, not hold repair, adds most of the
+cells there: at global placement the area is 57% to 59% full, after placement 61%, and
+after the tree 82%, with 881 skew buffers among the array strips' 2,251 registers. BUFx4
+skew buffers put the latest leaves 16 ps further over the insertion limit. A third copy
+with ``-balance_levels`` on the tree builder gave a clock tree identical to the first
+column's and was stopped. Neither change is in the committed flow yet.
