@@ -27,4 +27,6 @@ eco_trial_ddfba0c      ddfba0c   ECO trial     -9.5      -57        +22.6      -
 route_pad_d4637bf      d4637bf   GR no repair  -178.1    -19,251    -19.6      1         --     20,188 um2   route_d4637bf.rst
 route_d4637bf          d4637bf   clock tree    +0.2      0          -2.3       --        --     20,156 um2   route_d4637bf.rst
 route_d4637bf          d4637bf   global route  -7.6      -23        +6.8       0         --     20,220 um2   route_d4637bf.rst
+cts_hb_bufx4           0077519   GR no repair  -165.9    -18,497    --         0         --     --           route_d4637bf.rst
+cts_hb                 0077519   global route  -25.7     -1,706     +5.6       0         --     19,985 um2   route_d4637bf.rst
 =====================  ========  ============  ========  =========  =========  ========  =====  ===========  ==========================
