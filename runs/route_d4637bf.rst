@@ -107,3 +107,13 @@ after the tree 82%, with 881 skew buffers among the array strips' 2,251 register
 skew buffers put the latest leaves 16 ps further over the insertion limit. A third copy
 with ``-balance_levels`` on the tree builder gave a clock tree identical to the first
 column's and was stopped. Neither change is in the committed flow yet.
+
+Three more copies changed only the clock tree stage, on 4 threads, and were judged after
+the tree. Without skew buffers (``cts_no_skew``) the leaves stay 259.8 to 362.6 ps late,
+hold repair adds 13,231 buffers for 4,498 end points, and the tree ends at setup +1.1 ps,
+hold +1.4 ps, 140,207 cells and 19,693 um2, so the cell count is the same as with skew
+buffers, but the area south of the lower bank row is 74.3% full instead of 82.4%. Without
+sink clustering the leaves spread from 337.9 to 481.3 ps after the skew passes and hold
+was left at -44.8 ps. Register padding at global placement (3 sites each side of every
+scan flop) left that area at 57% to 59% after global placement, as before, and was
+stopped. A copy with sink clusters of 30 was stopped before its result.
