@@ -117,3 +117,14 @@ sink clustering the leaves spread from 337.9 to 481.3 ps after the skew passes a
 was left at -44.8 ps. Register padding at global placement (3 sites each side of every
 scan flop) left that area at 57% to 59% after global placement, as before, and was
 stopped. A copy with sink clusters of 30 was stopped before its result.
+
+The last copy (``cts_no_skew_hb``) combined both: no skew buffers and HB cells in hold
+repair. Its tree was the smallest, with 5,277 hold buffers, setup +1.0 ps, hold +1.5 ps,
+132,253 cells and 19,268 um2. On the global routes, though, the 100 ps between early and
+late leaves cost setup: 1 overflow and -209.6 ps, TNS -16,080 ps before repair, against
+-126.3 ps with skew buffers. The port registers were clocked at 280.6 to 359.6 ps there.
+Its repair stopped with the same GRT-0228 error as ``cts_hb_bufx4``, during incremental
+routing. The committed flow therefore keeps the skew buffers and the plain hold buffers of
+run route_d4637bf, and the next run must find the cells south of the lower bank row
+another way, for example by keeping the skew buffers out of that area or by sharing one
+delay between neighbouring early leaves.

@@ -30,4 +30,5 @@ route_d4637bf          d4637bf   global route  -7.6      -23        +6.8       0
 cts_hb_bufx4           0077519   GR no repair  -165.9    -18,497    --         0         --     --           route_d4637bf.rst
 cts_hb                 0077519   global route  -25.7     -1,706     +5.6       0         --     19,985 um2   route_d4637bf.rst
 cts_no_skew            0077519   clock tree    +1.1      0          +1.4       --        --     19,693 um2   route_d4637bf.rst
+cts_no_skew_hb         0077519   GR no repair  -209.6    -16,080    -14.0      1         --     19,268 um2   route_d4637bf.rst
 =====================  ========  ============  ========  =========  =========  ========  =====  ===========  ==========================
