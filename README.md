@@ -64,8 +64,8 @@ Open items, besides the routed stages above (each miss also stands in signoff/pe
   and hold buffers (runs/route_d4637bf.rst). Padding every cell by a site made global
   routing worse in both runs that tried it and is off. Trials of the clock stage on the
   same placement (HB delay cells for hold, no skew buffers, both) are in the same record.
-  HB cells halved the hold buffers but left that area as full, and without skew buffers
-  setup on the global routes was 83 ps worse. Two of the trials stopped in global-route
+  HB cells halved the hold buffers but left that area as full, and with HB cells and no
+  skew buffers setup on the global routes was 83 ps worse. Two of the trials stopped in global-route
   repair on an edge-usage error of the router (GRT-0228).
 - The port registers were clocked at 304 ps on average at SS in run route_38e50b1, below
   the 320 to 350 ps window that the port budgets assume. The global-route stage now puts
