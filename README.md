@@ -60,7 +60,7 @@ Open items, besides the routed stages above (each miss also stands in signoff/pe
   chains by clock leaf after the tree, which cut the hold buffers from 22,590 to 9,706
   and the cells from 154,353 to 141,180, but its first routing pass still left 112,716
   markers. They follow cell density, not track use (30.6% of the tracks): the area
-  south of the lower bank row is 82.6% full, and a third of its cells are skew, clock
+  south of the lower bank row is 82.6% full, and a quarter of its cells are skew, clock
   and hold buffers (runs/route_d4637bf.rst). Padding every cell by a site made global
   routing worse in both runs that tried it and is off. Trials of the clock stage on the
   same placement (HB delay cells for hold, no skew buffers, both) are in the same record.
