@@ -128,3 +128,8 @@ routing. The committed flow therefore keeps the skew buffers and the plain hold 
 run route_d4637bf, and the next run must find the cells south of the lower bank row
 another way, for example by keeping the skew buffers out of that area or by sharing one
 delay between neighbouring early leaves.
+
+A first routing pass alone on the repaired global routes of ``cts_hb``, on 14 threads,
+left 109,337 violations in 36 minutes, against 112,716 for run route_d4637bf on 12
+threads. Halving the hold buffers with HB cells therefore removes only 3% of the markers,
+which again points at the clock tree's cells south of the lower bank row.
