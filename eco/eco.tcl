@@ -418,7 +418,8 @@ if {[info exists ::env(ECO_TRIAL)]} {
 set_thread_count 12
 for {set attempt 1} {1} {incr attempt} {
   set router_log ""
-  set router [list detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1]
+  set router [list detailed_route -output_drc $build_dir/reports/eco_drc.rpt \
+    -droute_end_iter $route_last_pass -verbose 1]
   if {![catch {tee -variable router_log $router} message]} {
     break
   }
@@ -445,7 +446,7 @@ set rounds 0
 while {[check_antennas] && $rounds < 3} {
   repair_antennas -jumper_only -iterations 5 -ratio_margin 20
   set_thread_count 12
-  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter $route_last_pass -verbose 1
   set_thread_count $::env(THREADS)
   incr rounds
 }

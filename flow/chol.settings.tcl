@@ -101,10 +101,11 @@ set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 set layer_adjustment 0.25
 set congestion_iterations 5
-# Detailed routing passes. The router has not converged on this block (runs route_38e50b1
-# and route_d4637bf), so the first full pass stops after its first pass and takes the
-# markers that remain into the sign-off run, where they stand as misses.
-set route_passes 1
+# The last detailed-routing pass, counted from 0, so that 1 runs two passes. The router has
+# not converged on this block (runs route_38e50b1 and route_d4637bf), so the first full pass
+# stops after two passes and takes the markers that remain into the sign-off run, where
+# they stand as misses.
+set route_last_pass 1
 
 # scan
 set scan_chains 8
