@@ -64,7 +64,9 @@ if {[llength $arbiter] > 0} {
   set region_macros 0.0
   set all_cells 0.0
   set all_macros 0.0
+  # Fill is left out, since the ECO's cells take its place.
   foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
     set box [$inst getBBox]
     set area [expr {[um [$box getDX]] * [um [$box getDY]]}]
     set overlap_x [expr {max(0, min([$box xMax], $rx1) - max([$box xMin], $rx0))}]
