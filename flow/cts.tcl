@@ -160,20 +160,89 @@ set skew_target_ps 362.0
 set skew_step_ps 20.0
 set skew_buffers 0
 set_propagated_clock [all_clocks]
+
+# Return the clock net at the input of the cell that drives a clock net, or "" at the root.
+proc clock_parent_net {net} {
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction==output"] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[string match BUF* $master]} {
+      return [get_nets -of_objects [get_pins [get_full_name $cell]/A]]
+    } elseif {[string match ICG* $master]} {
+      return [get_nets -of_objects [get_pins [get_full_name $cell]/CLK]]
+    }
+  }
+  return ""
+}
+
+# A delay that every leaf below a net can take goes in once, at that net, ahead of all its
+# loads, with buffers of the net's own driver. What is left goes in at each leaf. The
+# macros' own buffers count as leaves that take no delay, so that each macro keeps its lead
+# on the flops around it.
 foreach pass {1 2 3} {
   estimate_parasitics -placement
   set leaves [lsort -real -index 1 [leaf_latencies]]
+  set need {}
+  set depth {}
+  set below {}
+  set leaf_nets {}
   foreach leaf $leaves {
     lassign $leaf net latency pins
-    set steps [expr {int(($skew_target_ps - $latency - 5.0) / $skew_step_ps)}]
+    set name [get_full_name $net]
+    lappend leaf_nets $name
+    dict set need $name [expr {max(0, int(($skew_target_ps - $latency - 5.0) / $skew_step_ps))}]
+  }
+  foreach net [get_nets -quiet clknet_macro_*] {
+    dict set need [get_full_name $net] 0
+    lappend leaf_nets [get_full_name $net]
+  }
+  foreach name $leaf_nets {
+    set chain [list $name]
+    set net [clock_parent_net [get_nets $name]]
+    while {$net ne ""} {
+      set chain [linsert $chain 0 [get_full_name $net]]
+      set net [clock_parent_net $net]
+    }
+    set level 0
+    foreach node $chain {
+      dict set depth $node $level
+      dict lappend below $node $name
+      incr level
+    }
+  }
+  set shared 0
+  foreach node [lsort -command {apply {{a b} {expr {[dict get $::depth $a] - [dict get $::depth $b]}}}} [dict keys $below]] {
+    set steps [tcl::mathfunc::min {*}[lmap name [dict get $below $node] {dict get $need $name}]]
+    if {$steps <= 0} continue
+    set net [get_nets $node]
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    set cell_type BUFx8_ASAP7_75t_SL
+    if {[llength $driver] == 1 && [string match BUF* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      set cell_type [get_property [get_cells -of_objects $driver] ref_name]
+    }
+    for {set step 0} {$step < $steps} {incr step} {
+      insert_buffer -buffer_cell $cell_type -load_pins $loads -buffer_name clkskew_
+      incr skew_buffers
+      if {$node ni $leaf_nets} {incr shared}
+    }
+    foreach name [dict get $below $node] {
+      dict incr need $name [expr {-$steps}]
+    }
+  }
+  # A leaf that also feeds a macro's buffer or other leaves takes the rest in front of its
+  # own flops only.
+  foreach leaf $leaves {
+    lassign $leaf net latency pins
+    set steps [dict get $need [get_full_name $net]]
     for {set step 0} {$step < $steps} {incr step} {
       insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -load_pins $pins -buffer_name clkskew_
       incr skew_buffers
     }
   }
   detailed_placement
-  puts [format "8_cts: leaves from %.1f to %.1f ps late before pass %d, %d skew buffers in all" \
-    [lindex $leaves 0 1] [lindex $leaves end 1] $pass $skew_buffers]
+  puts [format "8_cts: leaves from %.1f to %.1f ps late before pass %d, %d skew buffers in all, %d above the leaves" \
+    [lindex $leaves 0 1] [lindex $leaves end 1] $pass $skew_buffers $shared]
 }
 
 # Visit each scan chain's flops leaf by leaf, now that the leaves are known.
