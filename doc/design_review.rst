@@ -33,9 +33,10 @@ result so far, and "to be run" where the run does not exist yet.
      - The stitched chains load from ``scan_in`` and drive ``scan_out`` in func as
        well, so 16 scan ports without delays are unconstrained there.
      - Scan ports carry delays against core_clk in func and scan_clk in shift.
-     - ``signoff run --early`` on the placed block, both modes (passes in CI). The
-       full run in both modes waits for a routed database (runs route_38e50b1 and
-       route_d4637bf)
+     - ``signoff run --early`` on the placed block, both modes (passes in CI). Full
+       run on the routed block of run full_a50b073 in both modes: sdc, constrained and
+       exceptions pass, and the scan ports are timed in both; the slack misses there
+       (setup at SS, hold at FF) are the block's, not the scan ports'
    * - R3
      - medium
      - Two copies of one 1,024-entry map hold only 17 supernodes with r = 60, and
@@ -98,9 +99,11 @@ result so far, and "to be run" where the run does not exist yet.
        shift paths between clock leaves. Run route_d4637bf, with the chains reordered
        by leaf after the tree and no hold repair on ideal clocks: 9,455 after the tree
        and 251 at global route, 9,706 in all, within the budget, with hold at +6.8 ps on
-       global-route wires (met before routing). The arbiter's neighbourhood is at
-       59.4% cell density against a mean of 51.1% (open). Channel density on routed
-       wires waits for a routed database
+       global-route wires (met before routing), and 9,706 in the final block of run
+       full_a50b073. The arbiter's neighbourhood is at 59.4% cell density against a
+       mean of 51.1% on the final database (open). On the routed wires the densest
+       area is south of the lower bank row, not the bank channels: 37% of the 45,286
+       routing markers lie there (open)
    * - R10
      - low
      - A 235 x 155 um core gave 49.9% utilization, and at 52% the macro stack did not
@@ -108,7 +111,8 @@ result so far, and "to be run" where the run does not exist yet.
      - The bands abut (151.2 um), and the outline follows the measured cell area at
        RTL freeze.
      - Floorplan check in CI and ``scripts/check_outline.tcl``: 51.9% with the
-       15,393 um2 of the frozen RTL and 1.500 (pass, run route_38e50b1)
+       15,393 um2 of the frozen RTL and 1.500 (pass, run route_38e50b1; pass on the
+       final database of run full_a50b073, with signals on M2 to M7 only)
    * - R11
      - low
      - m = 90 left one spare word, so aligned pairs or reciprocals kept in the banks
