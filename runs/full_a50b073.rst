@@ -53,7 +53,9 @@ Sign-off run
 ``signoff run signoff/chol.toml -j 12 --record`` (signoff 1.6d) took 48 minutes and ended
 in SIGNOFF FAIL. Six checks failed only because their rows in signoff/pending no longer
 had a miss under them (structure, antenna, power, corners, parasitics, record); those rows
-are removed. The misses:
+are removed. The run read the earlier pending list, so the reasons in brackets in its
+output are the earlier ones; runs/signoff_full_a50b073.txt is an excerpt of that output.
+The misses:
 
 ============  ===============================================================================
 Check         Miss
