@@ -34,8 +34,8 @@ result so far, and "to be run" where the run does not exist yet.
        well, so 16 scan ports without delays are unconstrained there.
      - Scan ports carry delays against core_clk in func and scan_clk in shift.
      - ``signoff run --early`` on the placed block, both modes (passes in CI). Full
-       run on the routed block of run full_a50b073 in both modes: sdc, constrained and
-       exceptions pass, and the scan ports are timed in both; the slack misses there
+       runs on the routed blocks of runs full_a50b073 and full_cf5392d in both modes: sdc,
+       constrained and exceptions pass, and the scan ports are timed in both; the slack misses there
        (setup at SS, hold at FF) are the block's, not the scan ports'
    * - R3
      - medium
@@ -99,11 +99,12 @@ result so far, and "to be run" where the run does not exist yet.
        shift paths between clock leaves. Run route_d4637bf, with the chains reordered
        by leaf after the tree and no hold repair on ideal clocks: 9,455 after the tree
        and 251 at global route, 9,706 in all, within the budget, with hold at +6.8 ps on
-       global-route wires (met before routing), and 9,706 in the final block of run
-       full_a50b073. The arbiter's neighbourhood is at 59.4% cell density against a
-       mean of 51.1% on the final database (open). On the routed wires the densest
-       area is south of the lower bank row, not the bank channels: 37% of the 45,286
-       routing markers lie there (open)
+       global-route wires (met before routing), 9,706 in the final block of run
+       full_a50b073 and 9,418 in that of run full_cf5392d. The arbiter's neighbourhood
+       is at 58.0% cell density against a mean of 49.8% on the final database of run
+       full_cf5392d (open). On the routed wires the densest area is south of the lower
+       bank row, not the bank channels: a third of the 27,770 routing markers of run
+       full_cf5392d lie there (open)
    * - R10
      - low
      - A 235 x 155 um core gave 49.9% utilization, and at 52% the macro stack did not
@@ -112,7 +113,8 @@ result so far, and "to be run" where the run does not exist yet.
        RTL freeze.
      - Floorplan check in CI and ``scripts/check_outline.tcl``: 51.9% with the
        15,393 um2 of the frozen RTL and 1.500 (pass, run route_38e50b1; pass on the
-       final database of run full_a50b073, with signals on M2 to M7 only)
+       final databases of runs full_a50b073 and full_cf5392d, with signals on M2 to M7
+       only)
    * - R11
      - low
      - m = 90 left one spare word, so aligned pairs or reciprocals kept in the banks

@@ -118,7 +118,7 @@ Findings
 Picture
 -------
 
-runs/chol_final.png is the final database drawn by ``make image-final`` (commit a50b073,
+runs/chol_final_a50b073.png is the final database drawn by ``make image-final`` (commit a50b073,
 this run), reduced to 700 pixels and 64 colours. Signal wires are drawn over the cells;
 the supply nets are hidden.
 
@@ -138,7 +138,8 @@ Both start from run route_d4637bf's placement. The clock tree and global routing
   repair and -33.2 ps, TNS -168 ps, hold +4.5 ps after it, at the read enables of the
   panel banks. The port registers were clocked at 296.0 to 337.1 ps before their 46
   buffers. The first routing pass left 81,907 violations (112,716). The change is in
-  ``flow/cts.tcl`` from commit cf5392d.
+  ``flow/cts.tcl`` from commit cf5392d, and the run went on to the second full pass,
+  run full_cf5392d (runs/full_cf5392d.rst).
 - ``cts_small_tree``: the same, with BUFx12f as the root buffer (which the tree builder
   also used inside the clock gates' trees) and BUFx8 as the tree and cluster buffer. Area
   after the tree 19,210 um2, the area south of the lower bank row at 73.0%, and the port

@@ -4,7 +4,7 @@ Runs
 Each row is one run that decided something. Timing is at SS unless noted; hold is the
 worst hold slack of the run's corners. A dash means that the stage did not produce the
 figure. runs/signoff.csv is generated: ``signoff run signoff/chol.toml --record`` writes it,
-and it holds the figures of the last full sign-off run, full_a50b073.
+and it holds the figures of the last full sign-off run, full_cf5392d.
 
 =====================  ========  ============  ========  =========  =========  ========  =====  ===========  ==========================
 Run                    Commit    Stage         WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC    Cell area    Record
@@ -34,9 +34,10 @@ cts_no_skew            0077519   clock tree    +1.1      0          +1.4       -
 cts_no_skew_hb         0077519   GR no repair  -209.6    -16,080    -14.0      1         --     19,268 um2   route_d4637bf.rst
 full_a50b073           a50b073   detail route  -7.6      -23        +5.4       --        45286  20,220 um2   full_a50b073.rst
 full_a50b073           a50b073   final         -100.5    -6,595     -11.0      --        45750  20,220 um2   full_a50b073.rst
-route_cf5392d          cf5392d   clock tree    -4.3      -4         -1.9       --        --     19,630 um2   full_a50b073.rst
-route_cf5392d          cf5392d   global route  -33.2     -168       +4.5       0         --     19,691 um2   full_a50b073.rst
-route_cf5392d          cf5392d   route pass 0  --        --         --         --        81907  19,691 um2   full_a50b073.rst
+full_cf5392d           cf5392d   clock tree    -4.3      -4         -1.9       --        --     19,630 um2   full_cf5392d.rst
+full_cf5392d           cf5392d   global route  -33.2     -168       +4.5       0         --     19,691 um2   full_cf5392d.rst
+full_cf5392d           cf5392d   detail route  -33.2     -168       +2.6       --        27770  19,691 um2   full_cf5392d.rst
+full_cf5392d           cf5392d   final         -91.0     -5,385     -14.9      --        28222  19,691 um2   full_cf5392d.rst
 cts_small_tree         cf5392d   clock tree    -3.0      -6         -0.7       --        --     19,210 um2   full_a50b073.rst
 cts_small_tree         cf5392d   global route  -46.7     -90        -5.4       10        --     19,270 um2   full_a50b073.rst
 =====================  ========  ============  ========  =========  =========  ========  =====  ===========  ==========================
