@@ -119,11 +119,11 @@ Open items, besides the routed stages above (each miss also stands in signoff/pe
   (runs/eco_trial.rst). The frozen check lists the revision A gates that the ECO removes
   by name, so the list must be made again from the stage's removed-cell report once it
   runs on revision A's final database.
-- The hand-off views were built only from the final database of run full_a50b073, one corner
+- The hand-off views were built from the final database of run full_cf5392d, one corner
   a session, by the commands of `make views` run one by one (the build folder held that
-  run's databases without make's input records). The models' own timing: setup -95.2 ps
-  at SS, hold -11.0 ps at FF, +1.5 ps at TT. They carry the first pass's misses and are
-  not for hand-off. The Liberty models list the supply pins VDD and VSS as plain inputs.
+  run's databases without make's input records). The models' own timing: setup -91.0 ps
+  at SS, hold -14.9 ps at FF and -0.9 ps at TT. They carry the pass's misses and are not
+  for hand-off. The Liberty models list the supply pins VDD and VSS as plain inputs.
 
 ## Using the repository
 
