@@ -40,7 +40,7 @@ $(ECO_BUILD)/synth.odb: $(ECO_BUILD)/synth.v $(ECO_BUILD)/inputs/netlist.sha256
 
 # The logic, placement and routing ECO on revision A's final database, then the proof that
 # the arbiter's cones equal revision B's. A failed proof removes the routed database.
-$(ECO_BUILD)/9_route.odb: $(ECO_START_TARGET) $(ECO_BUILD)/synth.odb $(ECO_BUILD)/inputs/eco.sha256
+$(ECO_BUILD)/9_post_route.odb: $(ECO_START_TARGET) $(ECO_BUILD)/synth.odb $(ECO_BUILD)/inputs/eco.sha256
 	@echo "== eco"
 	@BUILD_DIR=$(ECO_BUILD) ECO_START=$(ECO_START) $(OPENROAD) eco/eco.tcl > $(ECO_BUILD)/eco.log 2>&1 \
 	  || { tail -40 $(ECO_BUILD)/eco.log; exit 1; }
@@ -51,7 +51,7 @@ $(ECO_BUILD)/9_route.odb: $(ECO_START_TARGET) $(ECO_BUILD)/synth.odb $(ECO_BUILD
 	@grep "^eco_equiv:" $(ECO_BUILD)/equiv.log
 
 # fill, final database, DEF, netlist, GDS and parasitics of revision B
-$(ECO_BUILD)/final.gds: $(ECO_BUILD)/9_route.odb $(ECO_BUILD)/inputs/finish.sha256
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/9_post_route.odb $(ECO_BUILD)/inputs/finish.sha256
 	@echo "== eco finish"
 	@BUILD_DIR=$(ECO_BUILD) $(OPENROAD) flow/finish.tcl > $(ECO_BUILD)/finish.log 2>&1 \
 	  || { tail -40 $(ECO_BUILD)/finish.log; exit 1; }

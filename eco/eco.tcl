@@ -419,7 +419,7 @@ set_thread_count 12
 for {set attempt 1} {1} {incr attempt} {
   set router_log ""
   set router [list detailed_route -output_drc $build_dir/reports/eco_drc.rpt \
-    -droute_end_iter $route_last_pass -verbose 1]
+    {*}$route_pass_options -verbose 1]
   if {![catch {tee -variable router_log $router} message]} {
     break
   }
@@ -446,7 +446,7 @@ set rounds 0
 while {[check_antennas] && $rounds < 3} {
   repair_antennas -jumper_only -iterations 5 -ratio_margin 20
   set_thread_count 12
-  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter $route_last_pass -verbose 1
+  detailed_route -output_drc $build_dir/reports/eco_drc.rpt {*}$route_pass_options -verbose 1
   set_thread_count $::env(THREADS)
   incr rounds
 }
@@ -478,4 +478,5 @@ foreach corner {slow fast} {
     [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
     [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
 }
-write_db $build_dir/9_route.odb
+# The routed ECO takes the place of the repaired routed database that the fill stage reads.
+write_db $build_dir/9_post_route.odb

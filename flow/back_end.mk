@@ -4,7 +4,7 @@
 # the command line moves every database of the back end.
 export BUILD_DIR := $(BUILD)
 
-.PHONY: cts route finish signoff-scripts
+.PHONY: cts route post_route finish signoff-scripts
 
 # clock tree and routing
 cts: $(BUILD)/8_cts.odb
@@ -18,10 +18,16 @@ $(BUILD)/9_global_route.odb: $(BUILD)/8_cts.odb $(BUILD)/inputs/route.sha256
 $(BUILD)/9_route.odb: $(BUILD)/9_global_route.odb $(BUILD)/inputs/detail_route.sha256
 	$(call stage,detail_route)
 
+# repair on the extracted routes, with incremental routing
+post_route: $(BUILD)/9_post_route.odb
+	@echo "post_route: $<"
+$(BUILD)/9_post_route.odb: $(BUILD)/9_route.odb $(BUILD)/inputs/post_route.sha256
+	$(call stage,post_route)
+
 # fill, final database, DEF, netlist, GDS and parasitics
 finish: $(BUILD)/final.gds
 	@echo "finish: $(BUILD)/final.odb, $(BUILD)/final.def and $<"
-$(BUILD)/final.gds: $(BUILD)/9_route.odb $(BUILD)/inputs/finish.sha256
+$(BUILD)/final.gds: $(BUILD)/9_post_route.odb $(BUILD)/inputs/finish.sha256
 	$(call stage,finish)
 	@grep -E "^final:" $(BUILD)/finish.log
 

@@ -96,16 +96,27 @@ set pdn_m7_pitch 10.8
 set pdn_mesh_width 1.6
 set pdn_mesh_pitch 25.0
 
+# wire model: the platform's signal wire values times these, measured against extraction
+set wire_resistance_scale 1.05
+set wire_capacitance_scale 1.15
+
 # routing layers
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 set layer_adjustment 0.25
 set congestion_iterations 5
-# The last detailed-routing pass, counted from 0, so that 1 runs two passes. The router has
-# not converged on this block (runs route_38e50b1 and route_d4637bf), so the first full pass
-# stops after two passes and takes the markers that remain into the sign-off run, where
-# they stand as misses.
-set route_last_pass 1
+# Detailed routing runs to convergence. A trial may stop it after pass ROUTE_LAST_PASS
+# (counted from 0, so 1 runs two passes); the signed-off flow never does.
+set route_pass_options {}
+if {[info exists ::env(ROUTE_LAST_PASS)]} {
+  set route_pass_options [list -droute_end_iter $::env(ROUTE_LAST_PASS)]
+}
+
+# repair on the extracted routes: margins in percent for slew and load, in ps for timing
+set post_route_slew_margin 10
+set post_route_cap_margin 10
+set post_route_setup_margin_ps 10
+set post_route_hold_margin_ps 5
 
 # scan
 set scan_chains 8
@@ -120,6 +131,9 @@ set cell_padding 0
 # clock tree: sinks a leaf buffer drives, and the largest leaf allowed once the revision B
 # flops join it
 set cts_sink_cluster 20
+# The tree builder gives the root buffer to every trunk buffer, those of the clock gates'
+# subtrees too. BUFx24 there filled the array's rows with clock cells (run full_cf5392d).
+set cts_root_buffer BUFx16f_ASAP7_75t_SL
 set leaf_fanout_limit 24
 set setup_margin_ps 0
 set hold_margin_ps 10

@@ -36,7 +36,7 @@ puts "8_cts: [llength $macro_clock_pins] macro clock pins taken off clk"
 # own, and with its default clusters of up to 168 um the gates' clock pins spread over 150 ps,
 # so the gates are clustered like the flops.
 clock_tree_synthesis \
-  -root_buf BUFx24_ASAP7_75t_SL \
+  -root_buf $cts_root_buffer \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
   -sink_clustering_enable \
   -sink_clustering_size $cts_sink_cluster \
@@ -307,4 +307,5 @@ foreach corner {slow fast} {
     [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
     [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
 }
+report_density $build_dir/reports/density_cts.txt
 write_db $build_dir/8_cts.odb

@@ -23,7 +23,7 @@ set_thread_count 12
 detailed_route \
   -output_drc $build_dir/reports/route_drc.rpt \
   -drc_report_iter_step 5 \
-  -droute_end_iter $route_last_pass \
+  {*}$route_pass_options \
   -verbose 1
 set_thread_count $::env(THREADS)
 
@@ -33,7 +33,7 @@ while {[check_antennas] && $rounds < 3} {
   repair_antennas -jumper_only -iterations 5 -ratio_margin 20
   detailed_route \
     -output_drc $build_dir/reports/route_drc.rpt \
-    -droute_end_iter $route_last_pass \
+    {*}$route_pass_options \
     -verbose 1
   incr rounds
 }

@@ -6,7 +6,7 @@ if {[info exists ::env(BUILD_DIR)]} {
   file mkdir $build_dir/reports
 }
 set ::clock_tree_built 1
-open_stage $build_dir/9_route.odb
+open_stage $build_dir/9_post_route.odb
 set block [ord::get_db_block]
 set_wire_rc -clock -layer M5
 

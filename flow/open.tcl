@@ -19,6 +19,24 @@ foreach corner {slow fast} {
   }
 }
 
+# Scale the platform's signal wire values to what extraction reads on this block. On the
+# routes of run full_cf5392d, two-pin wires of 20 to 100 um had 18 to 23% more delay
+# extracted than on global-route estimates, and a 95 um net 17% more capacitance.
+proc scale_wire_rc {} {
+  global platform_dir wire_resistance_scale wire_capacitance_scale
+  set stream [open $platform_dir/setRC.tcl]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^set_layer_rc -layer (M[0-9]) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+      set_layer_rc -layer $layer -resistance [expr {$resistance * $wire_resistance_scale}] \
+        -capacitance [expr {$capacitance * $wire_capacitance_scale}]
+    } elseif {[regexp {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $line -> resistance capacitance]} {
+      set_wire_rc -signal -resistance [expr {$resistance * $wire_resistance_scale}] \
+        -capacitance [expr {$capacitance * $wire_capacitance_scale}]
+    }
+  }
+  close $stream
+}
+
 # Open a stage's database with its constraints, wire models and cell restrictions.
 proc open_stage {odb} {
   global platform_dir design_sdc_func dont_use_cells signal_layers clock_layers layer_adjustment cell_padding
@@ -36,6 +54,7 @@ proc open_stage {odb} {
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
   source $platform_dir/setRC.tcl
+  scale_wire_rc
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
   set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
   foreach pattern $dont_use_cells {
@@ -44,3 +63,4 @@ proc open_stage {odb} {
 }
 
 source flow/report.tcl
+source flow/density.tcl

@@ -25,4 +25,5 @@ check_power_grid -net VSS
 
 estimate_parasitics -placement
 report_stage 7_place
+report_density $build_dir/reports/density_place.txt
 write_db $build_dir/7_place.odb

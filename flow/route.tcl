@@ -87,4 +87,5 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build_d
 global_connect
 estimate_parasitics -global_routing
 report_stage 9_global_repair
+report_density $build_dir/reports/density_global_route.txt
 write_db $build_dir/9_global_route.odb

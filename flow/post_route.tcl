@@ -1,0 +1,98 @@
+# Repair on the extracted routes
+
+source flow/open.tcl
+if {[info exists ::env(BUILD_DIR)]} {
+  set build_dir $::env(BUILD_DIR)
+  file mkdir $build_dir/reports
+}
+set ::clock_tree_built 1
+open_stage $build_dir/9_route.odb
+set block [ord::get_db_block]
+set_wire_rc -clock -layer M5
+file delete -force $build_dir/reports/post_route_drc.rpt
+
+# Extract the routed wires, the way the sign-off run does, and read them into each corner.
+proc extract_routes {spef} {
+  global platform_dir
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+# The nets that the repair makes are timed on global-route estimates until they are routed,
+# so those estimates are set up first and the extracted wires read over them.
+estimate_parasitics -global_routing
+extract_routes $build_dir/9_route.spef
+report_stage 9_post_route_before
+
+# note each cell's master and place, to find the nets that the repair touches
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# repair slew and load, then setup, then hold, on the extracted wires
+global_route -start_incremental
+repair_design -slew_margin $post_route_slew_margin -cap_margin $post_route_cap_margin
+repair_timing -setup -setup_margin $post_route_setup_margin_ps -repair_tns 100
+repair_timing -hold -hold_margin $post_route_hold_margin_ps -setup_margin $post_route_setup_margin_ps
+detailed_placement
+check_placement -verbose
+
+# Route again every net of a cell that is new, resized or moved. The other nets keep
+# their wires.
+set touched {}
+set added 0
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+    incr changed
+  } else {
+    incr added
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getId] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "9_post_route: $added cells added, $changed resized or moved, [dict size $touched] nets to route again"
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_post_route.rpt
+global_connect
+
+# Route at the thread count of the first detailed route, whose result depends on it.
+set_thread_count 12
+detailed_route -output_drc $build_dir/reports/post_route_drc.rpt -drc_report_iter_step 5 -verbose 1 {*}$route_pass_options
+set_thread_count $::env(THREADS)
+
+# count the router's remaining markers
+set markers 0
+if {[file exists $build_dir/reports/post_route_drc.rpt]} {
+  set report [open $build_dir/reports/post_route_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+}
+puts "9_post_route: $markers routing markers left"
+
+# time the repaired block on its extracted wires
+extract_routes $build_dir/9_post_route.spef
+report_stage 9_post_route
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  puts [format "9_post_route: %s corner, setup WNS %.1f ps, TNS %.0f ps, hold WNS %.1f ps" $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+}
+write_db $build_dir/9_post_route.odb
