@@ -36,7 +36,12 @@ module chol_array
   output logic [127:0]     ub_wr_data
 );
 
-  localparam int SLOTS = FMA_LATENCY;
+  // Tiles of a group and slots of the ring. At 2 x 1 each column of a tile takes its own
+  // slot, and the ring of six slots needs a loop stage in each PE.
+  localparam int GROUP_TILES = (ARRAY_COLS == 2) ? FMA_LATENCY : (FMA_LATENCY + 1) / 2;
+  localparam int SLOTS = GROUP_TILES * 2 / ARRAY_COLS;
+  localparam int LOOP_STAGES = SLOTS - FMA_LATENCY;
+  localparam logic [5:0] GROUP_SPAN = 6'(GROUP_TILES);
   localparam int STREAM_DEPTH = 8;
   localparam int WRITE_DEPTH = 8;
   localparam int STRIP_WORDS = MAX_PIVOTS;
@@ -66,11 +71,11 @@ module chol_array
 
   // tiles run together, one per slot
   typedef struct packed {
-    logic [SLOTS-1:0][4:0] row;
-    logic [SLOTS-1:0][4:0] column;
-    logic [2:0]            count;
-    logic                  first_column_done;
-    logic                  last;
+    logic [GROUP_TILES-1:0][4:0] row;
+    logic [GROUP_TILES-1:0][4:0] column;
+    logic [2:0]                  count;
+    logic                        first_column_done;
+    logic                        last;
   } group_t;
 
   typedef struct packed {
@@ -83,6 +88,7 @@ module chol_array
     logic [10:0] address;
     logic [1:0]  mask;
     logic        last;
+    logic        odd;
   } result_tag_t;
 
   // port 1 tags: kind (strip or start value), strip slot or column, word or slot
@@ -109,9 +115,9 @@ module chol_array
     logic [5:0]   offset;
     first_span = pairs_below - start.row;
     second_span = pairs_below - start.column - 6'd1;
-    offset = 6'd5 - first_span;
-    if (first_span > 6'd5) begin
-      after.row = start.row + 6'd5;
+    offset = GROUP_SPAN - first_span;
+    if (first_span > GROUP_SPAN) begin
+      after.row = start.row + GROUP_SPAN;
       after.column = start.column;
     end else if (!update) begin
       after.row = 6'd0;
@@ -135,13 +141,13 @@ module chol_array
     logic [5:0]          second_span;
     logic [5:0]          total;
     logic [5:0]          offset;
-    logic [SLOTS*5-1:0]  rows;
-    logic [SLOTS*5-1:0]  columns;
+    logic [GROUP_TILES*5-1:0] rows;
+    logic [GROUP_TILES*5-1:0] columns;
     first_span = pairs_below - start.row;
     second_span = update ? (pairs_below - start.column - 6'd1) : 6'd0;
     total = first_span + second_span;
-    group.count = (total < 6'd5) ? total[2:0] : 3'd5;
-    for (int i = 0; i < SLOTS; i++) begin
+    group.count = (total < GROUP_SPAN) ? total[2:0] : GROUP_SPAN[2:0];
+    for (int i = 0; i < GROUP_TILES; i++) begin
       offset = 6'(i) - first_span;
       if (6'(i) < first_span) begin
         rows[5*i +: 5] = 5'(start.row + 6'(i));
@@ -153,11 +159,12 @@ module chol_array
     end
     group.row = rows;
     group.column = columns;
-    group.first_column_done = first_span <= 6'd5;
+    group.first_column_done = first_span <= GROUP_SPAN;
     if (update) begin
-      group.last = (first_span <= 6'd5) && (6'd5 - first_span >= second_span) && (start.column + 6'd2 >= pairs_below);
+      group.last = (first_span <= GROUP_SPAN) && (GROUP_SPAN - first_span >= second_span)
+                   && (start.column + 6'd2 >= pairs_below);
     end else begin
-      group.last = (first_span <= 6'd5) && (start.column + 6'd1 == pivot_pairs);
+      group.last = (first_span <= GROUP_SPAN) && (start.column + 6'd1 == pivot_pairs);
     end
     return group;
   endfunction
@@ -318,9 +325,9 @@ module chol_array
   logic [63:0]     inverse_store [2];
 
   // start values of each slot and column, flag 2i + c
-  logic [2*SLOTS-1:0] start_valid;
-  logic [2*SLOTS-1:0] start_pending;
-  logic [63:0]        start_word [SLOTS][2];
+  logic [2*GROUP_TILES-1:0] start_valid;
+  logic [2*GROUP_TILES-1:0] start_pending;
+  logic [63:0]              start_word [GROUP_TILES][2];
 
   // operand stream queue
   logic [3:0]  stream_available;
@@ -354,9 +361,13 @@ module chol_array
 
   logic [5:0] cand_step;
   logic [2:0] cand_slot;
-  logic [2*SLOTS-1:0] alive;
-  logic [SLOTS*5-1:0] issue_rows;
-  logic [SLOTS*5-1:0] issue_columns;
+  logic       cand_phase;
+  logic       cand_last_phase;
+  logic [2:0] cand_ring;
+  logic       cand_half;
+  logic [SLOTS*ARRAY_COLS-1:0] alive;
+  logic [GROUP_TILES*5-1:0]    issue_rows;
+  logic [GROUP_TILES*5-1:0]    issue_columns;
 
   logic [4:0] issue_pair;
   logic [5:0] pair_column;
@@ -368,6 +379,7 @@ module chol_array
   logic [4:0] cand_word;
   logic       need_stream;
   logic       need_write;
+  logic       issue_write;
   logic       strip_ready;
   logic       start_ready;
   logic       issue_ok;
@@ -388,6 +400,21 @@ module chol_array
   assign cand_word = (!update && cand_step == pair_column + 6'd1) ? pair_column[4:0] : cand_step[4:0];
   assign need_stream = update || (cand_step < pair_column);
   assign need_write = !update && ((cand_step == pair_column) || (issue_second && cand_step == pair_column + 6'd2));
+
+  // At 2 x 1 a tile step issues its odd column first and its even column in the next slot,
+  // so that the odd column's neighbour step finds the even result in the multiply-add's own
+  // result register.
+  if (ARRAY_COLS == 2) begin : g_issue_two
+    assign cand_last_phase = 1'b1;
+    assign cand_ring = cand_slot;
+    assign cand_half = 1'b0;
+    assign issue_write = need_write;
+  end else begin : g_issue_one
+    assign cand_last_phase = cand_phase;
+    assign cand_ring = {cand_slot[1:0], cand_phase};
+    assign cand_half = ~cand_phase;
+    assign issue_write = need_write && (cand_half == (cand_step != pair_column));
+  end
 
   // A strip slot that already loads the column two ahead still holds the words this group
   // has not passed, because the loader stays behind the issue step.
@@ -412,12 +439,12 @@ module chol_array
   assign cand_start_valid = start_valid[2*cand_slot +: 2];
   assign start_ready = (cand_step != 6'd0) || (cand_start_valid[0] && (cand_start_valid[1] || !issue_second));
 
-  assign issue_ok = active && !phase_start && cursor_valid[CURSOR_ISSUE] && (cand_slot == ring)
+  assign issue_ok = active && !phase_start && cursor_valid[CURSOR_ISSUE] && (cand_ring == ring)
                     && (!need_stream || stream_available != 4'd0) && strip_ready && start_ready
-                    && (!need_write || write_credit != 4'd0);
+                    && (!issue_write || write_credit != 4'd0);
   assign last_slot = (cand_slot + 3'd1 == cursor_group[CURSOR_ISSUE].count);
   assign last_step = (cand_step + 6'd1 == issue_steps);
-  assign cursor_advance[CURSOR_ISSUE] = issue_ok && last_slot && last_step;
+  assign cursor_advance[CURSOR_ISSUE] = issue_ok && last_slot && last_step && cand_last_phase;
 
   // work of each column for the candidate
   logic [2:0] cand_op_even;
@@ -462,15 +489,36 @@ module chol_array
     end
   end
 
+  // work of each PE column for the issuing slot
+  logic [ARRAY_COLS-1:0][2:0] issue_op;
+  logic [ARRAY_COLS-1:0]      issue_alive;
+  logic [1:0]                 issue_result;
+
+  if (ARRAY_COLS == 2) begin : g_work_two
+    assign issue_op = {cand_op_odd, cand_op_even};
+    assign issue_alive = cand_alive;
+    assign issue_result = cand_result;
+  end else begin : g_work_one
+    assign issue_op = cand_half ? cand_op_odd : cand_op_even;
+    assign issue_alive = cand_alive[cand_half];
+    logic other_half;
+
+    assign other_half = ((cand_result == RESULT_WRITE_EVEN) && cand_half) || ((cand_result == RESULT_WRITE_ODD) && !cand_half);
+    assign issue_result = other_half ? RESULT_NONE : cand_result;
+  end
+
   // advance the candidate
   always_ff @(posedge clk) begin
     if (!rst_n || abort || phase_start) begin
       cand_step <= 6'd0;
       cand_slot <= 3'd0;
+      cand_phase <= 1'b0;
     end else if (issue_ok) begin
-      if (!last_slot) begin
+      cand_phase <= !cand_last_phase;
+      if (cand_last_phase && !last_slot) begin
         cand_slot <= cand_slot + 3'd1;
-      end else begin
+      end
+      if (cand_last_phase && last_slot) begin
         cand_slot <= 3'd0;
         cand_step <= last_step ? 6'd0 : cand_step + 6'd1;
       end
@@ -483,8 +531,8 @@ module chol_array
       alive <= '0;
     end else if (issue_ok) begin
       for (int slot = 0; slot < SLOTS; slot++) begin
-        if (cand_slot == 3'(slot)) begin
-          alive[2*slot +: 2] <= cand_alive;
+        if (cand_ring == 3'(slot)) begin
+          alive[ARRAY_COLS*slot +: ARRAY_COLS] <= issue_alive;
         end
       end
     end
@@ -492,8 +540,9 @@ module chol_array
 
   // ---------------------------------------------------------------- operand stage
 
-  logic [1:0][2:0] operand_op;
+  logic [ARRAY_COLS-1:0][2:0] operand_op;
   logic [2:0]      operand_slot;
+  logic            operand_half;
   logic            operand_from_start;
   logic [4:0]      operand_word;
   logic            operand_strip;
@@ -503,33 +552,37 @@ module chol_array
   logic [6:0]      operand_column;
   logic [1:0]      operand_mask;
   logic            operand_last;
-  logic [1:0]      ring_alive;
+  logic [ARRAY_COLS-1:0] ring_alive;
+  logic [2:0]            ring_tile;
+  logic                  ring_half;
 
-  assign ring_alive = alive[2*ring +: 2];
+  assign ring_alive = alive[ARRAY_COLS*ring +: ARRAY_COLS];
+  assign ring_tile = (ARRAY_COLS == 2) ? ring : {1'b0, ring[2:1]};
+  assign ring_half = ~ring[0];
 
   // A slot that cannot issue passes its running value through fma(-0, +0, x), which returns
-  // every result word unchanged, so the value comes round again FMA_LATENCY cycles later.
+  // every result word unchanged, so the value comes round again SLOTS cycles later.
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
-      operand_op[0] <= OP_IDLE;
-      operand_op[1] <= OP_IDLE;
+      operand_op <= '0;
       operand_pop <= 1'b0;
       operand_result <= RESULT_NONE;
     end else if (issue_ok) begin
-      operand_op[0] <= cand_op_even;
-      operand_op[1] <= cand_op_odd;
-      operand_pop <= need_stream;
-      operand_result <= cand_result;
+      operand_op <= issue_op;
+      operand_pop <= need_stream && cand_last_phase;
+      operand_result <= issue_result;
     end else begin
-      operand_op[0] <= ring_alive[0] ? OP_PASS : OP_IDLE;
-      operand_op[1] <= ring_alive[1] ? OP_PASS : OP_IDLE;
+      for (int col = 0; col < ARRAY_COLS; col++) begin
+        operand_op[col] <= ring_alive[col] ? OP_PASS : OP_IDLE;
+      end
       operand_pop <= 1'b0;
       operand_result <= RESULT_NONE;
     end
   end
 
   always_ff @(posedge clk) begin
-    operand_slot <= ring;
+    operand_slot <= ring_tile;
+    operand_half <= ring_half;
     operand_from_start <= issue_ok && (cand_step == 6'd0);
     operand_word <= cand_word;
     operand_strip <= cand_strip;
@@ -554,10 +607,11 @@ module chol_array
 
   // Form the operands of each PE. The multiply and the neighbour step swap their factors,
   // which leaves the exact product and so the rounded result of the specified order unchanged.
-  logic [1:0][1:0][31:0] pe_result;
+  logic [1:0][ARRAY_COLS-1:0][31:0] pe_result;
 
   for (genvar row = 0; row < 2; row++) begin : g_row
-    for (genvar col = 0; col < 2; col++) begin : g_col
+    for (genvar col = 0; col < ARRAY_COLS; col++) begin : g_col
+      logic        half;
       logic [31:0] a_next;
       logic [31:0] b_next;
       logic [31:0] c_next;
@@ -566,10 +620,12 @@ module chol_array
       logic        c_own;
       logic        enable;
 
+      assign half = (ARRAY_COLS == 2) ? 1'(col) : operand_half;
+
       always_comb begin
         a_next = 32'd0;
         b_next = 32'd0;
-        c_next = operand_start_word[col][32*row +: 32];
+        c_next = operand_start_word[half][32*row +: 32];
         b_own = 1'b0;
         b_neighbour = 1'b0;
         c_own = 1'b0;
@@ -577,7 +633,7 @@ module chol_array
         case (operand_op[col])
           OP_ACCUMULATE: begin
             a_next = operand_stream_word[32*row +: 32] ^ SIGN;
-            b_next = operand_strip_word[32*col +: 32];
+            b_next = operand_strip_word[32*half +: 32];
             c_own = !operand_from_start;
           end
           OP_PASS: begin
@@ -585,8 +641,8 @@ module chol_array
             c_own = !operand_from_start;
           end
           OP_MULTIPLY: begin
-            a_next = operand_inverse[32*col +: 32];
-            b_next = operand_start_word[col][32*row +: 32];
+            a_next = operand_inverse[32*half +: 32];
+            b_next = operand_start_word[half][32*row +: 32];
             c_next = FP_NEGATIVE_ZERO;
             b_own = !operand_from_start;
           end
@@ -600,7 +656,9 @@ module chol_array
         endcase
       end
 
-      chol_pe u_pe (
+      chol_pe #(
+        .LOOP_STAGES      (LOOP_STAGES)
+      ) u_pe (
         .clk              (clk),
         .rst_n            (rst_n),
         .test_enable      (test_enable),
@@ -637,6 +695,7 @@ module chol_array
                                                                 : entry_index(6'(half_pivots) + {1'b0, operand_row}, operand_column);
   assign operand_tag.mask = operand_mask;
   assign operand_tag.last = operand_last;
+  assign operand_tag.odd = (ARRAY_COLS == 1) && operand_half;
 
   always_ff @(posedge clk) begin
     result_tag <= {result_tag[5:1], operand_tag};
@@ -649,7 +708,7 @@ module chol_array
   logic tile_done;
   logic tile_gated_clk;
 
-  assign tile_done = (result_kind[6] == RESULT_TILE);
+  assign tile_done = (result_kind[6] == RESULT_TILE) && !result_tag[6].odd;
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
@@ -669,7 +728,37 @@ module chol_array
   always_ff @(posedge tile_gated_clk) begin
     ub_wr_set <= update_set;
     ub_wr_tile <= result_tag[6].address[8:0];
-    ub_wr_data <= {pe_result[1][1], pe_result[1][0], pe_result[0][1], pe_result[0][0]};
+  end
+
+  if (ARRAY_COLS == 2) begin : g_tile_two
+    always_ff @(posedge tile_gated_clk) begin
+      ub_wr_data <= {pe_result[1][1], pe_result[1][0], pe_result[0][1], pe_result[0][0]};
+    end
+  end else begin : g_tile_one
+    logic        odd_done;
+    logic        odd_gated_clk;
+    logic [63:0] even_words;
+    logic [63:0] odd_words;
+
+    // take the odd column a cycle ahead of the even one, which writes the tile
+    assign odd_done = (result_kind[6] == RESULT_TILE) && result_tag[6].odd;
+
+    chol_clock_gate u_odd_gate (
+      .clk         (clk),
+      .enable      (odd_done),
+      .test_enable (test_enable),
+      .gated_clk   (odd_gated_clk)
+    );
+
+    always_ff @(posedge odd_gated_clk) begin
+      odd_words <= {pe_result[1][0], pe_result[0][0]};
+    end
+
+    always_ff @(posedge tile_gated_clk) begin
+      even_words <= {pe_result[1][0], pe_result[0][0]};
+    end
+
+    assign ub_wr_data = {odd_words[63:32], even_words[63:32], odd_words[31:0], even_words[31:0]};
   end
 
   // ---------------------------------------------------------------- bank writes
@@ -687,8 +776,9 @@ module chol_array
   assign write_in.entry = result_tag[6].address;
   assign write_in.mask = result_tag[6].mask;
   assign write_in.last = result_tag[6].last;
-  assign write_in.data = (result_kind[6] == RESULT_WRITE_ODD) ? {pe_result[1][1], pe_result[0][1]}
-                                                                    : {pe_result[1][0], pe_result[0][0]};
+  assign write_in.data = (result_kind[6] == RESULT_WRITE_ODD)
+                         ? {pe_result[1][ARRAY_COLS-1], pe_result[0][ARRAY_COLS-1]}
+                         : {pe_result[1][0], pe_result[0][0]};
   assign write_head = write_queue[write_out_pointer];
   assign write_pop = (write_count != 4'd0) && (!wr_req || wr_gnt);
 
@@ -764,7 +854,7 @@ module chol_array
     if (!rst_n || abort || phase_start) begin
       write_credit <= 4'(WRITE_DEPTH);
     end else begin
-      write_credit <= write_credit + {3'd0, write_pop} - {3'd0, issue_ok && need_write};
+      write_credit <= write_credit + {3'd0, write_pop} - {3'd0, issue_ok && issue_write};
     end
   end
 
@@ -890,7 +980,7 @@ module chol_array
   logic       stream_claim;
   logic       stream_offer;
 
-  assign stream_claim = issue_ok && need_stream;
+  assign stream_claim = issue_ok && need_stream && cand_last_phase;
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort || phase_start) begin
@@ -924,7 +1014,7 @@ module chol_array
 
   assign stream_steps = update ? pivots : {cursor_group[CURSOR_STREAM].column[0], 1'b0};
 
-  logic [SLOTS*5-1:0] stream_rows;
+  logic [GROUP_TILES*5-1:0] stream_rows;
 
   assign stream_rows = cursor_group[CURSOR_STREAM].row;
   assign stream_row = stream_rows[5*stream_slot +: 5];
@@ -1136,8 +1226,8 @@ module chol_array
 
   assign start_second = update || ({cursor_group[CURSOR_INIT].column[0], 1'b1} < pivots);
 
-  logic [SLOTS*5-1:0] start_rows;
-  logic [SLOTS*5-1:0] start_columns;
+  logic [GROUP_TILES*5-1:0] start_rows;
+  logic [GROUP_TILES*5-1:0] start_columns;
   logic [3:0]         start_flag;
   logic [3:0]         fill_flag;
 
@@ -1172,7 +1262,7 @@ module chol_array
   end
 
   // a start word is pending from its request to its arrival, then valid until its slot issues
-  for (genvar f = 0; f < 2 * SLOTS; f++) begin : g_start_flag
+  for (genvar f = 0; f < 2 * GROUP_TILES; f++) begin : g_start_flag
     logic valid;
     logic pending;
 
@@ -1188,7 +1278,7 @@ module chol_array
           pending <= 1'b0;
           valid <= 1'b1;
         end
-        if (issue_ok && cand_step == 6'd0 && cand_slot == 3'(f / 2)) begin
+        if (issue_ok && cand_last_phase && cand_step == 6'd0 && cand_slot == 3'(f / 2)) begin
           valid <= 1'b0;
         end
       end
@@ -1243,7 +1333,7 @@ module chol_array
   end
 
   // store the start words
-  for (genvar i = 0; i < SLOTS; i++) begin : g_start
+  for (genvar i = 0; i < GROUP_TILES; i++) begin : g_start
     for (genvar c = 0; c < 2; c++) begin : g_column
       logic        gated_clk;
       logic [63:0] stored;
@@ -1276,10 +1366,11 @@ module chol_array
     end
   end
 
-  // the tiles, strips and bank pairs assume two PE columns
-  always_ff @(posedge clk) begin
-    assert (ARRAY_COLS == 2)
-      else $error("chol_array is written for ARRAY_COLS = 2 only");
+  // Stop at any other size. A 2 x 3 tile takes one and a half update-buffer entries, and the
+  // buffers have no write mask.
+  if (ARRAY_COLS != 1 && ARRAY_COLS != 2) begin : g_size_check
+    $fatal(1, "ARRAY_COLS must be 1 or 2: a 2 x %0d tile does not pack into four-word update-buffer entries",
+           ARRAY_COLS);
   end
 
 endmodule

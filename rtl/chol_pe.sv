@@ -1,6 +1,8 @@
 // Array processing element
 
-module chol_pe (
+module chol_pe #(
+  parameter int LOOP_STAGES = 0
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_enable,
@@ -52,15 +54,31 @@ module chol_pe (
     end
   end
 
-  // Take the running value straight from the result register, one AO222 level ahead of
-  // the multiplier, because the accumulator loop has no spare cycle at FMA_LATENCY slots.
+  // With one loop stage the running value waits a cycle, so the ring has one slot more than
+  // the multiply-add latency and each column of a tile keeps its own slot.
+  logic [31:0] running;
+
+  if (LOOP_STAGES == 1) begin : g_loop_stage
+    logic [31:0] held;
+
+    always_ff @(posedge clk) begin
+      held <= result;
+    end
+
+    assign running = held;
+  end else begin : g_no_loop_stage
+    assign running = result;
+  end
+
+  // Take the running value straight from its register, one AO222 level ahead of the
+  // multiplier, because the accumulator loop has no spare cycle.
   logic        b_held;
   logic [31:0] b_input;
   logic [31:0] c_input;
 
   assign b_held = ~b_own & ~b_neighbour;
-  assign b_input = ({32{b_own}} & result) | ({32{b_neighbour}} & neighbour_result) | ({32{b_held}} & b_operand);
-  assign c_input = ({32{c_own}} & result) | ({32{~c_own}} & c_operand);
+  assign b_input = ({32{b_own}} & running) | ({32{b_neighbour}} & neighbour_result) | ({32{b_held}} & b_operand);
+  assign c_input = ({32{c_own}} & running) | ({32{~c_own}} & c_operand);
 
   chol_fp_fma u_fma (
     .clk    (clk),

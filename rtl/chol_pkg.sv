@@ -1,9 +1,14 @@
 // Englewood-CHOL package
 
+// array size, 1 or 2, given as a define so that a testbench can build the other one
+`ifndef CHOL_ARRAY_COLS
+`define CHOL_ARRAY_COLS 1
+`endif
+
 package chol_pkg;
 
   // array size and operator latencies
-  localparam int ARRAY_COLS = 2;
+  localparam int ARRAY_COLS = `CHOL_ARRAY_COLS;
   localparam int ARRAY_PES = 2 * ARRAY_COLS;
   localparam int FMA_LATENCY = 5;
   localparam int ADD_LATENCY = 2;

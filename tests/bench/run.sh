@@ -11,6 +11,13 @@ if [ "$design" != design.json ]; then
   out=$(dirname "$design")/bench
   echo "design $design"
 fi
+
+# CHOL_ARRAY_COLS builds the other array size, and its runs go in their own folder
+columns=${CHOL_ARRAY_COLS:-}
+if [ -n "$columns" ]; then
+  out=$out/columns_$columns
+  echo "array of 2 x $columns PEs"
+fi
 mkdir -p "$out/logs"
 
 # take the RTL and the runs from the design description
@@ -23,8 +30,8 @@ if [ $# -gt 0 ]; then
 fi
 
 echo "building the testbench"
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 \
-  --top-module chol_tb -Mdir "$out/obj" -o chol_tb \
+verilator --binary --timing -Wno-fatal -Werror-USERFATAL -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 \
+  --top-module chol_tb -Mdir "$out/obj" -o chol_tb ${columns:+-DCHOL_ARRAY_COLS=$columns} \
   $rtl tb/models/*.v tb/chol_tb.sv > "$out/build.log" 2>&1 || {
   tail -20 "$out/build.log"
   exit 1

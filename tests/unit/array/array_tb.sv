@@ -420,8 +420,9 @@ module array_tb;
     tiles_expected = ((rows_below + 1) / 2) * ((rows_below + 1) / 2 + 1) / 2;
     multiply_adds = tiles_expected * pivots;
     rate = 4.0 * real'(multiply_adds) / real'(done_cycle - solve_cycle);
-    $display("%s: update %0d cycles for %0d tiles, %0d multiply-add cycles, %.3f multiply-adds a cycle (%.4f of 4)",
-             case_name, done_cycle - solve_cycle, tiles_expected, multiply_adds, rate, rate / 4.0);
+    $display("%s: update %0d cycles for %0d tiles, %0d multiply-add cycles, %.3f multiply-adds a cycle (%.4f of %0d)",
+             case_name, done_cycle - solve_cycle, tiles_expected, multiply_adds * 4 / ARRAY_PES, rate,
+             rate / real'(ARRAY_PES), ARRAY_PES);
     $display("%s: %0d stream reads, %0d strip and start reads", case_name, stream_reads, strip_reads);
     $display("FIGURE %s_solve_cycles %0d", case_name, solve_cycle - start_cycle);
     $display("FIGURE %s_update_cycles %0d", case_name, done_cycle - solve_cycle);

@@ -2,9 +2,12 @@
 # Array unit tests: generate each case, build the bench once, run every case
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/unit/array
-mkdir -p "$out"
 cd "$root"
+
+# CHOL_ARRAY_COLS builds the other array size, 2 x 1 by default
+columns=${CHOL_ARRAY_COLS:-1}
+out=$root/build/unit/array/columns_$columns
+mkdir -p "$out"
 
 # name pivots rows diagonal_cycles refuse_percent abort_at seed generator options
 cases=(
@@ -18,10 +21,10 @@ cases=(
   "n9_r21_abort   9  21 30  5 400 8 --specials"
 )
 
-echo "building the bench"
+echo "building the bench for a 2 x $columns array"
 rtl="rtl/chol_pkg.sv rtl/chol_clock_gate.sv rtl/chol_fp_fma.sv rtl/chol_pe.sv rtl/chol_array.sv"
-if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --assert --top-module array_tb \
-    -Mdir "$out/obj" tb/models/ICGx2_ASAP7_75t_L.v $rtl tests/unit/array/array_tb.sv > "$out/build.log" 2>&1; then
+if ! verilator --binary --timing -j 4 -Wno-fatal -Werror-USERFATAL -Wno-lint -Wno-style --assert --top-module array_tb \
+    -DCHOL_ARRAY_COLS="$columns" -Mdir "$out/obj" tb/models/ICGx2_ASAP7_75t_L.v $rtl tests/unit/array/array_tb.sv > "$out/build.log" 2>&1; then
   echo "bench build failed, see $out/build.log"
   echo "0 passed, ${#cases[@]} failed"
   exit 1
