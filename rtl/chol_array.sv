@@ -45,10 +45,12 @@ module chol_array
   localparam int STREAM_DEPTH = 8;
   localparam int WRITE_DEPTH = 8;
   localparam int STRIP_WORDS = MAX_PIVOTS;
-  localparam int CURSORS = 3;
+  localparam int CURSORS = (ARRAY_COLS == 2) ? 3 : 4;
   localparam int CURSOR_ISSUE = 0;
   localparam int CURSOR_STREAM = 1;
   localparam int CURSOR_INIT = 2;
+  localparam int CURSOR_COLUMN = 3;
+  localparam int COLUMN_DEPTH = 4;
   localparam logic [31:0] SIGN = 32'h8000_0000;
 
   // phases
@@ -317,12 +319,13 @@ module chol_array
 
   // ---------------------------------------------------------------- shared state
 
-  // strips
-  logic [1:0][5:0] strip_column;
-  logic [1:0][5:0] strip_count;
-  logic [1:0]      strip_complete;
-  logic [63:0]     strip_word [2][STRIP_WORDS];
-  logic [63:0]     inverse_store [2];
+  // shared operand of the issuing tile and the reciprocals of its pair
+  logic        strip_ready;
+  logic [63:0] operand_strip_word;
+  logic [63:0] operand_inverse;
+  logic        strip_offer;
+  logic [10:0] strip_offer_entry;
+  fill_tag_t   strip_offer_tag;
 
   // start values of each slot and column, flag 2i + c
   logic [2*GROUP_TILES-1:0] start_valid;
@@ -380,7 +383,6 @@ module chol_array
   logic       need_stream;
   logic       need_write;
   logic       issue_write;
-  logic       strip_ready;
   logic       start_ready;
   logic       issue_ok;
   logic       last_slot;
@@ -416,25 +418,7 @@ module chol_array
     assign issue_write = need_write && (cand_half == (cand_step != pair_column));
   end
 
-  // A strip slot that already loads the column two ahead still holds the words this group
-  // has not passed, because the loader stays behind the issue step.
-  logic [5:0] cand_strip_column;
-  logic [5:0] cand_strip_count;
-  logic       cand_strip_complete;
   logic [1:0] cand_start_valid;
-
-  assign cand_strip_column = cand_strip ? strip_column[1] : strip_column[0];
-  assign cand_strip_count = cand_strip ? strip_count[1] : strip_count[0];
-  assign cand_strip_complete = cand_strip ? strip_complete[1] : strip_complete[0];
-
-  always_comb begin
-    if (update) begin
-      strip_ready = ((cand_strip_column == {1'b0, cand_column}) && (cand_strip_count > {1'b0, cand_word}))
-                    || (cand_strip_column == {1'b0, cand_column} + 6'd2);
-    end else begin
-      strip_ready = (cand_strip_column == {1'b0, issue_pair}) && cand_strip_complete;
-    end
-  end
 
   assign cand_start_valid = start_valid[2*cand_slot +: 2];
   assign start_ready = (cand_step != 6'd0) || (cand_start_valid[0] && (cand_start_valid[1] || !issue_second));
@@ -592,15 +576,11 @@ module chol_array
     operand_last <= cand_result_last;
   end
 
-  // read the strip, stream and start words of the slot
-  logic [63:0]           operand_strip_word;
+  // read the stream and start words of the slot
   logic [63:0]           operand_stream_word;
   logic [1:0][63:0]      operand_start_word;
-  logic [63:0]           operand_inverse;
 
-  assign operand_strip_word = strip_word[operand_strip][operand_word];
   assign operand_stream_word = stream_word[stream_read_pointer];
-  assign operand_inverse = inverse_store[operand_strip];
 
   assign operand_start_word[0] = start_word[operand_slot][0];
   assign operand_start_word[1] = start_word[operand_slot][1];
@@ -1065,138 +1045,298 @@ module chol_array
 
   // ---------------------------------------------------------------- strip loader
 
-  logic       loader_active;
-  logic [5:0] loader_column;
-  logic [5:0] loader_word;
-  logic [5:0] loader_words;
-  logic [10:0] loader_base;
-  logic [5:0] loader_pair;
-  logic       loader_slot;
-  logic [5:0] loader_columns;
-  logic [5:0] loader_needed;
-  logic       loader_begin;
-  logic       loader_offer;
-  logic       loader_behind;
-  logic       strip_free;
-  logic       strip_fill;
-  logic       strip_last_fill;
+  logic strip_free;
 
-  assign loader_columns = update ? pairs_below : pivot_pairs;
-  assign loader_needed = ({loader_column[4:0], 1'b0} + 6'd2 < pivots) ? {loader_column[4:0], 1'b0} + 6'd2 : pivots;
-
-  // A strip slot is reused once the issue side has moved past the column it holds. In the
-  // update the next column may load behind the last group of that column, word by word.
-  always_comb begin
-    loader_begin = 1'b0;
-    if (active && !phase_start && !loader_active && loader_column < loader_columns) begin
-      if (update) begin
-        loader_begin = (loader_column < 6'd2) || cursor_finished[CURSOR_ISSUE]
-                       || (cursor_valid[CURSOR_ISSUE] && ({1'b0, cursor_group[CURSOR_ISSUE].column[0]} + 6'd2 > loader_column))
-                       || (cursor_valid[CURSOR_ISSUE] && ({1'b0, cursor_group[CURSOR_ISSUE].column[0]} + 6'd2 == loader_column)
-                           && cursor_group[CURSOR_ISSUE].first_column_done);
-      end else begin
-        loader_begin = (cols_done >= loader_needed)
-                       && ((loader_column < 6'd2) || cursor_finished[CURSOR_ISSUE]
-                           || (cursor_valid[CURSOR_ISSUE] && ({1'b0, cursor_group[CURSOR_ISSUE].column[0]} + 6'd1 >= loader_column)));
-      end
-    end
-  end
-
-  assign loader_behind = update && cursor_valid[CURSOR_ISSUE] && !cursor_finished[CURSOR_ISSUE]
-                         && ({1'b0, cursor_group[CURSOR_ISSUE].column[0]} + 6'd2 == loader_column) && (cand_step <= loader_word);
   assign strip_free = !offer_valid[1] || offer_accept[1];
-  assign loader_offer = loader_active && (loader_word < loader_words) && !loader_behind && strip_free && !start_stage_valid;
-  assign strip_fill = fill_valid && !fill_tag.start_value;
-  assign strip_last_fill = strip_fill && ((fill_tag.select ? strip_count[1] : strip_count[0]) + 6'd1 == loader_words);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || abort || phase_start) begin
-      loader_active <= 1'b0;
-      loader_column <= 6'd0;
-      loader_word <= 6'd0;
-      inv_pair <= 5'd0;
-    end else begin
-      if (loader_begin) begin
-        loader_active <= 1'b1;
-        loader_word <= 6'd0;
-        inv_pair <= loader_column[4:0];
-      end
-      if (loader_offer) begin
-        loader_word <= loader_word + 6'd1;
-      end
-      if (strip_last_fill) begin
-        loader_active <= 1'b0;
-        loader_column <= loader_column + 6'd1;
+  if (ARRAY_COLS == 2) begin : g_strip_two
+    logic [1:0][5:0] strip_column;
+    logic [1:0][5:0] strip_count;
+    logic [1:0]      strip_complete;
+    logic [63:0]     strip_word [2][STRIP_WORDS];
+    logic [63:0]     inverse_store [2];
+
+    logic       loader_active;
+    logic [5:0] loader_column;
+    logic [5:0] loader_word;
+    logic [5:0] loader_words;
+    logic [10:0] loader_base;
+    logic [5:0] loader_pair;
+    logic       loader_slot;
+    logic [5:0] loader_columns;
+    logic [5:0] loader_needed;
+    logic       loader_begin;
+    logic       loader_offer;
+    logic       loader_behind;
+    logic       strip_fill;
+    logic       strip_last_fill;
+
+    assign loader_columns = update ? pairs_below : pivot_pairs;
+    assign loader_needed = ({loader_column[4:0], 1'b0} + 6'd2 < pivots) ? {loader_column[4:0], 1'b0} + 6'd2 : pivots;
+
+    // A strip slot is reused once the issue side has moved past the column it holds. In the
+    // update the next column may load behind the last group of that column, word by word.
+    always_comb begin
+      loader_begin = 1'b0;
+      if (active && !phase_start && !loader_active && loader_column < loader_columns) begin
+        if (update) begin
+          loader_begin = (loader_column < 6'd2) || cursor_finished[CURSOR_ISSUE]
+                         || (cursor_valid[CURSOR_ISSUE] && ({1'b0, cursor_group[CURSOR_ISSUE].column[0]} + 6'd2 > loader_column))
+                         || (cursor_valid[CURSOR_ISSUE] && ({1'b0, cursor_group[CURSOR_ISSUE].column[0]} + 6'd2 == loader_column)
+                             && cursor_group[CURSOR_ISSUE].first_column_done);
+        end else begin
+          loader_begin = (cols_done >= loader_needed)
+                         && ((loader_column < 6'd2) || cursor_finished[CURSOR_ISSUE]
+                             || (cursor_valid[CURSOR_ISSUE] && ({1'b0, cursor_group[CURSOR_ISSUE].column[0]} + 6'd1 >= loader_column)));
+        end
       end
     end
-  end
 
-  // column held by each strip slot and its words so far, empty after a phase starts
-  for (genvar s = 0; s < 2; s++) begin : g_strip_state
-    logic [5:0] column;
-    logic [5:0] count;
-    logic       complete;
+    assign loader_behind = update && cursor_valid[CURSOR_ISSUE] && !cursor_finished[CURSOR_ISSUE]
+                           && ({1'b0, cursor_group[CURSOR_ISSUE].column[0]} + 6'd2 == loader_column) && (cand_step <= loader_word);
+    assign loader_offer = loader_active && (loader_word < loader_words) && !loader_behind && strip_free && !start_stage_valid;
+    assign strip_fill = fill_valid && !fill_tag.start_value;
+    assign strip_last_fill = strip_fill && ((fill_tag.select ? strip_count[1] : strip_count[0]) + 6'd1 == loader_words);
 
     always_ff @(posedge clk) begin
       if (!rst_n || abort || phase_start) begin
-        column <= 6'h3f;
-        count <= 6'd0;
-        complete <= 1'b0;
-      end else if (loader_begin && loader_column[0] == 1'(s)) begin
-        column <= loader_column;
-        count <= 6'd0;
-        complete <= 1'b0;
-      end else if (strip_fill && fill_tag.select == 1'(s)) begin
-        count <= count + 6'd1;
-        complete <= strip_last_fill;
+        loader_active <= 1'b0;
+        loader_column <= 6'd0;
+        loader_word <= 6'd0;
+        inv_pair <= 5'd0;
+      end else begin
+        if (loader_begin) begin
+          loader_active <= 1'b1;
+          loader_word <= 6'd0;
+          inv_pair <= loader_column[4:0];
+        end
+        if (loader_offer) begin
+          loader_word <= loader_word + 6'd1;
+        end
+        if (strip_last_fill) begin
+          loader_active <= 1'b0;
+          loader_column <= loader_column + 6'd1;
+        end
       end
     end
 
-    assign strip_column[s] = column;
-    assign strip_count[s] = count;
-    assign strip_complete[s] = complete;
-  end
+    // column held by each strip slot and its words so far, empty after a phase starts
+    for (genvar s = 0; s < 2; s++) begin : g_strip_state
+      logic [5:0] column;
+      logic [5:0] count;
+      logic       complete;
 
-  always_ff @(posedge clk) begin
-    if (loader_begin) begin
-      loader_words <= update ? pivots : {loader_column[4:0], 1'b1};
-      loader_pair <= update ? 6'(half_pivots) + loader_column : loader_column;
-      loader_slot <= loader_column[0];
-      loader_base <= 11'd0;
-    end else if (loader_offer) begin
-      loader_base <= next_column_base(loader_base, loader_word);
-    end
-  end
+      always_ff @(posedge clk) begin
+        if (!rst_n || abort || phase_start) begin
+          column <= 6'h3f;
+          count <= 6'd0;
+          complete <= 1'b0;
+        end else if (loader_begin && loader_column[0] == 1'(s)) begin
+          column <= loader_column;
+          count <= 6'd0;
+          complete <= 1'b0;
+        end else if (strip_fill && fill_tag.select == 1'(s)) begin
+          count <= count + 6'd1;
+          complete <= strip_last_fill;
+        end
+      end
 
-  // Capture the inverses when the last strip word arrives. By then inv_pair has held the pair
-  // for at least four cycles.
-  for (genvar s = 0; s < 2; s++) begin : g_inverse
-    logic        gated_clk;
-    logic [63:0] stored;
-
-    chol_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (strip_last_fill && !update && fill_tag.select == 1'(s)),
-      .test_enable (test_enable),
-      .gated_clk   (gated_clk)
-    );
-
-    always_ff @(posedge gated_clk) begin
-      stored <= inverse_pair;
+      assign strip_column[s] = column;
+      assign strip_count[s] = count;
+      assign strip_complete[s] = complete;
     end
 
-    assign inverse_store[s] = stored;
-  end
+    always_ff @(posedge clk) begin
+      if (loader_begin) begin
+        loader_words <= update ? pivots : {loader_column[4:0], 1'b1};
+        loader_pair <= update ? 6'(half_pivots) + loader_column : loader_column;
+        loader_slot <= loader_column[0];
+        loader_base <= 11'd0;
+      end else if (loader_offer) begin
+        loader_base <= next_column_base(loader_base, loader_word);
+      end
+    end
 
-  // store the strip words
-  for (genvar s = 0; s < 2; s++) begin : g_strip
-    for (genvar w = 0; w < STRIP_WORDS; w++) begin : g_word
+    // Capture the inverses when the last strip word arrives. By then inv_pair has held the pair
+    // for at least four cycles.
+    for (genvar s = 0; s < 2; s++) begin : g_inverse
       logic        gated_clk;
       logic [63:0] stored;
 
       chol_clock_gate u_gate (
         .clk         (clk),
-        .enable      (strip_fill && fill_tag.select == 1'(s) && fill_tag.index == 5'(w)),
+        .enable      (strip_last_fill && !update && fill_tag.select == 1'(s)),
+        .test_enable (test_enable),
+        .gated_clk   (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        stored <= inverse_pair;
+      end
+
+      assign inverse_store[s] = stored;
+    end
+
+    // store the strip words
+    for (genvar s = 0; s < 2; s++) begin : g_strip
+      for (genvar w = 0; w < STRIP_WORDS; w++) begin : g_word
+        logic        gated_clk;
+        logic [63:0] stored;
+
+        chol_clock_gate u_gate (
+          .clk         (clk),
+          .enable      (strip_fill && fill_tag.select == 1'(s) && fill_tag.index == 5'(w)),
+          .test_enable (test_enable),
+          .gated_clk   (gated_clk)
+        );
+
+        always_ff @(posedge gated_clk) begin
+          stored <= fill_data;
+        end
+
+        assign strip_word[s][w] = stored;
+      end
+    end
+
+    // A strip slot that already loads the column two ahead still holds the words this group
+    // has not passed, because the loader stays behind the issue step.
+    logic [5:0] cand_strip_column;
+    logic [5:0] cand_strip_count;
+    logic       cand_strip_complete;
+
+    assign cand_strip_column = cand_strip ? strip_column[1] : strip_column[0];
+    assign cand_strip_count = cand_strip ? strip_count[1] : strip_count[0];
+    assign cand_strip_complete = cand_strip ? strip_complete[1] : strip_complete[0];
+
+    always_comb begin
+      if (update) begin
+        strip_ready = ((cand_strip_column == {1'b0, cand_column}) && (cand_strip_count > {1'b0, cand_word}))
+                      || (cand_strip_column == {1'b0, cand_column} + 6'd2);
+      end else begin
+        strip_ready = (cand_strip_column == {1'b0, issue_pair}) && cand_strip_complete;
+      end
+    end
+
+    assign operand_strip_word = strip_word[operand_strip][operand_word];
+    assign operand_inverse = inverse_store[operand_strip];
+
+    // offer the next strip word to port 1
+    assign strip_offer = loader_offer;
+    assign strip_offer_entry = loader_base + {5'd0, loader_pair};
+    assign strip_offer_tag.start_value = 1'b0;
+    assign strip_offer_tag.select = loader_slot;
+    assign strip_offer_tag.index = loader_word[4:0];
+
+  end else begin : g_column_one
+    // Read the column words again for every group, one or two a step in issue order, because
+    // the stream port is busy only every second cycle at 2 x 1 and port 1 has room for them.
+    group_t      column_group;
+    logic [5:0]  column_step;
+    logic        column_second;
+    logic [10:0] column_base;
+    logic [5:0]  column_steps;
+    logic [5:0]  column_pair;
+    logic [5:0]  column_needed;
+    logic        column_spans;
+    logic        column_ready;
+    logic        column_skip;
+    logic        column_offer;
+    logic        column_last_word;
+    logic        column_last_step;
+
+    assign column_group = cursor_group[CURSOR_COLUMN];
+    assign column_spans = update && (column_group.column[column_group.count - 3'd1] != column_group.column[0]);
+    assign column_needed = ({column_group.column[0], 1'b0} + 6'd2 < pivots) ? {column_group.column[0], 1'b0} + 6'd2 : pivots;
+    assign column_ready = update || (cols_done >= column_needed);
+
+    // A solve group reads words 0 to 2j of pair j, the last one only for the neighbour step.
+    always_comb begin
+      if (update) begin
+        column_steps = pivots;
+      end else if ({column_group.column[0], 1'b1} < pivots) begin
+        column_steps = {column_group.column[0], 1'b1};
+      end else begin
+        column_steps = {column_group.column[0], 1'b0};
+      end
+    end
+
+    logic [2:0]  column_available;
+    logic [2:0]  column_credit;
+    logic [1:0]  column_write_pointer;
+    logic [1:0]  column_read_pointer;
+    logic [1:0]  column_claim;
+    logic [1:0]  operand_column_pop;
+    logic        operand_column_second;
+    logic        column_push;
+    logic [63:0] column_word [COLUMN_DEPTH];
+
+    assign column_skip = cursor_valid[CURSOR_COLUMN] && (column_steps == 6'd0);
+    assign column_offer = cursor_valid[CURSOR_COLUMN] && !column_skip && column_ready && strip_free
+                          && !start_stage_valid && (column_credit != 3'd0);
+    assign column_last_word = !column_spans || column_second;
+    assign column_last_step = (column_step + 6'd1 == column_steps);
+    assign cursor_advance[CURSOR_COLUMN] = column_skip || (column_offer && column_last_word && column_last_step);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || abort || phase_start) begin
+        column_step <= 6'd0;
+        column_second <= 1'b0;
+        column_base <= 11'd0;
+      end else if (column_offer) begin
+        column_second <= !column_last_word;
+        if (column_last_word && !column_last_step) begin
+          column_step <= column_step + 6'd1;
+          column_base <= next_column_base(column_base, column_step);
+        end
+        if (column_last_word && column_last_step) begin
+          column_step <= 6'd0;
+          column_base <= 11'd0;
+        end
+      end
+    end
+
+    assign column_pair = update ? 6'(half_pivots) + {1'b0, column_group.column[0]} + {5'd0, column_second}
+                                : {1'b0, column_group.column[0]};
+    assign strip_offer = column_offer;
+    assign strip_offer_entry = column_base + {5'd0, column_pair};
+    assign strip_offer_tag = '0;
+
+    // claim the words of a step at its last issue
+    logic cand_second_column;
+    logic step_uses_word;
+    logic issue_spans;
+    logic inverse_ready;
+
+    assign cand_second_column = update && (cand_column != issue_columns[4:0]);
+    assign step_uses_word = update || (cand_step < pair_column) || (issue_second && cand_step == pair_column + 6'd1);
+    assign issue_spans = update && (cursor_group[CURSOR_ISSUE].column[cursor_group[CURSOR_ISSUE].count - 3'd1]
+                                    != issue_columns[4:0]);
+    assign column_claim = (issue_ok && cand_last_phase && last_slot && step_uses_word) ? {issue_spans, !issue_spans}
+                                                                                      : 2'd0;
+    assign strip_ready = inverse_ready && (!step_uses_word || column_available > {2'd0, cand_second_column});
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || abort) begin
+        operand_column_pop <= 2'd0;
+      end else begin
+        operand_column_pop <= column_claim;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      operand_column_second <= cand_second_column;
+    end
+
+    // queue the column words
+    assign column_push = fill_valid && !fill_tag.start_value;
+
+    for (genvar w = 0; w < COLUMN_DEPTH; w++) begin : g_column_queue
+      logic        gated_clk;
+      logic [63:0] stored;
+
+      chol_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (column_push && column_write_pointer == 2'(w)),
         .test_enable (test_enable),
         .gated_clk   (gated_clk)
       );
@@ -1205,7 +1345,56 @@ module chol_array
         stored <= fill_data;
       end
 
-      assign strip_word[s][w] = stored;
+      assign column_word[w] = stored;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || abort || phase_start) begin
+        column_write_pointer <= 2'd0;
+        column_read_pointer <= 2'd0;
+        column_available <= 3'd0;
+        column_credit <= 3'(COLUMN_DEPTH);
+      end else begin
+        if (column_push) begin
+          column_write_pointer <= column_write_pointer + 2'd1;
+        end
+        column_read_pointer <= column_read_pointer + operand_column_pop;
+        column_available <= column_available + {2'd0, column_push} - {1'b0, column_claim};
+        column_credit <= column_credit + {1'b0, column_claim} - {2'd0, column_offer};
+      end
+    end
+
+    assign operand_strip_word = column_word[column_read_pointer + {1'b0, operand_column_second}];
+
+    // Point the diagonal unit at the issuing pair and use its reciprocals straight from the
+    // input register, once the pair has held for three cycles with both its columns done.
+    logic [5:0] issue_needed;
+    logic [1:0] inverse_wait;
+
+    assign issue_needed = ({issue_pair, 1'b0} + 6'd2 < pivots) ? {issue_pair, 1'b0} + 6'd2 : pivots;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || abort || phase_start) begin
+        inv_pair <= 5'd0;
+        inverse_wait <= 2'd0;
+      end else if (!update) begin
+        inv_pair <= issue_pair;
+        if (inv_pair != issue_pair || cols_done < issue_needed) begin
+          inverse_wait <= 2'd0;
+        end else if (inverse_wait != 2'd3) begin
+          inverse_wait <= inverse_wait + 2'd1;
+        end
+      end
+    end
+
+    assign inverse_ready = update || (inverse_wait == 2'd3);
+    assign operand_inverse = inverse_pair;
+
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (!(column_push && column_available > 3'(COLUMN_DEPTH - 1)))
+          else $error("array column queue overflow");
+      end
     end
   end
 
@@ -1316,16 +1505,14 @@ module chol_array
     if (!rst_n || abort || phase_start) begin
       fill_offer_valid <= 1'b0;
     end else if (strip_free) begin
-      fill_offer_valid <= loader_offer || start_stage_move;
+      fill_offer_valid <= strip_offer || start_stage_move;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (loader_offer) begin
-      fill_offer_entry <= loader_base + {5'd0, loader_pair};
-      fill_offer_tag.start_value <= 1'b0;
-      fill_offer_tag.select <= loader_slot;
-      fill_offer_tag.index <= loader_word[4:0];
+    if (strip_offer) begin
+      fill_offer_entry <= strip_offer_entry;
+      fill_offer_tag <= strip_offer_tag;
     end else if (start_stage_move) begin
       fill_offer_entry <= entry_index(start_stage_pair, start_stage_column);
       fill_offer_tag <= start_stage_tag;
