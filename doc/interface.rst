@@ -225,8 +225,8 @@ of s has ended before the PANEL header of s + 1 is accepted.
 The throughput figure is counted at the ports with ``m_axis_tready`` held high. It is
 the number of cycles from the transfer of the last beat of PANEL s to the transfer of
 the PANEL header of s + 1, offered as soon as the last beat has gone. For n = 15 and
-r = 60 it is at most 48,000 / (2 x ARRAY_COLS), which is 12,000 cycles for the 2 x 2
-array.
+r = 60 it is at most 48,000 / (2 x ARRAY_COLS), which is 24,000 cycles for the 2 x 1
+array (12,000 at 2 x 2).
 
 
 Done and error

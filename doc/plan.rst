@@ -38,9 +38,10 @@ third is a descriptor fault. A sliding-window tree is a chain, which needs one s
 The panel is never added while a scatter into the same F is pending, because PANEL
 starts only when the lanes are idle.
 
-The RTL is written for ``ARRAY_COLS`` = 2 only (an array of 2 x 2 PEs), and an
-assertion in the array fails in simulation for any other value. Sizes that depend on the array are
-given for that value.
+The array has 2 x ``ARRAY_COLS`` PEs, and ``ARRAY_COLS`` is set to 1 in the package.
+The RTL also builds and passes every test at 2, which you select without editing the
+package through the define ``CHOL_ARRAY_COLS`` (see Array below). Sizes that depend on
+the array are given for both values where they differ.
 
 Units
 -----
@@ -51,7 +52,7 @@ Module                 Content
 chol_stream_in         ``s_axis`` skid buffer, packet decode and checks, index-map writes
 chol_sequencer         descriptor table (one fakeram7_128x64), phases, update sets, done and error
 chol_diag              one FP32 fused multiply-add, pivot check, reciprocal square root
-chol_array, chol_pe    2 x ARRAY_COLS output-stationary PEs, operand strip, F22 prefetch
+chol_array, chol_pe    2 x ARRAY_COLS PEs, operand strips or column queue, F22 prefetch
 chol_update_buffers    four fakeram_256x128, sets {0, 1} and {2, 3}
 chol_scatter           tile address stage, index map (two fakeram7_256x32), four lanes
 chol_bank_arbiter      conflict, hold and forwarding checks, beside the panel banks
@@ -115,11 +116,12 @@ Quantity                          Limit       Reason
 frontal size m' = n' + r          88          Aligned pairs of an 88 x 88 lower triangle take
                                               1,980 entries of 2,048 (largest e is 1,979). At
                                               m' = 90 they would take 2,070.
-rows below r, non-root            62          A 2 x 2 tile is one 128-bit entry and a set has
-                                              512. R = 31 below pairs give 496 tiles, and
-                                              R = 32 would give 528.
+rows below r, non-root            62          A 2 x 2 tile is one 128-bit entry at either
+                                              array size, and a set has 512. R = 31 below
+                                              pairs give 496 tiles, and R = 32 would give 528.
 pivots n                          32          32 reciprocals in the diagonal unit's registers,
-                                              and 2 x 32 words in the array's operand strip
+                                              and 2 x 32 words in each operand strip of the
+                                              2 x 2 array
 supernodes per job                128         one descriptor per row of the fakeram7_128x64
 index-map entries                 2,048       two fakeram7_256x32, 512 words of four indices
 pending update matrices           2           two update sets
@@ -155,6 +157,81 @@ Map word w is in macro w[8], row w[7:0], and byte k (bits 8k + 7 to 8k) is index
 4w + k. Below row i of child c goes to parent frontal index map[4 offset_c + i]. The
 scatter checks each index against the parent's m' and pad row and against the
 previous index of the same child, as the interface document states.
+
+
+Array
+=====
+
+The array works on tiles of 2 x 2 words at both sizes, rows 2a and 2a + 1 of L21 or U
+against columns 2b and 2b + 1. In the solve the columns are pivot columns 2j and
+2j + 1. PE row r takes row 2a + r. A tile's running values circulate in the PE's
+multiply-add pipeline, which the slots of a ring share, one slot issuing a cycle, and a
+group of tiles runs on the ring together, step by step of k. Every accumulator takes its
+terms in the order of the factor order section, so both sizes return the same words.
+
+===============================  ===============================  ===============================
+Item                             ``ARRAY_COLS`` = 2 (2 x 2)       ``ARRAY_COLS`` = 1 (2 x 1)
+===============================  ===============================  ===============================
+tile columns in one PE           one                              both, odd column first
+slots in the ring                5 (``FMA_LATENCY``)              6, with one loop register a PE
+tiles in a group                 5                                3
+cycles for one step of a tile    1                                2
+shared operand (rows 2b, 2b+1)   two strips of 32 entries, one    read again for every group into
+                                 per tile column parity, loaded   a queue of four entries, one or
+                                 once per column                  two entries a step
+reciprocals 1/l_jj of a pair     kept with the strip              the diagonal unit's output,
+                                                                  registered, held three cycles
+===============================  ===============================  ===============================
+
+At 2 x 1 the odd column of a tile issues one slot ahead of the even one. In the solve
+this lets the odd column's step with L[f][2j] take the even column's result straight
+from the multiply-add's result register, as the neighbouring PE gives it at 2 x 2.
+
+Update set capacity
+-------------------
+
+A finished tile leaves as one update-buffer entry at both sizes, in the word order of
+the update buffer table. At 2 x 1 the odd column's two words are held in a register
+for the one cycle until the even column's words follow. The rule r <= 62, with the pad
+row for odd n, therefore has the same form at both sizes.
+
+Any other value of ``ARRAY_COLS`` stops elaboration. A 2 x 3 tile holds six words,
+one and a half update-buffer entries, and the buffers have no write mask, so it would
+have to take two entries. At r = 60 its 320 tiles would then need 640 entries of a set
+of 512, and r would fall to 52.
+
+Operand reads
+-------------
+
+At both sizes the array reads each bank entry on one of its two compute-side read ports
+(read 0 and read 1), at most one entry a cycle on each, and the F22 words that start
+a group's accumulators are prefetched on read 1 before its first step.
+
+* At 2 x 2, read 0 streams entry (a, k) of every tile, one a cycle, and the strips hold
+  the tile column's two operand rows (2 x n words), so the update reads one bank entry
+  a cycle.
+* At 2 x 1, a tile step takes two cycles, so read 0 is busy every second cycle. Read 1
+  then has room for the shared entries (b, k) as well, one or two a step (two when a
+  group spans two tile columns), and reads them again for every group. A group of
+  three tiles at n = 15 reads 45 stream entries, 15 to 30 shared entries and 6 start
+  words in its 90 cycles, under one entry a cycle in all.
+
+A shared entry that meets a stream read on one bank waits a cycle on read 1. For n = 15
+and r = 60 the array unit testbench measures the update at 0.993 of the array's
+multiply-adds a cycle at 2 x 1 (14,051 cycles for 13,950 steps) and 0.987 at 2 x 2,
+above the 0.98 of review finding R6.
+
+Choosing the size
+-----------------
+
+The package takes ``ARRAY_COLS`` from the define ``CHOL_ARRAY_COLS``, with 1 as the
+default that synthesis, CI and the sign-off run use. To run a testbench on the 2 x 2
+array, set the environment variable of the same name::
+
+    CHOL_ARRAY_COLS=2 tests/bench/run.sh
+    CHOL_ARRAY_COLS=2 tests/unit/array/run.sh
+
+Each size then builds and runs in its own folder under build/.
 
 
 Scatter-add pipeline
@@ -280,7 +357,7 @@ priority per bank, lower index first.
 Requester   User
 ==========  ===========================================
 read 0      array operand stream
-read 1      array strip and F22 prefetch
+read 1      array strip or column words, F22 prefetch
 read 2      diagonal unit
 read 3      stream out
 write 0     array (L21)
@@ -385,31 +462,40 @@ Cycle budget
 
 The bench measures a supernode at the ports, from the last beat of its panel to the
 acceptance of the next PANEL header with ``m_axis_tready`` held high, so the figure
-contains FACTOR, CLEAR and the next supernode's SCATTER. For n = 15 and r = 60 on the
-2 x 2 array:
+contains FACTOR, CLEAR and the next supernode's SCATTER. For n = 15 and r = 60 the
+phases take these cycles. A figure in parentheses is measured by the array unit
+testbench (case n15_r60, diagonal unit stand-in at 80 cycles a column).
 
-===============================================  ===========  =====================================
-Phase                                            Cycles       Derivation
-===============================================  ===========  =====================================
-diagonal and triangular solve, overlapped        about 2,000  solve of column j is 60 (j + 1) / 4,
-                                                              1,800 in all, plus the diagonal
-                                                              unit's head start on the first columns
-update                                           6,975        465 tiles x 15 steps of k, with the
-                                                              pad row keeping 30 below pairs
-factor packet, overlapped with the update        0            286 beats
-clear                                            128          one bank row a cycle
-scatter of 1,830 words into the parent           500 to 600   465 tile cycles and conflicts
-total                                            about 9,700
-bound                                            12,000
-===============================================  ===========  =====================================
+=====================================  ===============  ===============  =================================
+Phase                                  2 x 1            2 x 2            Derivation
+=====================================  ===============  ===============  =================================
+diagonal and triangular solve,         4,680 (4,901)    2,340 (2,606)    per pair j, 30 / G groups of
+overlapped                                                               2j + 3 steps of S cycles, 2j + 1
+                                                                         steps for the last pair at odd n
+update                                 13,950 (14,051)  6,975 (7,070)    465 tiles x 15 steps x S / G,
+                                                                         with the pad row keeping 30
+                                                                         below pairs
+factor packet, overlapped              0                0                286 beats
+clear                                  128              128              one bank row a cycle
+scatter of 1,830 words                 500 to 600       500 to 600       465 tile cycles and conflicts,
+                                                                         into the parent
+total                                  about 19,300     about 10,000
+measured, workload run                 19,636           10,339
+bound                                  24,000           12,000
+=====================================  ===============  ===============  =================================
 
-The diagonal unit takes about 50 to 110 cycles a column, so it runs one column ahead
-of the solve and sets the pace only for the first few columns. The bound scales as
-48,000 / (2 x ARRAY_COLS), and the sign-off goal holds the measured
-supernode_cycles x array_pes at 48,000 or less. The margin of about 2,300 cycles
-covers pipeline fill on the short tile rows and bank contention, which the table
-leaves out. Every figure in the table is computed from the design, and none is
-measured yet.
+G is the number of tiles in a group and S the slots in the ring (G = 3 and S = 6 at
+2 x 1, G = 5 and S = 5 at 2 x 2). The diagonal unit takes about 50 to 110 cycles a
+column, so it runs one column ahead of the solve and sets the pace only for the first
+few columns. The bound scales as 48,000 / (2 x ARRAY_COLS), and the sign-off goal
+holds the measured supernode_cycles x array_pes at 48,000 or less.
+
+The measured figures come from the workload run of the top-level testbench,
+``tests/bench/run.sh`` (``FIGURE supernode_cycles 19636`` and ``FIGURE array_pes 2``,
+so 39,272 against 48,000), and for the 2 x 2 array from
+``CHOL_ARRAY_COLS=2 tests/bench/run.sh`` (10,339 x 4 = 41,356). At 2 x 1 the margin of
+about 4,400 cycles below the bound covers pipeline fill on the short tile rows and
+contention for the banks.
 
 
 Reset
@@ -417,8 +503,8 @@ Reset
 
 ``rst_n`` enters ``chol_sync`` (two flops without reset), then one register in the
 top and one in each unit, and every control, valid and state register uses the result
-as a synchronous active-low reset. Wide datapath registers, the operand strip, the
-lane queues' storage and the macros have no reset.
+as a synchronous active-low reset. Wide datapath registers, the operand strips, the
+column and lane queues' storage and the macros have no reset.
 
 The minimum assertion is 8 cycles of ``clk`` at core_clk. One edge can be lost when
 ``rst_n`` falls close to it, and the other seven cover the seven-cycle scatter-add
