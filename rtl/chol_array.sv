@@ -42,8 +42,11 @@ module chol_array
   localparam int SLOTS = GROUP_TILES * 2 / ARRAY_COLS;
   localparam int LOOP_STAGES = SLOTS - FMA_LATENCY;
   localparam logic [5:0] GROUP_SPAN = 6'(GROUP_TILES);
-  localparam int STREAM_DEPTH = 8;
-  localparam int WRITE_DEPTH = 8;
+  // The 2 x 1 array takes a stream word every second cycle and has at most three results
+  // of a group in flight, so its queues have half the entries.
+  localparam int STREAM_DEPTH = (ARRAY_COLS == 2) ? 8 : 4;
+  localparam int WRITE_DEPTH = (ARRAY_COLS == 2) ? 8 : 4;
+  localparam int QUEUE_POINTER = (ARRAY_COLS == 2) ? 3 : 2;
   localparam int STRIP_WORDS = MAX_PIVOTS;
   localparam int CURSORS = (ARRAY_COLS == 2) ? 3 : 4;
   localparam int CURSOR_ISSUE = 0;
@@ -335,8 +338,8 @@ module chol_array
   // operand stream queue
   logic [3:0]  stream_available;
   logic [3:0]  stream_credit;
-  logic [2:0]  stream_write_pointer;
-  logic [2:0]  stream_read_pointer;
+  logic [QUEUE_POINTER-1:0] stream_write_pointer;
+  logic [QUEUE_POINTER-1:0] stream_read_pointer;
   logic [63:0] stream_word [STREAM_DEPTH];
 
   // write queue
@@ -748,8 +751,8 @@ module chol_array
   write_t     write_in;
   write_t     write_head;
   write_t     write_queue [WRITE_DEPTH];
-  logic [2:0] write_in_pointer;
-  logic [2:0] write_out_pointer;
+  logic [QUEUE_POINTER-1:0] write_in_pointer;
+  logic [QUEUE_POINTER-1:0] write_out_pointer;
   logic       write_edge_last;
 
   assign write_push = (result_kind[6] == RESULT_WRITE_EVEN) || (result_kind[6] == RESULT_WRITE_ODD);
@@ -768,7 +771,7 @@ module chol_array
 
     chol_clock_gate u_gate (
       .clk         (clk),
-      .enable      (write_push && write_in_pointer == 3'(w)),
+      .enable      (write_push && write_in_pointer == QUEUE_POINTER'(w)),
       .test_enable (test_enable),
       .gated_clk   (gated_clk)
     );
@@ -782,15 +785,15 @@ module chol_array
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort || phase_start) begin
-      write_in_pointer <= 3'd0;
-      write_out_pointer <= 3'd0;
+      write_in_pointer <= '0;
+      write_out_pointer <= '0;
       write_count <= 4'd0;
     end else begin
       if (write_push) begin
-        write_in_pointer <= write_in_pointer + 3'd1;
+        write_in_pointer <= write_in_pointer + 1'b1;
       end
       if (write_pop) begin
-        write_out_pointer <= write_out_pointer + 3'd1;
+        write_out_pointer <= write_out_pointer + 1'b1;
       end
       write_count <= write_count + {3'd0, write_push} - {3'd0, write_pop};
     end
@@ -945,7 +948,7 @@ module chol_array
 
     chol_clock_gate u_gate (
       .clk         (clk),
-      .enable      (stream_push && stream_write_pointer == 3'(w)),
+      .enable      (stream_push && stream_write_pointer == QUEUE_POINTER'(w)),
       .test_enable (test_enable),
       .gated_clk   (gated_clk)
     );
@@ -964,16 +967,16 @@ module chol_array
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort || phase_start) begin
-      stream_write_pointer <= 3'd0;
-      stream_read_pointer <= 3'd0;
+      stream_write_pointer <= '0;
+      stream_read_pointer <= '0;
       stream_available <= 4'd0;
       stream_credit <= 4'(STREAM_DEPTH);
     end else begin
       if (stream_push) begin
-        stream_write_pointer <= stream_write_pointer + 3'd1;
+        stream_write_pointer <= stream_write_pointer + 1'b1;
       end
       if (operand_pop) begin
-        stream_read_pointer <= stream_read_pointer + 3'd1;
+        stream_read_pointer <= stream_read_pointer + 1'b1;
       end
       stream_available <= stream_available + {3'd0, stream_push} - {3'd0, stream_claim};
       stream_credit <= stream_credit + {3'd0, stream_claim} - {3'd0, stream_offer};
