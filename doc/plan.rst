@@ -181,6 +181,7 @@ shared operand (rows 2b, 2b+1)   two strips of 32 entries, one    read again for
                                  once per column                  two entries a step
 reciprocals 1/l_jj of a pair     kept with the strip              the diagonal unit's output,
                                                                   registered, held three cycles
+stream and write queues          8 entries each                   4 entries each
 ===============================  ===============================  ===============================
 
 At 2 x 1 the odd column of a tile issues one slot ahead of the even one. In the solve
@@ -217,8 +218,8 @@ a group's accumulators are prefetched on read 1 before its first step.
   words in its 90 cycles, under one entry a cycle in all.
 
 A shared entry that meets a stream read on one bank waits a cycle on read 1. For n = 15
-and r = 60 the array unit testbench measures the update at 0.993 of the array's
-multiply-adds a cycle at 2 x 1 (14,051 cycles for 13,950 steps) and 0.987 at 2 x 2,
+and r = 60 the array unit testbench measures the update at 0.992 of the array's
+multiply-adds a cycle at 2 x 1 (14,069 cycles for 13,950 steps) and 0.987 at 2 x 2,
 above the 0.98 of review finding R6.
 
 Choosing the size
@@ -472,7 +473,7 @@ Phase                                  2 x 1            2 x 2            Derivat
 diagonal and triangular solve,         4,680 (4,901)    2,340 (2,606)    per pair j, 30 / G groups of
 overlapped                                                               2j + 3 steps of S cycles, 2j + 1
                                                                          steps for the last pair at odd n
-update                                 13,950 (14,051)  6,975 (7,070)    465 tiles x 15 steps x S / G,
+update                                 13,950 (14,069)  6,975 (7,070)    465 tiles x 15 steps x S / G,
                                                                          with the pad row keeping 30
                                                                          below pairs
 factor packet, overlapped              0                0                286 beats
@@ -480,7 +481,7 @@ clear                                  128              128              one ban
 scatter of 1,830 words                 500 to 600       500 to 600       465 tile cycles and conflicts,
                                                                          into the parent
 total                                  about 19,300     about 10,000
-measured, workload run                 19,636           10,339
+measured, workload run                 19,654           10,339
 bound                                  24,000           12,000
 =====================================  ===============  ===============  =================================
 
@@ -491,10 +492,10 @@ few columns. The bound scales as 48,000 / (2 x ARRAY_COLS), and the sign-off goa
 holds the measured supernode_cycles x array_pes at 48,000 or less.
 
 The measured figures come from the workload run of the top-level testbench,
-``tests/bench/run.sh`` (``FIGURE supernode_cycles 19636`` and ``FIGURE array_pes 2``,
-so 39,272 against 48,000), and for the 2 x 2 array from
+``tests/bench/run.sh`` (``FIGURE supernode_cycles 19654`` and ``FIGURE array_pes 2``,
+so 39,308 against 48,000), and for the 2 x 2 array from
 ``CHOL_ARRAY_COLS=2 tests/bench/run.sh`` (10,339 x 4 = 41,356). At 2 x 1 the margin of
-about 4,400 cycles below the bound covers pipeline fill on the short tile rows and
+about 4,300 cycles below the bound covers pipeline fill on the short tile rows and
 contention for the banks.
 
 

@@ -19,6 +19,9 @@ cases=(
   "n6_r2          6   2 30 10   0 6"
   "n1_r9          1   9 20 10   0 7"
   "n9_r21_abort   9  21 30  5 400 8 --specials"
+  "n25_r62        25 62 50  5   0 9"
+  "n3_r61         3  61 20 10   0 10"
+  "n15_r60_busy   15 60 80 40   0 11"
 )
 
 echo "building the bench for a 2 x $columns array"
