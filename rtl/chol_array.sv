@@ -36,14 +36,24 @@ module chol_array
   output logic [127:0]     ub_wr_data
 );
 
-  localparam int SLOTS = FMA_LATENCY;
-  localparam int STREAM_DEPTH = 8;
-  localparam int WRITE_DEPTH = 8;
+  // Tiles of a group and slots of the ring. At 2 x 1 each column of a tile takes its own
+  // slot, and the ring of six slots needs a loop stage in each PE.
+  localparam int GROUP_TILES = (ARRAY_COLS == 2) ? FMA_LATENCY : (FMA_LATENCY + 1) / 2;
+  localparam int SLOTS = GROUP_TILES * 2 / ARRAY_COLS;
+  localparam int LOOP_STAGES = SLOTS - FMA_LATENCY;
+  localparam logic [5:0] GROUP_SPAN = 6'(GROUP_TILES);
+  // The 2 x 1 array takes a stream word every second cycle and has at most three results
+  // of a group in flight, so its queues have half the entries.
+  localparam int STREAM_DEPTH = (ARRAY_COLS == 2) ? 8 : 4;
+  localparam int WRITE_DEPTH = (ARRAY_COLS == 2) ? 8 : 4;
+  localparam int QUEUE_POINTER = (ARRAY_COLS == 2) ? 3 : 2;
   localparam int STRIP_WORDS = MAX_PIVOTS;
-  localparam int CURSORS = 3;
+  localparam int CURSORS = (ARRAY_COLS == 2) ? 3 : 4;
   localparam int CURSOR_ISSUE = 0;
   localparam int CURSOR_STREAM = 1;
   localparam int CURSOR_INIT = 2;
+  localparam int CURSOR_COLUMN = 3;
+  localparam int COLUMN_DEPTH = 4;
   localparam logic [31:0] SIGN = 32'h8000_0000;
 
   // phases
@@ -66,11 +76,11 @@ module chol_array
 
   // tiles run together, one per slot
   typedef struct packed {
-    logic [SLOTS-1:0][4:0] row;
-    logic [SLOTS-1:0][4:0] column;
-    logic [2:0]            count;
-    logic                  first_column_done;
-    logic                  last;
+    logic [GROUP_TILES-1:0][4:0] row;
+    logic [GROUP_TILES-1:0][4:0] column;
+    logic [2:0]                  count;
+    logic                        first_column_done;
+    logic                        last;
   } group_t;
 
   typedef struct packed {
@@ -83,6 +93,7 @@ module chol_array
     logic [10:0] address;
     logic [1:0]  mask;
     logic        last;
+    logic        odd;
   } result_tag_t;
 
   // port 1 tags: kind (strip or start value), strip slot or column, word or slot
@@ -109,9 +120,9 @@ module chol_array
     logic [5:0]   offset;
     first_span = pairs_below - start.row;
     second_span = pairs_below - start.column - 6'd1;
-    offset = 6'd5 - first_span;
-    if (first_span > 6'd5) begin
-      after.row = start.row + 6'd5;
+    offset = GROUP_SPAN - first_span;
+    if (first_span > GROUP_SPAN) begin
+      after.row = start.row + GROUP_SPAN;
       after.column = start.column;
     end else if (!update) begin
       after.row = 6'd0;
@@ -135,13 +146,13 @@ module chol_array
     logic [5:0]          second_span;
     logic [5:0]          total;
     logic [5:0]          offset;
-    logic [SLOTS*5-1:0]  rows;
-    logic [SLOTS*5-1:0]  columns;
+    logic [GROUP_TILES*5-1:0] rows;
+    logic [GROUP_TILES*5-1:0] columns;
     first_span = pairs_below - start.row;
     second_span = update ? (pairs_below - start.column - 6'd1) : 6'd0;
     total = first_span + second_span;
-    group.count = (total < 6'd5) ? total[2:0] : 3'd5;
-    for (int i = 0; i < SLOTS; i++) begin
+    group.count = (total < GROUP_SPAN) ? total[2:0] : GROUP_SPAN[2:0];
+    for (int i = 0; i < GROUP_TILES; i++) begin
       offset = 6'(i) - first_span;
       if (6'(i) < first_span) begin
         rows[5*i +: 5] = 5'(start.row + 6'(i));
@@ -153,11 +164,12 @@ module chol_array
     end
     group.row = rows;
     group.column = columns;
-    group.first_column_done = first_span <= 6'd5;
+    group.first_column_done = first_span <= GROUP_SPAN;
     if (update) begin
-      group.last = (first_span <= 6'd5) && (6'd5 - first_span >= second_span) && (start.column + 6'd2 >= pairs_below);
+      group.last = (first_span <= GROUP_SPAN) && (GROUP_SPAN - first_span >= second_span)
+                   && (start.column + 6'd2 >= pairs_below);
     end else begin
-      group.last = (first_span <= 6'd5) && (start.column + 6'd1 == pivot_pairs);
+      group.last = (first_span <= GROUP_SPAN) && (start.column + 6'd1 == pivot_pairs);
     end
     return group;
   endfunction
@@ -310,23 +322,24 @@ module chol_array
 
   // ---------------------------------------------------------------- shared state
 
-  // strips
-  logic [1:0][5:0] strip_column;
-  logic [1:0][5:0] strip_count;
-  logic [1:0]      strip_complete;
-  logic [63:0]     strip_word [2][STRIP_WORDS];
-  logic [63:0]     inverse_store [2];
+  // shared operand of the issuing tile and the reciprocals of its pair
+  logic        strip_ready;
+  logic [63:0] operand_strip_word;
+  logic [63:0] operand_inverse;
+  logic        strip_offer;
+  logic [10:0] strip_offer_entry;
+  fill_tag_t   strip_offer_tag;
 
   // start values of each slot and column, flag 2i + c
-  logic [2*SLOTS-1:0] start_valid;
-  logic [2*SLOTS-1:0] start_pending;
-  logic [63:0]        start_word [SLOTS][2];
+  logic [2*GROUP_TILES-1:0] start_valid;
+  logic [2*GROUP_TILES-1:0] start_pending;
+  logic [63:0]              start_word [GROUP_TILES][2];
 
   // operand stream queue
   logic [3:0]  stream_available;
   logic [3:0]  stream_credit;
-  logic [2:0]  stream_write_pointer;
-  logic [2:0]  stream_read_pointer;
+  logic [QUEUE_POINTER-1:0] stream_write_pointer;
+  logic [QUEUE_POINTER-1:0] stream_read_pointer;
   logic [63:0] stream_word [STREAM_DEPTH];
 
   // write queue
@@ -354,9 +367,13 @@ module chol_array
 
   logic [5:0] cand_step;
   logic [2:0] cand_slot;
-  logic [2*SLOTS-1:0] alive;
-  logic [SLOTS*5-1:0] issue_rows;
-  logic [SLOTS*5-1:0] issue_columns;
+  logic       cand_phase;
+  logic       cand_last_phase;
+  logic [2:0] cand_ring;
+  logic       cand_half;
+  logic [SLOTS*ARRAY_COLS-1:0] alive;
+  logic [GROUP_TILES*5-1:0]    issue_rows;
+  logic [GROUP_TILES*5-1:0]    issue_columns;
 
   logic [4:0] issue_pair;
   logic [5:0] pair_column;
@@ -368,7 +385,7 @@ module chol_array
   logic [4:0] cand_word;
   logic       need_stream;
   logic       need_write;
-  logic       strip_ready;
+  logic       issue_write;
   logic       start_ready;
   logic       issue_ok;
   logic       last_slot;
@@ -389,35 +406,32 @@ module chol_array
   assign need_stream = update || (cand_step < pair_column);
   assign need_write = !update && ((cand_step == pair_column) || (issue_second && cand_step == pair_column + 6'd2));
 
-  // A strip slot that already loads the column two ahead still holds the words this group
-  // has not passed, because the loader stays behind the issue step.
-  logic [5:0] cand_strip_column;
-  logic [5:0] cand_strip_count;
-  logic       cand_strip_complete;
-  logic [1:0] cand_start_valid;
-
-  assign cand_strip_column = cand_strip ? strip_column[1] : strip_column[0];
-  assign cand_strip_count = cand_strip ? strip_count[1] : strip_count[0];
-  assign cand_strip_complete = cand_strip ? strip_complete[1] : strip_complete[0];
-
-  always_comb begin
-    if (update) begin
-      strip_ready = ((cand_strip_column == {1'b0, cand_column}) && (cand_strip_count > {1'b0, cand_word}))
-                    || (cand_strip_column == {1'b0, cand_column} + 6'd2);
-    end else begin
-      strip_ready = (cand_strip_column == {1'b0, issue_pair}) && cand_strip_complete;
-    end
+  // At 2 x 1 a tile step issues its odd column first and its even column in the next slot,
+  // so that the odd column's neighbour step finds the even result in the multiply-add's own
+  // result register.
+  if (ARRAY_COLS == 2) begin : g_issue_two
+    assign cand_last_phase = 1'b1;
+    assign cand_ring = cand_slot;
+    assign cand_half = 1'b0;
+    assign issue_write = need_write;
+  end else begin : g_issue_one
+    assign cand_last_phase = cand_phase;
+    assign cand_ring = {cand_slot[1:0], cand_phase};
+    assign cand_half = ~cand_phase;
+    assign issue_write = need_write && (cand_half == (cand_step != pair_column));
   end
+
+  logic [1:0] cand_start_valid;
 
   assign cand_start_valid = start_valid[2*cand_slot +: 2];
   assign start_ready = (cand_step != 6'd0) || (cand_start_valid[0] && (cand_start_valid[1] || !issue_second));
 
-  assign issue_ok = active && !phase_start && cursor_valid[CURSOR_ISSUE] && (cand_slot == ring)
+  assign issue_ok = active && !phase_start && cursor_valid[CURSOR_ISSUE] && (cand_ring == ring)
                     && (!need_stream || stream_available != 4'd0) && strip_ready && start_ready
-                    && (!need_write || write_credit != 4'd0);
+                    && (!issue_write || write_credit != 4'd0);
   assign last_slot = (cand_slot + 3'd1 == cursor_group[CURSOR_ISSUE].count);
   assign last_step = (cand_step + 6'd1 == issue_steps);
-  assign cursor_advance[CURSOR_ISSUE] = issue_ok && last_slot && last_step;
+  assign cursor_advance[CURSOR_ISSUE] = issue_ok && last_slot && last_step && cand_last_phase;
 
   // work of each column for the candidate
   logic [2:0] cand_op_even;
@@ -462,15 +476,36 @@ module chol_array
     end
   end
 
+  // work of each PE column for the issuing slot
+  logic [ARRAY_COLS-1:0][2:0] issue_op;
+  logic [ARRAY_COLS-1:0]      issue_alive;
+  logic [1:0]                 issue_result;
+
+  if (ARRAY_COLS == 2) begin : g_work_two
+    assign issue_op = {cand_op_odd, cand_op_even};
+    assign issue_alive = cand_alive;
+    assign issue_result = cand_result;
+  end else begin : g_work_one
+    assign issue_op = cand_half ? cand_op_odd : cand_op_even;
+    assign issue_alive = cand_alive[cand_half];
+    logic other_half;
+
+    assign other_half = ((cand_result == RESULT_WRITE_EVEN) && cand_half) || ((cand_result == RESULT_WRITE_ODD) && !cand_half);
+    assign issue_result = other_half ? RESULT_NONE : cand_result;
+  end
+
   // advance the candidate
   always_ff @(posedge clk) begin
     if (!rst_n || abort || phase_start) begin
       cand_step <= 6'd0;
       cand_slot <= 3'd0;
+      cand_phase <= 1'b0;
     end else if (issue_ok) begin
-      if (!last_slot) begin
+      cand_phase <= !cand_last_phase;
+      if (cand_last_phase && !last_slot) begin
         cand_slot <= cand_slot + 3'd1;
-      end else begin
+      end
+      if (cand_last_phase && last_slot) begin
         cand_slot <= 3'd0;
         cand_step <= last_step ? 6'd0 : cand_step + 6'd1;
       end
@@ -483,8 +518,8 @@ module chol_array
       alive <= '0;
     end else if (issue_ok) begin
       for (int slot = 0; slot < SLOTS; slot++) begin
-        if (cand_slot == 3'(slot)) begin
-          alive[2*slot +: 2] <= cand_alive;
+        if (cand_ring == 3'(slot)) begin
+          alive[ARRAY_COLS*slot +: ARRAY_COLS] <= issue_alive;
         end
       end
     end
@@ -492,8 +527,9 @@ module chol_array
 
   // ---------------------------------------------------------------- operand stage
 
-  logic [1:0][2:0] operand_op;
+  logic [ARRAY_COLS-1:0][2:0] operand_op;
   logic [2:0]      operand_slot;
+  logic            operand_half;
   logic            operand_from_start;
   logic [4:0]      operand_word;
   logic            operand_strip;
@@ -503,33 +539,37 @@ module chol_array
   logic [6:0]      operand_column;
   logic [1:0]      operand_mask;
   logic            operand_last;
-  logic [1:0]      ring_alive;
+  logic [ARRAY_COLS-1:0] ring_alive;
+  logic [2:0]            ring_tile;
+  logic                  ring_half;
 
-  assign ring_alive = alive[2*ring +: 2];
+  assign ring_alive = alive[ARRAY_COLS*ring +: ARRAY_COLS];
+  assign ring_tile = (ARRAY_COLS == 2) ? ring : {1'b0, ring[2:1]};
+  assign ring_half = ~ring[0];
 
   // A slot that cannot issue passes its running value through fma(-0, +0, x), which returns
-  // every result word unchanged, so the value comes round again FMA_LATENCY cycles later.
+  // every result word unchanged, so the value comes round again SLOTS cycles later.
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
-      operand_op[0] <= OP_IDLE;
-      operand_op[1] <= OP_IDLE;
+      operand_op <= '0;
       operand_pop <= 1'b0;
       operand_result <= RESULT_NONE;
     end else if (issue_ok) begin
-      operand_op[0] <= cand_op_even;
-      operand_op[1] <= cand_op_odd;
-      operand_pop <= need_stream;
-      operand_result <= cand_result;
+      operand_op <= issue_op;
+      operand_pop <= need_stream && cand_last_phase;
+      operand_result <= issue_result;
     end else begin
-      operand_op[0] <= ring_alive[0] ? OP_PASS : OP_IDLE;
-      operand_op[1] <= ring_alive[1] ? OP_PASS : OP_IDLE;
+      for (int col = 0; col < ARRAY_COLS; col++) begin
+        operand_op[col] <= ring_alive[col] ? OP_PASS : OP_IDLE;
+      end
       operand_pop <= 1'b0;
       operand_result <= RESULT_NONE;
     end
   end
 
   always_ff @(posedge clk) begin
-    operand_slot <= ring;
+    operand_slot <= ring_tile;
+    operand_half <= ring_half;
     operand_from_start <= issue_ok && (cand_step == 6'd0);
     operand_word <= cand_word;
     operand_strip <= cand_strip;
@@ -539,25 +579,22 @@ module chol_array
     operand_last <= cand_result_last;
   end
 
-  // read the strip, stream and start words of the slot
-  logic [63:0]           operand_strip_word;
+  // read the stream and start words of the slot
   logic [63:0]           operand_stream_word;
   logic [1:0][63:0]      operand_start_word;
-  logic [63:0]           operand_inverse;
 
-  assign operand_strip_word = strip_word[operand_strip][operand_word];
   assign operand_stream_word = stream_word[stream_read_pointer];
-  assign operand_inverse = inverse_store[operand_strip];
 
   assign operand_start_word[0] = start_word[operand_slot][0];
   assign operand_start_word[1] = start_word[operand_slot][1];
 
   // Form the operands of each PE. The multiply and the neighbour step swap their factors,
   // which leaves the exact product and so the rounded result of the specified order unchanged.
-  logic [1:0][1:0][31:0] pe_result;
+  logic [1:0][ARRAY_COLS-1:0][31:0] pe_result;
 
   for (genvar row = 0; row < 2; row++) begin : g_row
-    for (genvar col = 0; col < 2; col++) begin : g_col
+    for (genvar col = 0; col < ARRAY_COLS; col++) begin : g_col
+      logic        half;
       logic [31:0] a_next;
       logic [31:0] b_next;
       logic [31:0] c_next;
@@ -566,10 +603,12 @@ module chol_array
       logic        c_own;
       logic        enable;
 
+      assign half = (ARRAY_COLS == 2) ? 1'(col) : operand_half;
+
       always_comb begin
         a_next = 32'd0;
         b_next = 32'd0;
-        c_next = operand_start_word[col][32*row +: 32];
+        c_next = operand_start_word[half][32*row +: 32];
         b_own = 1'b0;
         b_neighbour = 1'b0;
         c_own = 1'b0;
@@ -577,7 +616,7 @@ module chol_array
         case (operand_op[col])
           OP_ACCUMULATE: begin
             a_next = operand_stream_word[32*row +: 32] ^ SIGN;
-            b_next = operand_strip_word[32*col +: 32];
+            b_next = operand_strip_word[32*half +: 32];
             c_own = !operand_from_start;
           end
           OP_PASS: begin
@@ -585,8 +624,8 @@ module chol_array
             c_own = !operand_from_start;
           end
           OP_MULTIPLY: begin
-            a_next = operand_inverse[32*col +: 32];
-            b_next = operand_start_word[col][32*row +: 32];
+            a_next = operand_inverse[32*half +: 32];
+            b_next = operand_start_word[half][32*row +: 32];
             c_next = FP_NEGATIVE_ZERO;
             b_own = !operand_from_start;
           end
@@ -600,7 +639,9 @@ module chol_array
         endcase
       end
 
-      chol_pe u_pe (
+      chol_pe #(
+        .LOOP_STAGES      (LOOP_STAGES)
+      ) u_pe (
         .clk              (clk),
         .rst_n            (rst_n),
         .test_enable      (test_enable),
@@ -637,6 +678,7 @@ module chol_array
                                                                 : entry_index(6'(half_pivots) + {1'b0, operand_row}, operand_column);
   assign operand_tag.mask = operand_mask;
   assign operand_tag.last = operand_last;
+  assign operand_tag.odd = (ARRAY_COLS == 1) && operand_half;
 
   always_ff @(posedge clk) begin
     result_tag <= {result_tag[5:1], operand_tag};
@@ -649,7 +691,7 @@ module chol_array
   logic tile_done;
   logic tile_gated_clk;
 
-  assign tile_done = (result_kind[6] == RESULT_TILE);
+  assign tile_done = (result_kind[6] == RESULT_TILE) && !result_tag[6].odd;
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
@@ -669,7 +711,37 @@ module chol_array
   always_ff @(posedge tile_gated_clk) begin
     ub_wr_set <= update_set;
     ub_wr_tile <= result_tag[6].address[8:0];
-    ub_wr_data <= {pe_result[1][1], pe_result[1][0], pe_result[0][1], pe_result[0][0]};
+  end
+
+  if (ARRAY_COLS == 2) begin : g_tile_two
+    always_ff @(posedge tile_gated_clk) begin
+      ub_wr_data <= {pe_result[1][1], pe_result[1][0], pe_result[0][1], pe_result[0][0]};
+    end
+  end else begin : g_tile_one
+    logic        odd_done;
+    logic        odd_gated_clk;
+    logic [63:0] even_words;
+    logic [63:0] odd_words;
+
+    // take the odd column a cycle ahead of the even one, which writes the tile
+    assign odd_done = (result_kind[6] == RESULT_TILE) && result_tag[6].odd;
+
+    chol_clock_gate u_odd_gate (
+      .clk         (clk),
+      .enable      (odd_done),
+      .test_enable (test_enable),
+      .gated_clk   (odd_gated_clk)
+    );
+
+    always_ff @(posedge odd_gated_clk) begin
+      odd_words <= {pe_result[1][0], pe_result[0][0]};
+    end
+
+    always_ff @(posedge tile_gated_clk) begin
+      even_words <= {pe_result[1][0], pe_result[0][0]};
+    end
+
+    assign ub_wr_data = {odd_words[63:32], even_words[63:32], odd_words[31:0], even_words[31:0]};
   end
 
   // ---------------------------------------------------------------- bank writes
@@ -679,16 +751,17 @@ module chol_array
   write_t     write_in;
   write_t     write_head;
   write_t     write_queue [WRITE_DEPTH];
-  logic [2:0] write_in_pointer;
-  logic [2:0] write_out_pointer;
+  logic [QUEUE_POINTER-1:0] write_in_pointer;
+  logic [QUEUE_POINTER-1:0] write_out_pointer;
   logic       write_edge_last;
 
   assign write_push = (result_kind[6] == RESULT_WRITE_EVEN) || (result_kind[6] == RESULT_WRITE_ODD);
   assign write_in.entry = result_tag[6].address;
   assign write_in.mask = result_tag[6].mask;
   assign write_in.last = result_tag[6].last;
-  assign write_in.data = (result_kind[6] == RESULT_WRITE_ODD) ? {pe_result[1][1], pe_result[0][1]}
-                                                                    : {pe_result[1][0], pe_result[0][0]};
+  assign write_in.data = (result_kind[6] == RESULT_WRITE_ODD)
+                         ? {pe_result[1][ARRAY_COLS-1], pe_result[0][ARRAY_COLS-1]}
+                         : {pe_result[1][0], pe_result[0][0]};
   assign write_head = write_queue[write_out_pointer];
   assign write_pop = (write_count != 4'd0) && (!wr_req || wr_gnt);
 
@@ -698,7 +771,7 @@ module chol_array
 
     chol_clock_gate u_gate (
       .clk         (clk),
-      .enable      (write_push && write_in_pointer == 3'(w)),
+      .enable      (write_push && write_in_pointer == QUEUE_POINTER'(w)),
       .test_enable (test_enable),
       .gated_clk   (gated_clk)
     );
@@ -712,15 +785,15 @@ module chol_array
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort || phase_start) begin
-      write_in_pointer <= 3'd0;
-      write_out_pointer <= 3'd0;
+      write_in_pointer <= '0;
+      write_out_pointer <= '0;
       write_count <= 4'd0;
     end else begin
       if (write_push) begin
-        write_in_pointer <= write_in_pointer + 3'd1;
+        write_in_pointer <= write_in_pointer + 1'b1;
       end
       if (write_pop) begin
-        write_out_pointer <= write_out_pointer + 3'd1;
+        write_out_pointer <= write_out_pointer + 1'b1;
       end
       write_count <= write_count + {3'd0, write_push} - {3'd0, write_pop};
     end
@@ -764,7 +837,7 @@ module chol_array
     if (!rst_n || abort || phase_start) begin
       write_credit <= 4'(WRITE_DEPTH);
     end else begin
-      write_credit <= write_credit + {3'd0, write_pop} - {3'd0, issue_ok && need_write};
+      write_credit <= write_credit + {3'd0, write_pop} - {3'd0, issue_ok && issue_write};
     end
   end
 
@@ -875,7 +948,7 @@ module chol_array
 
     chol_clock_gate u_gate (
       .clk         (clk),
-      .enable      (stream_push && stream_write_pointer == 3'(w)),
+      .enable      (stream_push && stream_write_pointer == QUEUE_POINTER'(w)),
       .test_enable (test_enable),
       .gated_clk   (gated_clk)
     );
@@ -890,20 +963,20 @@ module chol_array
   logic       stream_claim;
   logic       stream_offer;
 
-  assign stream_claim = issue_ok && need_stream;
+  assign stream_claim = issue_ok && need_stream && cand_last_phase;
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort || phase_start) begin
-      stream_write_pointer <= 3'd0;
-      stream_read_pointer <= 3'd0;
+      stream_write_pointer <= '0;
+      stream_read_pointer <= '0;
       stream_available <= 4'd0;
       stream_credit <= 4'(STREAM_DEPTH);
     end else begin
       if (stream_push) begin
-        stream_write_pointer <= stream_write_pointer + 3'd1;
+        stream_write_pointer <= stream_write_pointer + 1'b1;
       end
       if (operand_pop) begin
-        stream_read_pointer <= stream_read_pointer + 3'd1;
+        stream_read_pointer <= stream_read_pointer + 1'b1;
       end
       stream_available <= stream_available + {3'd0, stream_push} - {3'd0, stream_claim};
       stream_credit <= stream_credit + {3'd0, stream_claim} - {3'd0, stream_offer};
@@ -924,7 +997,7 @@ module chol_array
 
   assign stream_steps = update ? pivots : {cursor_group[CURSOR_STREAM].column[0], 1'b0};
 
-  logic [SLOTS*5-1:0] stream_rows;
+  logic [GROUP_TILES*5-1:0] stream_rows;
 
   assign stream_rows = cursor_group[CURSOR_STREAM].row;
   assign stream_row = stream_rows[5*stream_slot +: 5];
@@ -975,138 +1048,298 @@ module chol_array
 
   // ---------------------------------------------------------------- strip loader
 
-  logic       loader_active;
-  logic [5:0] loader_column;
-  logic [5:0] loader_word;
-  logic [5:0] loader_words;
-  logic [10:0] loader_base;
-  logic [5:0] loader_pair;
-  logic       loader_slot;
-  logic [5:0] loader_columns;
-  logic [5:0] loader_needed;
-  logic       loader_begin;
-  logic       loader_offer;
-  logic       loader_behind;
-  logic       strip_free;
-  logic       strip_fill;
-  logic       strip_last_fill;
+  logic strip_free;
 
-  assign loader_columns = update ? pairs_below : pivot_pairs;
-  assign loader_needed = ({loader_column[4:0], 1'b0} + 6'd2 < pivots) ? {loader_column[4:0], 1'b0} + 6'd2 : pivots;
-
-  // A strip slot is reused once the issue side has moved past the column it holds. In the
-  // update the next column may load behind the last group of that column, word by word.
-  always_comb begin
-    loader_begin = 1'b0;
-    if (active && !phase_start && !loader_active && loader_column < loader_columns) begin
-      if (update) begin
-        loader_begin = (loader_column < 6'd2) || cursor_finished[CURSOR_ISSUE]
-                       || (cursor_valid[CURSOR_ISSUE] && ({1'b0, cursor_group[CURSOR_ISSUE].column[0]} + 6'd2 > loader_column))
-                       || (cursor_valid[CURSOR_ISSUE] && ({1'b0, cursor_group[CURSOR_ISSUE].column[0]} + 6'd2 == loader_column)
-                           && cursor_group[CURSOR_ISSUE].first_column_done);
-      end else begin
-        loader_begin = (cols_done >= loader_needed)
-                       && ((loader_column < 6'd2) || cursor_finished[CURSOR_ISSUE]
-                           || (cursor_valid[CURSOR_ISSUE] && ({1'b0, cursor_group[CURSOR_ISSUE].column[0]} + 6'd1 >= loader_column)));
-      end
-    end
-  end
-
-  assign loader_behind = update && cursor_valid[CURSOR_ISSUE] && !cursor_finished[CURSOR_ISSUE]
-                         && ({1'b0, cursor_group[CURSOR_ISSUE].column[0]} + 6'd2 == loader_column) && (cand_step <= loader_word);
   assign strip_free = !offer_valid[1] || offer_accept[1];
-  assign loader_offer = loader_active && (loader_word < loader_words) && !loader_behind && strip_free && !start_stage_valid;
-  assign strip_fill = fill_valid && !fill_tag.start_value;
-  assign strip_last_fill = strip_fill && ((fill_tag.select ? strip_count[1] : strip_count[0]) + 6'd1 == loader_words);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || abort || phase_start) begin
-      loader_active <= 1'b0;
-      loader_column <= 6'd0;
-      loader_word <= 6'd0;
-      inv_pair <= 5'd0;
-    end else begin
-      if (loader_begin) begin
-        loader_active <= 1'b1;
-        loader_word <= 6'd0;
-        inv_pair <= loader_column[4:0];
-      end
-      if (loader_offer) begin
-        loader_word <= loader_word + 6'd1;
-      end
-      if (strip_last_fill) begin
-        loader_active <= 1'b0;
-        loader_column <= loader_column + 6'd1;
+  if (ARRAY_COLS == 2) begin : g_strip_two
+    logic [1:0][5:0] strip_column;
+    logic [1:0][5:0] strip_count;
+    logic [1:0]      strip_complete;
+    logic [63:0]     strip_word [2][STRIP_WORDS];
+    logic [63:0]     inverse_store [2];
+
+    logic       loader_active;
+    logic [5:0] loader_column;
+    logic [5:0] loader_word;
+    logic [5:0] loader_words;
+    logic [10:0] loader_base;
+    logic [5:0] loader_pair;
+    logic       loader_slot;
+    logic [5:0] loader_columns;
+    logic [5:0] loader_needed;
+    logic       loader_begin;
+    logic       loader_offer;
+    logic       loader_behind;
+    logic       strip_fill;
+    logic       strip_last_fill;
+
+    assign loader_columns = update ? pairs_below : pivot_pairs;
+    assign loader_needed = ({loader_column[4:0], 1'b0} + 6'd2 < pivots) ? {loader_column[4:0], 1'b0} + 6'd2 : pivots;
+
+    // A strip slot is reused once the issue side has moved past the column it holds. In the
+    // update the next column may load behind the last group of that column, word by word.
+    always_comb begin
+      loader_begin = 1'b0;
+      if (active && !phase_start && !loader_active && loader_column < loader_columns) begin
+        if (update) begin
+          loader_begin = (loader_column < 6'd2) || cursor_finished[CURSOR_ISSUE]
+                         || (cursor_valid[CURSOR_ISSUE] && ({1'b0, cursor_group[CURSOR_ISSUE].column[0]} + 6'd2 > loader_column))
+                         || (cursor_valid[CURSOR_ISSUE] && ({1'b0, cursor_group[CURSOR_ISSUE].column[0]} + 6'd2 == loader_column)
+                             && cursor_group[CURSOR_ISSUE].first_column_done);
+        end else begin
+          loader_begin = (cols_done >= loader_needed)
+                         && ((loader_column < 6'd2) || cursor_finished[CURSOR_ISSUE]
+                             || (cursor_valid[CURSOR_ISSUE] && ({1'b0, cursor_group[CURSOR_ISSUE].column[0]} + 6'd1 >= loader_column)));
+        end
       end
     end
-  end
 
-  // column held by each strip slot and its words so far, empty after a phase starts
-  for (genvar s = 0; s < 2; s++) begin : g_strip_state
-    logic [5:0] column;
-    logic [5:0] count;
-    logic       complete;
+    assign loader_behind = update && cursor_valid[CURSOR_ISSUE] && !cursor_finished[CURSOR_ISSUE]
+                           && ({1'b0, cursor_group[CURSOR_ISSUE].column[0]} + 6'd2 == loader_column) && (cand_step <= loader_word);
+    assign loader_offer = loader_active && (loader_word < loader_words) && !loader_behind && strip_free && !start_stage_valid;
+    assign strip_fill = fill_valid && !fill_tag.start_value;
+    assign strip_last_fill = strip_fill && ((fill_tag.select ? strip_count[1] : strip_count[0]) + 6'd1 == loader_words);
 
     always_ff @(posedge clk) begin
       if (!rst_n || abort || phase_start) begin
-        column <= 6'h3f;
-        count <= 6'd0;
-        complete <= 1'b0;
-      end else if (loader_begin && loader_column[0] == 1'(s)) begin
-        column <= loader_column;
-        count <= 6'd0;
-        complete <= 1'b0;
-      end else if (strip_fill && fill_tag.select == 1'(s)) begin
-        count <= count + 6'd1;
-        complete <= strip_last_fill;
+        loader_active <= 1'b0;
+        loader_column <= 6'd0;
+        loader_word <= 6'd0;
+        inv_pair <= 5'd0;
+      end else begin
+        if (loader_begin) begin
+          loader_active <= 1'b1;
+          loader_word <= 6'd0;
+          inv_pair <= loader_column[4:0];
+        end
+        if (loader_offer) begin
+          loader_word <= loader_word + 6'd1;
+        end
+        if (strip_last_fill) begin
+          loader_active <= 1'b0;
+          loader_column <= loader_column + 6'd1;
+        end
       end
     end
 
-    assign strip_column[s] = column;
-    assign strip_count[s] = count;
-    assign strip_complete[s] = complete;
-  end
+    // column held by each strip slot and its words so far, empty after a phase starts
+    for (genvar s = 0; s < 2; s++) begin : g_strip_state
+      logic [5:0] column;
+      logic [5:0] count;
+      logic       complete;
 
-  always_ff @(posedge clk) begin
-    if (loader_begin) begin
-      loader_words <= update ? pivots : {loader_column[4:0], 1'b1};
-      loader_pair <= update ? 6'(half_pivots) + loader_column : loader_column;
-      loader_slot <= loader_column[0];
-      loader_base <= 11'd0;
-    end else if (loader_offer) begin
-      loader_base <= next_column_base(loader_base, loader_word);
-    end
-  end
+      always_ff @(posedge clk) begin
+        if (!rst_n || abort || phase_start) begin
+          column <= 6'h3f;
+          count <= 6'd0;
+          complete <= 1'b0;
+        end else if (loader_begin && loader_column[0] == 1'(s)) begin
+          column <= loader_column;
+          count <= 6'd0;
+          complete <= 1'b0;
+        end else if (strip_fill && fill_tag.select == 1'(s)) begin
+          count <= count + 6'd1;
+          complete <= strip_last_fill;
+        end
+      end
 
-  // Capture the inverses when the last strip word arrives. By then inv_pair has held the pair
-  // for at least four cycles.
-  for (genvar s = 0; s < 2; s++) begin : g_inverse
-    logic        gated_clk;
-    logic [63:0] stored;
-
-    chol_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (strip_last_fill && !update && fill_tag.select == 1'(s)),
-      .test_enable (test_enable),
-      .gated_clk   (gated_clk)
-    );
-
-    always_ff @(posedge gated_clk) begin
-      stored <= inverse_pair;
+      assign strip_column[s] = column;
+      assign strip_count[s] = count;
+      assign strip_complete[s] = complete;
     end
 
-    assign inverse_store[s] = stored;
-  end
+    always_ff @(posedge clk) begin
+      if (loader_begin) begin
+        loader_words <= update ? pivots : {loader_column[4:0], 1'b1};
+        loader_pair <= update ? 6'(half_pivots) + loader_column : loader_column;
+        loader_slot <= loader_column[0];
+        loader_base <= 11'd0;
+      end else if (loader_offer) begin
+        loader_base <= next_column_base(loader_base, loader_word);
+      end
+    end
 
-  // store the strip words
-  for (genvar s = 0; s < 2; s++) begin : g_strip
-    for (genvar w = 0; w < STRIP_WORDS; w++) begin : g_word
+    // Capture the inverses when the last strip word arrives. By then inv_pair has held the pair
+    // for at least four cycles.
+    for (genvar s = 0; s < 2; s++) begin : g_inverse
       logic        gated_clk;
       logic [63:0] stored;
 
       chol_clock_gate u_gate (
         .clk         (clk),
-        .enable      (strip_fill && fill_tag.select == 1'(s) && fill_tag.index == 5'(w)),
+        .enable      (strip_last_fill && !update && fill_tag.select == 1'(s)),
+        .test_enable (test_enable),
+        .gated_clk   (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        stored <= inverse_pair;
+      end
+
+      assign inverse_store[s] = stored;
+    end
+
+    // store the strip words
+    for (genvar s = 0; s < 2; s++) begin : g_strip
+      for (genvar w = 0; w < STRIP_WORDS; w++) begin : g_word
+        logic        gated_clk;
+        logic [63:0] stored;
+
+        chol_clock_gate u_gate (
+          .clk         (clk),
+          .enable      (strip_fill && fill_tag.select == 1'(s) && fill_tag.index == 5'(w)),
+          .test_enable (test_enable),
+          .gated_clk   (gated_clk)
+        );
+
+        always_ff @(posedge gated_clk) begin
+          stored <= fill_data;
+        end
+
+        assign strip_word[s][w] = stored;
+      end
+    end
+
+    // A strip slot that already loads the column two ahead still holds the words this group
+    // has not passed, because the loader stays behind the issue step.
+    logic [5:0] cand_strip_column;
+    logic [5:0] cand_strip_count;
+    logic       cand_strip_complete;
+
+    assign cand_strip_column = cand_strip ? strip_column[1] : strip_column[0];
+    assign cand_strip_count = cand_strip ? strip_count[1] : strip_count[0];
+    assign cand_strip_complete = cand_strip ? strip_complete[1] : strip_complete[0];
+
+    always_comb begin
+      if (update) begin
+        strip_ready = ((cand_strip_column == {1'b0, cand_column}) && (cand_strip_count > {1'b0, cand_word}))
+                      || (cand_strip_column == {1'b0, cand_column} + 6'd2);
+      end else begin
+        strip_ready = (cand_strip_column == {1'b0, issue_pair}) && cand_strip_complete;
+      end
+    end
+
+    assign operand_strip_word = strip_word[operand_strip][operand_word];
+    assign operand_inverse = inverse_store[operand_strip];
+
+    // offer the next strip word to port 1
+    assign strip_offer = loader_offer;
+    assign strip_offer_entry = loader_base + {5'd0, loader_pair};
+    assign strip_offer_tag.start_value = 1'b0;
+    assign strip_offer_tag.select = loader_slot;
+    assign strip_offer_tag.index = loader_word[4:0];
+
+  end else begin : g_column_one
+    // Read the column words again for every group, one or two a step in issue order, because
+    // the stream port is busy only every second cycle at 2 x 1 and port 1 has room for them.
+    group_t      column_group;
+    logic [5:0]  column_step;
+    logic        column_second;
+    logic [10:0] column_base;
+    logic [5:0]  column_steps;
+    logic [5:0]  column_pair;
+    logic [5:0]  column_needed;
+    logic        column_spans;
+    logic        column_ready;
+    logic        column_skip;
+    logic        column_offer;
+    logic        column_last_word;
+    logic        column_last_step;
+
+    assign column_group = cursor_group[CURSOR_COLUMN];
+    assign column_spans = update && (column_group.column[column_group.count - 3'd1] != column_group.column[0]);
+    assign column_needed = ({column_group.column[0], 1'b0} + 6'd2 < pivots) ? {column_group.column[0], 1'b0} + 6'd2 : pivots;
+    assign column_ready = update || (cols_done >= column_needed);
+
+    // A solve group reads words 0 to 2j of pair j, the last one only for the neighbour step.
+    always_comb begin
+      if (update) begin
+        column_steps = pivots;
+      end else if ({column_group.column[0], 1'b1} < pivots) begin
+        column_steps = {column_group.column[0], 1'b1};
+      end else begin
+        column_steps = {column_group.column[0], 1'b0};
+      end
+    end
+
+    logic [2:0]  column_available;
+    logic [2:0]  column_credit;
+    logic [1:0]  column_write_pointer;
+    logic [1:0]  column_read_pointer;
+    logic [1:0]  column_claim;
+    logic [1:0]  operand_column_pop;
+    logic        operand_column_second;
+    logic        column_push;
+    logic [63:0] column_word [COLUMN_DEPTH];
+
+    assign column_skip = cursor_valid[CURSOR_COLUMN] && (column_steps == 6'd0);
+    assign column_offer = cursor_valid[CURSOR_COLUMN] && !column_skip && column_ready && strip_free
+                          && !start_stage_valid && (column_credit != 3'd0);
+    assign column_last_word = !column_spans || column_second;
+    assign column_last_step = (column_step + 6'd1 == column_steps);
+    assign cursor_advance[CURSOR_COLUMN] = column_skip || (column_offer && column_last_word && column_last_step);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || abort || phase_start) begin
+        column_step <= 6'd0;
+        column_second <= 1'b0;
+        column_base <= 11'd0;
+      end else if (column_offer) begin
+        column_second <= !column_last_word;
+        if (column_last_word && !column_last_step) begin
+          column_step <= column_step + 6'd1;
+          column_base <= next_column_base(column_base, column_step);
+        end
+        if (column_last_word && column_last_step) begin
+          column_step <= 6'd0;
+          column_base <= 11'd0;
+        end
+      end
+    end
+
+    assign column_pair = update ? 6'(half_pivots) + {1'b0, column_group.column[0]} + {5'd0, column_second}
+                                : {1'b0, column_group.column[0]};
+    assign strip_offer = column_offer;
+    assign strip_offer_entry = column_base + {5'd0, column_pair};
+    assign strip_offer_tag = '0;
+
+    // claim the words of a step at its last issue
+    logic cand_second_column;
+    logic step_uses_word;
+    logic issue_spans;
+    logic inverse_ready;
+
+    assign cand_second_column = update && (cand_column != issue_columns[4:0]);
+    assign step_uses_word = update || (cand_step < pair_column) || (issue_second && cand_step == pair_column + 6'd1);
+    assign issue_spans = update && (cursor_group[CURSOR_ISSUE].column[cursor_group[CURSOR_ISSUE].count - 3'd1]
+                                    != issue_columns[4:0]);
+    assign column_claim = (issue_ok && cand_last_phase && last_slot && step_uses_word) ? {issue_spans, !issue_spans}
+                                                                                      : 2'd0;
+    assign strip_ready = inverse_ready && (!step_uses_word || column_available > {2'd0, cand_second_column});
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || abort) begin
+        operand_column_pop <= 2'd0;
+      end else begin
+        operand_column_pop <= column_claim;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      operand_column_second <= cand_second_column;
+    end
+
+    // queue the column words
+    assign column_push = fill_valid && !fill_tag.start_value;
+
+    for (genvar w = 0; w < COLUMN_DEPTH; w++) begin : g_column_queue
+      logic        gated_clk;
+      logic [63:0] stored;
+
+      chol_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (column_push && column_write_pointer == 2'(w)),
         .test_enable (test_enable),
         .gated_clk   (gated_clk)
       );
@@ -1115,7 +1348,56 @@ module chol_array
         stored <= fill_data;
       end
 
-      assign strip_word[s][w] = stored;
+      assign column_word[w] = stored;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || abort || phase_start) begin
+        column_write_pointer <= 2'd0;
+        column_read_pointer <= 2'd0;
+        column_available <= 3'd0;
+        column_credit <= 3'(COLUMN_DEPTH);
+      end else begin
+        if (column_push) begin
+          column_write_pointer <= column_write_pointer + 2'd1;
+        end
+        column_read_pointer <= column_read_pointer + operand_column_pop;
+        column_available <= column_available + {2'd0, column_push} - {1'b0, column_claim};
+        column_credit <= column_credit + {1'b0, column_claim} - {2'd0, column_offer};
+      end
+    end
+
+    assign operand_strip_word = column_word[column_read_pointer + {1'b0, operand_column_second}];
+
+    // Point the diagonal unit at the issuing pair and use its reciprocals straight from the
+    // input register, once the pair has held for three cycles with both its columns done.
+    logic [5:0] issue_needed;
+    logic [1:0] inverse_wait;
+
+    assign issue_needed = ({issue_pair, 1'b0} + 6'd2 < pivots) ? {issue_pair, 1'b0} + 6'd2 : pivots;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || abort || phase_start) begin
+        inv_pair <= 5'd0;
+        inverse_wait <= 2'd0;
+      end else if (!update) begin
+        inv_pair <= issue_pair;
+        if (inv_pair != issue_pair || cols_done < issue_needed) begin
+          inverse_wait <= 2'd0;
+        end else if (inverse_wait != 2'd3) begin
+          inverse_wait <= inverse_wait + 2'd1;
+        end
+      end
+    end
+
+    assign inverse_ready = update || (inverse_wait == 2'd3);
+    assign operand_inverse = inverse_pair;
+
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (!(column_push && column_available > 3'(COLUMN_DEPTH - 1)))
+          else $error("array column queue overflow");
+      end
     end
   end
 
@@ -1136,8 +1418,8 @@ module chol_array
 
   assign start_second = update || ({cursor_group[CURSOR_INIT].column[0], 1'b1} < pivots);
 
-  logic [SLOTS*5-1:0] start_rows;
-  logic [SLOTS*5-1:0] start_columns;
+  logic [GROUP_TILES*5-1:0] start_rows;
+  logic [GROUP_TILES*5-1:0] start_columns;
   logic [3:0]         start_flag;
   logic [3:0]         fill_flag;
 
@@ -1172,7 +1454,7 @@ module chol_array
   end
 
   // a start word is pending from its request to its arrival, then valid until its slot issues
-  for (genvar f = 0; f < 2 * SLOTS; f++) begin : g_start_flag
+  for (genvar f = 0; f < 2 * GROUP_TILES; f++) begin : g_start_flag
     logic valid;
     logic pending;
 
@@ -1188,7 +1470,7 @@ module chol_array
           pending <= 1'b0;
           valid <= 1'b1;
         end
-        if (issue_ok && cand_step == 6'd0 && cand_slot == 3'(f / 2)) begin
+        if (issue_ok && cand_last_phase && cand_step == 6'd0 && cand_slot == 3'(f / 2)) begin
           valid <= 1'b0;
         end
       end
@@ -1226,16 +1508,14 @@ module chol_array
     if (!rst_n || abort || phase_start) begin
       fill_offer_valid <= 1'b0;
     end else if (strip_free) begin
-      fill_offer_valid <= loader_offer || start_stage_move;
+      fill_offer_valid <= strip_offer || start_stage_move;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (loader_offer) begin
-      fill_offer_entry <= loader_base + {5'd0, loader_pair};
-      fill_offer_tag.start_value <= 1'b0;
-      fill_offer_tag.select <= loader_slot;
-      fill_offer_tag.index <= loader_word[4:0];
+    if (strip_offer) begin
+      fill_offer_entry <= strip_offer_entry;
+      fill_offer_tag <= strip_offer_tag;
     end else if (start_stage_move) begin
       fill_offer_entry <= entry_index(start_stage_pair, start_stage_column);
       fill_offer_tag <= start_stage_tag;
@@ -1243,7 +1523,7 @@ module chol_array
   end
 
   // store the start words
-  for (genvar i = 0; i < SLOTS; i++) begin : g_start
+  for (genvar i = 0; i < GROUP_TILES; i++) begin : g_start
     for (genvar c = 0; c < 2; c++) begin : g_column
       logic        gated_clk;
       logic [63:0] stored;
@@ -1276,10 +1556,11 @@ module chol_array
     end
   end
 
-  // the tiles, strips and bank pairs assume two PE columns
-  always_ff @(posedge clk) begin
-    assert (ARRAY_COLS == 2)
-      else $error("chol_array is written for ARRAY_COLS = 2 only");
+  // Stop at any other size. A 2 x 3 tile takes one and a half update-buffer entries, and the
+  // buffers have no write mask.
+  if (ARRAY_COLS != 1 && ARRAY_COLS != 2) begin : g_size_check
+    $fatal(1, "ARRAY_COLS must be 1 or 2: a 2 x %0d tile does not pack into four-word update-buffer entries",
+           ARRAY_COLS);
   end
 
 endmodule
