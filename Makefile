@@ -107,8 +107,8 @@ ci:
 
 # clock tree, routing, fill and GDS, and the own sign-off scripts
 include flow/back_end.mk
-include flow/views.mk
 include eco/eco.mk
+include flow/views.mk
 
 # bump feed points on the power grid, for the static drop at sign-off
 bumps: $(BUILD)/4_pdn.odb scripts/write_bump_sources.tcl

@@ -5,13 +5,16 @@ if {[info exists ::env(BUILD_DIR)]} {
   set build_dir $::env(BUILD_DIR)
 }
 set_thread_count $::env(THREADS)
-set views_dir $build_dir/views
-file mkdir $views_dir
+set views_dir $::env(VIEWS_DIR)
+set revision $::env(VIEWS_NAME)
+set target $::env(VIEWS_TARGET)
 set view $::env(VIEW)
+file mkdir $views_dir
 
-# The views come from the final database. VIEWS_FROM names an earlier one for a trial run.
-set database [expr {[info exists ::env(VIEWS_FROM)] ? $::env(VIEWS_FROM) : "$build_dir/final.odb"}]
-puts "views: $view from $database"
+# The views come from a revision's final database and its extracted parasitics.
+set database $build_dir/final.odb
+set parasitics $build_dir/final.spef
+puts "views: $revision $view from $database"
 
 # abstract and netlist
 if {$view eq "layout"} {
@@ -23,7 +26,7 @@ if {$view eq "layout"} {
 
   # Cover every layer that the block uses with one obstruction, and keep the port pins and
   # the supply pins of the grid.
-  set lef $views_dir/$design_top.lef
+  set lef $views_dir/$revision.lef
   write_abstract_lef -bloat_occupied_layers $lef
 
   # Open the supply pins' layer (M9) again, because the grid's pins are all of its metal
@@ -45,7 +48,10 @@ if {$view eq "layout"} {
   foreach layer [lsort -unique $pin_layers] {
     regsub "\n    LAYER $layer ;\n(     RECT \[^\n\]*\n)*" $obstructions "\n" obstructions
   }
+
+  # name the generator in the first line
   set stream [open $lef w]
+  puts $stream "# $revision abstract, written by make $target (flow/views.tcl) from $database"
   puts -nonewline $stream [string range $text 0 [expr {$start - 1}]]$obstructions
   close $stream
   puts "views: $lef, obstructions open on [lsort -unique $pin_layers]"
@@ -59,8 +65,8 @@ if {$view eq "layout"} {
       }
     }
   }
-  write_verilog -remove_cells $physical_only $views_dir/$design_top.v
-  puts "views: $views_dir/$design_top.v"
+  write_verilog -remove_cells $physical_only $views_dir/$revision.v
+  puts "views: $views_dir/$revision.v"
   exit
 }
 
@@ -81,25 +87,15 @@ read_db $database
 # Read the functional constraints without the port drivers, because write_timing_model
 # counts the clock port's driving cell into every arc.
 set ::clock_tree_built 1
-read_sdc $views_dir/${design_top}_func_model.sdc
+read_sdc $views_dir/${revision}_func_model.sdc
 set_propagated_clock [all_clocks]
-
-# The final database comes with its extracted parasitics. A trial database may have none,
-# and its wires are then estimated from the global routes.
-set parasitics [file rootname $database].spef
-if {[file exists $parasitics] || ![info exists ::env(VIEWS_FROM)]} {
-  puts "views: parasitics from $parasitics"
-  read_spef $parasitics
-} else {
-  puts "views: no $parasitics, wires estimated from the global routes"
-  source $platform_dir/setRC.tcl
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -global_routing
-}
+read_spef $parasitics
+puts "views: parasitics from $parasitics"
 puts [format "views: %s corner, setup WNS %.1f ps, hold WNS %.1f ps" $view \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
-# write the timing model
-set model $views_dir/${design_top}_$view.lib
-write_timing_model -library_name ${design_top}_$view -cell_name $design_top $model
+# Write the timing model. The timer leaves the port delays, port loads and derates out of
+# it, and flow/liberty_supplies.tcl then makes VDD and VSS supply pins.
+set model $views_dir/${revision}_$view.timing_model
+write_timing_model -library_name ${revision}_$view -cell_name $design_top $model
 puts "views: $model"
