@@ -27,8 +27,9 @@ $(BUILD)/final.gds: $(BUILD)/9_route.odb $(BUILD)/inputs/finish.sha256
 
 # Run every own check on the final layout, and fail afterwards if any of them failed.
 SIGNOFF_SCRIPTS := scripts/check_insertion_delay.tcl scripts/check_vt_mix.tcl scripts/check_port_registers.tcl \
-  scripts/check_outline.tcl scripts/check_eco_room.tcl $(wildcard scripts/scan_shift_sim/*) $(wildcard tests/xcheck/*)
-signoff-scripts: $(BUILD)/final.gds $(SIGNOFF_SCRIPTS)
+  scripts/check_outline.tcl scripts/check_eco_room.tcl scripts/check_views.tcl $(wildcard scripts/scan_shift_sim/*) \
+  $(wildcard tests/xcheck/*)
+signoff-scripts: $(BUILD)/final.gds $(BUILD)/views/views.txt $(SIGNOFF_SCRIPTS)
 	@echo "== signoff scripts"
 	@failed=""; \
 	for mode in func shift; do \
@@ -45,6 +46,11 @@ signoff-scripts: $(BUILD)/final.gds $(SIGNOFF_SCRIPTS)
 	grep -E "^(PASS|FAIL|check_outline:)" $(BUILD)/check_outline.log || tail -20 $(BUILD)/check_outline.log; \
 	$(OPENROAD) scripts/check_eco_room.tcl > $(BUILD)/check_eco_room.log 2>&1 || failed="$$failed check_eco_room"; \
 	grep -E "^(PASS|FAIL|check_eco_room:)" $(BUILD)/check_eco_room.log || tail -20 $(BUILD)/check_eco_room.log; \
+	for corner in $(VIEW_CORNERS); do \
+	  CORNER=$$corner VIEWS_DIR=$(BUILD)/views VIEWS_NAME=$(BLOCK) $(STA) scripts/check_views.tcl \
+	    > $(BUILD)/check_views_$$corner.log 2>&1 || failed="$$failed check_views($$corner)"; \
+	  grep -E "^(PASS|FAIL|check_views:)" $(BUILD)/check_views_$$corner.log || tail -20 $(BUILD)/check_views_$$corner.log; \
+	done; \
 	scripts/scan_shift_sim/run.sh || failed="$$failed scan_shift_sim"; \
 	tests/xcheck/run.sh || failed="$$failed xcheck"; \
 	if [ -n "$$failed" ]; then echo "signoff scripts failed:$$failed"; exit 1; fi; \

@@ -91,11 +91,14 @@ read_sdc $views_dir/${revision}_func_model.sdc
 set_propagated_clock [all_clocks]
 read_spef $parasitics
 puts "views: parasitics from $parasitics"
-puts [format "views: %s corner, setup WNS %.1f ps, hold WNS %.1f ps" $view \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
-# Write the timing model. The timer leaves the port delays, port loads and derates out of
-# it, and flow/liberty_supplies.tcl then makes VDD and VSS supply pins.
+# Write the timing model before any timing report. The writer sets the port delays, port
+# loads and derates aside, but takes the clock-to-output arcs from the arrivals that the
+# timer already holds, so a report before it left the derates and the 10 fF port load in
+# those arcs (28 ps too slow at done at SS). flow/liberty_supplies.tcl then makes VDD and
+# VSS supply pins.
 set model $views_dir/${revision}_$view.timing_model
 write_timing_model -library_name ${revision}_$view -cell_name $design_top $model
 puts "views: $model"
+puts [format "views: %s corner, setup WNS %.1f ps, hold WNS %.1f ps" $view \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]

@@ -88,3 +88,12 @@ reason = "flops are swapped for scan flops after the floorplan and stitched into
 scheme = "synchroniser"
 from = ["rst_n"]
 reason = "asynchronous reset pin, synchronized by the two flops of u_reset_sync"
+
+# hand-off views, committed under views/chol and built by make views
+[[rebuilt]]
+committed = "views/chol/chol.lef"
+built = "build/chol/views/chol.lef"
+
+[[rebuilt]]
+committed = "views/chol/chol_*.lib"
+built = "build/chol/views/chol_*.lib"

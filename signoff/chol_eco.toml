@@ -128,3 +128,12 @@ reason = "flops are swapped for scan flops after the floorplan and stitched into
 scheme = "synchroniser"
 from = ["rst_n"]
 reason = "asynchronous reset pin, synchronized by the two flops of u_reset_sync"
+
+# hand-off views, committed under views/chol_eco and built by make views-eco
+[[rebuilt]]
+committed = "views/chol_eco/chol_eco.lef"
+built = "build/chol_eco/views/chol_eco.lef"
+
+[[rebuilt]]
+committed = "views/chol_eco/chol_eco_*.lib"
+built = "build/chol_eco/views/chol_eco_*.lib"
