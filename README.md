@@ -119,11 +119,14 @@ Open items, besides the routed stages above (each miss also stands in signoff/pe
   (runs/eco_trial.rst). The frozen check lists the revision A gates that the ECO removes
   by name, so the list must be made again from the stage's removed-cell report once it
   runs on revision A's final database.
-- The hand-off views were built from the final database of run full_cf5392d, one corner
-  a session, by the commands of `make views` run one by one (the build folder held that
-  run's databases without make's input records). The models' own timing: setup -91.0 ps
-  at SS, hold -14.9 ps at FF and -0.9 ps at TT. They carry the pass's misses and are not
-  for hand-off. The Liberty models list the supply pins VDD and VSS as plain inputs.
+- The hand-off views were built by `make views` from the final database of run
+  full_cf5392d, and the LEF and Liberty are committed under views/chol/ (doc/integration.rst
+  says what each view serves). They carry the pass's misses and are not for hand-off. The
+  models' clock-to-output arcs are up to 7.6 ps slower than the block's own timing at SS
+  on the port nets with the most resistance, beyond the 1 ps or 1% of
+  `scripts/check_views.tcl`; setup and hold at the inputs agree within 0.01 ps. Revision
+  B has no final database yet, so the files under views/chol_eco/ were built by
+  `make views-eco` from revision A's final database under revision B's name.
 
 ## Using the repository
 
@@ -151,8 +154,10 @@ floorplan check.
 | `make cts`, `make route`, `make finish` | clock tree, global and detailed routing, fill, GDS and parasitics |
 | `make image-final` | picture of the routed block, build/chol/chol_final.png |
 | `make signoff` | the block to GDS, then `signoff run signoff/chol.toml` and the own checks |
-| `make signoff-scripts` | the own checks alone: insertion delay in both modes, Vt share, port registers' clock, outline and layers, revision B room, scan shift simulation and the four-state reset simulation |
-| `make views` | LEF, Liberty at SS, TT and FF, netlist, SPEF, GDS and SDC in build/chol/views/ |
+| `make signoff-scripts` | the own checks alone: insertion delay in both modes, Vt share, port registers' clock, outline and layers, revision B room, the timing models' port arcs at each corner, scan shift simulation and the four-state reset simulation |
+| `make views` | LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, GDS and SDC in build/chol/views/, with the checksums of GDS, netlist and SPEF in build/chol/views/chol.sha256 |
+| `make views-eco` | the same views of revision B in build/chol_eco/views/ |
+| `make check-views`, `make check-views-eco` | the timing models' port arcs against the block's own timing, each corner |
 | `make bumps` | the bump feed points for the static drop, in signoff/chol_bumps.toml |
 
 Each stage is rerun when the content of its scripts or settings changes, not their dates,
@@ -165,4 +170,5 @@ synthesis, cone copy, routing, proof and finish), and has run only as a trial.
 - doc/plan.rst: the specification, with the floorplan and clocking.
 - doc/interface.rst: what is seen at the ports, enough to verify from.
 - doc/design_review.rst: the review findings and the test or run that covers each.
+- doc/integration.rst: the notes for chip integration, with the hand-off views.
 - runs/: the table of runs and a record of each run that decided something.
