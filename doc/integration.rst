@@ -47,7 +47,8 @@ extraction rules, so the three parasitics files hold one extraction and are iden
 The SRAM macros have no layout in the kit, so their cells in chol.gds are empty. You
 must merge the macros' own layouts into those cells before you run DRC or LVS on the
 chip. The macros' timing comes from a typical view only, which the block's constraints
-derate by 10%, so every port arc that passes through a macro is an estimate.
+derate by 10%, so every slack inside the block on a path to or from a macro pin is an
+estimate. The port arcs pass through no macro.
 
 The mode constraints find the mean clock arrival at the block's registers with the
 helper of the sign-off command (``at_mean_arrival``), so they can be read only where

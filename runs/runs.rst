@@ -40,4 +40,5 @@ full_cf5392d           cf5392d   detail route  -33.2     -168       +2.6       -
 full_cf5392d           cf5392d   final         -91.0     -5,385     -14.9      --        28222  19,691 um2   full_cf5392d.rst
 cts_small_tree         cf5392d   clock tree    -3.0      -6         -0.7       --        --     19,210 um2   full_a50b073.rst
 cts_small_tree         cf5392d   global route  -46.7     -90        -5.4       10        --     19,270 um2   full_a50b073.rst
+views_cf5392d          c8456a3   views         -91.0     --         -14.9      --        --     19,691 um2   views_cf5392d.rst
 =====================  ========  ============  ========  =========  =========  ========  =====  ===========  ==========================
