@@ -82,6 +82,7 @@ set pin_groups {
 }
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+set pin_min_distance 0.6
 
 # power grid
 set pdn_followpin_width 0.018
@@ -126,6 +127,7 @@ set scan_excluded {u_reset_sync.*}
 # placement
 set place_density 0.60
 set arbiter_padding 2
+set array_padding 3
 set cell_padding 0
 
 # clock tree: sinks a leaf buffer drives, and the largest leaf allowed once the revision B

@@ -80,16 +80,54 @@ foreach net [buffered_nets [[$block findBTerm $design_clock_port] getNet]] {
   }
 }
 
-# Give each macro a buffer of its own at its clock pins, fed from the net one level above
-# the one that feeds the nearest leaf buffer. Once the leaves are balanced below, the macro
-# is clocked about 50 ps before the flops around it, which covers the 50 ps hold time of its
-# inputs, whose paths start at single registers with setup to spare. A macro wired to a leaf
-# was clocked 40 to 80 ps after its flops by the long wire to its pins.
+# Return the clock net of the registers that drive most of a macro's inputs, looking back
+# through at most three cells from each input pin.
+proc launch_clock_net {macro} {
+  set counts {}
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set nets [list [$iterm getNet]]
+    for {set depth 0} {$depth < 3 && [llength $nets] > 0} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach driver [$net getITerms] {
+          if {![$driver isOutputSignal]} continue
+          set inst [$driver getInst]
+          set clock_pin [$inst findITerm CLK]
+          if {[[$inst getMaster] isSequential] && $clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+            dict incr counts [[$clock_pin getNet] getName]
+          } elseif {![[$inst getMaster] isBlock]} {
+            foreach input [$inst getITerms] {
+              if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "SIGNAL"} {
+                lappend next [$input getNet]
+              }
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  if {[dict size $counts] == 0} {
+    return NULL
+  }
+  set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+  return [[ord::get_db_block] findNet $best]
+}
+
+# Give each macro a buffer of its own at its clock pins, fed from the branch that clocks the
+# registers at its inputs: from the clock net of their clock gate, or two buffers above their
+# leaf where no gate lies between. The macro is then one gate and a buffer ahead of those
+# registers at every corner, which covers the 50 ps hold time of its inputs. Fed from the
+# register tree near its pins, a bank was clocked 75 ps before its write registers at SS but
+# 14 ps after them at FF, where the registers' branch of buffers and clock gates is fast and
+# the tree's long wires are not, and hold repair put about 3,000 buffers at the bank inputs.
 set macro_clock_pins_by_inst {}
 foreach iterm $macro_clock_pins {
   dict lappend macro_clock_pins_by_inst [$iterm getInst] $iterm
 }
 set index 0
+set on_branch 0
 dict for {macro iterms} $macro_clock_pins_by_inst {
   set box [[lindex $iterms 0] getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -104,10 +142,33 @@ dict for {macro iterms} $macro_clock_pins_by_inst {
       set nearest $leaf
     }
   }
-  set feed [[$nearest findITerm A] getNet]
-  foreach iterm [$feed getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set feed [[[$iterm getInst] findITerm A] getNet]
+
+  # climb from the registers' leaf to their clock gate's input, or two buffers up
+  set feed [launch_clock_net $macro]
+  if {$feed ne "NULL"} {
+    incr on_branch
+    for {set level 0} {$level < 4} {incr level} {
+      set driver ""
+      foreach iterm [$feed getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} break
+      set master_name [[$driver getMaster] getName]
+      if {[string match ICG* $master_name]} {
+        set feed [[$driver findITerm CLK] getNet]
+        break
+      }
+      if {![string match BUF* $master_name] || $level == 2} break
+      set feed [[$driver findITerm A] getNet]
+    }
+  } else {
+    set feed [[$nearest findITerm A] getNet]
+    foreach iterm [$feed getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set feed [[[$iterm getInst] findITerm A] getNet]
+      }
     }
   }
 
@@ -126,7 +187,7 @@ dict for {macro iterms} $macro_clock_pins_by_inst {
   }
   incr index
 }
-puts "8_cts: [llength $macro_clock_pins] macro clock pins hung on $index buffers of their own"
+puts "8_cts: [llength $macro_clock_pins] macro clock pins hung on $index buffers of their own, $on_branch of them on their input registers' branch"
 
 # legalize the tree's buffers
 estimate_parasitics -placement

@@ -75,11 +75,13 @@ foreach index {0 1 2 3} set_x [list 0.0 0.0 [expr {$core_width - $pair_width}] [
   }
 }
 
-# index maps stacked on the west edge above update set {0,1}, facing east
-set y $update_height
+# Place the index maps side by side above update set {0,1}, each facing east across a
+# channel. Stacked on the west edge, they left rows of 4 um under the top edge of the 2 x 1
+# outline, which the keep-out blocks and whose end caps then lie outside every row.
+set x 0.0
 foreach inst [macros_of fakeram7_256x32] {
-  place_in_core $inst 0.0 $y MY
-  set y [expr {$y + $map_height}]
+  place_in_core $inst $x $update_height MY
+  set x [expr {$x + $map_width + $macro_channel}]
 }
 
 # descriptor table in the north-east corner, facing west

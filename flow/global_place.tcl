@@ -33,6 +33,18 @@ while {[llength $pending] > 0} {
 set_placement_padding -instances [get_cells [dict keys $arbiter_cells]] -left $arbiter_padding -right $arbiter_padding
 puts "6_global_place: [dict size $arbiter_cells] arbiter registers and cells padded by $arbiter_padding sites"
 
+# Pad the array's registers and clock gates. The tree puts about one clock cell beside every
+# two of them (14 to 27% of each 10 um bin there after the tree in run full_cf5392d), and the
+# padding keeps that room free at global placement. Later stages place without it.
+set array_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match u_array.* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    lappend array_cells [$inst getName]
+  }
+}
+set_placement_padding -instances [get_cells $array_cells] -left $array_padding -right $array_padding
+puts "6_global_place: [llength $array_cells] array registers and clock gates padded by $array_padding sites"
+
 global_placement -routability_driven -density $place_density
 source flow/scan_stitch.tcl
 

@@ -15,5 +15,8 @@ foreach {pattern side span} $pin_groups {
   set_io_pin_constraint -pin_names [get_ports $pattern] -region $region
 }
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# Keep the pins apart along their spans. Left to gather beside their registers, the 131 s_axis
+# pins took 12.5 um of the north edge, and the port registers and their hold buffers filled
+# the rows under them to 84% after the tree.
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_min_distance
 write_db $build_dir/3_pins.odb
