@@ -74,6 +74,13 @@ module chol_scatter
     logic [31:0] addend;
   } lane_update_t;
 
+  typedef struct packed {
+    logic       active;
+    logic [3:0] bank;
+    logic [6:0] row;
+    logic       half;
+  } lane_head_t;
+
   typedef enum logic [1:0] {
     TILE_IDLE = 2'd0,
     TILE_ROW = 2'd1,
@@ -474,9 +481,20 @@ module chol_scatter
     assign queue_slot[slot] = slot_data;
   end
 
+  // keep a flag of each queue's head beside its count
+  logic [2:0]       count_next [LANES];
+  logic [LANES-1:0] head_present;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      count_next[lane] = queue_count[lane] + {2'd0, push} - {2'd0, lane_pop[lane]};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
       write_pointer <= '0;
+      head_present <= '0;
       for (int lane = 0; lane < LANES; lane++) begin
         read_pointer[lane] <= '0;
         queue_count[lane] <= '0;
@@ -485,26 +503,59 @@ module chol_scatter
       write_pointer <= write_pointer + {1'b0, push};
       for (int lane = 0; lane < LANES; lane++) begin
         read_pointer[lane] <= read_pointer[lane] + {1'b0, lane_pop[lane]};
-        queue_count[lane] <= queue_count[lane] + {2'd0, push} - {2'd0, lane_pop[lane]};
+        queue_count[lane] <= count_next[lane];
+        head_present[lane] <= (count_next[lane] != 3'd0);
       end
     end
   end
 
-  // present each lane's oldest update
+  // Keep each lane's oldest update in a head register, so that the issue stage starts from a
+  // register and not from the slot multiplexer behind the read pointer. The head reloads when
+  // the lane pops or while its queue is empty, from the next slot or from the group pushed now.
+  // The pop is the last select, because it comes late from the arbiter.
+  logic [LANES-1:0] queue_empty;
+  logic [LANES-1:0] queue_single;
+  lane_head_t       head_update [LANES];
+  lane_head_t       head_after_pop [LANES];
+  lane_head_t       head_refill [LANES];
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_update_t [LANES-1:0] following;
+      lane_update_t             next_update;
+      lane_update_t             pushed;
+      following = queue_slot[2'(read_pointer[lane] + 2'd1)];
+      pushed = resolved[lane];
+      queue_empty[lane] = (queue_count[lane] == 3'd0);
+      queue_single[lane] = (queue_count[lane] == 3'd1);
+      next_update = queue_single[lane] ? pushed : following[lane];
+      head_after_pop[lane] = {next_update.active, next_update.bank, next_update.row, next_update.half};
+      head_refill[lane] = head_update[lane];
+      if (queue_empty[lane]) begin
+        head_refill[lane] = {pushed.active, pushed.bank, pushed.row, pushed.half};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      head_update[lane] <= lane_pop[lane] ? head_after_pop[lane] : head_refill[lane];
+    end
+  end
+
+  // present each lane's oldest update, its addend from the slot, which only the lane datapath reads
   logic [31:0] head_addend [LANES];
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       lane_update_t [LANES-1:0] oldest;
-      lane_update_t             head;
       oldest = queue_slot[read_pointer[lane]];
-      head = oldest[lane];
-      head_valid[lane] = (queue_count[lane] != 3'd0);
-      head_active[lane] = head.active;
-      head_bank[lane] = head.bank;
-      head_row[lane] = head.row;
-      head_half[lane] = head.half;
-      head_addend[lane] = head.addend;
+      head_valid[lane] = head_present[lane];
+      head_active[lane] = head_update[lane].active;
+      head_bank[lane] = head_update[lane].bank;
+      head_row[lane] = head_update[lane].row;
+      head_half[lane] = head_update[lane].half;
+      head_addend[lane] = oldest[lane].addend;
     end
   end
 
