@@ -75,6 +75,13 @@ foreach lib $macro_libs {
 }
 tee -o $build_dir/synth_stat.txt stat {*}$stat_args
 
+# Name the arbiter's gates in its own module, because the flatten keeps only public names under
+# the instance and numbers the rest across the block. The revision B ECO and its exceptions then
+# find every arbiter gate under u_bank_arbiter.
+set arbiter_module [lsearch -inline $units chol_bank_arbiter*]
+yosys rename -enumerate -pattern gate_% $arbiter_module/t:*
+tee -q -o $build_dir/synth_arbiter.txt select -count $arbiter_module/t:*
+
 # flatten and write the netlist
 setattr -mod -unset keep_hierarchy *
 flatten
@@ -84,3 +91,24 @@ check -assert -mapped
 tee -o $build_dir/synth_check.txt check
 tee -o $build_dir/synth_stat_flat.txt stat {*}$stat_args
 write_verilog -noattr -noexpr -nohex -nodec $build_dir/synth.v
+
+# check that the flat netlist names the arbiter's gates, not only its flops
+set netlist [open $build_dir/synth.v]
+set arbiter_gates 0
+set arbiter_flops 0
+foreach {line master} [regexp -all -inline -line {^\s*(\w+)\s+\\u_bank_arbiter\.\S+\s*\($} [read $netlist]] {
+  if {[regexp {^(DFF|SDF|ICG)} $master]} {
+    incr arbiter_flops
+  } else {
+    incr arbiter_gates
+  }
+}
+close $netlist
+set count_file [open $build_dir/synth_arbiter.txt]
+regexp {(\d+) objects} [read $count_file] - arbiter_cells
+close $count_file
+log "synth: $arbiter_gates gates and $arbiter_flops flops and clock gates under u_bank_arbiter, of $arbiter_cells cells in $arbiter_module"
+if {$arbiter_gates == 0} {
+  file delete $build_dir/synth.v
+  error "synth: $build_dir/synth.v names no gate under u_bank_arbiter, netlist removed"
+}
