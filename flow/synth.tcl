@@ -61,7 +61,14 @@ set liberty_args {}
 foreach lib $slow_libs {
   lappend liberty_args -liberty $lib
 }
-abc -script $synth_abc_script {*}$liberty_args {*}$dont_use_args -constr $abc_constraints -D $synth_clock_period_ps
+
+# Map the multiplexers that a late unit input selects in a pass of their own. ABC takes every
+# module input as arriving at time zero, so in one pass it folds such an input into the cone and
+# leaves gates after it. lane_pop arrives late from the arbiter.
+select -set late_muxes chol_scatter*/w:lane_pop {%co1:+$_MUX_[S]} {chol_scatter*/t:$_MUX_} %i
+tee -o $build_dir/synth_late_muxes.txt select -count @late_muxes
+abc -script $synth_abc_script {*}$liberty_args {*}$dont_use_args -constr $abc_constraints -D $synth_clock_period_ps {*} @late_muxes %d
+abc -script $synth_abc_script {*}$liberty_args {*}$dont_use_args -constr $abc_constraints -D $synth_clock_period_ps @late_muxes
 
 splitnets
 opt_clean -purge

@@ -481,15 +481,9 @@ module chol_scatter
     assign queue_slot[slot] = slot_data;
   end
 
-  // keep a flag of each queue's head beside its count
-  logic [2:0]       count_next [LANES];
+  // Advance the read pointers and counts, and keep a flag of each queue's head beside its count.
+  // Each takes the pop as its last select, for the same reason as the head below.
   logic [LANES-1:0] head_present;
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      count_next[lane] = queue_count[lane] + {2'd0, push} - {2'd0, lane_pop[lane]};
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
@@ -502,9 +496,9 @@ module chol_scatter
     end else begin
       write_pointer <= write_pointer + {1'b0, push};
       for (int lane = 0; lane < LANES; lane++) begin
-        read_pointer[lane] <= read_pointer[lane] + {1'b0, lane_pop[lane]};
-        queue_count[lane] <= count_next[lane];
-        head_present[lane] <= (count_next[lane] != 3'd0);
+        read_pointer[lane] <= lane_pop[lane] ? (read_pointer[lane] + 2'd1) : read_pointer[lane];
+        queue_count[lane] <= lane_pop[lane] ? (queue_count[lane] + {2'd0, push} - 3'd1) : (queue_count[lane] + {2'd0, push});
+        head_present[lane] <= lane_pop[lane] ? ((queue_count[lane] > 3'd1) || push) : ((queue_count[lane] != 3'd0) || push);
       end
     end
   end
@@ -512,7 +506,9 @@ module chol_scatter
   // Keep each lane's oldest update in a head register, so that the issue stage starts from a
   // register and not from the slot multiplexer behind the read pointer. The head reloads when
   // the lane pops or while its queue is empty, from the next slot or from the group pushed now.
-  // The pop is the last select, because it comes late from the arbiter.
+  // The pop is the last select, because it comes late from the arbiter. The hold is written as
+  // gates, not as a multiplexer on the register's own output, because synthesis would fold that
+  // into a load enable and put a gate between the pop and the select.
   logic [LANES-1:0] queue_empty;
   logic [LANES-1:0] queue_single;
   lane_head_t       head_update [LANES];
@@ -530,10 +526,8 @@ module chol_scatter
       queue_single[lane] = (queue_count[lane] == 3'd1);
       next_update = queue_single[lane] ? pushed : following[lane];
       head_after_pop[lane] = {next_update.active, next_update.bank, next_update.row, next_update.half};
-      head_refill[lane] = head_update[lane];
-      if (queue_empty[lane]) begin
-        head_refill[lane] = {pushed.active, pushed.bank, pushed.row, pushed.half};
-      end
+      head_refill[lane] = ({$bits(lane_head_t){queue_empty[lane]}} & {pushed.active, pushed.bank, pushed.row, pushed.half})
+                          | ({$bits(lane_head_t){!queue_empty[lane]}} & head_update[lane]);
     end
   end
 
