@@ -64,8 +64,10 @@ foreach lib $slow_libs {
 
 # Map the multiplexers that a late unit input selects in a pass of their own. ABC takes every
 # module input as arriving at time zero, so in one pass it folds such an input into the cone and
-# leaves gates after it. lane_pop arrives late from the arbiter.
-select -set late_muxes chol_scatter*/w:lane_pop {%co1:+$_MUX_[S]} {chol_scatter*/t:$_MUX_} %i
+# leaves gates after it. lane_pop arrives late from the arbiter and m_axis_tready from the port.
+select -set late_muxes \
+  chol_scatter*/w:lane_pop {%co1:+$_MUX_[S]} {chol_scatter*/t:$_MUX_} %i \
+  chol_stream_out*/w:m_axis_tready {%co1:+$_MUX_[S]} {chol_stream_out*/t:$_MUX_} %i %u
 tee -o $build_dir/synth_late_muxes.txt select -count @late_muxes
 abc -script $synth_abc_script {*}$liberty_args {*}$dont_use_args -constr $abc_constraints -D $synth_clock_period_ps {*} @late_muxes %d
 abc -script $synth_abc_script {*}$liberty_args {*}$dont_use_args -constr $abc_constraints -D $synth_clock_period_ps @late_muxes

@@ -280,6 +280,7 @@ module chol
   chol_stream_out u_stream_out (
     .clk               (clk),
     .rst_n             (reset_n),
+    .test_enable       (scan_en),
     .m_axis_tdata      (m_axis_tdata),
     .m_axis_tvalid     (m_axis_tvalid),
     .m_axis_tlast      (m_axis_tlast),

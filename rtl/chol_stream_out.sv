@@ -5,6 +5,7 @@ module chol_stream_out
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
 
   output logic [127:0] m_axis_tdata,
   output logic         m_axis_tvalid,
@@ -386,11 +387,29 @@ module chol_stream_out
   end
 
   // output skid buffer
-  logic         output_free;
+  // The four control registers take m_axis_tready as their last select, with both choices formed
+  // from registers, and the data register loads through a clock gate whose enable is the port
+  // or an empty output. The port then passes one gate on its way to each of its registers.
+  logic         fill;
+  logic         fill_last;
+  logic         next_last;
+  logic         hold_last;
+  logic         skid_keep;
   logic         output_load;
+  logic         output_clk;
 
-  assign output_free = !m_axis_tvalid || m_axis_tready;
-  assign output_load = output_free && (skid_valid || pack);
+  assign fill = skid_valid || pack;
+  assign fill_last = skid_valid ? skid_last : (slot_pop && head.last);
+
+  // Keep the offered beat while it waits, or take the next one into an empty output. The last
+  // flag is written as gates, not as multiplexers on its own output, because synthesis would
+  // fold those into a load enable and put gates between the port and the select.
+  assign next_last = (fill && fill_last) || (!fill && m_axis_tlast);
+  assign hold_last = (m_axis_tvalid && m_axis_tlast) || (!m_axis_tvalid && next_last);
+
+  // Park a packed beat in the skid register while the offered one waits. Its last flag loads
+  // whether or not the port takes the offered beat, since it is read only while the skid is full.
+  assign skid_keep = m_axis_tvalid && fill;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -400,26 +419,32 @@ module chol_stream_out
       skid_last <= 1'b0;
       out_done <= 1'b0;
     end else begin
-      out_done <= m_axis_tvalid && m_axis_tready && m_axis_tlast;
-      if (output_free) begin
-        m_axis_tvalid <= skid_valid || pack;
-        skid_valid <= 1'b0;
-        if (output_load) begin
-          m_axis_tlast <= skid_valid ? skid_last : (slot_pop && head.last);
-        end
-      end else if (pack) begin
-        skid_valid <= 1'b1;
+      m_axis_tvalid <= m_axis_tready ? fill : (m_axis_tvalid || fill);
+      m_axis_tlast <= m_axis_tready ? next_last : hold_last;
+      skid_valid <= m_axis_tready ? 1'b0 : skid_keep;
+      if (m_axis_tvalid && pack) begin
         skid_last <= slot_pop && head.last;
       end
+      out_done <= m_axis_tready ? (m_axis_tvalid && m_axis_tlast) : 1'b0;
     end
   end
 
-  // load the data registers without waiting for pack, because valid qualifies them
-  // The skid register also ignores m_axis_tready, which keeps the port off its enables.
+  // load the data register without waiting for pack, because valid qualifies it
+  assign output_load = m_axis_tready || !m_axis_tvalid;
+
+  chol_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (test_enable),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    m_axis_tdata <= skid_valid ? skid_data : beat;
+  end
+
+  // The skid register ignores m_axis_tready, which keeps the port off its enable.
   always_ff @(posedge clk) begin
-    if (output_free) begin
-      m_axis_tdata <= skid_valid ? skid_data : beat;
-    end
     if (!skid_valid) begin
       skid_data <= beat;
     end

@@ -164,6 +164,7 @@ module control_tb;
   chol_stream_out u_stream_out (
     .clk               (clk),
     .rst_n             (rst_n),
+    .test_enable       (1'b0),
     .m_axis_tdata      (m_axis_tdata),
     .m_axis_tvalid     (m_axis_tvalid),
     .m_axis_tlast      (m_axis_tlast),

@@ -113,7 +113,7 @@ module reset_tb;
   );
 
   chol_stream_out u_stream_out (
-    .clk (clk), .rst_n (rst_n),
+    .clk (clk), .rst_n (rst_n), .test_enable (1'b0),
     .m_axis_tdata (m_axis_tdata), .m_axis_tvalid (m_axis_tvalid), .m_axis_tlast (m_axis_tlast),
     .m_axis_tready (m_axis_tready),
     .out_start (out_start), .out_index (out_index), .out_pivots (out_pivots), .out_rows_below (out_rows_below),
