@@ -23,7 +23,7 @@ if [ $# -gt 0 ]; then
 fi
 
 echo "building the testbench"
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 \
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j "${THREADS:-3}" \
   --top-module chol_tb -Mdir "$out/obj" -o chol_tb \
   $rtl tb/models/*.v tb/chol_tb.sv > "$out/build.log" 2>&1 || {
   tail -20 "$out/build.log"

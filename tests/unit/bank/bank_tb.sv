@@ -510,8 +510,6 @@ module bank_tb;
   longint      last_issue [WORDS];
   int          last_lane [WORDS];
   longint      entry_issue [ENTRIES];
-  longint      request_since [LANES];
-  bit          requesting [LANES];
   int          coverage [9][2];
   int          forwarded [3];
   int          issue_cycles;
@@ -519,6 +517,28 @@ module bank_tb;
   bit          aborted;
   int          late_writes;
   bit          trace;
+
+  // Hold the issue state of the revision under test (+revision=A or B). In revision A issued
+  // marks the lanes done in the current group, in revision B the lanes one group ahead.
+  localparam int WAIT_BOUND = 18;
+  string       revision;
+  logic [3:0]  model_issued;
+  logic [3:0]  model_pointer;
+  longint      prior_issue [WORDS];
+  longint      group_since;
+  int          longest_wait;
+  int          order_cycles;
+  int          order_errors;
+  int          wait_errors;
+  int          meetings;
+  int          meetings_after_loss;
+  logic [3:0]  lost_before;
+  int          head_serial [LANES];
+  int          head_nearest [LANES];
+  int          head_nearest_lane [LANES];
+  int          issuer_serial [WORDS];
+  int          watch_word;
+  int          watch_order [$];
 
   task automatic reset_watch();
     for (int word = 0; word < WORDS; word++) begin
@@ -533,37 +553,232 @@ module bank_tb;
     end
     forwarded = '{0, 0, 0};
     issue_cycles = 0;
+    for (int word = 0; word < WORDS; word++) begin
+      prior_issue[word] = -100;
+      issuer_serial[word] = -1;
+    end
+  endtask
+
+  function automatic bit issued_at(input int word, input longint when);
+    return (last_issue[word] == when) || (prior_issue[word] == when);
+  endfunction
+
+  // Work out this cycle's issues and pops from the lane heads, the issue history and the revision's
+  // rules, and compare them with the arbiter. Runs before the history takes this cycle's issues.
+  task automatic check_order();
+    int         entry [LANES];
+    int         word [LANES];
+    int         order [LANES];
+    int         rank [LANES];
+    int         count;
+    int         start;
+    logic [3:0] request;
+    logic [3:0] lost;
+    logic [3:0] owner;
+    logic [3:0] held;
+    logic [3:0] ready;
+    logic [3:0] issue;
+    logic [3:0] pop;
+    bit         complete;
+    bit         present;
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      entry[lane] = 16 * int'(lane_head_row[lane]) + int'(lane_head_bank[lane]);
+      word[lane] = 2 * entry[lane] + int'(lane_head_half[lane]);
+      request[lane] = lane_head_valid[lane] && lane_head_active[lane] && ((revision == "B") || !model_issued[lane]);
+    end
+
+    // rank the lanes: by number in revision A, from the pointer with the oldest group first in B
+    count = 0;
+    start = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (model_pointer[lane]) begin
+        start = lane;
+      end
+    end
+    for (int set = 0; set < 2; set++) begin
+      for (int step = 0; step < LANES; step++) begin
+        int lane;
+        lane = (revision == "A") ? step : (start + step) % LANES;
+        if ((revision == "A") ? (set == 0) : (int'(model_issued[lane]) == set)) begin
+          order[count] = lane;
+          count++;
+        end
+      end
+    end
+    foreach (order[position]) begin
+      rank[order[position]] = position;
+    end
+
+    // let the first requester of a bank pick its entry, merge the other half, lose the rest
+    for (int lane = 0; lane < LANES; lane++) begin
+      int first;
+      first = lane;
+      lost[lane] = 1'b0;
+      for (int other = 0; other < LANES; other++) begin
+        if (request[other] && (lane_head_bank[other] == lane_head_bank[lane]) && (rank[other] < rank[first])) begin
+          first = other;
+        end
+        if (request[other] && (rank[other] < rank[lane]) && (word[other] == word[lane])) begin
+          lost[lane] = request[lane];
+        end
+      end
+      if (request[lane] && (entry[first] != entry[lane])) begin
+        lost[lane] = 1'b1;
+      end
+    end
+    owner = request & ~lost;
+
+    // hold a word issued 1 or 2 cycles ago, and the other half of an entry issued 5 cycles ago
+    for (int lane = 0; lane < LANES; lane++) begin
+      held[lane] = issued_at(word[lane], cycle - 1) || issued_at(word[lane], cycle - 2)
+                   || (issued_at(word[lane] ^ 1, cycle - 5) && !issued_at(word[lane], cycle - 5));
+    end
+
+    if (revision == "A") begin
+      issue = abort ? 4'd0 : (owner & ~held);
+      complete = !abort && (&lane_head_valid) && (&(~lane_head_active | model_issued | issue));
+      pop = {4{complete}};
+      present = &lane_head_valid;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        ready[lane] = lane_head_valid[lane] && !(lane_head_active[lane] && (lost[lane] || held[lane]));
+      end
+      complete = !abort && (&(model_issued | ready));
+      for (int lane = 0; lane < LANES; lane++) begin
+        pop[lane] = !abort && ready[lane] && (!model_issued[lane] || complete);
+      end
+      issue = pop & lane_head_active;
+      present = (&(model_issued | lane_head_valid)) && !(&model_issued);
+    end
+
+    // compare with the arbiter
+    if (|(request | lane_head_valid)) begin
+      order_cycles++;
+    end
+    if ((u_bank_arbiter.lane_issue !== issue) || (lane_pop !== pop)) begin
+      order_errors++;
+      report_error($sformatf("revision %s order: issue %b pop %b, expected issue %b pop %b (pointer %b, issued %b)",
+                             revision, u_bank_arbiter.lane_issue, lane_pop, issue, pop, model_pointer, model_issued));
+    end
+
+    // count an older and a newer update of one word requesting together (review item S1)
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int other = 0; other < LANES; other++) begin
+        if (request[lane] && request[other] && !model_issued[lane] && model_issued[other] && (word[lane] == word[other])) begin
+          meetings++;
+          if (lost_before[lane]) begin
+            meetings_after_loss++;
+          end
+        end
+      end
+    end
+    lost_before = lost_before | lost;
+
+    // Follow the arbiter's own issues and pops from here on, so that one mismatch is reported
+    // once and the wait below is measured on the design.
+    issue = u_bank_arbiter.lane_issue;
+    pop = lane_pop;
+    if (revision == "A") begin
+      complete = &pop;
+    end else begin
+      complete = (&(model_issued | pop)) && (|pop);
+    end
+
+    // bound the wait of the oldest group from the cycle it stands at every lane head
+    if (present && (group_since < 0)) begin
+      group_since = cycle;
+    end
+    if (group_since >= 0) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (issue[lane] && ((revision == "A") || !model_issued[lane]) && (int'(cycle - group_since) > longest_wait)) begin
+          longest_wait = int'(cycle - group_since);
+        end
+      end
+      assert ((cycle - group_since) < WAIT_BOUND)
+        else begin
+          wait_errors++;
+          report_error($sformatf("group waited %0d cycles from cycle %0d, bound %0d", cycle - group_since, group_since,
+                                 WAIT_BOUND));
+        end
+    end
+    if (complete || abort) begin
+      group_since = -1;
+    end
+
+    // move to the next state
+    if (abort) begin
+      model_issued = 4'd0;
+      model_pointer = 4'b0001;
+    end else if (revision == "A") begin
+      model_issued = complete ? 4'd0 : (model_issued | issue);
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        model_issued[lane] = model_issued[lane] ? (!complete || pop[lane]) : (pop[lane] && !complete);
+      end
+      for (int position = LANES - 1; position >= 0; position--) begin
+        if (lost[order[position]]) begin
+          model_pointer = 4'(1 << order[position]);
+        end
+      end
+    end
   endtask
 
   always @(negedge clk) begin
+    if (rst_n) begin
+      check_order();
+    end
     if (rst_n && (bank_mode == BANK_MODE_LANES)) begin
       logic [3:0] issue;
       issue = u_bank_arbiter.lane_issue;
       if (issue != 4'd0) begin
         issue_cycles++;
       end
+
+      // note how close each head came to an earlier update of its word before it issues
       for (int lane = 0; lane < LANES; lane++) begin
-        if (u_bank_arbiter.request[lane] && !requesting[lane]) begin
-          requesting[lane] = 1'b1;
-          request_since[lane] = cycle;
+        if (lane_head_valid[lane] && lane_head_active[lane]) begin
+          int entry;
+          int word;
+          entry = 16 * int'(lane_head_row[lane]) + int'(lane_head_bank[lane]);
+          word = 2 * entry + int'(lane_head_half[lane]);
+          for (int other = 0; other < LANES; other++) begin
+            if (issue[other] && (other != lane) && (2 * (16 * int'(lane_head_row[other]) + int'(lane_head_bank[other]))
+                                                    + int'(lane_head_half[other]) == word) && !issue[lane]) begin
+              head_nearest[lane] = 0;
+              head_nearest_lane[lane] = other;
+            end
+          end
+          for (int distance = 2; distance >= 1; distance--) begin
+            if ((last_issue[word] == cycle - distance)
+                && !((last_lane[word] == lane) && (issuer_serial[word] == head_serial[lane]))
+                && (distance < head_nearest[lane])) begin
+              head_nearest[lane] = distance;
+              head_nearest_lane[lane] = last_lane[word];
+            end
+          end
         end
       end
+
       for (int lane = 0; lane < LANES; lane++) begin
         if (issue[lane]) begin
           int     entry;
           int     word;
           longint distance;
-          longint asked;
+          int     nearest;
+          int     earlier_lane;
           logic [11:0] expected_forward;
           entry = 16 * int'(lane_head_row[lane]) + int'(lane_head_bank[lane]);
           word = 2 * entry + int'(lane_head_half[lane]);
           distance = cycle - last_issue[word];
-          asked = request_since[lane] - last_issue[word];
-          if ((asked < 0) && (distance <= 8)) begin
-            asked = 0;
+          nearest = (distance <= 8) ? int'(distance) : 99;
+          earlier_lane = last_lane[word];
+          if (head_nearest[lane] < nearest) begin
+            nearest = head_nearest[lane];
+            earlier_lane = head_nearest_lane[lane];
           end
-          if ((asked >= 0) && (asked <= 8)) begin
-            coverage[asked][(last_lane[word] == lane) ? 0 : 1]++;
+          if (nearest <= 8) begin
+            coverage[nearest][(earlier_lane == lane) ? 0 : 1]++;
           end
           expected_forward = '0;
           if (distance <= 2) begin
@@ -581,25 +796,43 @@ module bank_tb;
           if (lane_read_enable[lane] !== (expected_forward == 12'd0)) begin
             report_error($sformatf("lane %0d read enable wrong", lane));
           end
-          requesting[lane] = 1'b0;
+          if (word == watch_word) begin
+            watch_order.push_back(lane);
+          end
           if (trace) begin
-            $display("  issue cycle %0d lane %0d bank %0d row %0d half %0d asked %0d distance %0d", cycle, lane,
-                     lane_head_bank[lane], lane_head_row[lane], lane_head_half[lane], asked, distance);
+            $display("  issue cycle %0d lane %0d bank %0d row %0d half %0d nearest %0d distance %0d", cycle, lane,
+                     lane_head_bank[lane], lane_head_row[lane], lane_head_half[lane], nearest, distance);
           end
         end
       end
       for (int lane = 0; lane < LANES; lane++) begin
         if (issue[lane]) begin
           int entry;
+          int word;
           entry = 16 * int'(lane_head_row[lane]) + int'(lane_head_bank[lane]);
-          last_issue[2 * entry + int'(lane_head_half[lane])] = cycle;
-          last_lane[2 * entry + int'(lane_head_half[lane])] = lane;
+          word = 2 * entry + int'(lane_head_half[lane]);
+          prior_issue[word] = last_issue[word];
+          last_issue[word] = cycle;
+          last_lane[word] = lane;
+          issuer_serial[word] = head_serial[lane];
           entry_issue[entry] = cycle;
         end
       end
     end
+
+    // start a new head after each pop
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!rst_n || abort || lane_pop[lane]) begin
+        head_serial[lane]++;
+        head_nearest[lane] = 99;
+        lost_before[lane] = 1'b0;
+      end
+    end
     if (!rst_n || abort) begin
-      requesting = '{0, 0, 0, 0};
+      for (int word = 0; word < WORDS; word++) begin
+        last_issue[word] = -100;
+        prior_issue[word] = -100;
+      end
     end
   end
 
@@ -951,6 +1184,9 @@ module bank_tb;
     for (int round = 0; round < 200; round++) begin
       child_pair(9, 40);
     end
+    for (int round = 0; round < 20; round++) begin
+      backed_up_pair(9, 40);
+    end
     wait_idle(100);
     check_banks("cross lane");
     for (int distance = 1; distance <= 8; distance++) begin
@@ -961,31 +1197,124 @@ module bank_tb;
     finish_case("cross_lane", coverage_text());
   endtask
 
-  // Put two lanes on one word in one cycle. Only a repeated index leads there, so the index check
-  // is forced off for this case.
+  // Put three lanes on one word in one cycle, three times over. Only a repeated index leads there, so
+  // the index check is forced off. The words are added in issue order, which the order check holds
+  // to the revision's rule, so the expected word is folded in that order.
   task automatic case_same_cycle();
     int     cycles;
     child_t child;
     int     indices [$];
     bit     seen;
+    string  orders;
     clear_banks(cycles);
     reset_watch();
     child = '{set: 0, rows: 2, offset: 3, parent_pivots: 8, parent_rows: 20, rows_applied: 2};
     indices = '{9, 9};
     write_map(child.offset, indices);
-    load_child(child, indices);
-    force u_scatter.row_fault = 1'b0;
-    start_child(child);
-    wait_done(200, seen);
-    release u_scatter.row_fault;
-    if (!seen) begin
-      report_error("no upd_done");
+    watch_word = word_of(9, 9);
+    orders = "";
+    for (int round = 0; round < 3; round++) begin
+      logic [31:0] earlier_sum;
+      earlier_sum = expected[watch_word];
+      watch_order.delete();
+      load_child(child, indices);
+      force u_scatter.row_fault = 1'b0;
+      start_child(child);
+      wait_done(200, seen);
+      release u_scatter.row_fault;
+      if (!seen) begin
+        report_error("no upd_done");
+      end
+      wait_idle(20);
+      if (watch_order.size() != 3) begin
+        report_error($sformatf("%0d issues of the word, expected 3", watch_order.size()));
+      end
+      expected[watch_word] = earlier_sum;
+      orders = {orders, " "};
+      foreach (watch_order[index]) begin
+        expected[watch_word] = fp32_add(expected[watch_word], update_memory[0][0][32*watch_order[index] +: 32]);
+        orders = {orders, $sformatf("%0d", watch_order[index])};
+      end
     end
+    watch_word = -1;
     check_banks("same cycle");
-    if (coverage[0][1] != 2) begin
-      report_error($sformatf("%0d same-cycle pairs, expected 2", coverage[0][1]));
+    if (coverage[0][1] != 6) begin
+      report_error($sformatf("%0d same-cycle pairs, expected 6", coverage[0][1]));
     end
-    finish_case("same_cycle", $sformatf("three lanes on one word: %s", coverage_text()));
+    finish_case("same_cycle", $sformatf("three lanes on one word, lane orders%s: %s", orders, coverage_text()));
+  endtask
+
+  // Scatter a child whose rows come in pairs (x, y) with columns x and y on one bank, so that every
+  // off-diagonal tile puts lanes 0 and 1, and lanes 2 and 3, on two entries of one bank. Its lanes
+  // fall behind the tile stage, and the next child, which starts on the last row y, queues up
+  // behind the last tile. Its lane 0 update of (y, y) can then reach the head while lane 3 still
+  // waits with the last child's update of the same word (review item S1).
+  task automatic backed_up_pair(input int parent_pivots, input int parent_rows);
+    child_t long_child;
+    child_t short_child;
+    int     long_map [$];
+    int     short_map [$];
+    int     front;
+    int     row;
+    int     pairs;
+    bit     seen;
+    front = parent_pivots + parent_pivots % 2 + parent_rows;
+    pairs = $urandom_range(3, 6);
+    row = $urandom_range(0, 3);
+    while ((long_map.size() < 2 * pairs) && (row < front - 8)) begin
+      int partner;
+      partner = -1;
+      for (int other = row + 1; (other < front - 6) && (partner < 0); other++) begin
+        if ((((layout_entry(43, row) - layout_entry(43, other)) % 16) == 0) && (other != parent_pivots)
+            && ($urandom_range(0, 1) == 0)) begin
+          partner = other;
+        end
+      end
+      if ((row != parent_pivots) && (partner > 0)) begin
+        long_map.push_back(row);
+        long_map.push_back(partner);
+        row = partner;
+      end
+      row = row + 1 + $urandom_range(0, 2);
+    end
+    short_map.push_back(long_map[long_map.size() - 1] + ($test$plusargs("apart") ? 1 : 0));
+    for (int value = short_map[0] + 1; (value < front) && (short_map.size() < 4); value++) begin
+      if ((value != parent_pivots) && ($urandom_range(0, 2) == 0)) begin
+        short_map.push_back(value);
+      end
+    end
+    long_child = '{set: 0, rows: long_map.size(), offset: 0, parent_pivots: parent_pivots,
+                   parent_rows: parent_rows, rows_applied: long_map.size()};
+    short_child = '{set: 1, rows: short_map.size(), offset: 8, parent_pivots: parent_pivots,
+                    parent_rows: parent_rows, rows_applied: short_map.size()};
+    write_map(long_child.offset, long_map);
+    write_map(short_child.offset, short_map);
+    load_child(long_child, long_map);
+    load_child(short_child, short_map);
+    start_child(long_child);
+    start_child(short_child);
+    wait_done(1000, seen);
+    if (!seen) begin
+      report_error($sformatf("no upd_done after a child pair, maps %p and %p", long_map, short_map));
+    end
+    wait_idle(100);
+  endtask
+
+  task automatic case_group_meeting();
+    int cycles;
+    clear_banks(cycles);
+    reset_watch();
+    meetings = 0;
+    meetings_after_loss = 0;
+    for (int round = 0; round < 120; round++) begin
+      backed_up_pair(9, 60);
+    end
+    check_banks("group meeting");
+    if ((revision == "B") && (meetings_after_loss == 0)) begin
+      report_error("no lane that lost met a later group's update of its word");
+    end
+    finish_case("group_meeting", $sformatf("120 child pairs, %0d cycles with two groups on one word (%0d after a loss), %s",
+                                           meetings, meetings_after_loss, coverage_text()));
   endtask
 
   // count the issue cycles of a tile whose four lanes sit on two entries
@@ -1131,6 +1460,16 @@ module bank_tb;
     write_map(child.offset, indices);
     load_child(child, indices);
     start = cycle + 1;
+    if ($test$plusargs("break_wait")) begin
+      fork
+        begin
+          step(100);
+          force u_bank_arbiter.hold = 4'b1111;
+          step(WAIT_BOUND + 4);
+          release u_bank_arbiter.hold;
+        end
+      join_none
+    end
     start_child(child);
     wait_done(2000, seen);
     cycles = int'(cycle - start);
@@ -1249,12 +1588,29 @@ module bank_tb;
     aborted = 1'b0;
     late_writes = 0;
     trace = $test$plusargs("trace");
-    requesting = '{0, 0, 0, 0};
+    if (!$value$plusargs("revision=%s", revision)) begin
+      revision = "A";
+    end
+    model_issued = 4'd0;
+    model_pointer = 4'b0001;
+    group_since = -1;
+    longest_wait = 0;
+    order_cycles = 0;
+    order_errors = 0;
+    wait_errors = 0;
+    meetings = 0;
+    meetings_after_loss = 0;
+    lost_before = 4'd0;
+    watch_word = -1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      head_serial[lane] = 0;
+      head_nearest[lane] = 99;
+    end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
     void'($urandom(seed));
-    $display("bank testbench, seed %0d", seed);
+    $display("bank testbench, revision %s issue order, seed %0d", revision, seed);
     idle_inputs();
     rst_n = 1'b0;
     step(10);
@@ -1274,8 +1630,11 @@ module bank_tb;
     case_random();
     case_chain_time();
     case_index_fault();
+    case_group_meeting();
     case_abort();
 
+    $display("order: revision %s, %0d cycles checked, %0d mismatches, %0d cycles over the wait bound, longest group wait %0d cycles (bound %0d)",
+             revision, order_cycles, order_errors, wait_errors, longest_wait, WAIT_BOUND);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
