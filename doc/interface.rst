@@ -343,6 +343,36 @@ Two pending update matrices                            each in its own set, the 
 
 Here add(x, y) is the FP32 addition of the specification with one rounding. In a bank
 conflict, revision A holds all four lanes for the cycle. Revision B holds only the
-losing lane, which issues in the next cycle unless it waits for a sum, while the other
-lanes go on by at most one group. A lane ranked between the two halves of one entry
-does not stop them from merging.
+losing lane, while the other lanes go on by at most one group. A lane ranked between
+the two halves of one entry does not stop them from merging.
+
+
+Issue order
+-----------
+
+The lanes take their updates in groups of four, one panel beat or one tile a group,
+with one update of every group in each lane (an empty slot where a word is not added).
+An update issues when its lane owns the bank and the stage table of the specification
+does not hold it. On each bank the highest-ranked requesting lane picks its entry. A
+lane on the other half of that entry shares its read and its write, and every other
+lane on the bank loses. A lane also loses to a higher-ranked lane on the same word.
+
+In revision A the lanes rank by number, lane 0 first, and a group moves on only when
+each of its four updates has issued.
+
+In revision B each lane issues on its own and stays at most one group ahead of the
+oldest group that has not finished. A lane ahead issues only in the cycle in which
+the last update of the oldest group issues. The lanes still in the oldest group rank
+above the lanes ahead. Within each of the two sets the order starts at the lane that a
+one-hot pointer names and rises from it, with lane 0 after lane 3. The pointer names
+lane 0 after reset and after every fault. At the end of a cycle in which a requesting
+lane lost its bank, the pointer moves to the highest-ranked lane that lost, and it stays
+put otherwise. A lane that was the highest-ranked loser therefore ranks first in the
+next cycle and cannot lose then.
+
+In both revisions every update of a group issues within 18 cycles, counted from the
+first cycle in which the group is the oldest and stands at the head of every lane that
+is not ahead. The bound follows from the stage table. At most three cycles issue part
+of the group before its last update, the updates issued before the group can hold it
+for five cycles, and each of those three cycles can hold it for three more (distances
+1, 2 and 5).
