@@ -625,6 +625,49 @@ def meeting_window(first, second, leaf_pivots, seed):
     return window, f"maps {first} and {second} into a front of 20; hits {hits}"
 
 
+def bank_pairs(front, apart=False):
+    """Rows (x, y) of a front whose columns put any one row pair on two entries of one bank.
+
+    With apart, the row pairs of x and y also fall on one bank, so that rows x and y put all four
+    lanes of a tile on four entries of one bank."""
+    base = [entry_index(43, column) for column in range(front)]
+    return [(x, y) for x in range(front) for y in range(x + 1, front)
+            if (base[x] - base[y]) % 16 == 0 and (not apart or ((x >> 1) != (y >> 1) and ((x >> 1) - (y >> 1)) % 16 == 0))]
+
+
+def backed_up_maps(generator, front, same_lane):
+    """A first child's map that backs the lanes up at its end, and a second child's map that starts on its last rows.
+
+    The first child's rows come in pairs whose columns share a bank, and its last pair (x, y) also has
+    its row pairs on one bank. Every tile of its last tile row then puts all four lanes on one bank, so
+    the lanes fall several tiles behind the tile stage, and the second child's first tile queues right
+    behind the last one. The second child starts on row y (the last tile's lane 3 word meets the next
+    tile's lane 0 word) or on rows x and y (the same words in the same lanes)."""
+    x, y = generator.choice([pair for pair in bank_pairs(front, apart=True) if 10 <= pair[0] < 24])
+    first = []
+    while len(first) < 6:
+        later = sorted((pair for pair in bank_pairs(x) if not first or pair[0] > first[-1]), key=lambda pair: pair[1])
+        if not later:
+            break
+        first.extend(generator.choice(later[:3]))
+    first += [x, y]
+    second = [x, y] if same_lane else [y]
+    rest = range(y + 1, front)
+    second += sorted(generator.sample(rest, min(len(rest), generator.randint(1, 3))))
+    return first, second
+
+
+def backed_up_window(first, second, leaf_pivots, seed):
+    """Two leaves into a parent of 8 pivots and 48 rows below, which feeds two supernodes of 24 pivots."""
+    pivots = [leaf_pivots, 3, 8, 24, 24]
+    columns = first_columns(pivots)
+    parent_front = list(range(columns[2], columns[2] + 8)) + list(range(columns[3], columns[3] + 48))
+    rows = [[parent_front[index] for index in first], [parent_front[index] for index in second],
+            list(range(columns[3], columns[3] + 48)), list(range(columns[4], columns[4] + 24)), []]
+    window = make_window(Structure(pivots, [2, 2, 3, 4, -1], rows), seed)
+    return window, f"maps {first} and {second} into a front of 56"
+
+
 def case_collide():
     case = Case("collide", "two children updating the same parent words at tile distances 0 to 8")
     generator = random.Random(51)
@@ -669,6 +712,14 @@ def case_collide():
     for number, (first, second) in enumerate(chosen):
         window, text = meeting_window(first, second, 2 + number % 2, 510 + number)
         case.add(window_packets(window), text, window)
+
+    # Back the lanes up at the end of the first child, so that the second child's updates of the same
+    # words reach the lane heads one and two cycles after the first child's issue and are held there.
+    backed = random.Random(53)
+    for number in range(6):
+        first, second = backed_up_maps(backed, 56, number % 2 == 1)
+        window, text = backed_up_window(first, second, 2 + number % 2, 580 + number)
+        case.add(window_packets(window), f"backed-up lanes, {text}", window)
     if missing:
         raise RuntimeError(f"collide: tile distances not covered {missing}")
     lanes = sorted(key[1:] for key in covered if key[0] == "lane")
@@ -825,6 +876,14 @@ meet there. The second child's first tiles follow the first child's last tiles w
 at these short distances the second update arrives while the first one's sum is still in the lane
 pipeline and must take it from there. The last two jobs of the tree case do the same with leaves whose
 last rows are the next leaf's first rows.
+
+The last six jobs of the collide case back the lanes up at the end of the first child. Its rows come in
+pairs whose columns share a bank, and its last two rows also have their row pairs on one bank, so every
+tile of its last tile row puts all four lanes on one bank. The second child starts on the first child's
+last row or last two rows, and its first tile queues right behind the last one. Its updates of those
+words then reach the lane heads one and two cycles after the first child's issue and are held there, at
+distances 1 and 2 of the stage table, in both revisions. ``tests/bench/run.sh`` counts these holds with
+a monitor bound into the bank arbiter and fails a collide run that misses either distance.
 
 Directed windows
 ----------------
