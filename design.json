@@ -44,7 +44,7 @@
       "+case=random +reset=mid +seed=4 +gaps=10 +hold=30",
       "+case=tree +reset=mid +seed=10",
       "+case=faults +reset=random +seed=11 +hold=30",
-      "+case=workload +reset=random +seed=5"
+      "+case=workload +reset=random +seed=5 +solve_resets=16"
     ]
   },
   "spec": "doc/plan.rst",

@@ -10,6 +10,7 @@ module chol_tb;
   // limits and lengths
   localparam int LINE_DEPTH = 1 << 17;
   localparam int RESET_CYCLES = 8;
+  localparam int SOLVE_RESET_START = 200;
   // Outputs must be quiet from the sixth rising edge of a reset on, and the block may
   // still accept or offer a beat at the edges before it.
   localparam int RESET_EFFECT = 6;
@@ -109,6 +110,7 @@ module chol_tb;
   bit          error_must_fall;
   longint      fall_deadline;
   longint      panel0_end_cycle;
+  longint      panel1_end_cycle;
   longint      supernode_cycles;
 
   // output packet tracking
@@ -304,6 +306,9 @@ module chol_tb;
     if (line[128] && in_packet_type == PACKET_PANEL && in_packet_index == 7'd0 && jobs_started == 1) begin
       panel0_end_cycle = cycle;
     end
+    if (line[128] && in_packet_type == PACKET_PANEL && in_packet_index == 7'd1 && jobs_started == 1) begin
+      panel1_end_cycle = cycle;
+    end
     in_packet_start = line[128];
     in_pointer = in_pointer + 1;
     last_progress = cycle;
@@ -489,6 +494,7 @@ module chol_tb;
     error_must_fall = 0;
     fall_deadline = 0;
     panel0_end_cycle = -1;
+    panel1_end_cycle = -1;
     supernode_cycles = -1;
     out_packet_beat = 0;
     out_packet_index = '0;
@@ -519,6 +525,7 @@ module chol_tb;
   initial begin
     int trigger_beat;
     int trigger_delay;
+    int solve_resets;
 
     if (!$value$plusargs("case=%s", case_name)) begin
       case_name = "workload";
@@ -540,6 +547,9 @@ module chol_tb;
     end
     if (!$value$plusargs("timeout=%d", timeout_cycles)) begin
       timeout_cycles = 2000000;
+    end
+    if (!$value$plusargs("solve_resets=%d", solve_resets)) begin
+      solve_resets = 0;
     end
     void'($urandom(seed));
 
@@ -608,6 +618,25 @@ module chol_tb;
       stall_output = 0;
     end else if (reset_test != "none" && reset_test != "random") begin
       fail($sformatf("unknown reset test %s", reset_test));
+    end
+
+    // Reset in consecutive cycles of the second supernode's solve, while the array writes its
+    // rows below to the banks. Each pass first checks the first supernode's factor packet, which
+    // a bank write left over from the reset before would spoil.
+    for (int pass = 0; pass < solve_resets; pass++) begin
+      while ((panel1_end_cycle < 0) && (in_pointer < in_count)) begin
+        step();
+      end
+      if (panel1_end_cycle < 0) begin
+        fail("no second PANEL packet to reset in");
+        break;
+      end
+      trigger_delay = SOLVE_RESET_START + pass;
+      while (cycle < panel1_end_cycle + trigger_delay) begin
+        step();
+      end
+      note($sformatf("solve reset %0d of %0d, %0d cycles after the second panel", pass + 1, solve_resets, trigger_delay));
+      apply_reset();
     end
 
     // wait for the ready after the clear
