@@ -83,7 +83,7 @@ set pin_groups {
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
-# power grid
+# power grid: core straps
 set pdn_followpin_width 0.018
 set pdn_m5_width 0.12
 set pdn_m5_spacing 0.072
@@ -93,8 +93,35 @@ set pdn_m6_spacing 0.096
 set pdn_m6_pitch 5.4
 set pdn_m7_width 0.544
 set pdn_m7_pitch 10.8
-set pdn_mesh_width 1.6
-set pdn_mesh_pitch 25.0
+
+# power grid: M8 and M9 mesh. The straps take the layers' largest width (2.0 um) with the 1.0 um
+# spacing of wide metal, and eight pairs span the 50 um bump pitch, so that every bump lands on a
+# strap of its own rail.
+set pdn_mesh_width 2.0
+set pdn_mesh_pitch 6.25
+set pdn_mesh_offset 2.0
+
+# power grid: macro straps, placed from each macro's lower-left corner, VSS first. The macros' M4
+# rails alternate VSS and VDD every 0.384 um from a VSS rail centred 0.048 um up, so M6 straps that
+# start on a VSS rail and repeat every four rail pairs lie on rails of their own net.
+set pdn_macro_m5_width 0.216
+set pdn_macro_m5_pitch 2.0
+set pdn_macro_m5_offset 0.5
+set pdn_macro_m6_width 0.288
+set pdn_macro_m6_offset 0.816
+set pdn_macro_m6_rail_gap 1.152
+set pdn_macro_m6_pitch 3.072
+set pdn_macro_m7_width 0.544
+set pdn_macro_m7_pitch 4.18
+set pdn_macro_m7_offset 0.9
+
+# Straps of one macro that fall in a neighbour's halo are dropped, and the banks stand back to back,
+# so the macro grid keeps a halo smaller than the first strap's distance from a macro edge.
+set pdn_macro_halo 0.3
+
+# power grid: cut pitch of the V6 and V8 arrays, for the deck's V6 and V8 spacing
+set pdn_v6_cut_pitch 0.078
+set pdn_v8_cut_pitch 0.114
 
 # routing layers
 set signal_layers {M2 M7}

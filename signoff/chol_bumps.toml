@@ -3,132 +3,132 @@
 
 [power]
 sources.VDD = [
-  ["M9", 16.660, 18.000],
-  ["M9", 16.660, 25.000],
-  ["M9", 16.660, 32.000],
-  ["M9", 66.660, 18.000],
-  ["M9", 66.660, 25.000],
-  ["M9", 66.660, 32.000],
-  ["M9", 116.660, 18.000],
-  ["M9", 116.660, 25.000],
-  ["M9", 116.660, 32.000],
-  ["M9", 166.660, 18.000],
-  ["M9", 166.660, 25.000],
-  ["M9", 166.660, 32.000],
-  ["M9", 216.660, 18.000],
-  ["M9", 216.660, 25.000],
-  ["M9", 216.660, 32.000],
-  ["M9", 266.660, 18.000],
-  ["M9", 266.660, 25.000],
-  ["M9", 266.660, 32.000],
-  ["M9", 16.660, 68.000],
-  ["M9", 16.660, 75.000],
-  ["M9", 16.660, 82.000],
-  ["M9", 66.660, 68.000],
-  ["M9", 66.660, 75.000],
-  ["M9", 66.660, 82.000],
-  ["M9", 116.660, 68.000],
-  ["M9", 116.660, 75.000],
-  ["M9", 116.660, 82.000],
-  ["M9", 166.660, 68.000],
-  ["M9", 166.660, 75.000],
-  ["M9", 166.660, 82.000],
-  ["M9", 216.660, 68.000],
-  ["M9", 216.660, 75.000],
-  ["M9", 216.660, 82.000],
-  ["M9", 266.660, 68.000],
-  ["M9", 266.660, 75.000],
-  ["M9", 266.660, 82.000],
-  ["M9", 16.660, 118.000],
-  ["M9", 16.660, 125.000],
-  ["M9", 16.660, 132.000],
-  ["M9", 66.660, 118.000],
-  ["M9", 66.660, 125.000],
-  ["M9", 66.660, 132.000],
-  ["M9", 116.660, 118.000],
-  ["M9", 116.660, 125.000],
-  ["M9", 116.660, 132.000],
-  ["M9", 166.660, 118.000],
-  ["M9", 166.660, 125.000],
-  ["M9", 166.660, 132.000],
-  ["M9", 216.660, 118.000],
-  ["M9", 216.660, 125.000],
-  ["M9", 216.660, 132.000],
-  ["M9", 266.660, 118.000],
-  ["M9", 266.660, 125.000],
-  ["M9", 266.660, 132.000],
-  ["M9", 16.660, 168.000],
-  ["M9", 16.660, 175.000],
-  ["M9", 16.660, 182.000],
-  ["M9", 66.660, 168.000],
-  ["M9", 66.660, 175.000],
-  ["M9", 66.660, 182.000],
-  ["M9", 116.660, 168.000],
-  ["M9", 116.660, 175.000],
-  ["M9", 116.660, 182.000],
-  ["M9", 166.660, 168.000],
-  ["M9", 166.660, 175.000],
-  ["M9", 166.660, 182.000],
-  ["M9", 216.660, 168.000],
-  ["M9", 216.660, 175.000],
-  ["M9", 216.660, 182.000],
-  ["M9", 266.660, 168.000],
-  ["M9", 266.660, 175.000],
-  ["M9", 266.660, 182.000],
+  ["M9", 7.285, 18.000],
+  ["M9", 7.285, 25.000],
+  ["M9", 7.285, 32.000],
+  ["M9", 57.285, 18.000],
+  ["M9", 57.285, 25.000],
+  ["M9", 57.285, 32.000],
+  ["M9", 107.285, 18.000],
+  ["M9", 107.285, 25.000],
+  ["M9", 107.285, 32.000],
+  ["M9", 157.285, 18.000],
+  ["M9", 157.285, 25.000],
+  ["M9", 157.285, 32.000],
+  ["M9", 207.285, 18.000],
+  ["M9", 207.285, 25.000],
+  ["M9", 207.285, 32.000],
+  ["M9", 257.285, 18.000],
+  ["M9", 257.285, 25.000],
+  ["M9", 257.285, 32.000],
+  ["M9", 7.285, 68.000],
+  ["M9", 7.285, 75.000],
+  ["M9", 7.285, 82.000],
+  ["M9", 57.285, 68.000],
+  ["M9", 57.285, 75.000],
+  ["M9", 57.285, 82.000],
+  ["M9", 107.285, 68.000],
+  ["M9", 107.285, 75.000],
+  ["M9", 107.285, 82.000],
+  ["M9", 157.285, 68.000],
+  ["M9", 157.285, 75.000],
+  ["M9", 157.285, 82.000],
+  ["M9", 207.285, 68.000],
+  ["M9", 207.285, 75.000],
+  ["M9", 207.285, 82.000],
+  ["M9", 257.285, 68.000],
+  ["M9", 257.285, 75.000],
+  ["M9", 257.285, 82.000],
+  ["M9", 7.285, 118.000],
+  ["M9", 7.285, 125.000],
+  ["M9", 7.285, 132.000],
+  ["M9", 57.285, 118.000],
+  ["M9", 57.285, 125.000],
+  ["M9", 57.285, 132.000],
+  ["M9", 107.285, 118.000],
+  ["M9", 107.285, 125.000],
+  ["M9", 107.285, 132.000],
+  ["M9", 157.285, 118.000],
+  ["M9", 157.285, 125.000],
+  ["M9", 157.285, 132.000],
+  ["M9", 207.285, 118.000],
+  ["M9", 207.285, 125.000],
+  ["M9", 207.285, 132.000],
+  ["M9", 257.285, 118.000],
+  ["M9", 257.285, 125.000],
+  ["M9", 257.285, 132.000],
+  ["M9", 7.285, 168.000],
+  ["M9", 7.285, 175.000],
+  ["M9", 7.285, 182.000],
+  ["M9", 57.285, 168.000],
+  ["M9", 57.285, 175.000],
+  ["M9", 57.285, 182.000],
+  ["M9", 107.285, 168.000],
+  ["M9", 107.285, 175.000],
+  ["M9", 107.285, 182.000],
+  ["M9", 157.285, 168.000],
+  ["M9", 157.285, 175.000],
+  ["M9", 157.285, 182.000],
+  ["M9", 207.285, 168.000],
+  ["M9", 207.285, 175.000],
+  ["M9", 207.285, 182.000],
+  ["M9", 257.285, 168.000],
+  ["M9", 257.285, 175.000],
+  ["M9", 257.285, 182.000],
 ]
 sources.VSS = [
-  ["M9", 29.160, 43.000],
-  ["M9", 29.160, 50.000],
-  ["M9", 29.160, 57.000],
-  ["M9", 79.160, 43.000],
-  ["M9", 79.160, 50.000],
-  ["M9", 79.160, 57.000],
-  ["M9", 129.160, 43.000],
-  ["M9", 129.160, 50.000],
-  ["M9", 129.160, 57.000],
-  ["M9", 179.160, 43.000],
-  ["M9", 179.160, 50.000],
-  ["M9", 179.160, 57.000],
-  ["M9", 229.160, 43.000],
-  ["M9", 229.160, 50.000],
-  ["M9", 229.160, 57.000],
-  ["M9", 279.160, 43.000],
-  ["M9", 279.160, 50.000],
-  ["M9", 279.160, 57.000],
-  ["M9", 29.160, 93.000],
-  ["M9", 29.160, 100.000],
-  ["M9", 29.160, 107.000],
-  ["M9", 79.160, 93.000],
-  ["M9", 79.160, 100.000],
-  ["M9", 79.160, 107.000],
-  ["M9", 129.160, 93.000],
-  ["M9", 129.160, 100.000],
-  ["M9", 129.160, 107.000],
-  ["M9", 179.160, 93.000],
-  ["M9", 179.160, 100.000],
-  ["M9", 179.160, 107.000],
-  ["M9", 229.160, 93.000],
-  ["M9", 229.160, 100.000],
-  ["M9", 229.160, 107.000],
-  ["M9", 279.160, 93.000],
-  ["M9", 279.160, 100.000],
-  ["M9", 279.160, 107.000],
-  ["M9", 29.160, 143.000],
-  ["M9", 29.160, 150.000],
-  ["M9", 29.160, 157.000],
-  ["M9", 79.160, 143.000],
-  ["M9", 79.160, 150.000],
-  ["M9", 79.160, 157.000],
-  ["M9", 129.160, 143.000],
-  ["M9", 129.160, 150.000],
-  ["M9", 129.160, 157.000],
-  ["M9", 179.160, 143.000],
-  ["M9", 179.160, 150.000],
-  ["M9", 179.160, 157.000],
-  ["M9", 229.160, 143.000],
-  ["M9", 229.160, 150.000],
-  ["M9", 229.160, 157.000],
-  ["M9", 279.160, 143.000],
-  ["M9", 279.160, 150.000],
-  ["M9", 279.160, 157.000],
+  ["M9", 22.910, 43.000],
+  ["M9", 22.910, 50.000],
+  ["M9", 22.910, 57.000],
+  ["M9", 72.910, 43.000],
+  ["M9", 72.910, 50.000],
+  ["M9", 72.910, 57.000],
+  ["M9", 122.910, 43.000],
+  ["M9", 122.910, 50.000],
+  ["M9", 122.910, 57.000],
+  ["M9", 172.910, 43.000],
+  ["M9", 172.910, 50.000],
+  ["M9", 172.910, 57.000],
+  ["M9", 222.910, 43.000],
+  ["M9", 222.910, 50.000],
+  ["M9", 222.910, 57.000],
+  ["M9", 272.910, 43.000],
+  ["M9", 272.910, 50.000],
+  ["M9", 272.910, 57.000],
+  ["M9", 22.910, 93.000],
+  ["M9", 22.910, 100.000],
+  ["M9", 22.910, 107.000],
+  ["M9", 72.910, 93.000],
+  ["M9", 72.910, 100.000],
+  ["M9", 72.910, 107.000],
+  ["M9", 122.910, 93.000],
+  ["M9", 122.910, 100.000],
+  ["M9", 122.910, 107.000],
+  ["M9", 172.910, 93.000],
+  ["M9", 172.910, 100.000],
+  ["M9", 172.910, 107.000],
+  ["M9", 222.910, 93.000],
+  ["M9", 222.910, 100.000],
+  ["M9", 222.910, 107.000],
+  ["M9", 272.910, 93.000],
+  ["M9", 272.910, 100.000],
+  ["M9", 272.910, 107.000],
+  ["M9", 22.910, 143.000],
+  ["M9", 22.910, 150.000],
+  ["M9", 22.910, 157.000],
+  ["M9", 72.910, 143.000],
+  ["M9", 72.910, 150.000],
+  ["M9", 72.910, 157.000],
+  ["M9", 122.910, 143.000],
+  ["M9", 122.910, 150.000],
+  ["M9", 122.910, 157.000],
+  ["M9", 172.910, 143.000],
+  ["M9", 172.910, 150.000],
+  ["M9", 172.910, 157.000],
+  ["M9", 222.910, 143.000],
+  ["M9", 222.910, 150.000],
+  ["M9", 222.910, 157.000],
+  ["M9", 272.910, 143.000],
+  ["M9", 272.910, 150.000],
+  ["M9", 272.910, 157.000],
 ]
