@@ -540,9 +540,35 @@ outline.
 Power grid
 ==========
 
-M1 and M2 carry the followpins. Straps on M5 and M6 run over the cells and macros,
-and the macros' M4 supply stripes connect through M5. M7 carries further straps, and
-M8 and M9 form the top mesh, which carries power only.
+M1 and M2 carry the followpins. Over the cells, thin straps on M5, M6 and M7 bring
+the supply down from the M8 and M9 mesh, which carries power only. Every macro has a
+grid of its own, found by master name, so that the grid follows any placement of the
+macros.
+
+=====  ============================  ============================  ============================
+Layer  Over the cells                Over every macro              Vias
+=====  ============================  ============================  ============================
+M9     2.0 um, each rail every       the core mesh                 V8, 17 x 18 cuts at 0.114 um
+       6.25 um
+M8     2.0 um, each rail every       the core mesh                 V7 from M7
+       6.25 um
+M7     0.544 um, a pair every        0.544 um, a pair every        V6 at a 0.078 um cut pitch
+       10.8 um                       4.18 um
+M6     0.288 um, a pair every        0.288 um on the M4 rails,     V5, 1 x 4 cuts over macros
+       5.4 um                        a pair every 3.072 um
+M5     0.12 um, a pair every         0.216 um, a pair every        V4 on every M4 rail crossed
+       5.4 um                        2.0 um
+=====  ============================  ============================  ============================
+
+The mesh straps take the largest width of M8 and M9 with the 1.0 um spacing of wide
+metal, and eight pairs span the 50 um bump pitch, so every bump lands on a strap of its
+own rail. A macro's M4 rails alternate VSS and VDD every 0.384 um, starting from a VSS
+rail at 0.048 um, and its M6 straps repeat every four rail pairs from a VSS rail, so
+each M6 strap lies on a rail of its own net and each M5 crossing stacks its V4 and V5
+on that rail. Every M5 strap of a macro crosses all of its M4 rails. The macro grid
+keeps a halo of 0.3 um: the panel banks stand back to back, and a strap that falls in
+a neighbour's halo is dropped. The macro grid assumes R0 or MY, as the floorplan places
+the macros, because the rail pattern counts from the macro's lower edge.
 
 ============================  ======  ===========
 Macro                         Count   Power (mW)
@@ -553,9 +579,11 @@ other macros, 1 mW            3       3
 total                                 67
 ============================  ======  ===========
 
-The panel banks alone put 48 mW on about 147 x 67 um, or 4.9 W/mm2, so the mesh over
-the bank rows is sized first. Static drop is at most 3% per rail at the typical
-corner. SLVT is used on at most 25% of the cells, with LVT everywhere else.
+The sign-off adds these figures to the power that the macros' Liberty views give, so
+at the workload a panel bank draws 8.0 mW, an update buffer 6.6 mW and each other macro
+3.6 mW (165 mW of macros in 195 mW). The panel banks alone then put 128 mW on about
+147 x 67 um, and the grid is sized for that. Static drop is at most 3% per rail at the
+typical corner. SLVT is used on at most 25% of the cells, with LVT everywhere else.
 
 The grid assumes that the chip feeds each rail from bumps 50 um apart, VDD and VSS
 interleaved, each bump reaching the M9 straps under its 16 um pad. The sign-off
