@@ -51,7 +51,7 @@ set synth_clock_period_ps 1111
 set synth_abc_script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
 
 # floorplan: standard-cell area from the last synthesis report, in um2
-set floorplan_cell_area 15394
+set floorplan_cell_area 11764
 set floorplan_utilization 0.52
 set floorplan_aspect 1.5
 set floorplan_core_margin 2.16
