@@ -39,9 +39,11 @@ The panel is never added while a scatter into the same F is pending, because PAN
 starts only when the lanes are idle.
 
 The array has 2 x ``ARRAY_COLS`` PEs, and ``ARRAY_COLS`` is set to 1 in the package.
-The RTL also builds and passes every test at 2, which you select without editing the
-package through the define ``CHOL_ARRAY_COLS`` (see Array below). Sizes that depend on
-the array are given for both values where they differ.
+Trial synthesis of the 2 x 2 array measured 121,386 cells, 2.4 times the requirements'
+estimate, so the array is 2 x 1, the accepted size nearest the estimate. The RTL
+also builds and passes every test at 2, which you select without editing the package
+through the define ``CHOL_ARRAY_COLS`` (see Array below). Sizes that depend on the array
+are given for both values where they differ.
 
 Units
 -----
@@ -572,15 +574,47 @@ fakeram7_256x32          2      8.36 x 42.0     351.1            index map
 fakeram7_128x64          1      16.72 x 21.6    361.2            descriptor table
 =======================  =====  ==============  ===============  =================
 
-The 23 macros take 11,175 um2. The outline follows from the measured cell area at
-52% and 1.5:1. With the 15,394 um2 of the synthesized cells the core is
-(15,394 + 11,175) / 0.52 = 51,100 um2, or 277.0 x 184.7 um.
+The 23 macros take 11,175.6 um2 by their LEF outlines.
 
-The RTL is frozen at commit f7cf7af, whose synthesis measures 15,393 um2 of cells
-(121,525 cells) beside the macros. That is the area the outline was sized from, so the
-outline of 277.02 x 184.68 um stands at 51.9% and is fixed. An RTL change after the
-freeze needs a reason from a report, a review finding or a failing test, written in
-its commit message. Revision B changes only ``chol_bank_arbiter``, by its patch.
+The planned size is the count that the 2 x 1 synthesis of commit 5114408 measures:
+95,682 cells, of which 12,001.2 um2 are standard cells. The requirements' estimate of
+about 50,000 cells came before any synthesis and stands only as history. The design is
+1.9 times that estimate and below the ceiling of 100,000 cells in the sign-off limits. The
+synthesis report gives the block 22,939.9 um2 with the macros at their Liberty area
+(10,938.7 um2), which leaves 12,001.2 um2 of cells. The floorplan stage reads the same
+figure as 23,176.8 um2 of instances less 11,175.6 um2 of macros.
+
+The core area is the cell area plus the macro area, over 0.52. The height is rounded to
+whole rows of 0.27 um, the width to whole sites of 0.054 um at 1.5 times the height, and a
+margin of 2.16 um on every side gives the die.
+
+===================================  ===========================  ===========================
+Quantity                             Outline of commit 5114408    52%, derived, not built
+===================================  ===========================  ===========================
+cell area (``floorplan_cell_area``)  11,764 um2                   12,001 um2
+core area before rounding            44,114.7 um2                 44,570.5 um2
+core                                 257.202 x 171.450 um,        258.390 x 172.260 um,
+                                     635 rows of 4,763 sites      638 rows of 4,785 sites
+core area                            44,097.3 um2                 44,510.3 um2
+width over height                    1.500                        1.500
+utilization with the measured cells  52.6%                        52.1%
+die                                  261.522 x 175.770 um         262.710 x 176.580 um
+die area                             45,967.7 um2                 46,389.3 um2
+===================================  ===========================  ===========================
+
+The outline of commit 5114408 is the one that the flow builds. Its cell area, 11,764 um2,
+is the report's total less the macros' LEF outlines, which counts the macros at two
+different areas and falls 236.9 um2 short of the cells. The outline therefore stands at
+52.6%, as the floorplan stage reports (effective utilization 0.526). The outline check
+takes its cell area from the settings, so it cannot see the difference. With 12,001 um2 in
+the settings the flow would build the outline of the right-hand column. The 0.6 points
+over the target are open. Both dies are below the die-area ceiling of 53,200 um2 in the
+specification's goals.
+
+The RTL is frozen at commit 5114408 for the 2 x 1 array. An RTL change after the freeze
+needs a reason from a report, a review finding or a failing test, written in its commit
+message. Revision B changes only ``chol_bank_arbiter``, by its patch. The earlier freeze of
+the 2 x 2 array at commit f7cf7af (121,525 cells, outline 277.02 x 184.68 um) is history.
 
 Arrangement
 -----------
