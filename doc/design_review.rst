@@ -2,12 +2,15 @@
 Design review
 =============
 
-The architecture plan was reviewed against the requirements before design work
-began, by working concrete cases through it. Findings R1 to R11 come from that
-review, S1 to S4 from a second review of the decisions that followed it, and S5 from
-the review of the floorplan change that the first routing runs called for. Each
-finding is fixed in the specification. The last column names the test or run and its
-result so far, and "to be run" where the run does not exist yet.
+The architecture plan was reviewed against the requirements before design work began,
+by working concrete cases through it. Findings R1 to R11 come from that review, S1 to
+S4 from a second review of the decisions that followed it, and S5 from the review of
+the floorplan change that the first routing runs called for. L1 to L5 come from the
+records of the two full passes and of trial synthesis, and V1 to V5 from a review of
+the 2 x 1 revision, worked by reading. Each finding is fixed in the specification, and
+where a fix is not complete its column says what is missing. The last column names the
+test or run and its result so far, and "open" or "to be run" where the run does not
+exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -61,9 +64,11 @@ result so far, and "to be run" where the run does not exist yet.
      - At ARRAY_COLS = 3 the diagonal and scatter phases do not scale (8,080 cycles
        against 8,000), and 6-word tiles overflow a set at r = 60.
      - The diagonal unit runs a column ahead of the solve, tiles fill whole entries,
-       r is limited per array size, and the RTL elaborates ARRAY_COLS = 2 only.
-     - +case=workload gives 10,339 cycles at 2 x 2, +case=limits at r = 62 passes.
-       ARRAY_COLS = 3 is not built.
+       r is limited per array size, and the RTL elaborates ARRAY_COLS = 1 and 2 only
+       (V1).
+     - +case=workload gives 19,654 cycles at 2 x 1 and 10,339 at 2 x 2, and
+       +case=limits at r = 62 passes at both sizes (merge 67b9abf). ARRAY_COLS = 3
+       stops elaboration (V1).
    * - R6
      - high
      - A packed column-major triangle puts row pairs 15 to 17 apart on one bank,
@@ -114,7 +119,10 @@ result so far, and "to be run" where the run does not exist yet.
      - Floorplan check in CI and ``scripts/check_outline.tcl``: 51.9% with the
        15,393 um2 of the frozen RTL and 1.500 (pass, run route_38e50b1; pass on the
        final databases of runs full_a50b073 and full_cf5392d, with signals on M2 to M7
-       only)
+       only). At 2 x 1 the floorplan stage of commit 5114408 reports 52.6% for the
+       outline of 257.202 x 171.450 um, because the settings size it from 11,764 um2 of
+       cells, not the 12,001 um2 that synthesis measures. The outline check takes the
+       settings' figure and does not see this (open)
    * - R11
      - low
      - m = 90 left one spare word, so aligned pairs or reciprocals kept in the banks
@@ -179,3 +187,119 @@ result so far, and "to be run" where the run does not exist yet.
        runs/placement.rst. After the clock tree the global route has no overflow, but
        detailed routing was stopped unconverged at 43,657 violations (run
        route_38e50b1) and after a first pass with 112,716 (run route_d4637bf, open)
+   * - L1
+     - medium
+     - Trial synthesis of the 2 x 2 array gave 121,386 cells, 2.4 times the estimate of
+       about 50,000, and ``ARRAY_COLS`` could not be lowered because the RTL worked at
+       2 only.
+     - ``ARRAY_COLS`` works at 1 and 2 and is set to 1 (commit 03611b0, merge 67b9abf).
+       The planned size is the measured 2 x 1 count, 95,682 cells (run synth_5114408).
+       A size of 3 stops elaboration (V1) instead of the short run at 3 that the finding
+       first asked for.
+     - Array unit testbench 11 of 11 and top-level testbench 12 of 12 at both sizes,
+       workload 19,654 x 2 = 39,308 at 2 x 1 and 10,339 x 4 = 41,356 at 2 x 2 against
+       48,000 (merge 67b9abf, all pass)
+   * - L2
+     - high
+     - Routing markers followed cell density, not track use. The area south of the
+       lower bank row was 82.6% full after the tree (run route_d4637bf) with 30.6% of
+       the tracks used, and the flow stopped the router after two passes, at 45,286
+       markers in run full_a50b073 and 27,770 in run full_cf5392d.
+     - The floorplan plans density. The array's registers and clock gates are padded by
+       three sites at global placement, and the index maps stand side by side (commit
+       d7bc893). The tree puts latency at the trunk, with skew delay shared between
+       early leaves (commit cf5392d) and a BUFx16f root buffer (commit 0ed5fb8).
+       Detailed routing runs to convergence without a pass cap in ``make signoff``
+       (commit 0ed5fb8). Density maps in 10 um bins are written after placement, the
+       tree and global routing (flow/density.tcl).
+     - Open: the routing check at zero markers in the full pass on the 2 x 1 outline.
+       On run full_cf5392d's placement the BUFx16f root took the worst bin from 95.3% to
+       90.0% (trial of commit 0ed5fb8)
+   * - L3
+     - high
+     - Static drop of 5.82% on VDD and 7.45% on VSS against 3% (run full_cf5392d), with
+       M8 and M9 straps of 1.6 um every 25 um on layers that carry only power.
+     - M8 and M9 mesh of 2.0 um straps at 6.25 um, and a grid over every macro found by
+       master name, with M5 straps across all its M4 rails and M6 straps on rails of
+       their own net, stacked to the core M8 (commit 2a4b7e2). The bumps stay 50 um
+       apart.
+     - Sign-off ir check on run full_cf5392d's final database with the new grid: 1.47%
+       on VDD and 2.09% on VSS (runs/pdn_mesh.rst, pass). The ir check of the full pass
+       on the 2 x 1 outline is open
+   * - L4
+     - low
+     - The frozen check of revision B lists about 150 anonymous arbiter gates one by
+       one, and the list must be made again after every change.
+     - The arbiter keeps its hierarchy through synthesis, and its gates are named under
+       ``u_bank_arbiter`` before the flatten (V4, commit b2f7503).
+     - Synthesis of commit 5114408: 3,019 gates and 365 flops and clock gates under
+       ``u_bank_arbiter``, all 3,384 cells of the module (pass). Open: the frozen check
+       with module-named exceptions, which needs revision B's ECO on revision A's final
+       database. signoff/chol_eco.toml still lists the numbered gates of the earlier
+       netlist
+   * - L5
+     - high
+     - Setup was 58 ps worse on the extracted wires than on the global routes in run
+       full_cf5392d (-33.2 ps to -91.0 ps at SS), and 93 ps worse in run full_a50b073.
+     - A wire model scaled to what extraction read on run full_cf5392d (resistance
+       times 1.05, capacitance times 1.15), and a post-route repair stage on the
+       extracted wires with incremental routing, flow/post_route.tcl (commit 0ed5fb8).
+     - Open: setup and hold slack at zero on the extracted wires of the full pass on the
+       2 x 1 outline
+   * - V1
+     - medium
+     - A 2 x 3 tile fills one update-buffer entry and half of the next, and the buffers
+       have no write mask, so ``ARRAY_COLS`` over 1 to 3, as L1 first had it,
+       contradicts R5.
+     - ``ARRAY_COLS`` is 1 or 2. Any other value stops elaboration with the reason of R5,
+       "ARRAY_COLS must be 1 or 2: a 2 x 3 tile does not pack into four-word
+       update-buffer entries" (commit 03611b0).
+     - Verilator elaboration of commit 5114408 with ``CHOL_ARRAY_COLS=3`` stops with that
+       message (pass). The testbenches pass at 1 and 2 (L1)
+   * - V2
+     - high
+     - At 52% the core shrinks by about the area of the two FMAs removed, and the loss
+       falls on the region south of the lower bank row, which was 78.8% full after the
+       tree in run full_cf5392d and stays near 75% by the review's estimate.
+     - At 2 x 1 the two operand strips give way to a four-entry column queue (commit
+       183a935), with R6 rechecked at 0.992 of the array's multiply-adds a cycle. The
+       array's registers and clock gates are padded at global placement (commit
+       d7bc893), and density maps are written after placement, the tree and global
+       routing. No region has a budget from the 2 x 1 synthesis and its measured tree
+       and hold cells yet, and no unit has moved out of the region.
+     - Open: the density map after the tree of the full pass on the 2 x 1 outline
+   * - V3
+     - high
+     - Revision B lengthens the worst path family, from the scatter's read pointer
+       through the arbiter to the bank read enables: 457 ps against 428 ps in the
+       arbiter's synthesis, and -9.5 ps in the ECO trial (run eco_trial_ddfba0c).
+     - Revision A keeps at least 50 ps of setup slack on those paths at SS on extracted
+       wires. Each lane's queue head is registered (commit 2c31105), and lane_pop is the
+       last select of the head, pointer and count registers (commit 25e1a8b). On the
+       synthesized 2 x 2 netlist, with ideal clocks and no wires, the bank read enable
+       went from +369.0 ps to +511.2 ps and the lane_pop end points from +353.6 ps to
+       +528.0 ps.
+     - Open: slack of ``chol_eco`` when revision B's ECO runs on the final database of
+       the 2 x 1 outline. No routed layout has been made since these changes
+   * - V4
+     - low
+     - ``keep_hierarchy`` was set on the arbiter, but the flatten after mapping numbered
+       its gates anonymously, so the ECO's exceptions could not name the module.
+     - Every cell of ``chol_bank_arbiter`` is renamed before the flatten, and
+       flow/synth.tcl fails and removes the netlist when no gate in it carries the
+       ``u_bank_arbiter`` prefix (commit b2f7503). The check was seen to fail with the
+       rename line deleted.
+     - The netlist check passes on the synthesis of commit 5114408 (L4). Open: the
+       frozen check with module-named exceptions (L4)
+   * - V5
+     - medium
+     - Both full passes went into detailed routing from global routes with no
+       overflow, at -7.6 ps (run full_a50b073) and -33.2 ps (run full_cf5392d) of
+       setup, and ended with 45,286 and 27,770 markers and 93 ps and 58 ps lost to
+       extraction. Overflow and global-route setup do not show that a block will route
+       and time.
+     - Detailed routing is to start only when no 10 um bin of the region south of the
+       lower bank row is over about 70% after the tree, and when global-route setup
+       leaves the extraction gap of L5 in hand. The density map counts the bins over
+       70% (flow/density.tcl), but no flow stage stops on either figure yet.
+     - Open: the next full pass, on the 2 x 1 outline
