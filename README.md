@@ -22,10 +22,14 @@ The routed block of the second full pass (commit cf5392d, run full_cf5392d, draw
 `make image-final` and reduced), signal wires over the cells, supply nets hidden. The
 router's markers are not drawn.
 
-The block is **not signed off**. The RTL is frozen at commit f7cf7af with 15,393 um2 of
-synthesized cells, which keeps the outline of 277.02 x 184.68 um at 51.9%. From then on an
-RTL change needs a reason from a report, a review finding or a failing test, written in
-its commit. Two full passes have taken the block through detailed routing, fill and
+The block is **not signed off**. RTL freeze is declared at commit 5114408 for the 2 x 1
+array (`ARRAY_COLS` = 1), whose synthesis measures 95,682 cells and 12,001 um2 of standard
+cells (runs/trial_synthesis.rst). The flow builds its outline of 257.202 x 171.450 um from
+it, at 52.6% because the settings give 11,764 um2 of cells (the specification's floorplan
+section). From then on an RTL change needs a reason from a report, a review finding or a
+failing test, written in its commit. The earlier freeze at commit f7cf7af was of the 2 x 2
+array, and the full passes below ran on it.
+Two full passes have taken the block through detailed routing, fill and
 GDS to a full `signoff run` in both modes: run full_a50b073 (runs/full_a50b073.rst) and,
 with skew delay shared between early clock leaves, run full_cf5392d
 (runs/full_cf5392d.rst), which ended in SIGNOFF OPEN: 21 checks pass, and seven are open
@@ -61,7 +65,7 @@ Every figure names the commit and the run that made it; the runs are recorded in
 | detailed-route violations | 0 | 27,770 after the second pass (81,907 after the first), 28,222 markers in 41 rules by the routing check; full_a50b073: 45,286 | cf5392d, full_cf5392d | open: density south of the lower bank row |
 | SLVT share | at most 25% | 2.9% (3,945 of 137,256) on the final database | cf5392d, full_cf5392d | met on a first-pass layout |
 | static IR drop | at most 3% per rail | 5.82% on VDD, 7.45% on VSS, at panel bank 11's macro | cf5392d, full_cf5392d | open |
-| cell count | about 50,000 (estimate) | 121,525 synthesized, 137,256 in the final block | f7cf7af; cf5392d, full_cf5392d | open: 2.7 times the estimate |
+| cell count | 95,682 planned, the 2 x 1 synthesis (about 50,000 estimated before any synthesis) | 95,682 synthesized at 2 x 1, 1.9 times the estimate; 2 x 2: 121,525 synthesized, 137,256 in the final block | 5114408, synth_5114408; f7cf7af; cf5392d, full_cf5392d | set from synthesis, no routed layout at 2 x 1 yet |
 | revision B room | arbiter's neighbourhood below mean density | 58.0% against a mean of 49.8% (`scripts/check_eco_room.tcl` on the final database, fill left out) | cf5392d, full_cf5392d | open |
 | DRC, LVS, antennas | clean | DRC: 23 of 26 judged rules fail in 111 of 551 windows; LVS: 889 shorts; antennas: not applicable, the kit has no antenna rules | cf5392d, full_cf5392d | open |
 | revision B (ECO) | same targets, 400 cells | trial on a global-route database: 332 added, 0 moved, cones proved equal, new logic -9.5 ps at SS, frozen check 10 of 10 | ddfba0c, eco_trial_ddfba0c | open: timing, no final database |
