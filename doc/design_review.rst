@@ -119,10 +119,12 @@ exist yet.
      - Floorplan check in CI and ``scripts/check_outline.tcl``: 51.9% with the
        15,393 um2 of the frozen RTL and 1.500 (pass, run route_38e50b1; pass on the
        final databases of runs full_a50b073 and full_cf5392d, with signals on M2 to M7
-       only). At 2 x 1 the floorplan stage of commit 5114408 reports 52.6% for the
-       outline of 257.202 x 171.450 um, because the settings size it from 11,764 um2 of
-       cells, not the 12,001 um2 that synthesis measures. The outline check takes the
-       settings' figure and does not see this (open)
+       only). At 2 x 1 a first setting of 11,764 um2 (the synthesis total less
+       the macros' LEF outlines) would have put the outline at 52.6%. The floorplan
+       stage now stops when the settings' cell area is more than 1% off the netlist's
+       (seen to stop on 11,764 um2 against 12,001.2 um2), and the outline check compares
+       them again at sign-off. The outline is 258.390 x 172.260 um from 12,001 um2
+       (open until the full pass on it)
    * - R11
      - low
      - m = 90 left one spare word, so aligned pairs or reciprocals kept in the banks

@@ -588,28 +588,25 @@ The core area is the cell area plus the macro area, over 0.52. The height is rou
 whole rows of 0.27 um, the width to whole sites of 0.054 um at 1.5 times the height, and a
 margin of 2.16 um on every side gives the die.
 
-===================================  ===========================  ===========================
-Quantity                             Outline of commit 5114408    52%, derived, not built
-===================================  ===========================  ===========================
-cell area (``floorplan_cell_area``)  11,764 um2                   12,001 um2
-core area before rounding            44,114.7 um2                 44,570.5 um2
-core                                 257.202 x 171.450 um,        258.390 x 172.260 um,
-                                     635 rows of 4,763 sites      638 rows of 4,785 sites
-core area                            44,097.3 um2                 44,510.3 um2
-width over height                    1.500                        1.500
-utilization with the measured cells  52.6%                        52.1%
-die                                  261.522 x 175.770 um         262.710 x 176.580 um
-die area                             45,967.7 um2                 46,389.3 um2
-===================================  ===========================  ===========================
+====================================  ==============================
+Quantity                              Outline at 2 x 1
+====================================  ==============================
+cell area (``floorplan_cell_area``)   12,001 um2
+core area before rounding             44,510.5 um2
+core                                  258.390 x 172.260 um, 638 rows
+core area                             44,510.3 um2
+width over height                     1.500
+die                                   262.710 x 176.580 um
+die area                              46,389.3 um2
+====================================  ==============================
 
-The outline of commit 5114408 is the one that the flow builds. Its cell area, 11,764 um2,
-is the report's total less the macros' LEF outlines, which counts the macros at two
-different areas and falls 236.9 um2 short of the cells. The outline therefore stands at
-52.6%, as the floorplan stage reports (effective utilization 0.526). The outline check
-takes its cell area from the settings, so it cannot see the difference. With 12,001 um2 in
-the settings the flow would build the outline of the right-hand column. The 0.6 points
-over the target are open. Both dies are below the die-area ceiling of 53,200 um2 in the
-specification's goals.
+The die is below the die-area ceiling of 53,200 um2 in the specification's goals. The
+settings hold the cell area, so that the outline stays fixed while later netlists differ
+by a few buffers. The floorplan stage sums the cell area of the netlist that it reads and
+stops when the settings' figure is more than 1% off it, and the outline check at sign-off
+compares the two again from the floorplan report. An earlier setting of 11,764 um2 was the
+report's total less the macros' LEF outlines, which counts the macros at two different
+areas. It would have put the outline at 52.6%, and the floorplan stage now stops on it.
 
 The RTL is frozen at commit 5114408 for the 2 x 1 array. An RTL change after the freeze
 needs a reason from a report, a review finding or a failing test, written in its commit

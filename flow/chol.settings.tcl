@@ -51,7 +51,7 @@ set synth_clock_period_ps 1111
 set synth_abc_script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
 
 # floorplan: standard-cell area from the last synthesis report, in um2
-set floorplan_cell_area 11764
+set floorplan_cell_area 12001
 set floorplan_utilization 0.52
 set floorplan_aspect 1.5
 set floorplan_core_margin 2.16
@@ -155,6 +155,7 @@ set scan_excluded {u_reset_sync.*}
 set place_density 0.60
 set arbiter_padding 2
 set array_padding 3
+set register_padding 2
 set cell_padding 0
 
 # clock tree: sinks a leaf buffer drives, and the largest leaf allowed once the revision B

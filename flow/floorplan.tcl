@@ -15,14 +15,32 @@ link_design $design_top
 read_sdc $design_sdc_func
 set block [ord::get_db_block]
 
-# size the core from the cell and macro area at the target utilization
+# sum the macro and cell areas of the netlist
 set macro_area 0.0
+set netlist_cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set netlist_cell_area [expr {$netlist_cell_area + $area}]
   }
 }
+file mkdir $build_dir/reports
+set report [open $build_dir/reports/floorplan.txt w]
+puts $report [format "netlist cell area %.1f um2, settings %.1f um2, macros %.1f um2" $netlist_cell_area $floorplan_cell_area $macro_area]
+close $report
+puts [format "floorplan: netlist cells %.1f um2, settings %.1f um2" $netlist_cell_area $floorplan_cell_area]
+
+# The settings freeze the synthesized cell area, so that later netlists keep the outline. Stop on a
+# figure more than 1% off the netlist's own, since the outline would then miss its utilization.
+if {abs($floorplan_cell_area - $netlist_cell_area) > 0.01 * $netlist_cell_area} {
+  puts "floorplan: the settings' cell area is more than 1% off the netlist's, set floorplan_cell_area to [format %.0f $netlist_cell_area]"
+  exit 1
+}
+
+# size the core from the cell and macro area at the target utilization
 set core_area [expr {($floorplan_cell_area + $macro_area) / $floorplan_utilization}]
 set core_height [expr {$row_height * round(sqrt($core_area / $floorplan_aspect) / $row_height)}]
 set core_width [expr {$site_width * round($core_height * $floorplan_aspect / $site_width)}]

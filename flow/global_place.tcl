@@ -45,6 +45,19 @@ foreach inst [[ord::get_db_block] getInsts] {
 set_placement_padding -instances [get_cells $array_cells] -left $array_padding -right $array_padding
 puts "6_global_place: [llength $array_cells] array registers and clock gates padded by $array_padding sites"
 
+# Pad every other register and clock gate, for the leaf buffers and hold buffers that the tree
+# puts beside them (after the tree on the 2 x 1 outline, 13 to 23% of the worst bins was clock
+# and up to 8% hold, among the diagonal unit's and the stream ports' registers).
+set register_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] isSequential] && ![string match u_array.* $name] && ![dict exists $arbiter_cells $name]} {
+    lappend register_cells $name
+  }
+}
+set_placement_padding -instances [get_cells $register_cells] -left $register_padding -right $register_padding
+puts "6_global_place: [llength $register_cells] other registers and clock gates padded by $register_padding sites"
+
 global_placement -routability_driven -density $place_density
 source flow/scan_stitch.tcl
 

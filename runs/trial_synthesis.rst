@@ -88,9 +88,10 @@ floorplan stage of the same commit reads the same cells::
     [INFO IFP-0103] Total instances area:             23176.840 um^2
     [INFO IFP-0104] Effective utilization:                0.526
 
-The flow's settings give the floorplan 11,764 um2 of cells. That figure is the report's
-total less the LEF outlines of the macros, which mixes two areas of the macros and falls
-236.9 um2 short of the cells. The 2 x 2 total of 15,394 um2 above was formed the same way,
+A first setting of 11,764 um2 for the floorplan was the report's total less the LEF
+outlines of the macros, which mixes two areas of the macros and falls 236.9 um2 short of
+the cells. The settings now give 12,001 um2, and the floorplan stage stops on a figure more
+than 1% off the netlist's. The 2 x 2 total of 15,394 um2 above was formed the same way,
 and its unit rows add up to 15,634 um2. The comparison below uses the unit rows of both
 tables and the flat cell counts.
 
@@ -119,5 +120,4 @@ planned size is now this count. Nothing was padded or cut to reach it.
 
 The report gives no timing, and neither timing nor the size check of the sign-off command
 was run on this netlist for this record. The outline that follows from the count is
-derived in the specification's floorplan section, together with the 52.6% at which the
-settings' cell area leaves it.
+derived in the specification's floorplan section.

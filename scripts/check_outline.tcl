@@ -65,6 +65,23 @@ verdict [expr {$macro_area > 0 && abs($utilization - $target_utilization) <= 0.0
   [format "utilization at the floorplan %.1f%% (cells %.0f um2 from synthesis, macros %.0f um2), target %.0f%% within 1 point" \
     [expr {100 * $utilization}] $floorplan_cell_area $macro_area [expr {100 * $target_utilization}]]
 
+# The floorplan stage writes the synthesized netlist's cell area, and the settings' figure must
+# agree with it, or the utilization above is computed from a stale number.
+set floorplan_report [expr {[info exists ::env(FLOORPLAN_REPORT)] ? $::env(FLOORPLAN_REPORT) : "$build_dir/reports/floorplan.txt"}]
+set netlist_cell_area ""
+if {[file exists $floorplan_report]} {
+  set channel [open $floorplan_report]
+  regexp {^netlist cell area ([0-9.]+) um2} [read $channel] -> netlist_cell_area
+  close $channel
+}
+if {$netlist_cell_area eq ""} {
+  verdict 0 cells "no netlist cell area in $floorplan_report"
+} else {
+  verdict [expr {abs($floorplan_cell_area - $netlist_cell_area) <= 0.01 * $netlist_cell_area}] cells \
+    [format "cell area %.0f um2 in the settings, %.1f um2 in the synthesized netlist, within 1%%" \
+      $floorplan_cell_area $netlist_cell_area]
+}
+
 # final utilization, a figure only
 puts [format "check_outline: final utilization %.1f%% (cells %.0f um2, taps %.0f um2, macros %.0f um2, core %.0f um2)" \
   [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area}] $cell_area $tap_area $macro_area $core_area]

@@ -24,9 +24,8 @@ router's markers are not drawn.
 
 The block is **not signed off**. RTL freeze is declared at commit 5114408 for the 2 x 1
 array (`ARRAY_COLS` = 1), whose synthesis measures 95,682 cells and 12,001 um2 of standard
-cells (runs/trial_synthesis.rst). The flow builds its outline of 257.202 x 171.450 um from
-it, at 52.6% because the settings give 11,764 um2 of cells (the specification's floorplan
-section). From then on an RTL change needs a reason from a report, a review finding or a
+cells (runs/trial_synthesis.rst). The flow builds its outline of 258.390 x 172.260 um from
+it at 52% and 1.5:1 (the specification's floorplan section). From then on an RTL change needs a reason from a report, a review finding or a
 failing test, written in its commit. The earlier freeze at commit f7cf7af was of the 2 x 2
 array, and the full passes below ran on it.
 Two full passes have taken the block through detailed routing, fill and
