@@ -151,8 +151,10 @@ set scan_chains 8
 set scan_swap {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
 set scan_excluded {u_reset_sync.*}
 
-# placement
-set place_density 0.60
+# placement: the tree adds 10 to 25 points of clock, hold and skew cells to the densest bins,
+# so the placer's target leaves room for them (at 0.60 the worst bin went from 69.5% to 85.4%
+# through the tree, at 0.50 from 60.4% to 70.7%)
+set place_density 0.50
 set arbiter_padding 2
 set array_padding 3
 set register_padding 2
