@@ -62,8 +62,11 @@ dict for {net pins} $groups {
 puts [format "9_route: %d port registers on %d leaves clocked at %.1f to %.1f ps" \
   [llength $times] [dict size $groups] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 
-# repair slew, setup and hold on the global routes, then route the moved cells again
-global_route -start_incremental
+# Repair slew, setup and hold on the global routes, then route the whole block again. The
+# repair runs without incremental global routing, which stopped on an edge whose usage had
+# wrapped below zero (GRT-0228, usage 65533 against 3300). Taking the tree's non-default rules
+# off avoided that, but put the port registers at 347 to 410 ps and took 4,737 hold buffers.
+
 # Put the port registers' buffers in. They are placed through the legalizer, which must have
 # seen the rows first.
 detailed_placement
@@ -83,7 +86,7 @@ repair_timing -hold -hold_margin $hold_margin_ps
 puts "9_route: [expr {[llength [$block getInsts]] - $cells_before}] hold buffers added"
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_repair.rpt
+global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $build_dir/reports/congestion_repair.rpt
 global_connect
 estimate_parasitics -global_routing
 report_stage 9_global_repair
