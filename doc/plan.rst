@@ -623,16 +623,16 @@ placement.
 * Update set {0, 1} stands against the west edge and update set {2, 3} against the
   east edge, each a facing pair (MY then R0) 16.72 + 20 + 16.72 = 53.4 um wide and
   84 um high from the south edge, with its backs outward.
-* The two index-map macros are stacked on the west edge above update set {0, 1}
-  (y = 84 to 168 um), facing east. The descriptor table stands in the north-east
-  corner, facing west.
+* The two index-map macros stand above update set {0, 1} (y = 84 to 126 um) as a
+  facing pair, MY then R0, across one 20 um channel. The descriptor table stands in
+  the north-east corner, facing west.
 * The sixteen panel banks stand in two rows of four facing pairs, one bank to a
   column, centred between the update sets. A pair is 8.36 + 20 + 8.36 = 36.72 um
   wide, so each row spans 146.9 x 33.6 um. The upper row (banks 8 to 15) is flush with
   the top edge, and the lower row (banks 0 to 7) stands 40 um below it. Every channel
   therefore opens at both ends, and the crossbar fills the 40 um hub band between the
   rows, beside all sixteen channel mouths. The lower row's channels also open south
-  onto the array and diagonal unit, which take the 77 um below it.
+  onto the array and diagonal unit, which take the 65 um below it.
 * ``rst_n`` and the scan ports sit at the top of the west edge, clear of the index
   maps' backs.
 
@@ -653,6 +653,23 @@ moving macros, pins, power grid or clock tree. Its clock leaves keep spare fanou
 
 The floorplan script finds each macro by master name and places it from the core
 outline.
+
+The tree and hold repair add their cells beside the registers, so the densest bins
+after the tree are register bins, not logic. Global placement therefore runs at a
+target density of 0.50, with every register and clock gate padded by two sites (the
+array's by three), which leaves about 10 points of each bin for the tree's leaf, skew
+and hold buffers. The budget is about 70% of a 10 um bin after the tree.
+
+=============================  ==================  ==================
+Worst 10 um bin                target 0.60         target 0.50
+=============================  ==================  ==================
+after placement                69.5%               60.4%
+after the tree                 85.4% (19 over 70)  70.7% (1 over 70)
+after repair on global routes  not reached         70.9% (1 over 70)
+=============================  ==================  ==================
+
+The figures are from run full_e888711 and from its trial at 0.60 on the same
+outline (runs/full_e888711.rst).
 
 
 Power grid

@@ -93,14 +93,13 @@ foreach index {0 1 2 3} set_x [list 0.0 0.0 [expr {$core_width - $pair_width}] [
   }
 }
 
-# Place the index maps side by side above update set {0,1}, each facing east across a
-# channel. Stacked on the west edge, they left rows of 4 um under the top edge of the 2 x 1
-# outline, which the keep-out blocks and whose end caps then lie outside every row.
-set x 0.0
-foreach inst [macros_of fakeram7_256x32] {
-  place_in_core $inst $x $update_height MY
-  set x [expr {$x + $map_width + $macro_channel}]
-}
+# Place the index maps above update set {0,1} as a facing pair across one channel. Stacked on
+# the west edge, they left rows of 4 um under the top edge of the 2 x 1 outline, which the
+# keep-out blocks and whose end caps then lie outside every row. Both facing east, the second
+# map's face opened onto only 19.04 um before the lower bank row.
+lassign [macros_of fakeram7_256x32] first_map second_map
+place_in_core $first_map 0.0 $update_height MY
+place_in_core $second_map [expr {$map_width + $macro_channel}] $update_height R0
 
 # descriptor table in the north-east corner, facing west
 set table [lindex [macros_of fakeram7_128x64] 0]
