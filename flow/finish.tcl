@@ -1,6 +1,7 @@
 # Fill, final checks, final database and GDS
 
 source flow/open.tcl
+source flow/arbiter_names.tcl
 if {[info exists ::env(BUILD_DIR)]} {
   set build_dir $::env(BUILD_DIR)
   file mkdir $build_dir/reports
@@ -9,6 +10,7 @@ set ::clock_tree_built 1
 open_stage $build_dir/9_post_route.odb
 set block [ord::get_db_block]
 set_wire_rc -clock -layer M5
+name_arbiter_repair_cells $block
 
 # Remove the old drivers of the scan_out ports. Stitching moved each port onto its chain's
 # last net and left the port's output buffer and tie cell driving nets without loads. The
