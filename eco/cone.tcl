@@ -1,13 +1,9 @@
 # Arbiter cone tracing, simulation and copy
 
 # The arbiter's cones run from its flops, its clock gate's enable and the top-level nets on its
-# output ports back to its flops and the top-level nets on its input ports.
-set arbiter_prefix u_bank_arbiter.
-set arbiter_inputs {abort reset_n lane_head_valid lane_head_active lane_head_bank lane_head_row lane_head_half}
-set arbiter_outputs {
-  lane_pop lane_operand_half lane_operand_forward lane_pipeline_busy lane_read_owner lane_read_enable
-  lane_read_bank lane_read_row lane_write_valid lane_write_bank lane_write_row lane_write_half
-}
+# output ports back to its flops and the top-level nets on its input ports. Its cells are those
+# under arbiter_prefix.
+source flow/arbiter_names.tcl
 
 # simulation patterns, and the widths of the bank and row fields
 set field_widths {bank 4 row 7}
@@ -80,6 +76,39 @@ proc cone_function {master_name pin} {
   return $pins
 }
 
+# Find the arbiter's port nets in a netlist without repair cells: the nets between an arbiter
+# cell and a cell outside it or a block port. Scan and clock pins are left out, because the
+# cones end before them.
+proc find_arbiter_ports {block} {
+  set ::arbiter_inputs {}
+  set ::arbiter_outputs {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set driven_inside 0
+    set read_inside 0
+    set read_outside [expr {[llength [$net getBTerms]] > 0}]
+    foreach iterm [$net getITerms] {
+      set inside [string match $::arbiter_prefix* [[$iterm getInst] getName]]
+      if {[$iterm isOutputSignal]} {
+        set driven_inside $inside
+      } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"
+                && [[$iterm getMTerm] getName] ni {SI SE}} {
+        if {$inside} {
+          set read_inside 1
+        } else {
+          set read_outside 1
+        }
+      }
+    }
+    if {$read_inside && !$driven_inside} {
+      dict set ::arbiter_inputs [plain [$net getName]] 1
+    } elseif {$driven_inside && $read_outside} {
+      dict set ::arbiter_outputs [plain [$net getName]] 1
+    }
+  }
+  puts "eco_cone: the arbiter has [dict size $::arbiter_inputs] input and [dict size $::arbiter_outputs] output port nets"
+}
+
 # Trace a net back to the cone's leaves. net_kind(SIDE,NET) is a leaf's key or the driving gate
 # with its inputs, by plain names.
 proc trace_net {side net} {
@@ -88,7 +117,7 @@ proc trace_net {side net} {
     return $name
   }
   set ::net_object($side,$name) $net
-  if {[lindex [split $name \[] 0] in $::arbiter_inputs} {
+  if {[dict exists $::arbiter_inputs $name]} {
     set ::net_kind($side,$name) [list leaf I:$name]
     return $name
   }
@@ -142,7 +171,7 @@ proc trace_arbiter {side block} {
   }
   foreach net [$block getNets] {
     set name [plain [$net getName]]
-    if {[lindex [split $name \[] 0] in $::arbiter_outputs} {
+    if {[dict exists $::arbiter_outputs $name]} {
       dict set ends N:$name [trace_net $side $net]
     }
   }
@@ -151,8 +180,9 @@ proc trace_arbiter {side block} {
   set odd {}
   foreach key [array names ::net_kind $side,*] {
     set kind $::net_kind($key)
-    if {[lindex $kind 0] eq "leaf" && ![regexp {^(I:|C:|Q:u_bank_arbiter\.)} [lindex $kind 1]]} {
-      lappend odd [lindex $kind 1]
+    set leaf [lindex $kind 1]
+    if {[lindex $kind 0] eq "leaf" && ![regexp {^(I:|C:)} $leaf] && ![string match Q:$::arbiter_prefix* $leaf]} {
+      lappend odd $leaf
     }
   }
   puts "eco_cone: $side has [dict size $ends] end points and $cells gates in the arbiter's cones"
@@ -571,6 +601,28 @@ proc build_net {name} {
   }
   set ::built($name) $net
   return $net
+}
+
+# New cells with a pin on a clock net, other than a flop's clock pin.
+proc clock_cells {cells} {
+  set found {}
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [[$iterm getMTerm] getSigType] eq "CLOCK"} continue
+      set clock [expr {[$net getSigType] eq "CLOCK"}]
+      foreach load [net_loads $net] {
+        if {[[$load getMTerm] getSigType] eq "CLOCK"} {
+          set clock 1
+        }
+      }
+      if {$clock} {
+        lappend found [$inst getName]
+        break
+      }
+    }
+  }
+  return $found
 }
 
 # Note each net whose pins change, so that its wires are routed again.

@@ -8,8 +8,8 @@ ECO_START_TARGET := $(if $(filter $(BUILD)/final.odb,$(ECO_START)),$(BUILD)/fina
 ECO_INPUTS_rtl := eco/apply.sh eco/chol_bank_arbiter.patch $(RTL_FILES) design.json
 ECO_INPUTS_synth := eco/synth.tcl flow/synth.tcl $(SETTINGS)
 ECO_INPUTS_netlist := eco/netlist_db.tcl $(SESSION)
-ECO_INPUTS_eco := eco/eco.tcl eco/cone.tcl eco/equiv.tcl $(SESSION)
-ECO_INPUTS_finish := flow/finish.tcl $(SESSION)
+ECO_INPUTS_eco := eco/eco.tcl eco/cone.tcl eco/equiv.tcl flow/arbiter_names.tcl $(SESSION)
+ECO_INPUTS_finish := flow/finish.tcl flow/arbiter_names.tcl $(SESSION)
 
 .PHONY: eco
 

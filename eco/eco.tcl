@@ -14,6 +14,10 @@ set_wire_rc -clock -layer M5
 file delete -force $build_dir/reports/eco_drc.rpt
 puts "eco: revision A from $start_db"
 
+# Name the repair cells inside the arbiter, as the fill stage does, so that a routed database
+# from before that stage gives the same cones.
+name_arbiter_repair_cells $block
+
 # Note each cell's master and place, to count what the ECO adds, removes and moves.
 set before {}
 set filler_count 0
@@ -33,6 +37,7 @@ odb::read_db $netlist_db $build_dir/synth.odb
 set netlist_block [[$netlist_db getChip] getBlock]
 
 # trace the arbiter's cones in both revisions and simulate them on the same patterns
+find_arbiter_ports $netlist_block
 trace_arbiter A $block
 trace_arbiter B $netlist_block
 make_stimulus
@@ -114,7 +119,18 @@ foreach inst $added_cells {
 }
 
 # Stitch the new flops into the chain link between two arbiter flops that lies nearest to
-# them, in order along the link. SDFH has only QN, so each flop inverts the chain once more.
+# them, in order along the link. SDFH has only QN, so each flop inverts the chain once more. A
+# link may hold hold buffers, and the new flops then follow them.
+proc scan_source {net} {
+  while {[set driver [net_driver $net]] ne ""} {
+    set inst [$driver getInst]
+    if {[$inst findITerm SI] ne "NULL" || [llength [signal_iterms $inst in]] != 1} {
+      return $inst
+    }
+    set net [[lindex [signal_iterms $inst in] 0] getNet]
+  }
+  return ""
+}
 set flop_x 0
 set flop_y 0
 foreach inst $added_flops {
@@ -129,13 +145,13 @@ set link_distance inf
 foreach inst [$block getInsts] {
   if {![string match ${arbiter_prefix}* [$inst getName]] || [$inst findITerm SI] eq "NULL"} continue
   set scan_net [[$inst findITerm SI] getNet]
-  set previous [expr {$scan_net eq "NULL" ? "" : [net_driver $scan_net]}]
-  if {$previous eq "" || ![string match ${arbiter_prefix}* [[$previous getInst] getName]]} continue
+  set previous [expr {$scan_net eq "NULL" ? "" : [scan_source $scan_net]}]
+  if {$previous eq "" || [$previous findITerm SI] eq "NULL" || ![string match ${arbiter_prefix}* [$previous getName]]} continue
   lassign [$inst getLocation] x1 y1
-  lassign [[$previous getInst] getLocation] x0 y0
+  lassign [$previous getLocation] x0 y0
   set distance [expr {abs(($x0 + $x1) / 2 - $flop_x) + abs(($y0 + $y1) / 2 - $flop_y)}]
   if {$distance < $link_distance} {
-    set link [list [$previous getInst] $inst]
+    set link [list $previous $inst]
     set link_distance $distance
   }
 }
@@ -339,6 +355,14 @@ lassign [new_logic_slack $added_cells] setup hold
 puts [format "eco: new logic after repair, %d cells added by it, setup slack %.1f ps, hold slack %.1f ps" \
   [llength $repair_cells] $setup $hold]
 
+# Check that no new cell joined the clock tree. Repair cells take the arbiter's prefix, which
+# the frozen clock tree check excepts, so a clock buffer among them would pass unseen there.
+set clock_cells [clock_cells $added_cells]
+if {[llength $clock_cells] > 0} {
+  error "eco: [llength $clock_cells] new cells on clock nets: [lrange $clock_cells 0 9]"
+}
+puts "eco: no new cell on a clock net"
+
 # Trace the arbiter again, check it on the patterns, and write both revisions' cones for the
 # equivalence proof that follows this stage.
 trace_arbiter E $block
@@ -412,10 +436,12 @@ if {[info exists ::env(ECO_TRIAL)]} {
   exit
 }
 
-# Route at the thread count of the first detailed route, whose result depends on it. A pin
-# that the router finds no access to stops it (DRT-1231), also on a net that was not touched.
-# The wires of that pin's cell are then routed again too, and the router runs once more.
-set_thread_count 12
+# Route at the thread count of the first detailed route, whose result depends on it. A trial
+# may set ROUTE_THREADS to route on fewer. A pin that the router finds no access to stops it
+# (DRT-1231), also on a net that was not touched. The wires of that pin's cell are then routed
+# again too, and the router runs once more.
+set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 12}]
+set_thread_count $route_threads
 for {set attempt 1} {1} {incr attempt} {
   set router_log ""
   set router [list detailed_route -output_drc $build_dir/reports/eco_drc.rpt \
@@ -445,7 +471,7 @@ set_thread_count $::env(THREADS)
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
   repair_antennas -jumper_only -iterations 5 -ratio_margin 20
-  set_thread_count 12
+  set_thread_count $route_threads
   detailed_route -output_drc $build_dir/reports/eco_drc.rpt {*}$route_pass_options -verbose 1
   set_thread_count $::env(THREADS)
   incr rounds
