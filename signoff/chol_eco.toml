@@ -23,11 +23,16 @@ except = [
   # bank read rows and read enables, which follow lane_read_owner and lane_read_enable
   "u_bank_crossbar.g_bank*.read_row*",
   "u_bank_crossbar.g_bank*.u_sram.rd_en",
-  # scatter queue counts and read pointers, which advance on lane_pop
+  # scatter queue counts, read pointers and lane head fields, which advance on lane_pop
   "u_scatter.queue_count*",
   "u_scatter.read_pointer*",
+  "u_scatter.head_valid*",
+  "u_scatter.head_active*",
+  "u_scatter.head_bank*",
+  "u_scatter.head_row*",
+  "u_scatter.head_half*",
 ]
-reason = "Revision B changes only the issue policy of chol_bank_arbiter. Its gates, its repair cells and the ECO's cells carry the u_bank_arbiter prefix, and its new pointer flops join an existing clock leaf and an existing scan chain between arbiter flops. M8 and M9 carry only the power mesh. The bank read rows and read enables and the scatter's queue counts and read pointers keep their cells and inputs, but their next state follows the arbiter's lane_pop, lane_read_owner and lane_read_enable outputs, which revision B changes."
+reason = "Revision B changes only the issue policy of chol_bank_arbiter. Its gates, its repair cells and the ECO's cells carry the u_bank_arbiter prefix, and its new pointer flops join an existing clock leaf and an existing scan chain between arbiter flops. M8 and M9 carry only the power mesh. The bank read rows and read enables and the scatter's queue counts, read pointers and lane heads keep their cells and inputs, but their next state follows the arbiter's lane_pop, lane_read_owner and lane_read_enable outputs, which revision B changes."
 
 # ECO size, cells added or moved
 [[goal]]
