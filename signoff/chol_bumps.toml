@@ -57,24 +57,6 @@ sources.VDD = [
   ["M9", 257.285, 118.000],
   ["M9", 257.285, 125.000],
   ["M9", 257.285, 132.000],
-  ["M9", 7.285, 168.000],
-  ["M9", 7.285, 175.000],
-  ["M9", 7.285, 182.000],
-  ["M9", 57.285, 168.000],
-  ["M9", 57.285, 175.000],
-  ["M9", 57.285, 182.000],
-  ["M9", 107.285, 168.000],
-  ["M9", 107.285, 175.000],
-  ["M9", 107.285, 182.000],
-  ["M9", 157.285, 168.000],
-  ["M9", 157.285, 175.000],
-  ["M9", 157.285, 182.000],
-  ["M9", 207.285, 168.000],
-  ["M9", 207.285, 175.000],
-  ["M9", 207.285, 182.000],
-  ["M9", 257.285, 168.000],
-  ["M9", 257.285, 175.000],
-  ["M9", 257.285, 182.000],
 ]
 sources.VSS = [
   ["M9", 22.910, 43.000],
@@ -92,9 +74,6 @@ sources.VSS = [
   ["M9", 222.910, 43.000],
   ["M9", 222.910, 50.000],
   ["M9", 222.910, 57.000],
-  ["M9", 272.910, 43.000],
-  ["M9", 272.910, 50.000],
-  ["M9", 272.910, 57.000],
   ["M9", 22.910, 93.000],
   ["M9", 22.910, 100.000],
   ["M9", 22.910, 107.000],
@@ -110,9 +89,6 @@ sources.VSS = [
   ["M9", 222.910, 93.000],
   ["M9", 222.910, 100.000],
   ["M9", 222.910, 107.000],
-  ["M9", 272.910, 93.000],
-  ["M9", 272.910, 100.000],
-  ["M9", 272.910, 107.000],
   ["M9", 22.910, 143.000],
   ["M9", 22.910, 150.000],
   ["M9", 22.910, 157.000],
@@ -128,7 +104,4 @@ sources.VSS = [
   ["M9", 222.910, 143.000],
   ["M9", 222.910, 150.000],
   ["M9", 222.910, 157.000],
-  ["M9", 272.910, 143.000],
-  ["M9", 272.910, 150.000],
-  ["M9", 272.910, 157.000],
 ]
