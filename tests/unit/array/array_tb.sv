@@ -19,6 +19,7 @@ module array_tb;
   int     diagonal_cycles;
   int     refuse_percent;
   int     abort_at;
+  int     reset_at;
   int     seed;
   string  case_dir;
   string  case_name;
@@ -338,6 +339,7 @@ module array_tb;
     if (!$value$plusargs("diagonal_cycles=%d", diagonal_cycles)) diagonal_cycles = 0;
     if (!$value$plusargs("refuse_percent=%d", refuse_percent)) refuse_percent = 0;
     if (!$value$plusargs("abort_at=%d", abort_at)) abort_at = 0;
+    if (!$value$plusargs("reset_at=%d", reset_at)) reset_at = 0;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
 
@@ -383,6 +385,40 @@ module array_tb;
         fail("array still active one cycle after abort");
       end
       repeat (10) @(negedge clk);
+      load_case();
+      solve_pulses = 0;
+      done_pulses = 0;
+      stream_reads = 0;
+      strip_reads = 0;
+      bank_writes = 0;
+    end
+
+    // Reset a first run part way, in a cycle whose bank write is refused, so that a write
+    // request is pending at the reset edge. No request or pulse may show from the first
+    // reset edge to the release, and the run then starts again from the original banks.
+    if (reset_at > 0) begin
+      int reset_cycles;
+      $display("%s: reset after %0d cycles, at the next refused write", case_name, reset_at);
+      start_array();
+      repeat (reset_at) @(negedge clk);
+      while (!(wr_req && !wr_gnt) && cycle - start_cycle < WATCHDOG) @(negedge clk);
+      if (!(wr_req && !wr_gnt)) begin
+        fail("no refused bank write to reset on");
+      end
+      $display("%s: reset at cycle %0d with the write of entry %0d pending", case_name, cycle - start_cycle, wr_entry);
+      rst_n = 1'b0;
+      running = 1'b0;
+      reset_cycles = 0;
+      repeat (8) begin
+        @(negedge clk);
+        if (rd_req != 2'b00 || wr_req || ub_wr_en || solve_done || array_done) begin
+          fail($sformatf("request in reset cycle %0d: rd_req %b wr_req %b ub_wr_en %b solve_done %b array_done %b",
+                         reset_cycles, rd_req, wr_req, ub_wr_en, solve_done, array_done));
+        end
+        reset_cycles++;
+      end
+      rst_n = 1'b1;
+      repeat (3) @(negedge clk);
       load_case();
       solve_pulses = 0;
       done_pulses = 0;
