@@ -135,8 +135,9 @@ expect_case "real RTL passes" "$out/scatter_110/real.log" '^17 passed, 0 failed$
 expect_case "mutant fails" "$out/scatter_110/mutant.log" '^FAIL index_fault' yes
 grep '^FAIL' "$out/scatter_110/mutant.log" | sed 's/^/    /' || true
 
-# The proofs take from 20 s to 11 minutes each, so they come last. The sequencer proof runs
-# from zeros and again from any state after the minimum reset.
+# The proofs take minutes each, so they come last. Each stops at one hour with TIMEOUT,
+# which counts as a failure. The sequencer proof runs from zeros and again from any state
+# after the minimum reset.
 prove stream_in proof PASS
 prove stream_in broken FAIL
 prove sequencer proof PASS
