@@ -78,3 +78,99 @@ output, and no test is known that reaches them:
   twelve runs.
 
 The bars (26 of 30 over all modules, 14 of 20 in control logic) are met in both draws.
+
+Third draw, 2 x 1 array
+-----------------------
+
+Run ``signoff_rtl``: ``signoff run signoff/chol.toml --only lock,design,bench,coverage,mutants,rtl -j 3
+--out build/signoff_rtl`` on commit 5114408, with ``ARRAY_COLS`` = 1. The draw moved with the
+2 x 1 RTL. The twelve runs pass, and the workload gives ``FIGURE supernode_cycles 19654`` with
+``FIGURE array_pes 2`` (39,308 against 48,000). The rtl item could not run and counts as
+failed, because that checkout held no layout database (build/chol/final.odb).
+
+::
+
+    ERROR rtl          0 of 1 items passed, 0 s
+    PASS  bench        15 of 15 items passed, 76 s
+    PASS  coverage     3 of 3 items passed, 80 s
+    PASS  mutants      2 of 2 items passed, 363 s
+            note: survivor 103 (control): rtl/chol_array.sv:804: '!rst_n' stuck at 0 in '!rst_n || abort', in the logic of u_array.wr_req
+            note: survivor 105 (control): rtl/chol_sequencer.sv:332: the case match for 'if (clear_done) begin' stuck at 1, in the logic of u_sequencer.current
+            note: survivor 110 (control): rtl/chol_scatter.sv:302: '!row_fault' stuck at 1, in the logic of u_scatter.stage1_valid
+
+The testbench caught all 30 mutants drawn over all modules and 17 of 20 in control logic.
+The command proved mutant 90 (the panel tlast compare of stream-in) unable to change an
+output and drew another in its place. Each survivor was judged by reading the RTL against
+the outputs of its own unit, and was then settled by a unit case or by a proof.
+
+===  ================================================  =============================  =============================
+No.  Mutant                                            Output of its unit changed     Settled by
+===  ================================================  =============================  =============================
+103  reset term of the array's write request lost      ``wr_req`` during reset        array unit case n15_r60_reset
+105  clear-wait case match stuck at 1 for ``current``  none                           proof, tests/mutants/run.sh
+110  row fault term of scatter stage 1 stuck at 1      bank writes of a refused tile  bank unit case index_fault
+===  ================================================  =============================  =============================
+
+Survivor 103 keeps ``wr_req`` high through a reset when the bank refuses the write in the
+cycle of the reset edge. The new array unit case n15_r60_reset resets the array 300 cycles
+into a solve, at the next refused write (40% of bank cycles are refused), checks that no
+request or pulse shows in any of the 8 reset cycles, and then runs the case again from the
+original banks. It passes on the RTL and fails on the mutant::
+
+    ERROR cycle 312: request in reset cycle 0: rd_req 00 wr_req 1 ub_wr_en 0 solve_done 0 array_done 0
+    ERROR cycle 313: request in reset cycle 1: rd_req 00 wr_req 1 ub_wr_en 0 solve_done 0 array_done 0
+    CASE n15_r60_reset FAIL (2 errors)
+
+The top-level runs cannot see this mutant. After a reset in mid-traffic the crossbar grants
+the held request in the first reset cycle, because the sequencer takes the reset one stage
+later and still holds the compute mode, and the crossbar's own reset then drops the write.
+A request held from power-up needs a start state that the testbench cannot set.
+
+Survivor 105 lets a ``clear_done`` step ``current`` in every state but the idle state, as
+the clear wait does. Only the crossbar's clear counter drives ``clear_done``, and it pulses
+once, 130 cycles after ``clear_start``, while the sequencer waits for it in the clear wait.
+tests/mutants/sequencer.sby proves that with a miter of the real and the mutated
+chol_sequencer, which share every input, and the real chol_bank_crossbar answering the real
+copy's ``clear_start``. The descriptor table and the panel banks are cut out, and both
+copies read one free word from the table. Every output of both copies is compared in every
+cycle. The proof is run from two starts: from zeros with ``rst_n`` free, as the command's
+own proofs start, and from any state with ``rst_n`` held low for the specification's
+minimum of 8 cycles and free after that. Without that reset the second form fails in its
+first compared cycle, which shows that its start state is free. The broken copy steps
+``current`` in every cycle of the clear wait, whether ``clear_done`` is high or not.
+
+=====================================  ======  ==================  ========
+Task (abc pdr)                         Expect  Result              Time
+=====================================  ======  ==================  ========
+proof, from zeros                      PASS    PASS                522 s
+broken, from zeros                     FAIL    FAIL at step 154    22 s
+start, from any state after reset      PASS    PASS                653 s
+start_broken, from any state           FAIL    FAIL at step 162    45 s
+=====================================  ======  ==================  ========
+
+Survivor 110 lets the tile read in the cycle of a row fault into stage 1, so the lanes add
+that tile's words into the parent's frontal matrix although its row indices were refused.
+The bank unit case index_fault, which raises no abort after the fault, finds those words in
+the banks. Its three fault kinds fail on the mutant with 3, 4 and 3 wrong entries and pass on
+the RTL::
+
+    error at cycle 51455: index fault: entry 6 half 1 is 3f7aa77f, expected 00000000
+    FAIL index_fault index >= m' (3 errors)
+    FAIL index_fault pad row (4 errors)
+    FAIL index_fault not increasing (3 errors)
+
+In the block the sequencer raises ``abort`` two cycles after ``scatter_fault``, before the
+tile's first issue, and the abort empties the lanes, so no port of the block shows it.
+
+tests/mutants/run.sh writes each mutated copy from an anchor line of the RTL, builds the two
+unit testbenches on the RTL and on the mutants 103 and 110, and runs every proof, outside CI.
+The times in the table above are from its run on this branch, in which both unit cases and
+all four sequencer tasks gave the result expected and the broken copy of stream-in failed at
+step 17 (73 s). The stream-in proof of mutant 91, which passed in 542 s at commit abe9bee,
+was still undecided after 2 hours 34 minutes and was stopped, so that run of the script
+failed. Its mutated copy is byte for byte the one of abe9bee, and its log shows pdr timing
+out on its frames and starting new passes. Each proof now stops at one hour with TIMEOUT,
+which the script counts as a failure.
+
+The command's mutant check runs only the top-level testbench, so a new run of this draw
+still lists 103, 105 and 110 as survivors. The bars (26 of 30 and 14 of 20) are met with them.

@@ -44,7 +44,7 @@ Every figure names the commit and the run that made it; the runs are recorded in
 | supernode cycles x array PEs (n = 15, r = 60) | at most 48,000 | 10,339 x 4 = 41,356 | 3847565, ci_3847565 (RTL bench) | met at RTL |
 | top-level testbench, 12 runs | all pass | 12 of 12 | 3847565, ci_3847565 | met at RTL |
 | coverage, lines and branches | 90% | 98.9% and 98.4% | d53056e, func_check | met at RTL |
-| mutants caught, all and control | 26 of 30, 14 of 20 | bars met, 4 survivors argued unreachable | 3847565, ci_3847565 | met at RTL |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30 and 17 of 20 at 2 x 1. Survivors 103 and 110 are caught by unit cases, and 105 is proved to change no output | 5114408, signoff_rtl | met at RTL |
 | setup at SS, 900 MHz, OCV | WNS >= 0 signed off | -91.0 ps, TNS -5,385 ps, 189 endpoints, extracted wires (-33.2 ps on global-route wires) | cf5392d, full_cf5392d | open |
 | hold at SS and FF | >= 0 signed off | -14.9 ps at FF (16 endpoints), -0.9 ps at TT (1), both modes, extracted wires | cf5392d, full_cf5392d | open |
 | hold buffers (review finding R9) | 3,000 to 15,000 | 9,418 in the final block (9,146 after the tree, 272 at global route) | cf5392d, full_cf5392d | met on a first-pass layout |
