@@ -41,4 +41,13 @@ full_cf5392d           cf5392d   final         -91.0     -5,385     -14.9      -
 cts_small_tree         cf5392d   clock tree    -3.0      -6         -0.7       --        --     19,210 um2   full_a50b073.rst
 cts_small_tree         cf5392d   global route  -46.7     -90        -5.4       10        --     19,270 um2   full_a50b073.rst
 views_cf5392d          c8456a3   views         -91.0     --         -14.9      --        --     19,691 um2   views_cf5392d.rst
+synth_5114408          5114408   synthesis     --        --         --         --        --     12,001 um2   trial_synthesis.rst
+signoff_rtl            5114408   RTL checks    --        --         --         --        --     --           rtl_bench_mutants.rst
+full_e888711 (0.60)    bb931aa   placement     +3.0      0          -14.8      --        --     13,576 um2   full_e888711.rst
+full_e888711 (0.60)    bb931aa   clock tree    -9.7      -47        -9.6       --        --     14,566 um2   full_e888711.rst
+full_e888711           0095089   placement     +1.5      0          -15.2      --        --     13,635 um2   full_e888711.rst
+full_e888711           0095089   clock tree    -5.6      -15        -2.5       --        --     14,566 um2   full_e888711.rst
+full_e888711           e888711   GR no repair  -442.7    -105,658   -90.4      4         --     14,566 um2   full_e888711.rst
+full_e888711           e888711   global route  -123.4    -1,893     -20.4      --        --     14,791 um2   full_e888711.rst
+ci_8891fe1             8891fe1   CI            --        --         --         --        --     --           full_e888711.rst
 =====================  ========  ============  ========  =========  =========  ========  =====  ===========  ==========================

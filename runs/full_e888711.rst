@@ -1,0 +1,80 @@
+Third full pass: the 2 x 1 array
+================================
+
+Run ``full_e888711`` is the first full pass on the 2 x 1 array (RTL of commit 5114408,
+95,682 cells) and its outline of 258.39 x 172.26 um at 52%. Placement and the clock tree
+ran with the scripts of commit 0095089 at 4 threads, global routing and repair with those
+of commit e888711, which differ only in the route stage, and detailed routing at the
+12 threads that the stage pins. The run went through scratch checkouts of those commits.
+The floorplan of the run has the index maps both facing east. Commit 8891fe1 turned the
+second map to face the first, because its face opened onto 19.04 um, not 20 um, and the
+floorplan check failed; that floorplan has passed the check at global placement but has
+not been through a full pass.
+
+Placement density
+-----------------
+
+At the placer's target of 0.60 (commit bb931aa) the worst 10 um bin went from 69.5% after
+placement to 85.4% after the tree, with 19 bins over 70%. The tree's leaf and skew
+buffers took 12 to 25% of those bins and hold buffers up to 11%, among the diagonal
+unit's, the array's and the stream ports' registers. Global routing on that placement
+ran its extra rounds for 35 minutes, turning off the clock's non-default rule net by net
+(``GRT-0273``), and was stopped. At a target of 0.50 (commit 0095089) the same netlist
+gave these figures:
+
+=============================  ========  ======  =========  ========  =======  ==========  =========
+Stage                          WNS (ps)  TNS     Hold (ps)  Cells     Area     Worst bin   Time
+=============================  ========  ======  =========  ========  =======  ==========  =========
+placement, 0.60                +3.0      0       -14.8      98,047    13,576   69.5%       --
+clock tree, 0.60               -9.7      -47     -9.6       103,900   14,566   85.4% (19)  --
+placement, 0.50                +1.5      0       -15.2      98,304    13,635   60.4%       17 min
+clock tree, 0.50               -5.6      -15     -2.5       104,073   14,566   70.7% (1)   6 min
+global route, before repair    -442.7    -105,658 -90.4     104,073   14,566   --          --
+global route, after repair     -123.4    -1,893  -20.4      106,185   14,791   70.9% (1)   57 min
+=============================  ========  ======  =========  ========  =======  ==========  =========
+
+Cell area is in um2, TNS in ps, and the bracket gives the bins over 70%. The tree has
+1,486 buffers for 14,410 sinks, 333 skew buffers (583 at 0.60) and 3,248 hold buffers.
+
+Global routing and its repair
+-----------------------------
+
+Global routing left 4 cells of overflow (18 in all, on M2 and M4 to M6) with 32.6% of
+the tracks used. The global routes read 437 ps worse than the placement estimates. Slew
+on nets of fanout 7 to 10 drove most of it (254 slew and 6 capacitance misses, repaired
+with 524 buffers), and the worst hold paths ended at the macros: the descriptor table's
+inputs at -90.4 ps at FF, whose clock buffer beside the macro took 201 ps at FF behind
+the long net from its registers' branch, so the macro was clocked 160 ps after its
+registers.
+
+In incremental mode the setup repair stopped on ``GRT-0228`` (an edge's usage wrapped to
+65533). With the tree's non-default rules taken off it ran, but the port registers were
+then clocked at 347 to 410 ps and hold took 4,737 buffers. Commit e888711 repairs without
+incremental routing and routes the whole block again: setup was met on the old routes
+(+0.055 ps) and hold added 1,436 buffers, but on the new routes setup was -123.4 ps, on
+paths from the crossbar's return registers to the scatter lanes' adders, with slew up to
+280 ps on nets whose routes had changed. The stream port registers were clocked at 312.2
+to 336.6 ps on the global routes before their 27 buffers.
+
+Detailed routing
+----------------
+
+Detailed routing started from the repaired global routes with no pass cap, at 12 threads.
+
+==== ===========  ================  ==================
+Pass Violations   Time (minutes)    full_cf5392d
+==== ===========  ================  ==================
+0    53,269       16                81,907, 21 min
+1    13,829       19                27,770, 25 min
+2    12,583       15                --
+3    4,473        10                --
+4    3,356        6                 --
+==== ===========  ================  ==================
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit 8891fe1, with an empty home and only the tool
+paths in the environment (run ci_8891fe1), passed in 20 minutes 28 seconds: lock,
+design, bench, coverage and mutants pass, the early sign-off run on the global placement
+judged the constraints and taps, and the floorplan check passed on the turned index map.

@@ -25,18 +25,27 @@ router's markers are not drawn.
 The block is **not signed off**. RTL freeze is declared at commit 5114408 for the 2 x 1
 array (`ARRAY_COLS` = 1), whose synthesis measures 95,682 cells and 12,001 um2 of standard
 cells (runs/trial_synthesis.rst). The flow builds its outline of 258.390 x 172.260 um from
-it at 52% and 1.5:1 (the specification's floorplan section). From then on an RTL change needs a reason from a report, a review finding or a
-failing test, written in its commit. The earlier freeze at commit f7cf7af was of the 2 x 2
-array, and the full passes below ran on it.
-Two full passes have taken the block through detailed routing, fill and
-GDS to a full `signoff run` in both modes: run full_a50b073 (runs/full_a50b073.rst) and,
-with skew delay shared between early clock leaves, run full_cf5392d
-(runs/full_cf5392d.rst), which ended in SIGNOFF OPEN: 21 checks pass, and seven are open
-(routing, DRC, LVS, slack, clock slew, electrical and static drop), each listed in
-signoff/pending with its figure. Detailed routing has not converged: the flow stops it
-after two passes (setting `route_last_pass`), and a third of the 27,770 markers that it
-leaves lie south of the lower bank row, where the cells are densest. The block is flat, so flat timing across a hierarchy does not apply to it. Revision B passes the testbench as RTL, and its ECO stage has
-run only as a trial on the global-route database (runs/eco_trial.rst).
+it at 52% and 1.5:1 (the specification's floorplan section). From then on an RTL change
+needs a reason from a report, a review finding or a failing test, written in its commit.
+The earlier freeze at commit f7cf7af was of the 2 x 2 array.
+
+What is closed and what is open, at commit db73f45:
+
+- Closed at RTL: the 2 x 1 array passes the top-level testbench, the unit testbenches
+  and the reference model, the workload takes 19,654 cycles x 2 PEs = 39,308 against
+  48,000, coverage is 99.4% of lines and 99.0% of branches, and the mutant bars are met
+  (30 of 30, 17 of 20 control) with every survivor settled by a test or a proof. CI
+  passes on a clean checkout of commit 8891fe1 in 20 minutes.
+- Open: the 2 x 1 block has been placed, clocked and globally routed (run
+  full_e888711, runs/full_e888711.rst), but has no sign-off run. Its detailed routing,
+  the post-route repair, the final database, the hand-off views and revision B's ECO on
+  it have not finished. The layout figures of the sign-off checks in the table below are
+  still those of the 2 x 2 array's second full pass, run full_cf5392d, which ended in
+  SIGNOFF OPEN with seven checks open (routing, DRC, LVS, slack, clock slew, electrical
+  and static drop), each listed in signoff/pending with its figure.
+- Revision B passes the testbench as RTL, and its ECO stage has run as a trial on the
+  2 x 1 clock-tree database (module-named exceptions, 338 cells added, cones proved
+  equal), not on a routed database.
 
 ## Targets and measured results
 
@@ -44,13 +53,13 @@ Every figure names the commit and the run that made it; the runs are recorded in
 
 | target | limit | measured | commit, run | state |
 |---|---|---|---|---|
-| supernode cycles x array PEs (n = 15, r = 60) | at most 48,000 | 10,339 x 4 = 41,356 | 3847565, ci_3847565 (RTL bench) | met at RTL |
-| top-level testbench, 12 runs | all pass | 12 of 12 | 3847565, ci_3847565 | met at RTL |
-| coverage, lines and branches | 90% | 98.9% and 98.4% | d53056e, func_check | met at RTL |
+| supernode cycles x array PEs (n = 15, r = 60) | at most 48,000 | 19,654 x 2 = 39,308 at 2 x 1 (10,339 x 4 = 41,356 at 2 x 2) | 5114408, signoff_rtl (RTL bench) | met at RTL |
+| top-level testbench, 12 runs | all pass | 12 of 12 at 2 x 1, and at 2 x 2 with `CHOL_ARRAY_COLS=2` | 5114408, signoff_rtl; 67b9abf | met at RTL |
+| coverage, lines and branches | 90% | 99.4% and 99.0% | 5114408, signoff_rtl | met at RTL |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30 and 17 of 20 at 2 x 1. Survivors 103 and 110 are caught by unit cases, and 105 is proved to change no output | 5114408, signoff_rtl | met at RTL |
 | setup at SS, 900 MHz, OCV | WNS >= 0 signed off | -91.0 ps, TNS -5,385 ps, 189 endpoints, extracted wires (-33.2 ps on global-route wires) | cf5392d, full_cf5392d | open |
 | hold at SS and FF | >= 0 signed off | -14.9 ps at FF (16 endpoints), -0.9 ps at TT (1), both modes, extracted wires | cf5392d, full_cf5392d | open |
-| hold buffers (review finding R9) | 3,000 to 15,000 | 9,418 in the final block (9,146 after the tree, 272 at global route) | cf5392d, full_cf5392d | met on a first-pass layout |
+| hold buffers (review finding R9) | 3,000 to 15,000 | 2 x 1: 4,684 through global-route repair (3,248 after the tree, 1,436 at global route); 2 x 2: 9,418 in the final block | 0095089 and e888711, full_e888711; cf5392d, full_cf5392d | met through global route |
 | port budgets and constraints, both modes | sdc, constrained, exceptions | pass on the routed block in both modes | cf5392d, full_cf5392d | met on a first-pass layout |
 | netlist against RTL and synthesis | equiv, rtl, gatesim | pass on the final netlist | cf5392d, full_cf5392d | met on a first-pass layout |
 | clock insertion delay | at most 350 ps at SS | 346.4 ps at most, extracted wires, both modes (`scripts/check_insertion_delay.tcl`); 359.0 ps in full_a50b073 | cf5392d, full_cf5392d | met on a first-pass layout |
@@ -58,78 +67,49 @@ Every figure names the commit and the run that made it; the runs are recorded in
 | slew and capacitance | Liberty and SDC limits | 328 slew misses at SS (worst 450 ps against 320 ps), 7 capacitance misses (28.1 fF against 23.0 fF) | cf5392d, full_cf5392d | open |
 | full sign-off run, both modes | SIGNOFF PASS | SIGNOFF OPEN: 21 checks pass; routing, drc, lvs, slack, clocks, electrical and ir open | cf5392d, full_cf5392d | open |
 | port registers' clock | 320 to 350 ps at SS | 17 of 266 outside, 316.3 to 346.4 ps, mean 335.8 ps, extracted wires | cf5392d, full_cf5392d | open |
-| outline and utilization | 1.5:1 at 52% | 1.500 at 51.9% with the Liberty area of synthesis, 52.4% with the cells' LEF outlines (15,631 um2) | 38e50b1, route_38e50b1 | met at floorplan |
+| outline and utilization | 1.5:1 at 52% | 258.390 x 172.260 um, 1.500 at 52.0% with the 12,001 um2 of synthesized cells; die 46,389 um2 against the 53,200 um2 goal | 8891fe1, ci_8891fe1 (floorplan stage) | met at floorplan |
 | signal layers | M1 to M7 | signals on M2 to M7 only, on the final database (`scripts/check_outline.tcl`) | cf5392d, full_cf5392d | met on a first-pass layout |
-| global-route overflow | 0 | 0 | d4637bf, route_d4637bf | met |
+| global-route overflow | 0 | 2 x 1: 4 cells (18 in all, M2 and M4 to M6) before repair, 32.6% of the tracks used; 2 x 2: 0 | 0095089, full_e888711; d4637bf, route_d4637bf | open at 2 x 1 |
 | detailed-route violations | 0 | 27,770 after the second pass (81,907 after the first), 28,222 markers in 41 rules by the routing check; full_a50b073: 45,286 | cf5392d, full_cf5392d | open: density south of the lower bank row |
 | SLVT share | at most 25% | 2.9% (3,945 of 137,256) on the final database | cf5392d, full_cf5392d | met on a first-pass layout |
 | static IR drop | at most 3% per rail | 5.82% on VDD, 7.45% on VSS, at panel bank 11's macro | cf5392d, full_cf5392d | open |
-| cell count | 95,682 planned, the 2 x 1 synthesis (about 50,000 estimated before any synthesis) | 95,682 synthesized at 2 x 1, 1.9 times the estimate; 2 x 2: 121,525 synthesized, 137,256 in the final block | 5114408, synth_5114408; f7cf7af; cf5392d, full_cf5392d | set from synthesis, no routed layout at 2 x 1 yet |
+| cell count | 95,682 planned, the 2 x 1 synthesis (about 50,000 estimated before any synthesis) | 95,682 synthesized at 2 x 1, 1.9 times the estimate, and 106,185 after global-route repair; 2 x 2: 121,525 synthesized, 137,256 in the final block | 5114408, synth_5114408; e888711, full_e888711; cf5392d, full_cf5392d | set from synthesis |
 | revision B room | arbiter's neighbourhood below mean density | 58.0% against a mean of 49.8% (`scripts/check_eco_room.tcl` on the final database, fill left out) | cf5392d, full_cf5392d | open |
 | DRC, LVS, antennas | clean | DRC: 23 of 26 judged rules fail in 111 of 551 windows; LVS: 889 shorts; antennas: not applicable, the kit has no antenna rules | cf5392d, full_cf5392d | open |
 | revision B (ECO) | same targets, 400 cells | trial on a global-route database: 332 added, 0 moved, cones proved equal, new logic -9.5 ps at SS, frozen check 10 of 10 | ddfba0c, eco_trial_ddfba0c | open: timing, no final database |
 
-Open items, besides the routed stages above (each miss also stands in signoff/pending):
+Open items, besides the routed stages above (each sign-off miss also stands in
+signoff/pending):
 
-- Detailed routing of the full block has not converged. In run full_a50b073 two passes
-  left 45,286 markers, 37% of them in 5% of the core, south of the lower bank row; the
-  sign-off run then found 1,263 shorts and setup 93 ps worse on the extracted wires than
-  on the global routes. There the tree builder had put its root buffer, BUFx24, in the
-  trees below the array strips' clock gates (490 of them, 214 um2). Commit cf5392d shares
-  skew delay between early leaves (607 skew buffers in place of 4,233), which took that
-  area from 83.1% to 78.8% and the two passes from 112,716 and 45,286 markers to 81,907
-  and 27,770 (run full_cf5392d), but a third of them are still there and the sign-off
-  run found 889 shorts. Smaller tree buffers took that area to 73.0% but overflowed
-  global routing (trial cts_small_tree). In run route_38e50b1, passes of
-  45 minutes removed 8% to 10% of the markers each. Run route_d4637bf reordered the scan
-  chains by clock leaf after the tree, which cut the hold buffers from 22,590 to 9,706
-  and the cells from 154,353 to 141,180, but its first routing pass still left 112,716
-  markers. They follow cell density, not track use (30.6% of the tracks): the area
-  south of the lower bank row is 82.6% full, and a quarter of its cells are skew, clock
-  and hold buffers (runs/route_d4637bf.rst). Padding every cell by a site made global
-  routing worse in both runs that tried it and is off. Trials of the clock stage on the
-  same placement (HB delay cells for hold, no skew buffers, both) are in the same record.
-  HB cells halved the hold buffers but left that area as full, and with HB cells and no
-  skew buffers setup on the global routes was 83 ps worse. Two of the trials stopped in global-route
-  repair on an edge-usage error of the router (GRT-0228).
-- The port registers were clocked at 304 ps on average at SS in run route_38e50b1, below
-  the 320 to 350 ps window that the port budgets assume. The global-route stage now puts
-  buffers in front of early port registers (47 in run route_d4637bf); on the extracted
-  wires of run full_cf5392d, 17 of 266 are still outside the window (316.3 to 346.4 ps,
-  26 in run full_a50b073).
-- The static drop is 5.82% on VDD and 7.45% on VSS against 3%, worst at the macro of
-  panel bank 11 in the upper row (run full_cf5392d). The block draws 3.8 W/mm2 (195 mW),
-  the drop is highest over the bank rows and north of the upper one, and the top
-  layers of the grid (1.6 um M8 and M9 straps at 25 um, bumps at 50 um) have not been
-  changed yet.
-- The insertion delay was 359.0 ps on the extracted wires of run full_a50b073, over the
-  350 ps limit, and 346.4 ps in run full_cf5392d: the skew target leaves under 4 ps of
-  margin for the routed wires.
-- The bank arbiter's neighbourhood is above the mean cell density (58.0% against 49.8%
-  in run full_cf5392d), not below it as the revision B room check asks.
-- The `m_axis_tready` input reaches its 133 registers through three logic levels, not
-  one.
-- The cell count is 2.4 times the 50,000-cell estimate after synthesis and 2.7 times in
-  the final block (137,256 cells). `ARRAY_COLS` stays at 2, the only
-  value the RTL is written for (runs/trial_synthesis.rst).
-- The holds at scatter distances 1 and 2 are reached only by the bank unit testbench, not
-  from the ports. The bank unit testbench fails 2 of its 16 cases on revision B, because
-  it expects revision A's lockstep issue order.
-- Four mutants survive that, by reading the RTL, cannot change an output
-  (runs/rtl_bench_mutants.rst).
-- Revision B's new logic misses setup by 9.5 ps in the second trial, at the read clock
-  gate enable of bank 2, mostly from the placement and repair of the new cells
-  (runs/eco_trial.rst). The frozen check lists the revision A gates that the ECO removes
-  by name, so the list must be made again from the stage's removed-cell report once it
-  runs on revision A's final database.
-- The hand-off views were built by `make views` from the final database of run
-  full_cf5392d, and the LEF and Liberty are committed under views/chol/ (doc/integration.rst
-  says what each view serves). They carry the pass's misses and are not for hand-off. The
-  models' clock-to-output arcs are up to 7.6 ps slower than the block's own timing at SS
-  on the port nets with the most resistance, beyond the 1 ps or 1% of
-  `scripts/check_views.tcl`; setup and hold at the inputs agree within 0.01 ps. Revision
-  B has no final database yet, so the files under views/chol_eco/ were built by
-  `make views-eco` from revision A's final database under revision B's name.
+- The layout figures of the sign-off checks are those of the 2 x 2 array (run
+  full_cf5392d). The 2 x 1 pass, run full_e888711, has reached detailed routing, and the
+  post-route repair stage (flow/post_route.tcl), the final database, the own checks and a
+  sign-off run on it are still to come (runs/full_e888711.rst).
+- Setup on the global routes of the 2 x 1 pass is -123.4 ps at SS after repair, from the
+  crossbar's return registers to the scatter lanes' adders. The repair met setup on the
+  routes it was given, and the routes drawn again after it read worse. The extraction gap
+  of L5 has not been measured on the 2 x 1 block.
+- The descriptor table and the panel banks are clocked up to 160 ps after their input
+  registers at FF on the global routes, because each macro's clock buffer stands beside
+  the macro at the end of a long net from its registers' branch. The hold repair on the
+  global routes added 1,436 buffers in about 40 minutes, with its worst paths at those
+  macro inputs.
+- Repair on the global routes in incremental mode stops on the router's edge-usage error
+  (GRT-0228), so the route stage repairs without it and routes the block again. The
+  post-route stage still routes incrementally and has not run on this block.
+- The static drop of the new grid (runs/pdn_mesh.rst: 1.47% on VDD and 2.09% on VSS on
+  run full_cf5392d's placement) has not been measured on the 2 x 1 outline.
+- The port registers' clock (17 of 266 outside 320 to 350 ps in run full_cf5392d) and the
+  revision B room (58.0% against a mean of 49.8%) have not been judged on a 2 x 1 layout.
+  On the 2 x 1 global routes the port registers were at 312.2 to 336.6 ps before their
+  27 buffers.
+- The proof that mutant 91 of the stream input changes no output passed in 542 s at
+  commit abe9bee and was undecided after 2 h 34 min in a later run on a loaded machine.
+  `tests/mutants/run.sh` now stops each proof at one hour and counts that as a failure.
+- The hand-off views under views/chol/ and views/chol_eco/ are from run full_cf5392d's
+  final database (2 x 2), and the models' clock-to-output arcs are up to 7.6 ps slower
+  than the block's own timing at SS on the port nets with the most resistance, beyond the
+  1 ps or 1% of `scripts/check_views.tcl`. They are not for hand-off.
 
 ## Using the repository
 
