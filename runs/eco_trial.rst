@@ -83,3 +83,40 @@ gates are listed by name in the frozen check's exceptions, so the list must be m
 from the stage's removed-cell report once the stage runs on revision A's final database.
 The goal ``supernode_cycles_x_pes`` had no figure in that run, because the bench was left
 out.
+
+Trials on the 2 x 1 block
+-------------------------
+
+Revision A's synthesis now names every arbiter gate under ``u_bank_arbiter``, and its fill
+stage gives that prefix to the repair cells that lie wholly inside the arbiter
+(flow/arbiter_names.tcl), so revision B's frozen exceptions name the arbiter, the
+crossbar's read rows and read enables and the scatter's queue counts, read pointers and
+lane head fields, and no gate by number. The ECO stage finds the arbiter's port nets by
+query and stops when a new cell other than a flop's clock pin lands on a clock net. Two
+trials (``ECO_TRIAL=1``, 4 threads, ending before detailed routing) ran on copies of the
+2 x 1 databases: run eco_trial_cts on the clock-tree database of the 52.6% outline of
+commit 5114408, and run eco_trial_e888711 on the repaired global routes of run
+full_e888711.
+
+===============================  =============================  =============================
+Figure                           eco_trial_cts                  eco_trial_e888711
+===============================  =============================  =============================
+arbiter end points that change   24 of 529                      24 of 529
+cells added                      338 (3 flops, 1 hold buffer)   337 (3 flops)
+revision A cells removed         141, all ``u_bank_arbiter.*``  141, all ``u_bank_arbiter.*``
+cells moved                      0                              0
+new flops' clock leaf            23 sinks after the ECO         15 sinks after the ECO
+setup and hold of the new logic  +47.6 and +22.6 ps             -0.1 and +25.0 ps
+whole block, placement estimate  WNS -4.5 ps                    WNS -0.1 ps, hold -1.2 ps
+cone equivalence                 pass                           pass
+frozen check, 10 items           pass                           pass
+===============================  =============================  =============================
+
+The renaming took 18 cells on the clock-tree database (2 placement buffers and 16 hold
+buffers on scan links between arbiter flops) and 10 on the global routes, and a second
+call renamed none. It was seen to stop on a database where another cell already had the
+name it would give. No repair cell was among the removed cells in either trial. The
+first trial on the global routes failed the frozen logic check on 56 changes, all lane
+head fields of the scatter, which take their next state through ``lane_pop``; they are
+now excepted with that reason. Routing, extraction and the finish stage of the ECO have
+not run on a 2 x 1 database, and the -0.1 ps of the new logic is a placement estimate.

@@ -43,9 +43,10 @@ What is closed and what is open, at commit db73f45:
   still those of the 2 x 2 array's second full pass, run full_cf5392d, which ended in
   SIGNOFF OPEN with seven checks open (routing, DRC, LVS, slack, clock slew, electrical
   and static drop), each listed in signoff/pending with its figure.
-- Revision B passes the testbench as RTL, and its ECO stage has run as a trial on the
-  2 x 1 clock-tree database (module-named exceptions, 338 cells added, cones proved
-  equal), not on a routed database.
+- Revision B passes the testbench as RTL. Its ECO stage has run as a trial on the 2 x 1
+  clock-tree and global-route databases (337 cells added, 141 removed, none moved, cones
+  proved equal, frozen check 10 of 10 with exceptions that name modules and registers
+  only; runs/eco_trial.rst), not on a routed database.
 
 ## Targets and measured results
 
@@ -76,7 +77,7 @@ Every figure names the commit and the run that made it; the runs are recorded in
 | cell count | 95,682 planned, the 2 x 1 synthesis (about 50,000 estimated before any synthesis) | 95,682 synthesized at 2 x 1, 1.9 times the estimate, and 106,185 after global-route repair; 2 x 2: 121,525 synthesized, 137,256 in the final block | 5114408, synth_5114408; e888711, full_e888711; cf5392d, full_cf5392d | set from synthesis |
 | revision B room | arbiter's neighbourhood below mean density | 58.0% against a mean of 49.8% (`scripts/check_eco_room.tcl` on the final database, fill left out) | cf5392d, full_cf5392d | open |
 | DRC, LVS, antennas | clean | DRC: 23 of 26 judged rules fail in 111 of 551 windows; LVS: 889 shorts; antennas: not applicable, the kit has no antenna rules | cf5392d, full_cf5392d | open |
-| revision B (ECO) | same targets, 400 cells | trial on a global-route database: 332 added, 0 moved, cones proved equal, new logic -9.5 ps at SS, frozen check 10 of 10 | ddfba0c, eco_trial_ddfba0c | open: timing, no final database |
+| revision B (ECO) | same targets, 400 cells | trial on the 2 x 1 global routes: 337 added, 0 moved, cones proved equal, new logic -0.1 ps at SS on placement estimates, frozen check 10 of 10 | 8929114, eco_trial_e888711 | open: timing, no final database |
 
 Open items, besides the routed stages above (each sign-off miss also stands in
 signoff/pending):
@@ -146,7 +147,8 @@ floorplan check.
 Each stage is rerun when the content of its scripts or settings changes, not their dates,
 so a build folder that matches the checkout is reused. The own checks fail on a missing
 database or report. `make eco` builds revision B on revision A's final database (patch,
-synthesis, cone copy, routing, proof and finish), and has run only as a trial.
+synthesis, cone copy, routing, proof and finish), and has run only as a trial that stops
+before detailed routing.
 
 ## Documents
 
