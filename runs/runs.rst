@@ -50,4 +50,6 @@ full_e888711           0095089   clock tree    -5.6      -15        -2.5       -
 full_e888711           e888711   GR no repair  -442.7    -105,658   -90.4      4         --     14,566 um2   full_e888711.rst
 full_e888711           e888711   global route  -123.4    -1,893     -20.4      --        --     14,791 um2   full_e888711.rst
 ci_8891fe1             8891fe1   CI            --        --         --         --        --     --           full_e888711.rst
+eco_trial_cts          8929114   ECO trial     +47.6     --         +22.6      --        --     --           eco_trial.rst
+eco_trial_e888711      8929114   ECO trial     -0.1      --         +25.0      --        --     --           eco_trial.rst
 =====================  ========  ============  ========  =========  =========  ========  =====  ===========  ==========================
