@@ -69,7 +69,29 @@ Pass Violations   Time (minutes)    full_cf5392d
 2    12,583       15                --
 3    4,473        10                --
 4    3,356        6                 --
+5    2,887        6                 --
+6    2,583        5                 --
+7    2,377        5                 --
 ==== ===========  ================  ==================
+
+The router's report after pass 5 (route_drc.rpt-5.rpt) lists 2,887 markers: 2,626 Rect
+Only (1,069 on M5, 1,068 on M4, 381 on M2, 72 on M3, 36 on M6), 195 Metal Spacing, 23
+Shorts, 21 Recheck, 13 end-of-line keep-out and 8 cut spacing. Every Rect Only marker
+and 176 of the Metal Spacing markers lie on the 707 clock trunk nets that carry the
+tree's non-default rule of double width and double spacing, 2,834 of the 2,887 in all.
+The kit marks M2 to M7 RECTONLY and RIGHTWAYONGRIDONLY, and a wire of twice the width
+makes shapes that are not rectangles where it meets a via or turns. The router mends
+them slowly, by about 10% a pass from pass 4 on. Only 53 markers lie on signal nets. The markers are densest
+at x 180 to 200 um, y 40 to 60 um (282 in that 20 um square), among the diagonal unit's
+trunks. The fix is a clock rule of default width with the double spacing, which was not
+tried in this pass. The clock tree's latency and slew with narrower trunks are unknown,
+so the next pass must judge the tree again after global routing.
+
+The pass was stopped after pass 7, because at 5 to 6 minutes and about 10% fewer
+markers a pass it would not have finished in the time left, and the markers that
+remained are the rule's. Detailed routing then ran again from the same global routes
+with a cap of two passes (``ROUTE_LAST_PASS=1``, a trial setting) to give a database
+for the finish stage.
 
 CI
 --

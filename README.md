@@ -71,7 +71,7 @@ Every figure names the commit and the run that made it; the runs are recorded in
 | outline and utilization | 1.5:1 at 52% | 258.390 x 172.260 um, 1.500 at 52.0% with the 12,001 um2 of synthesized cells; die 46,389 um2 against the 53,200 um2 goal | 8891fe1, ci_8891fe1 (floorplan stage) | met at floorplan |
 | signal layers | M1 to M7 | signals on M2 to M7 only, on the final database (`scripts/check_outline.tcl`) | cf5392d, full_cf5392d | met on a first-pass layout |
 | global-route overflow | 0 | 2 x 1: 4 cells (18 in all, M2 and M4 to M6) before repair, 32.6% of the tracks used; 2 x 2: 0 | 0095089, full_e888711; d4637bf, route_d4637bf | open at 2 x 1 |
-| detailed-route violations | 0 | 27,770 after the second pass (81,907 after the first), 28,222 markers in 41 rules by the routing check; full_a50b073: 45,286 | cf5392d, full_cf5392d | open: density south of the lower bank row |
+| detailed-route violations | 0 | 2 x 1: 2,377 after the eighth pass (53,269 after the first), 98% of them on the clock trunks' double-width rule; 2 x 2: 28,222 markers in 41 rules by the routing check after two passes | e888711, full_e888711; cf5392d, full_cf5392d | open: clock rule |
 | SLVT share | at most 25% | 2.9% (3,945 of 137,256) on the final database | cf5392d, full_cf5392d | met on a first-pass layout |
 | static IR drop | at most 3% per rail | 5.82% on VDD, 7.45% on VSS, at panel bank 11's macro | cf5392d, full_cf5392d | open |
 | cell count | 95,682 planned, the 2 x 1 synthesis (about 50,000 estimated before any synthesis) | 95,682 synthesized at 2 x 1, 1.9 times the estimate, and 106,185 after global-route repair; 2 x 2: 121,525 synthesized, 137,256 in the final block | 5114408, synth_5114408; e888711, full_e888711; cf5392d, full_cf5392d | set from synthesis |
@@ -86,6 +86,12 @@ signoff/pending):
   full_cf5392d). The 2 x 1 pass, run full_e888711, has reached detailed routing, and the
   post-route repair stage (flow/post_route.tcl), the final database, the own checks and a
   sign-off run on it are still to come (runs/full_e888711.rst).
+- Detailed routing of the 2 x 1 pass did not converge in the time it had: 53,269 markers
+  after the first pass and 2,377 after the eighth, when it was stopped. After pass 5,
+  2,834 of its 2,887 markers lay on the 707 clock trunk nets with the tree's rule of
+  double width and spacing, 2,626 of them Rect Only on M2 to M6. The kit allows only
+  rectangles on every routing layer, so the next pass needs a clock rule of default
+  width with the double spacing.
 - Setup on the global routes of the 2 x 1 pass is -123.4 ps at SS after repair, from the
   crossbar's return registers to the scatter lanes' adders. The repair met setup on the
   routes it was given, and the routes drawn again after it read worse. The extraction gap
