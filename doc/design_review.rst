@@ -216,7 +216,11 @@ exist yet.
        tree and global routing (flow/density.tcl).
      - Open: the routing check at zero markers in the full pass on the 2 x 1 outline.
        On run full_cf5392d's placement the BUFx16f root took the worst bin from 95.3% to
-       90.0% (trial of commit 0ed5fb8)
+       90.0% (trial of commit 0ed5fb8). On the 2 x 1 outline, placed at a target of
+       0.50, the worst bin after the tree was 70.7%, and after pass 5 of run
+       full_e888711 2,834 of the router's 2,887 markers lay on the clock trunks with the
+       double-width rule, 2,626 of them Rect Only, so the density is no longer the cause
+       and the clock rule is
    * - L3
      - high
      - Static drop of 5.82% on VDD and 7.45% on VSS against 3% (run full_cf5392d), with
