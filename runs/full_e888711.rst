@@ -100,3 +100,6 @@ CI
 paths in the environment (run ci_8891fe1), passed in 20 minutes 28 seconds: lock,
 design, bench, coverage and mutants pass, the early sign-off run on the global placement
 judged the constraints and taps, and the floorplan check passed on the turned index map.
+The same run on a clean clone of commit 0a2ea89 (run ci_0a2ea89) passed in 17 minutes
+28 seconds. The first pass of detailed routing, run again from the same global routes at
+12 threads, gave the same 53,269 markers.

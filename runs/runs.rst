@@ -52,4 +52,6 @@ full_e888711           e888711   global route  -123.4    -1,893     -20.4      -
 ci_8891fe1             8891fe1   CI            --        --         --         --        --     --           full_e888711.rst
 eco_trial_cts          8929114   ECO trial     +47.6     --         +22.6      --        --     --           eco_trial.rst
 eco_trial_e888711      8929114   ECO trial     -0.1      --         +25.0      --        --     --           eco_trial.rst
+full_e888711           e888711   detail route  --        --         --         --        2377   14,791 um2   full_e888711.rst
+ci_0a2ea89             0a2ea89   CI            --        --         --         --        --     --           full_e888711.rst
 =====================  ========  ============  ========  =========  =========  ========  =====  ===========  ==========================

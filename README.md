@@ -35,7 +35,7 @@ What is closed and what is open, at commit db73f45:
   and the reference model, the workload takes 19,654 cycles x 2 PEs = 39,308 against
   48,000, coverage is 99.4% of lines and 99.0% of branches, and the mutant bars are met
   (30 of 30, 17 of 20 control) with every survivor settled by a test or a proof. CI
-  passes on a clean checkout of commit 8891fe1 in 20 minutes.
+  passes on a clean checkout of commit 0a2ea89 in 17 minutes (run ci_0a2ea89).
 - Open: the 2 x 1 block has been placed, clocked and globally routed (run
   full_e888711, runs/full_e888711.rst), but has no sign-off run. Its detailed routing,
   the post-route repair, the final database, the hand-off views and revision B's ECO on
