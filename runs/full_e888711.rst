@@ -103,3 +103,69 @@ judged the constraints and taps, and the floorplan check passed on the turned in
 The same run on a clean clone of commit 0a2ea89 (run ci_0a2ea89) passed in 17 minutes
 28 seconds. The first pass of detailed routing, run again from the same global routes at
 12 threads, gave the same 53,269 markers.
+
+Finish on the capped routes
+---------------------------
+
+The capped detailed route left 13,829 markers, the same count as pass 1 of the uncapped
+route. The finish stage ran on the detailed routes as they were (the routed database copied in
+as the post-route database), at 8 threads, in 7 minutes. At the same time the post-route
+stage (flow/post_route.tcl) ran for the first time, on the same routes, and stopped in
+its first repair at ``RSZ-0074``: the resizer could not build a tree from the global
+routes for one net, whose global route reached one of its two pins. It renamed 10 repair cells
+inside the arbiter with its prefix. Its timing is on the extracted wires:
+
+==============================  ========  ======  =========  =========
+Database                        WNS (ps)  TNS     Hold (ps)  Hold bufs
+==============================  ========  ======  =========  =========
+global routes after repair      -123.4    -1,893  -20.4      --
+detailed routes, estimate       -123.7    -1,915  -20.4      --
+final, extracted                -104.9    -973    -9.1 (FF)  4,678
+==============================  ========  ======  =========  =========
+
+Extraction read 18.5 ps better than the global routes, where run full_cf5392d read
+58 ps worse, so the scaled wire model of commit 0ed5fb8 now errs on the safe side for
+data paths. The worst path runs from the crossbar's return register of bank 0 through
+six AO221 cells of the scatter lane's operand select to lane 0's adder, with its capture
+clock 44 ps earlier than its launch clock. The final report counts 119 slew and 2
+capacitance misses.
+
+Own checks
+----------
+
+Run on the final database one by one, with the commands of ``make signoff-scripts``
+except the views check, since no views were built from this database:
+
+=======================  =====  ===============================================================
+Check                    State  Result
+=======================  =====  ===============================================================
+check_insertion_delay    PASS   329.5 ps at SS at most (flops 266.3 to 329.5 ps, mean 288.3 ps), both modes
+check_vt_mix             PASS   3,137 of 106,185 cells SLVT, 3.0%
+check_port_registers     FAIL   265 of 265 outside 320 to 350 ps, 283.1 to 314.9 ps, mean 300.4 ps
+check_outline            PASS   1.500, 52.1% at the floorplan, signals on M1 to M7
+check_eco_room           FAIL   arbiter region 32.0 x 20.2 um at 47.8% against a mean of 44.9%
+scan shift simulation    PASS   all eight chains
+four-state reset (R1)    PASS   no unknown control output in 602 cycles
+check_views              --     not run
+=======================  =====  ===============================================================
+
+On the extracted wires the tree is about 50 ps faster than the placement estimate that
+balanced it: the leaves' late arrivals were 337 to 384 ps at SS on that estimate, and the
+flops are clocked at 266.3 to 329.5 ps. The port registers' buffers on the global routes
+aimed at 325 to 348 ps, and the registers came out at 283.1 to 314.9 ps. The clock wire
+model (``set_wire_rc -clock -layer M5``) is too slow for the double-width trunks, so the
+skew target and the port window must be measured on extracted wires in the next pass.
+
+Picture
+-------
+
+runs/chol_final.png is this run's final database drawn by ``make image-final``, reduced to
+700 pixels and 64 colours, signal wires over the cells and supply nets hidden. It replaces
+the picture of run full_cf5392d.
+
+Not run
+-------
+
+No full sign-off run was made on this database, because its routing was capped and the
+routing, drc and lvs checks would fail on the 13,829 markers. The views, the revision B
+ECO on this database and the views check were not run.

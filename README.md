@@ -16,11 +16,11 @@ crossbar's hub band, the update buffers against the west and east edges, the ind
 above the west pair, the descriptor table in the north-east corner, and the standard
 cells in red. Its global route and first routing are in runs/route_38e50b1.rst.
 
-![Routed block, second full pass](runs/chol_final.png)
+![Routed block, 2 x 1 pass](runs/chol_final.png)
 
-The routed block of the second full pass (commit cf5392d, run full_cf5392d, drawn by
-`make image-final` and reduced), signal wires over the cells, supply nets hidden. The
-router's markers are not drawn.
+The routed 2 x 1 block of run full_e888711 (commit e888711, detailed routing capped at two
+passes, drawn by `make image-final` and reduced), signal wires over the cells, supply nets
+hidden. The router's 13,829 markers are not drawn.
 
 The block is **not signed off**. RTL freeze is declared at commit 5114408 for the 2 x 1
 array (`ARRAY_COLS` = 1), whose synthesis measures 95,682 cells and 12,001 um2 of standard
@@ -37,9 +37,10 @@ What is closed and what is open, at commit db73f45:
   (30 of 30, 17 of 20 control) with every survivor settled by a test or a proof. CI
   passes on a clean checkout of commit 0a2ea89 in 17 minutes (run ci_0a2ea89).
 - Open: the 2 x 1 block has been placed, clocked and globally routed (run
-  full_e888711, runs/full_e888711.rst), but has no sign-off run. Its detailed routing,
-  the post-route repair, the final database, the hand-off views and revision B's ECO on
-  it have not finished. The layout figures of the sign-off checks in the table below are
+  full_e888711, runs/full_e888711.rst), and a final database was made from detailed
+  routes capped at two passes, with the own checks run on it. Detailed routing has not
+  converged, the post-route repair stopped, and no full sign-off run, hand-off views or
+  routed revision B exist for it. The layout figures of the sign-off checks in the table below are
   still those of the 2 x 2 array's second full pass, run full_cf5392d, which ended in
   SIGNOFF OPEN with seven checks open (routing, DRC, LVS, slack, clock slew, electrical
   and static drop), each listed in signoff/pending with its figure.
@@ -58,40 +59,46 @@ Every figure names the commit and the run that made it; the runs are recorded in
 | top-level testbench, 12 runs | all pass | 12 of 12 at 2 x 1, and at 2 x 2 with `CHOL_ARRAY_COLS=2` | 5114408, signoff_rtl; 67b9abf | met at RTL |
 | coverage, lines and branches | 90% | 99.4% and 99.0% | 5114408, signoff_rtl | met at RTL |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30 and 17 of 20 at 2 x 1. Survivors 103 and 110 are caught by unit cases, and 105 is proved to change no output | 5114408, signoff_rtl | met at RTL |
-| setup at SS, 900 MHz, OCV | WNS >= 0 signed off | -91.0 ps, TNS -5,385 ps, 189 endpoints, extracted wires (-33.2 ps on global-route wires) | cf5392d, full_cf5392d | open |
-| hold at SS and FF | >= 0 signed off | -14.9 ps at FF (16 endpoints), -0.9 ps at TT (1), both modes, extracted wires | cf5392d, full_cf5392d | open |
+| setup at SS, 900 MHz, OCV | WNS >= 0 signed off | 2 x 1: -104.9 ps, TNS -973 ps, extracted wires by the finish stage (-123.4 ps on the global routes); 2 x 2: -91.0 ps by the sign-off run | e888711, full_e888711; cf5392d, full_cf5392d | open |
+| hold at SS and FF | >= 0 signed off | 2 x 1: -9.1 ps at FF, +2.3 ps at SS, extracted wires by the finish stage; 2 x 2: -14.9 ps at FF by the sign-off run | e888711, full_e888711; cf5392d, full_cf5392d | open |
 | hold buffers (review finding R9) | 3,000 to 15,000 | 2 x 1: 4,684 through global-route repair (3,248 after the tree, 1,436 at global route); 2 x 2: 9,418 in the final block | 0095089 and e888711, full_e888711; cf5392d, full_cf5392d | met through global route |
 | port budgets and constraints, both modes | sdc, constrained, exceptions | pass on the routed block in both modes | cf5392d, full_cf5392d | met on a first-pass layout |
 | netlist against RTL and synthesis | equiv, rtl, gatesim | pass on the final netlist | cf5392d, full_cf5392d | met on a first-pass layout |
-| clock insertion delay | at most 350 ps at SS | 346.4 ps at most, extracted wires, both modes (`scripts/check_insertion_delay.tcl`); 359.0 ps in full_a50b073 | cf5392d, full_cf5392d | met on a first-pass layout |
+| clock insertion delay | at most 350 ps at SS | 2 x 1: 329.5 ps at most, extracted wires, both modes (`scripts/check_insertion_delay.tcl`); 2 x 2: 346.4 ps | e888711, full_e888711; cf5392d, full_cf5392d | met on a first-pass layout |
 | clock slew | at most 60 ps | 77.0 ps at TT at 3 of 20,164 clock pins, both modes | cf5392d, full_cf5392d | open |
 | slew and capacitance | Liberty and SDC limits | 328 slew misses at SS (worst 450 ps against 320 ps), 7 capacitance misses (28.1 fF against 23.0 fF) | cf5392d, full_cf5392d | open |
 | full sign-off run, both modes | SIGNOFF PASS | SIGNOFF OPEN: 21 checks pass; routing, drc, lvs, slack, clocks, electrical and ir open | cf5392d, full_cf5392d | open |
-| port registers' clock | 320 to 350 ps at SS | 17 of 266 outside, 316.3 to 346.4 ps, mean 335.8 ps, extracted wires | cf5392d, full_cf5392d | open |
+| port registers' clock | 320 to 350 ps at SS | 2 x 1: 265 of 265 outside, 283.1 to 314.9 ps, mean 300.4 ps, extracted wires; 2 x 2: 17 of 266 outside | e888711, full_e888711; cf5392d, full_cf5392d | open: tree faster on extracted wires |
 | outline and utilization | 1.5:1 at 52% | 258.390 x 172.260 um, 1.500 at 52.0% with the 12,001 um2 of synthesized cells; die 46,389 um2 against the 53,200 um2 goal | 8891fe1, ci_8891fe1 (floorplan stage) | met at floorplan |
 | signal layers | M1 to M7 | signals on M2 to M7 only, on the final database (`scripts/check_outline.tcl`) | cf5392d, full_cf5392d | met on a first-pass layout |
 | global-route overflow | 0 | 2 x 1: 4 cells (18 in all, M2 and M4 to M6) before repair, 32.6% of the tracks used; 2 x 2: 0 | 0095089, full_e888711; d4637bf, route_d4637bf | open at 2 x 1 |
-| detailed-route violations | 0 | 2 x 1: 2,377 after the eighth pass (53,269 after the first), 98% of them on the clock trunks' double-width rule; 2 x 2: 28,222 markers in 41 rules by the routing check after two passes | e888711, full_e888711; cf5392d, full_cf5392d | open: clock rule |
-| SLVT share | at most 25% | 2.9% (3,945 of 137,256) on the final database | cf5392d, full_cf5392d | met on a first-pass layout |
+| detailed-route violations | 0 | 2 x 1: 2,377 after the eighth pass (53,269 after the first), 98% of them on the clock trunks' double-width rule, and 13,829 in the final database, capped at two passes; 2 x 2: 28,222 markers in 41 rules by the routing check | e888711, full_e888711; cf5392d, full_cf5392d | open: clock rule |
+| SLVT share | at most 25% | 2 x 1: 3.0% (3,137 of 106,185) on the final database | e888711, full_e888711 | met on a first-pass layout |
 | static IR drop | at most 3% per rail | 5.82% on VDD, 7.45% on VSS, at panel bank 11's macro | cf5392d, full_cf5392d | open |
 | cell count | 95,682 planned, the 2 x 1 synthesis (about 50,000 estimated before any synthesis) | 95,682 synthesized at 2 x 1, 1.9 times the estimate, and 106,185 after global-route repair; 2 x 2: 121,525 synthesized, 137,256 in the final block | 5114408, synth_5114408; e888711, full_e888711; cf5392d, full_cf5392d | set from synthesis |
-| revision B room | arbiter's neighbourhood below mean density | 58.0% against a mean of 49.8% (`scripts/check_eco_room.tcl` on the final database, fill left out) | cf5392d, full_cf5392d | open |
+| revision B room | arbiter's neighbourhood below mean density | 2 x 1: 47.8% against a mean of 44.9% (`scripts/check_eco_room.tcl` on the final database, fill left out); 2 x 2: 58.0% against 49.8% | e888711, full_e888711; cf5392d, full_cf5392d | open |
 | DRC, LVS, antennas | clean | DRC: 23 of 26 judged rules fail in 111 of 551 windows; LVS: 889 shorts; antennas: not applicable, the kit has no antenna rules | cf5392d, full_cf5392d | open |
 | revision B (ECO) | same targets, 400 cells | trial on the 2 x 1 global routes: 337 added, 0 moved, cones proved equal, new logic -0.1 ps at SS on placement estimates, frozen check 10 of 10 | 8929114, eco_trial_e888711 | open: timing, no final database |
 
 Open items, besides the routed stages above (each sign-off miss also stands in
 signoff/pending):
 
-- The layout figures of the sign-off checks are those of the 2 x 2 array (run
-  full_cf5392d). The 2 x 1 pass, run full_e888711, has reached detailed routing, and the
-  post-route repair stage (flow/post_route.tcl), the final database, the own checks and a
-  sign-off run on it are still to come (runs/full_e888711.rst).
+- The figures of the full sign-off run (routing, DRC, LVS, clock slew, electrical and
+  static drop) are those of the 2 x 2 array (run full_cf5392d). In the 2 x 1 pass, run full_e888711, the
+  post-route repair stage stopped, the final database was made from routes capped at two
+  passes, and no full sign-off run was made on it (runs/full_e888711.rst).
 - Detailed routing of the 2 x 1 pass did not converge in the time it had: 53,269 markers
   after the first pass and 2,377 after the eighth, when it was stopped. After pass 5,
   2,834 of its 2,887 markers lay on the 707 clock trunk nets with the tree's rule of
   double width and spacing, 2,626 of them Rect Only on M2 to M6. The kit allows only
   rectangles on every routing layer, so the next pass needs a clock rule of default
   width with the double spacing.
+- The post-route repair stage stopped in its first repair on the 2 x 1 routes
+  (`RSZ-0074`, a net whose global route reaches one of its two pins), so the final
+  database of run full_e888711 has no post-route repair.
+- On the extracted wires the 2 x 1 tree clocks the flops at 266.3 to 329.5 ps at SS,
+  about 50 ps earlier than the placement estimate that balanced it, and every port
+  register is below the 320 to 350 ps window (283.1 to 314.9 ps).
 - Setup on the global routes of the 2 x 1 pass is -123.4 ps at SS after repair, from the
   crossbar's return registers to the scatter lanes' adders. The repair met setup on the
   routes it was given, and the routes drawn again after it read worse. The extraction gap
