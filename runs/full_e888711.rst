@@ -163,9 +163,52 @@ runs/chol_final.png is this run's final database drawn by ``make image-final``, 
 700 pixels and 64 colours, signal wires over the cells and supply nets hidden. It replaces
 the picture of run full_cf5392d.
 
+Partial sign-off run
+--------------------
+
+``signoff run signoff/chol.toml --only size,structure,placement,macros,grid,power,ir,
+corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,goals -j 8`` ran on
+this final database (signoff 1.6d, run partial_e888711), and ended in SIGNOFF FAIL on the goals error below. It is no
+sign-off. The
+routing, drc, lvs, function and netlist checks were left out, because the routes were
+capped and those checks would fail on the 13,829 markers or had passed unchanged.
+
+============  ======  ======================================================================
+Check         State   Result
+============  ======  ======================================================================
+size          pass    the synthesized netlist within 1.5 times the planned cells
+structure     pass    6 of 6
+placement     pass    4 of 4
+grid          pass    7 of 7
+macros        pass    19 of 19
+power         pass    187.1 mW on the workload at TT, 100% of pins annotated
+ir            miss    3.10% on VDD (21.7 mV at clkbuf_macro_4, y 171.45 um, the top edge
+                      over the upper bank row), 1.78% on VSS, against 3%
+parasitics    pass    3 of 3
+corners       pass    11 of 11
+slack         miss    setup -104.9 ps at SS, 40 endpoints, TNS -0.97 ns, from the crossbar's
+                      return register to scatter lane 0's adder; hold -9.1 ps at FF, 24
+                      endpoints at bank 6's write data, and -1.1 ps at TT, 2 endpoints on a
+                      stream-in scan path, in both modes
+electrical    miss    119 slew misses at SS (worst 619 ps against 320 ps), 2 capacitance
+                      misses (25.4 fF against 23.0 fF)
+clocks        miss    clock slew 66.2 ps at TT at 6 of 14,266 pins against 60 ps, at
+                      bank 6's write data registers, in both modes
+sdc           pass    20 of 20
+constrained   pass    19 of 19
+exceptions    pass    all
+goals         error   die area 46,389 um2 against 53,200 um2 passes; the cycle goal has no
+                      figure, because the bench was left out of this run
+============  ======  ======================================================================
+
+The static drop fell from 5.82% and 7.45% (run full_cf5392d) to 3.10% and 1.78% with the
+mesh of commit 2a4b7e2 and the bumps of commit f3ed40f. VDD now misses by 0.1 point at the
+top edge, where the upper bank row stands flush with the core edge. The top row of VDD
+bump points is at y 118 to 132 um and that of VSS at y 143 to 157 um, so the VDD current
+of the upper row travels about 25 um further.
+
 Not run
 -------
 
-No full sign-off run was made on this database, because its routing was capped and the
-routing, drc and lvs checks would fail on the 13,829 markers. The views, the revision B
-ECO on this database and the views check were not run.
+No full sign-off run was made on this database. The views, the revision B ECO on this
+database and the views check were not run.

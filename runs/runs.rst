@@ -54,4 +54,6 @@ eco_trial_cts          8929114   ECO trial     +47.6     --         +22.6      -
 eco_trial_e888711      8929114   ECO trial     -0.1      --         +25.0      --        --     --           eco_trial.rst
 full_e888711           e888711   detail route  --        --         --         --        2377   14,791 um2   full_e888711.rst
 ci_0a2ea89             0a2ea89   CI            --        --         --         --        --     --           full_e888711.rst
+full_e888711           e888711   final         -104.9    -973       -9.1       --        13829  14,791 um2   full_e888711.rst
+partial_e888711        e888711   sign-off      -104.9    -973       -9.1       --        --     14,791 um2   full_e888711.rst
 =====================  ========  ============  ========  =========  =========  ========  =====  ===========  ==========================

@@ -29,7 +29,7 @@ it at 52% and 1.5:1 (the specification's floorplan section). From then on an RTL
 needs a reason from a report, a review finding or a failing test, written in its commit.
 The earlier freeze at commit f7cf7af was of the 2 x 2 array.
 
-What is closed and what is open, at commit db73f45:
+What is closed and what is open, with the figures of the runs that each line names:
 
 - Closed at RTL: the 2 x 1 array passes the top-level testbench, the unit testbenches
   and the reference model, the workload takes 19,654 cycles x 2 PEs = 39,308 against
@@ -65,16 +65,16 @@ Every figure names the commit and the run that made it; the runs are recorded in
 | port budgets and constraints, both modes | sdc, constrained, exceptions | pass on the routed block in both modes | cf5392d, full_cf5392d | met on a first-pass layout |
 | netlist against RTL and synthesis | equiv, rtl, gatesim | pass on the final netlist | cf5392d, full_cf5392d | met on a first-pass layout |
 | clock insertion delay | at most 350 ps at SS | 2 x 1: 329.5 ps at most, extracted wires, both modes (`scripts/check_insertion_delay.tcl`); 2 x 2: 346.4 ps | e888711, full_e888711; cf5392d, full_cf5392d | met on a first-pass layout |
-| clock slew | at most 60 ps | 77.0 ps at TT at 3 of 20,164 clock pins, both modes | cf5392d, full_cf5392d | open |
-| slew and capacitance | Liberty and SDC limits | 328 slew misses at SS (worst 450 ps against 320 ps), 7 capacitance misses (28.1 fF against 23.0 fF) | cf5392d, full_cf5392d | open |
-| full sign-off run, both modes | SIGNOFF PASS | SIGNOFF OPEN: 21 checks pass; routing, drc, lvs, slack, clocks, electrical and ir open | cf5392d, full_cf5392d | open |
+| clock slew | at most 60 ps | 2 x 1: 66.2 ps at TT at 6 of 14,266 clock pins, both modes; 2 x 2: 77.0 ps | e888711, partial_e888711; cf5392d, full_cf5392d | open |
+| slew and capacitance | Liberty and SDC limits | 2 x 1: 119 slew misses at SS (worst 619 ps against 320 ps), 2 capacitance misses (25.4 fF against 23.0 fF); 2 x 2: 328 and 7 | e888711, partial_e888711; cf5392d, full_cf5392d | open |
+| full sign-off run, both modes | SIGNOFF PASS | 2 x 1: a partial run of 16 checks on the capped routes, 11 pass, ir, slack, clocks and electrical open; 2 x 2: SIGNOFF OPEN, 21 checks pass, routing, drc, lvs, slack, clocks, electrical and ir open | e888711, partial_e888711; cf5392d, full_cf5392d | open |
 | port registers' clock | 320 to 350 ps at SS | 2 x 1: 265 of 265 outside, 283.1 to 314.9 ps, mean 300.4 ps, extracted wires; 2 x 2: 17 of 266 outside | e888711, full_e888711; cf5392d, full_cf5392d | open: tree faster on extracted wires |
 | outline and utilization | 1.5:1 at 52% | 258.390 x 172.260 um, 1.500 at 52.0% with the 12,001 um2 of synthesized cells; die 46,389 um2 against the 53,200 um2 goal | 8891fe1, ci_8891fe1 (floorplan stage) | met at floorplan |
 | signal layers | M1 to M7 | signals on M2 to M7 only, on the final database (`scripts/check_outline.tcl`) | cf5392d, full_cf5392d | met on a first-pass layout |
 | global-route overflow | 0 | 2 x 1: 4 cells (18 in all, M2 and M4 to M6) before repair, 32.6% of the tracks used; 2 x 2: 0 | 0095089, full_e888711; d4637bf, route_d4637bf | open at 2 x 1 |
 | detailed-route violations | 0 | 2 x 1: 2,377 after the eighth pass (53,269 after the first), 98% of them on the clock trunks' double-width rule, and 13,829 in the final database, capped at two passes; 2 x 2: 28,222 markers in 41 rules by the routing check | e888711, full_e888711; cf5392d, full_cf5392d | open: clock rule |
 | SLVT share | at most 25% | 2 x 1: 3.0% (3,137 of 106,185) on the final database | e888711, full_e888711 | met on a first-pass layout |
-| static IR drop | at most 3% per rail | 5.82% on VDD, 7.45% on VSS, at panel bank 11's macro | cf5392d, full_cf5392d | open |
+| static IR drop | at most 3% per rail | 2 x 1 with the M8 and M9 mesh: 3.10% on VDD at the top edge, 1.78% on VSS, at 187.1 mW; 2 x 2: 5.82% and 7.45% | e888711, partial_e888711; cf5392d, full_cf5392d | open: VDD by 0.1 point |
 | cell count | 95,682 planned, the 2 x 1 synthesis (about 50,000 estimated before any synthesis) | 95,682 synthesized at 2 x 1, 1.9 times the estimate, and 106,185 after global-route repair; 2 x 2: 121,525 synthesized, 137,256 in the final block | 5114408, synth_5114408; e888711, full_e888711; cf5392d, full_cf5392d | set from synthesis |
 | revision B room | arbiter's neighbourhood below mean density | 2 x 1: 47.8% against a mean of 44.9% (`scripts/check_eco_room.tcl` on the final database, fill left out); 2 x 2: 58.0% against 49.8% | e888711, full_e888711; cf5392d, full_cf5392d | open |
 | DRC, LVS, antennas | clean | DRC: 23 of 26 judged rules fail in 111 of 551 windows; LVS: 889 shorts; antennas: not applicable, the kit has no antenna rules | cf5392d, full_cf5392d | open |
@@ -86,7 +86,8 @@ signoff/pending):
 - The figures of the full sign-off run (routing, DRC, LVS, clock slew, electrical and
   static drop) are those of the 2 x 2 array (run full_cf5392d). In the 2 x 1 pass, run full_e888711, the
   post-route repair stage stopped, the final database was made from routes capped at two
-  passes, and no full sign-off run was made on it (runs/full_e888711.rst).
+  passes, and only a partial sign-off run of 16 checks was made on it, of which 11 pass
+  (runs/full_e888711.rst).
 - Detailed routing of the 2 x 1 pass did not converge in the time it had: 53,269 markers
   after the first pass and 2,377 after the eighth, when it was stopped. After pass 5,
   2,834 of its 2,887 markers lay on the 707 clock trunk nets with the tree's rule of
@@ -111,12 +112,11 @@ signoff/pending):
 - Repair on the global routes in incremental mode stops on the router's edge-usage error
   (GRT-0228), so the route stage repairs without it and routes the block again. The
   post-route stage still routes incrementally and has not run on this block.
-- The static drop of the new grid (runs/pdn_mesh.rst: 1.47% on VDD and 2.09% on VSS on
-  run full_cf5392d's placement) has not been measured on the 2 x 1 outline.
-- The port registers' clock (17 of 266 outside 320 to 350 ps in run full_cf5392d) and the
-  revision B room (58.0% against a mean of 49.8%) have not been judged on a 2 x 1 layout.
-  On the 2 x 1 global routes the port registers were at 312.2 to 336.6 ps before their
-  27 buffers.
+- The static drop with the M8 and M9 mesh is 3.10% on VDD and 1.78% on VSS on the 2 x 1
+  block (partial sign-off run), so VDD misses by 0.1 point at the top edge over the upper
+  bank row, where the nearest VDD bump points lie about 25 um further than the VSS ones.
+- The revision B room check fails on the 2 x 1 block: the arbiter region is at 47.8%
+  against a mean of 44.9%.
 - The proof that mutant 91 of the stream input changes no output passed in 542 s at
   commit abe9bee and was undecided after 2 h 34 min in a later run on a loaded machine.
   `tests/mutants/run.sh` now stops each proof at one hour and counts that as a failure.
