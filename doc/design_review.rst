@@ -230,8 +230,9 @@ exist yet.
        their own net, stacked to the core M8 (commit 2a4b7e2). The bumps stay 50 um
        apart.
      - Sign-off ir check on run full_cf5392d's final database with the new grid: 1.47%
-       on VDD and 2.09% on VSS (runs/pdn_mesh.rst, pass). The ir check of the full pass
-       on the 2 x 1 outline is open
+       on VDD and 2.09% on VSS (runs/pdn_mesh.rst, pass). On the 2 x 1 outline the ir
+       check reads 3.10% on VDD and 1.78% on VSS (run partial_e888711), so VDD is open
+       by 0.1 point at the top edge
    * - L4
      - low
      - The frozen check of revision B lists about 150 anonymous arbiter gates one by
@@ -250,8 +251,10 @@ exist yet.
      - A wire model scaled to what extraction read on run full_cf5392d (resistance
        times 1.05, capacitance times 1.15), and a post-route repair stage on the
        extracted wires with incremental routing, flow/post_route.tcl (commit 0ed5fb8).
-     - Open: setup and hold slack at zero on the extracted wires of the full pass on the
-       2 x 1 outline
+     - Open: setup and hold slack at zero on the extracted wires. On the 2 x 1 block the
+       extracted wires read 18.5 ps better than the global routes (-104.9 ps against
+       -123.4 ps, run full_e888711), so the wire model agrees within that. The post-route
+       stage stopped in its first repair (RSZ-0074) and has not repaired a routed block
    * - V1
      - medium
      - A 2 x 3 tile fills one update-buffer entry and half of the next, and the buffers
