@@ -87,9 +87,9 @@ trunks. The fix is a clock rule of default width with the double spacing, which 
 tried in this pass. The clock tree's latency and slew with narrower trunks are unknown,
 so the next pass must judge the tree again after global routing.
 
-The pass was stopped after pass 7, because at 5 to 6 minutes and about 10% fewer
-markers a pass it would not have finished in the time left, and the markers that
-remained are the rule's. Detailed routing then ran again from the same global routes
+The route was stopped after pass 7, because at 5 to 6 minutes and about 10% fewer
+markers a pass it was far from converging, and the markers that remained are the
+rule's. Detailed routing then ran again from the same global routes
 with a cap of two passes (``ROUTE_LAST_PASS=1``, a trial setting) to give a database
 for the finish stage.
 

@@ -88,7 +88,7 @@ signoff/pending):
   post-route repair stage stopped, the final database was made from routes capped at two
   passes, and only a partial sign-off run of 16 checks was made on it, of which 11 pass
   (runs/full_e888711.rst).
-- Detailed routing of the 2 x 1 pass did not converge in the time it had: 53,269 markers
+- Detailed routing of the 2 x 1 pass did not converge: 53,269 markers
   after the first pass and 2,377 after the eighth, when it was stopped. After pass 5,
   2,834 of its 2,887 markers lay on the 707 clock trunk nets with the tree's rule of
   double width and spacing, 2,626 of them Rect Only on M2 to M6. The kit allows only
