@@ -101,7 +101,8 @@ paths in the environment (run ci_8891fe1), passed in 20 minutes 28 seconds: lock
 design, bench, coverage and mutants pass, the early sign-off run on the global placement
 judged the constraints and taps, and the floorplan check passed on the turned index map.
 The same run on a clean clone of commit 0a2ea89 (run ci_0a2ea89) passed in 17 minutes
-28 seconds. The first pass of detailed routing, run again from the same global routes at
+28 seconds. On a clean clone of commit 68d2037 (run ci_68d2037) it passed in 14 minutes 59 seconds.
+The first pass of detailed routing, run again from the same global routes at
 12 threads, gave the same 53,269 markers.
 
 Finish on the capped routes

@@ -56,4 +56,5 @@ full_e888711           e888711   detail route  --        --         --         -
 ci_0a2ea89             0a2ea89   CI            --        --         --         --        --     --           full_e888711.rst
 full_e888711           e888711   final         -104.9    -973       -9.1       --        13829  14,791 um2   full_e888711.rst
 partial_e888711        e888711   sign-off      -104.9    -973       -9.1       --        --     14,791 um2   full_e888711.rst
+ci_68d2037             68d2037   CI            --        --         --         --        --     --           full_e888711.rst
 =====================  ========  ============  ========  =========  =========  ========  =====  ===========  ==========================

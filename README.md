@@ -35,7 +35,7 @@ What is closed and what is open, with the figures of the runs that each line nam
   and the reference model, the workload takes 19,654 cycles x 2 PEs = 39,308 against
   48,000, coverage is 99.4% of lines and 99.0% of branches, and the mutant bars are met
   (30 of 30, 17 of 20 control) with every survivor settled by a test or a proof. CI
-  passes on a clean checkout of commit 0a2ea89 in 17 minutes (run ci_0a2ea89).
+  passes on a clean checkout of commit 68d2037 in 15 minutes (run ci_68d2037).
 - Open: the 2 x 1 block has been placed, clocked and globally routed (run
   full_e888711, runs/full_e888711.rst), and a final database was made from detailed
   routes capped at two passes, with the own checks run on it. Detailed routing has not
