@@ -172,8 +172,12 @@ dict for {macro iterms} $macro_clock_pins_by_inst {
     }
   }
 
-  # place the buffer just outside the pin face, for legalization to settle
-  set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_macro_$index]
+  # Place the buffer just outside the pin face, for legalization to settle. It drives one
+  # macro clock pin over a few microns, which a BUFx4 does well inside the slew limit. A copy of
+  # the leaf buffer (BUFx16f) drew the most current of the block's top rows: the worst static
+  # drop of run partial_e888711 (3.10% on VDD) lay at clkbuf_macro_4 and clkbuf_macro_2 above the
+  # upper bank row, and its larger input loaded the long feed nets.
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] clkbuf_macro_$index]
   set macro_box [$macro getBBox]
   set outward [expr {2 * $pin_x > [$macro_box xMin] + [$macro_box xMax] ? 1 : -1}]
   $buffer setLocation [expr {$pin_x + $outward * [ord::microns_to_dbu 3.0]}] [expr {$pin_y - [ord::microns_to_dbu 1.0]}]
@@ -330,15 +334,21 @@ detailed_placement -max_displacement {1000 200}
 check_placement -verbose
 write_db $build_dir/8_cts_repaired.odb
 
-# Put the tree's nets above the leaves on a rule of double width and spacing. The leaf nets,
-# which reach some twenty flops each in the dense rows, keep the default rule: with the rule on
-# every clock net, global routing overflowed and spent its rounds lifting it net by net.
+# Put the tree's nets above the leaves on a rule of double spacing at the default width. The
+# leaf nets, which reach some twenty flops each in the dense rows, keep the default rule: with
+# the rule on every clock net, global routing overflowed and spent its rounds lifting it net by
+# net. The width stays at the default because every routing layer of the kit takes rectangles
+# only: in run full_e888711 the double-width rule left 2,834 of the router's 2,887 markers
+# after five passes on the 707 trunk nets, 2,626 of them Rect Only where a wide wire meets a
+# via or a jog. A trunk of default width also has the resistance that the tree was balanced
+# with (M5 at default width), where the double width had half of it and the extracted tree
+# came out about 50 ps earlier than the placement estimate.
 set tech [ord::get_db_tech]
 set widths {}
 set spacings {}
 foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
   set layer [$tech findLayer $layer_name]
-  lappend widths $layer_name [expr {2 * [ord::dbu_to_microns [$layer getWidth]]}]
+  lappend widths $layer_name [ord::dbu_to_microns [$layer getWidth]]
   lappend spacings $layer_name [expr {2 * [ord::dbu_to_microns [$layer getSpacing]]}]
 }
 create_ndr -name clock_double -width $widths -spacing $spacings

@@ -21,9 +21,11 @@ proc extract_routes {spef} {
     read_spef -corner $corner $spef
   }
 }
-# The nets that the repair makes are timed on global-route estimates until they are routed,
-# so those estimates are set up first and the extracted wires read over them.
-estimate_parasitics -global_routing
+# The nets that the repair makes are timed on placement estimates until they are routed, so
+# those estimates are set up first and the extracted wires read over them. Estimates from the
+# global routes stopped repair_design at RSZ-0074 (a net whose guides reach one of its two
+# pins) in run full_e888711.
+estimate_parasitics -placement
 extract_routes $build_dir/9_route.spef
 report_stage 9_post_route_before
 
