@@ -155,7 +155,10 @@ set scan_excluded {u_reset_sync.*}
 # so the placer's target leaves room for them (at 0.60 the worst bin went from 69.5% to 85.4%
 # through the tree, at 0.50 from 60.4% to 70.7%)
 set place_density 0.50
-set arbiter_padding 2
+# The arbiter's cells take twice the other registers' padding, so that its neighbourhood stays
+# below the mean density with revision B's room: with the same 2 sites as the registers it was
+# at 47.8% against a mean of 44.9% in run full_e888711.
+set arbiter_padding 4
 set array_padding 3
 set register_padding 2
 set cell_padding 0
