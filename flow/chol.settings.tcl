@@ -169,8 +169,6 @@ set cts_sink_cluster 20
 # The tree builder gives the root buffer to every trunk buffer, those of the clock gates'
 # subtrees too. BUFx24 there filled the array's rows with clock cells (run full_cf5392d).
 set cts_root_buffer BUFx16f_ASAP7_75t_SL
-# the buffer that each macro gets at its clock pins (one pin, a few microns of wire)
-set macro_clock_buffer BUFx4_ASAP7_75t_SL
 set leaf_fanout_limit 24
 set setup_margin_ps 0
 set hold_margin_ps 10

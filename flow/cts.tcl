@@ -172,12 +172,11 @@ dict for {macro iterms} $macro_clock_pins_by_inst {
     }
   }
 
-  # Place the buffer just outside the pin face, for legalization to settle. It drives one
-  # macro clock pin over a few microns, which a BUFx4 does well inside the slew limit. A copy of
-  # the leaf buffer (BUFx16f) drew the most current of the block's top rows: the worst static
-  # drop of run partial_e888711 (3.10% on VDD) lay at clkbuf_macro_4 and clkbuf_macro_2 above the
-  # upper bank row, and its larger input loaded the long feed nets.
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] clkbuf_macro_$index]
+  # Place the buffer just outside the pin face, for legalization to settle. It copies the leaf
+  # buffer (BUFx16f), since a panel bank's two clock pins load it with 50 fF: with BUFx4 the
+  # macros were clocked 20 to 90 ps later at SS on placement estimates, and the hold repair
+  # after the tree put 889 buffers in front of macro inputs, against 159.
+  set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_macro_$index]
   set macro_box [$macro getBBox]
   set outward [expr {2 * $pin_x > [$macro_box xMin] + [$macro_box xMax] ? 1 : -1}]
   $buffer setLocation [expr {$pin_x + $outward * [ord::microns_to_dbu 3.0]}] [expr {$pin_y - [ord::microns_to_dbu 1.0]}]
