@@ -97,9 +97,13 @@ foreach index {0 1 2 3} set_x [list 0.0 0.0 [expr {$core_width - $pair_width}] [
 # the west edge, they left rows of 4 um under the top edge of the 2 x 1 outline, which the
 # keep-out blocks and whose end caps then lie outside every row. Both facing east, the second
 # map's face opened onto only 19.04 um before the lower bank row.
+# The maps stand 2.16 um above the update buffers, a whole number of rows and of M4 tracks:
+# abutted, map 0's rd_data[0] pin lay against update buffer 0's M4 obstruction, and it was the
+# one routing marker that the router left in run full_0ffd6c0.
+set map_y [expr {$update_height + 2.16}]
 lassign [macros_of fakeram7_256x32] first_map second_map
-place_in_core $first_map 0.0 $update_height MY
-place_in_core $second_map [expr {$map_width + $macro_channel}] $update_height R0
+place_in_core $first_map 0.0 $map_y MY
+place_in_core $second_map [expr {$map_width + $macro_channel}] $map_y R0
 
 # descriptor table in the north-east corner, facing west
 set table [lindex [macros_of fakeram7_128x64] 0]
