@@ -35,8 +35,35 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# repair slew and load, then setup, then hold, on the extracted wires
+# Delay the stream port registers into the 320 to 350 ps window of the neighbouring blocks'
+# trees on the extracted wires. The route stage does it on global-route estimates, which read
+# the clock about 35 ps late: in run full_0ffd6c0 they put the port registers at 324.1 to
+# 347.4 ps, and extraction at 283.6 to 328.2 ps. Each leaf's port registers get as many BUFx8
+# as bring its earliest into the window and keep its latest in it.
 global_route -start_incremental
+source flow/port_registers.tcl
+port_register_clock_pins
+set port_groups_by_leaf {}
+foreach name [port_register_names $block] {
+  set pin [get_pins $name/CLK]
+  dict lappend port_groups_by_leaf [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set port_window_low_ps 325.0
+set port_window_high_ps 348.0
+set port_step_ps 20.0
+set port_buffers 0
+dict for {net pins} $port_groups_by_leaf {
+  set mids [lmap pin $pins {expr {[get_property $pin arrival_max_rise] / 1.05}}]
+  set steps [expr {int(ceil(($port_window_low_ps - [tcl::mathfunc::min {*}$mids]) / $port_step_ps))}]
+  set room [expr {int(floor(($port_window_high_ps - [tcl::mathfunc::max {*}$mids]) / $port_step_ps))}]
+  for {set step 0} {$step < max(0, min($steps, $room))} {incr step} {
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -load_pins $pins -buffer_name clkport_
+    incr port_buffers
+  }
+}
+puts "9_post_route: $port_buffers port register buffers on [dict size $port_groups_by_leaf] leaves"
+
+# repair slew and load, then setup, then hold, on the extracted wires
 repair_design -slew_margin $post_route_slew_margin -cap_margin $post_route_cap_margin
 repair_timing -setup -setup_margin $post_route_setup_margin_ps -repair_tns 100
 repair_timing -hold -hold_margin $post_route_hold_margin_ps -setup_margin $post_route_setup_margin_ps
