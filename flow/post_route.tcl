@@ -67,7 +67,23 @@ puts "9_post_route: $port_buffers port register buffers on [dict size $port_grou
 repair_design -slew_margin $post_route_slew_margin -cap_margin $post_route_cap_margin
 repair_timing -setup -setup_margin $post_route_setup_margin_ps -repair_tns 100
 repair_timing -hold -hold_margin $post_route_hold_margin_ps -setup_margin $post_route_setup_margin_ps
+
+# Legalize with only the new and resized cells free, so that no routed cell moves under the
+# wires of the nets that keep them. With every cell free, 1,046 routed cells were resized or
+# moved, and the router then met 1.8 million markers in its first pass (run full_0ffd6c0).
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+  if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Route again every net of a cell that is new, resized or moved. The other nets keep
