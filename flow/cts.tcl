@@ -260,6 +260,7 @@ proc leaves_below {leaf_nets} {
 # whose every flop leaf is later than the skew target one level up the tree, with the macro
 # buffer that follows its registers, one level a pass. The skew buffers below then bring its
 # leaves back to the target.
+set gate_raise_distance_um 40.0
 set raised 0
 foreach pass {1 2 3 4} {
   estimate_parasitics -placement
@@ -281,6 +282,14 @@ foreach pass {1 2 3 4} {
     set parent [clock_parent_net [get_nets -of_objects [get_pins [get_full_name $cell]/CLK]]]
     if {$parent eq ""} continue
     set parent_net [sta::sta_to_db_net $parent]
+
+    # Stay beside the parent's buffer, so that the raised gate adds no long trunk wire.
+    set parent_driver [lindex [lmap iterm [$parent_net getITerms] {
+      expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+    if {$parent_driver eq ""} continue
+    lassign [$inst getLocation] x y
+    lassign [$parent_driver getLocation] parent_x parent_y
+    if {abs($x - $parent_x) + abs($y - $parent_y) > [ord::microns_to_dbu $gate_raise_distance_um]} continue
     set followers [list [$inst findITerm CLK]]
     if {[dict exists $macro_gates [$inst getName]]} {
       set macro_buffer [$block findInst [dict get $macro_gates [$inst getName]]]
