@@ -40,6 +40,11 @@ puts "9_route: [llength $port_cells] port registers"
 set port_window_low_ps 325.0
 set port_window_high_ps 348.0
 set port_step_ps 20.0
+
+# The global routes read the clock late: in run full_0ffd6c0 they put the port registers at
+# 324.1 to 347.4 ps, and extraction at 283.6 to 328.2 ps. The window is therefore judged on
+# the global-route arrival less that gap, taken as 35 ps.
+set port_extraction_gap_ps 35.0
 set groups {}
 foreach name $port_cells {
   set pin [get_pins $name/CLK]
@@ -50,7 +55,7 @@ set times {}
 dict for {net pins} $groups {
   set mids {}
   foreach pin $pins {
-    lappend mids [expr {[get_property $pin arrival_max_rise] / 1.05}]
+    lappend mids [expr {[get_property $pin arrival_max_rise] / 1.05 - $port_extraction_gap_ps}]
   }
   lappend times {*}$mids
   set low [tcl::mathfunc::min {*}$mids]
