@@ -269,23 +269,17 @@ module chol_bank_crossbar
     end
   end
 
-  // Follow each read bus to its data two cycles after the request. The bank number is decoded
-  // between the two stages, so that the second stage holds one select bit for each bank and
-  // the data multiplexer below starts from a register. Decoded after the second stage, the
-  // select took about 0.35 ns of the block's worst setup path at SS, through the decode and
-  // its fanout to the lanes' adder inputs.
-  logic [3:0]        return_bank_a [BUSES];
-  logic [BANKS-1:0]  return_select_d [BUSES];
-  logic [BUSES-1:0]  compute_valid_a;
-  logic [BUSES-1:0]  compute_valid_d;
-  logic [63:0]       return_data [BUSES];
+  // follow each read bus to its data two cycles after the request
+  logic [3:0]       return_bank_a [BUSES];
+  logic [3:0]       return_bank_d [BUSES];
+  logic [BUSES-1:0] compute_valid_a;
+  logic [BUSES-1:0] compute_valid_d;
+  logic [63:0]      return_data [BUSES];
 
   always_ff @(posedge clk) begin
     for (int bus = 0; bus < BUSES; bus++) begin
       return_bank_a[bus] <= bus_read_bank[bus];
-      for (int bank = 0; bank < BANKS; bank++) begin
-        return_select_d[bus][bank] <= (return_bank_a[bus] == 4'(bank));
-      end
+      return_bank_d[bus] <= return_bank_a[bus];
     end
   end
 
@@ -311,9 +305,9 @@ module chol_bank_crossbar
       east_data[bus] = '0;
       for (int bank = 0; bank < BANKS; bank++) begin
         if (bank[2]) begin
-          east_data[bus] = east_data[bus] | ({64{return_select_d[bus][bank]}} & bank_read_data[bank]);
+          east_data[bus] = east_data[bus] | ({64{return_bank_d[bus] == 4'(bank)}} & bank_read_data[bank]);
         end else begin
-          west_data[bus] = west_data[bus] | ({64{return_select_d[bus][bank]}} & bank_read_data[bank]);
+          west_data[bus] = west_data[bus] | ({64{return_bank_d[bus] == 4'(bank)}} & bank_read_data[bank]);
         end
       end
     end

@@ -25,10 +25,10 @@ print(f"wrote {target}")
 PYTHON
 }
 
-# Mutant 90: the panel tlast check stuck at fault in the logic of hunt_start_next, so every
+# Mutant 91: the panel tlast check stuck at fault in the logic of hunt_start_next, so every
 # accepted PANEL body beat loads hunt_start from tlast. The broken copy clears it instead.
 anchor=$'      if (fault) begin\n        state_next = STATE_FAULT;\n        hunt_start_next = port_last;\n      end\n'
-mutate rtl/chol_stream_in.sv chol_stream_in "$out/stream_in_90.sv" "$anchor" \
+mutate rtl/chol_stream_in.sv chol_stream_in "$out/stream_in_91.sv" "$anchor" \
   "$anchor"$'      if (state == STATE_PANEL_DATA) begin\n        hunt_start_next = port_last;\n      end\n'
 mutate rtl/chol_stream_in.sv chol_stream_in "$out/stream_in_broken.sv" "$anchor" \
   "$anchor"$'      if (state == STATE_PANEL_DATA) begin\n        hunt_start_next = 1\'b0;\n      end\n'
