@@ -63,9 +63,14 @@ dict for {net pins} $port_groups_by_leaf {
 }
 puts "9_post_route: $port_buffers port register buffers on [dict size $port_groups_by_leaf] leaves"
 
-# repair slew and load, then setup, then hold, on the extracted wires
+# Repair slew and load, then setup, then hold, on the extracted wires, by adding and resizing
+# cells only. Pin swaps and buffer removal change the nets of routed cells that keep their
+# master and place, so those nets would keep stale wires. After a repair with them the
+# incremental route of run full_0ffd6c0 met 1.9 million markers in its first pass, while the
+# ECO stage, which only adds cells, met 1,557 at the same point on that run's final database.
 repair_design -slew_margin $post_route_slew_margin -cap_margin $post_route_cap_margin
-repair_timing -setup -setup_margin $post_route_setup_margin_ps -repair_tns 100
+repair_timing -setup -setup_margin $post_route_setup_margin_ps -repair_tns 100 \
+  -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
 repair_timing -hold -hold_margin $post_route_hold_margin_ps -setup_margin $post_route_setup_margin_ps
 
 # Legalize with only the new and resized cells free, so that no routed cell moves under the
