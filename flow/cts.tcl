@@ -128,7 +128,6 @@ foreach iterm $macro_clock_pins {
 }
 set index 0
 set on_branch 0
-set macro_gates {}
 dict for {macro iterms} $macro_clock_pins_by_inst {
   set box [[lindex $iterms 0] getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -159,7 +158,6 @@ dict for {macro iterms} $macro_clock_pins_by_inst {
       set master_name [[$driver getMaster] getName]
       if {[string match ICG* $master_name]} {
         set feed [[$driver findITerm CLK] getNet]
-        dict set macro_gates [$driver getName] clkbuf_macro_$index
         break
       }
       if {![string match BUF* $master_name] || $level == 2} break
@@ -239,73 +237,6 @@ proc clock_parent_net {net} {
     }
   }
   return ""
-}
-
-# Return a dict from each net of the tree to the leaf nets below it, macro feeds included.
-proc leaves_below {leaf_nets} {
-  set below {}
-  foreach name $leaf_nets {
-    set net [get_nets $name]
-    while {$net ne ""} {
-      dict lappend below [get_full_name $net] $name
-      set net [clock_parent_net $net]
-    }
-  }
-  return $below
-}
-
-# The clock gates hang on leaves of the register tree, so a gate's subtree of two levels comes
-# out later than the flops beside it: the panel banks' write gates reached 396 ps at SS against
-# 330 to 360 ps for most leaves (run full_b794ed1), which set the insertion delay. Move a gate
-# whose every flop leaf is later than the skew target one level up the tree, with the macro
-# buffer that follows its registers, one level a pass. The skew buffers below then bring its
-# leaves back to the target.
-set gate_raise_distance_um 40.0
-set raised 0
-foreach pass {1 2 3 4} {
-  estimate_parasitics -placement
-  set latency {}
-  foreach leaf [leaf_latencies] {
-    dict set latency [get_full_name [lindex $leaf 0]] [lindex $leaf 1]
-  }
-  set below [leaves_below [dict keys $latency]]
-  set moved 0
-  foreach cell [get_cells -filter "ref_name=~ICG*"] {
-    set inst [sta::sta_to_db_inst $cell]
-    set clock_net [[$inst findITerm CLK] getNet]
-    set gated_net [[$inst findITerm GCLK] getNet]
-    if {$clock_net eq "NULL" || $gated_net eq "NULL"} continue
-    set gated_name [get_full_name [get_nets -of_objects [get_pins [get_full_name $cell]/GCLK]]]
-    if {![dict exists $below $gated_name]} continue
-    set earliest [tcl::mathfunc::min {*}[lmap name [dict get $below $gated_name] {dict get $latency $name}]]
-    if {$earliest <= $skew_target_ps + 5.0} continue
-    set parent [clock_parent_net [get_nets -of_objects [get_pins [get_full_name $cell]/CLK]]]
-    if {$parent eq ""} continue
-    set parent_net [sta::sta_to_db_net $parent]
-
-    # Stay beside the parent's buffer, so that the raised gate adds no long trunk wire.
-    set parent_driver [lindex [lmap iterm [$parent_net getITerms] {
-      expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
-    if {$parent_driver eq ""} continue
-    lassign [$inst getLocation] x y
-    lassign [$parent_driver getLocation] parent_x parent_y
-    if {abs($x - $parent_x) + abs($y - $parent_y) > [ord::microns_to_dbu $gate_raise_distance_um]} continue
-    set followers [list [$inst findITerm CLK]]
-    if {[dict exists $macro_gates [$inst getName]]} {
-      set macro_buffer [$block findInst [dict get $macro_gates [$inst getName]]]
-      if {[[$macro_buffer findITerm A] getNet] eq $clock_net} {
-        lappend followers [$macro_buffer findITerm A]
-      }
-    }
-    foreach iterm $followers {
-      $iterm disconnect
-      $iterm connect $parent_net
-    }
-    incr moved
-  }
-  incr raised $moved
-  puts "8_cts: pass $pass moved $moved late clock gates one level up, $raised moves in all"
-  if {$moved == 0} break
 }
 
 # A delay that every leaf below a net can take goes in once, at that net, ahead of all its
