@@ -2,16 +2,23 @@
 Englewood-CHOL integration notes
 =================================
 
-Englewood-CHOL (``chol``) is one flat ASAP7 block of 281.34 x 189.00 um with 23 SRAM
-macros, clocked at 900 MHz from one clock pin. It takes the Hessian on a 128-bit
-AXI4-Stream input, returns the Cholesky factor on a 128-bit AXI4-Stream output and
-reports the end of a job on ``done`` and ``error``. The interface document states what
-the ports do cycle by cycle, and the specification gives the design behind them. These
-notes give what you need to place, power, clock, time and test the block in the chip.
+Englewood-CHOL (``chol``) is one flat ASAP7 block of 262.71 x 176.58 um (core 258.39 x
+172.26 um) with 23 SRAM macros and a 2 x 1 array of FP32 multiply-add PEs
+(``ARRAY_COLS`` = 1), clocked at 900 MHz from one clock pin. It takes the Hessian on a
+128-bit AXI4-Stream input, returns the Cholesky factor on a 128-bit AXI4-Stream output
+and reports the end of a job on ``done`` and ``error``. The interface document states
+what the ports do cycle by cycle, and the specification gives the design behind them.
+These notes give what you need to place, power, clock, time and test the block in the
+chip.
 
-Figures that come from the layout are taken from the last full pass and are marked
-with its run, for example "(run full_cf5392d)". They will change with the final
-database. The block is not signed off yet, and the misses are listed at the end.
+The block is not signed off, and the misses are listed at the end. Every figure that
+comes from the layout names its run. Run full_e888711 is the first full pass of the
+2 x 1 block, whose final database was made from detailed routes capped at two passes,
+and run partial_e888711 is a partial sign-off run on that database. Run full_b794ed1
+gives the pin places and the scan chains of the current floorplan. Where no 2 x 1 run
+has measured a figure, the figure of the 2 x 2 array's last full pass (run
+full_cf5392d, die 281.34 x 189.00 um) is given and marked as such. All of these will
+change with the final database.
 
 
 Views
@@ -41,6 +48,11 @@ GDS merge              chol.gds                      the final layout with fill
 LVS                    chol.v, chol.gds              the netlist and layout of one database
 =====================  ============================  ===============================================
 
+The files committed under views/chol/ and views/chol_eco/ were built from the 2 x 2
+array's final database (run full_cf5392d), with its outline, pins and power grid, so
+they do not fit the 2 x 1 block. No views have been built from a 2 x 1 database. You
+must take the views from ``make views`` on the final database, not the committed files.
+
 Use the SS model for setup, and the FF model for hold. The kit has one set of
 extraction rules, so the three parasitics files hold one extraction and are identical.
 
@@ -60,38 +72,51 @@ Ports
 =====
 
 Every port is registered at the block edge, so a port path is the port register, one
-cell level and the wire to the pin. The one exception is ``m_axis_tready``, which reaches
-its 133 registers through three logic levels. The outside delays are counted from the
+cell level and the wire to the pin. ``m_axis_tready`` reaches its registers through one
+gate, as the ready input of an output register slice does, and loads the output data
+register through the enable of its clock gate. The outside delays are counted from the
 mean clock arrival at the block's registers, and the inside budget is the period less
 the outside delay and the 33 ps setup uncertainty. Minimum delays are 0. The block was
 built for a driver of BUFx4_ASAP7_75t_L strength and a load of 10 fF at every port.
 
-=================  ====  =====  =================================  =======================  ========
-Port               Dir   Width  Pins (layer, place in um)          Outside delay            Inside
-                                                                                            budget
-=================  ====  =====  =================================  =======================  ========
-clk                in    1      north, M5, x 143.42                clock
-s_axis_tdata       in    128    north, M5, x 119.71 to 132.19      500 ps                   578 ps
-s_axis_tvalid      in    1      north, M5, x 121.92                500 ps                   578 ps
-s_axis_tlast       in    1      north, M5, x 131.52                500 ps                   578 ps
-s_axis_tready      out   1      north, M5, x 126.05                500 ps                   578 ps
-m_axis_tdata       out   128    north, M5, x 149.18 to 161.66      555 ps                   523 ps
-m_axis_tvalid      out   1      north, M5, x 161.57                555 ps                   523 ps
-m_axis_tlast       out   1      north, M5, x 161.38                555 ps                   523 ps
-m_axis_tready      in    1      north, M5, x 161.47                555 ps                   523 ps
-done               out   1      east, M4, y 117.31                 445 ps                   633 ps
-error              out   1      east, M4, y 117.22                 445 ps                   633 ps
-rst_n              in    1      west, M4, y 172.99                 asynchronous
-scan_en            in    1      west, M4, y 176.54                 0 in func, 1 in shift
-scan_in            in    8      west, M4, y 186.34 to 187.01       555 ps func, 5 ns shift
-scan_out           out   8      west, M4, y 175.78 to 176.45       555 ps func, 5 ns shift
-=================  ====  =====  =================================  =======================  ========
+The pins are on M5 on the north edge and on M4 on the east and west edges. Each pin is
+0.024 um wide and 0.084 um deep, and the places below are pin centres (run
+full_b794ed1). Neighbouring pins of a group stand 0.624 um apart. The bits of a bus are
+not in index order along the edge, so take each bit's place from the LEF.
 
-In the shift mode the stream and status ports keep their functional budgets.
+=================  ====  =====  ==================================  ========================  ======================
+Port               Dir   Width  Pins (side, layer, place in um)     Outside delay             Inside budget
+=================  ====  =====  ==================================  ========================  ======================
+clk                in    1      north, M5, x 133.64                 clock
+s_axis_tdata       in    128    north, M5, x 41.92 to 123.04        500 ps                    578 ps
+s_axis_tvalid      in    1      north, M5, x 56.27                  500 ps                    578 ps
+s_axis_tlast       in    1      north, M5, x 118.67                 500 ps                    578 ps
+s_axis_tready      out   1      north, M5, x 83.10                  500 ps                    578 ps
+m_axis_tdata       out   128    north, M5, x 139.26 to 220.38       555 ps                    523 ps
+m_axis_tvalid      out   1      north, M5, x 219.76                 555 ps                    523 ps
+m_axis_tlast       out   1      north, M5, x 218.51                 555 ps                    523 ps
+m_axis_tready      in    1      north, M5, x 219.13                 555 ps                    523 ps
+done               out   1      east, M4, y 110.56                  445 ps                    633 ps
+error              out   1      east, M4, y 109.93                  445 ps                    633 ps
+rst_n              in    1      west, M4, y 161.72                  asynchronous              1,111 ps to the
+                                                                                              synchronizer
+scan_en            in    1      west, M4, y 169.21                  555 ps func, 5 ns shift   523 ps func,
+                                                                                              4,967 ps shift
+scan_in            in    8      west, M4, y 169.84 to 174.20        555 ps func, 5 ns shift   523 ps func,
+                                                                                              4,967 ps shift
+scan_out           out   8      west, M4, y 164.22 to 168.59        555 ps func, 5 ns shift   523 ps func,
+                                                                                              4,967 ps shift
+=================  ====  =====  ==================================  ========================  ======================
+
+``scan_in[0]`` is the northernmost scan input and ``scan_out[0]`` the southernmost scan
+output. The constraints also hold ``scan_en`` at 0 in the functional mode and at 1 in the
+shift mode by case analysis. In the shift mode the stream and status ports keep their
+functional budgets.
 
 The models' arcs at SS and FF are these, counted from the clock pin with the clock
-propagated through the block's tree, at 10 fF of load on each output (run
-full_cf5392d).
+propagated through the block's tree, at 10 fF of load on each output. No model has been
+written for the 2 x 1 block, so the figures are those of the 2 x 2 array (run
+full_cf5392d), whose ``m_axis_tready`` still passed three logic levels.
 
 ============================  ==================  ==================  =====================
 Ports                         Setup (SS)          Hold (FF)           Clock to output
@@ -106,8 +131,8 @@ done, error                                                           500.9 ps S
 
 A hold figure of 160 ps means that you must keep the input stable for 160 ps after the
 clock edge at the block's clock pin. The neighbours' stream registers are clocked at
-about the same time as the block's port registers, 235 ps after that edge at FF (run
-full_cf5392d), so the data that they launch changes later than that.
+about the same time as the block's port registers, 235 ps after that edge at FF in the
+2 x 2 array (run full_cf5392d), so the data that they launch changes later than that.
 
 
 Clock
@@ -115,35 +140,39 @@ Clock
 
 ``clk`` is the only clock. It carries core_clk (1.111 ns) in the functional mode and
 scan_clk (10 ns) in the scan shift mode, never both at once, and every register uses its
-rising edge. The block has one tree from the pin, with clock buffers in SLVT on M5 and
-above.
+rising edge. The block has one tree from the pin, built of SLVT buffers, with its nets
+on M4 to M7.
 
 The insertion delay from the pin is at most 350 ps at SS to every register and every
-macro clock pin. The port registers are held between 320 ps and 350 ps at SS, because
-the NoC and the feature tracker, which launch and capture the streams, are clocked by
-trees built to 350 ps, and the port budgets assume that both sides of a port are clocked
-at the same time. Your tree must therefore deliver the clock to the block's ``clk`` pin
-at the same time as to the clock pins of the NoC and the feature tracker, and those
-blocks must keep their own stream registers at 350 ps. A port register clocked 150 ps
-early (200 ps) would see input data 150 ps late, cutting its 578 ps input budget to
-428 ps, and on an output it would take 150 ps from the neighbour's hold margin.
+macro clock pin. The port registers must be clocked between 320 ps and 350 ps at SS,
+because the NoC and the feature tracker, which launch and capture the streams, are
+clocked by trees built to 350 ps, and the port budgets assume that both sides of a port
+are clocked at the same time. Your tree must therefore deliver the clock to the block's
+``clk`` pin at the same time as to the clock pins of the NoC and the feature tracker,
+and those blocks must keep their own stream registers at 350 ps. A port register clocked
+150 ps early (200 ps) would see input data 150 ps late, cutting its 578 ps input budget
+to 428 ps, and on an output it would take 150 ps from the neighbour's hold margin.
 
-=============================  =================  =================  =================
-Sinks (run full_cf5392d)       SS                 TT                 FF
-=============================  =================  =================  =================
-20,164 flops                   284.0 to 346.4 ps  226.4 to 282.3 ps  193.9 to 250.9 ps
-39 macro clock pins            241.8 to 296.1 ps  189.9 to 241.0 ps  164.2 to 214.4 ps
-266 port registers, mean       335.8 ps           268.3 ps           235.1 ps
-=============================  =================  =================  =================
+=============================  ==================  =================  =================  =================
+Sinks                          2 x 1, SS           2 x 2, SS          2 x 2, TT          2 x 2, FF
+=============================  ==================  =================  =================  =================
+flops                          266.3 to 329.5 ps   284.0 to 346.4 ps  226.4 to 282.3 ps  193.9 to 250.9 ps
+39 macro clock pins            not recorded        241.8 to 296.1 ps  189.9 to 241.0 ps  164.2 to 214.4 ps
+port registers                 283.1 to 314.9 ps,  335.8 ps mean      268.3 ps mean      235.1 ps mean
+                               300.4 ps mean
+=============================  ==================  =================  =================  =================
 
-17 of the 266 port registers are clocked below the window at SS, at 316.3 to 317.0 ps
-(run full_cf5392d). They are the registers behind ``m_axis_tready``.
+The 2 x 1 column is from the extracted wires of run full_e888711, in both modes, and the
+other columns are from the 2 x 2 array's run full_cf5392d. On the 2 x 1 block the
+insertion delay is at most 329.5 ps, within the cap, but the tree is about 50 ps faster
+on extracted wires than on the placement estimate that balanced it, so all 265 port
+registers are clocked below the 320 ps window (run full_e888711).
 
 Each model gives the insertion delay as clock tree path arcs on ``clk``, 209.2 to
-357.5 ps at SS (run full_cf5392d), for your tree builder to balance against. Time the
-chip with propagated clocks. With an ideal clock, OpenSTA counts the model's clock tree
-path into the ideal latency, and a clock-to-output arc then reads about 325 ps shorter
-at SS.
+357.5 ps at SS in the 2 x 2 array (run full_cf5392d), for your tree builder to balance
+against. Time the chip with propagated clocks. With an ideal clock, OpenSTA counts the
+model's clock tree path into the ideal latency, and a clock-to-output arc then reads
+about 325 ps shorter at SS.
 
 
 Reset
@@ -195,53 +224,50 @@ in the northernmost, and reordered after the clock tree to visit the flops leaf 
 The order of the flops is therefore that of the final netlist, and
 scripts/scan_shift_sim/chains.tcl traces it there.
 
-The scan flops have an inverting output only, and each QN drives the next SI pin. Every
-flop therefore inverts, and a chain of odd length returns the complement of what you
-shifted in.
+Every chain holds 1,789 flops (run full_b794ed1). The scan flops have an inverting
+output only, and each QN drives the next SI pin, so every flop inverts. A chain of odd
+length returns the complement of what you shifted in, and all eight chains of revision
+A do. In revision B the ECO stitches its three new flops into one chain, which is then
+three flops longer and does not invert.
 
-=======  ==========  ======================================
-Chain    Flops       From ``scan_in`` to ``scan_out``
-=======  ==========  ======================================
-0 to 2   2,520 each  not inverted
-3        2,521       inverted
-4 to 6   2,520 each  not inverted
-7        2,521       inverted
-=======  ==========  ======================================
-
-The chain lengths are those of run full_cf5392d. The scan shift simulation
-(scripts/scan_shift_sim) shifts random bits through all eight chains of the final
-netlist with ``rst_n`` held low and passes on that run. The capture cycle is timed
-only as the functional mode, and no ATPG patterns or test protocol file come with the
-block.
+The scan shift simulation (scripts/scan_shift_sim) shifts random bits through all eight
+chains of the final netlist with ``rst_n`` held low, and passes on the 2 x 1 final
+database of run full_e888711. The capture cycle is timed only as the functional mode,
+and no ATPG patterns or test protocol file come with the block.
 
 
 Power
 =====
 
 VDD and VSS are the only supplies. In the LEF they are the M9 straps of the block's
-grid, 1.6 um wide at a pitch of 25 um, VDD and VSS interleaved. M8 and M9 carry only
-power, and every signal of the block is routed on M1 to M7. The Liberty models give
-VDD and VSS as supply pins, VDD at 0.63 V (SS), 0.70 V (TT) and 0.77 V (FF).
+mesh, which run north to south, 2.0 um wide with a strap of each rail every 6.25 um,
+VDD and VSS interleaved (41 VDD and 42 VSS straps, run full_b794ed1). The M8 straps
+under them run east to west at the same width and pitch. M8 and M9 carry only power,
+and every signal of the block is routed on M1 to M7, as the outline check found in run
+full_e888711. Thin M5, M6 and M7 straps bring the supply down to the cells, and every
+macro has M5, M6 and M7 straps of its own with via stacks to its M4 rails. The Liberty
+models give VDD and VSS as supply pins, VDD at 0.63 V (SS), 0.70 V (TT) and 0.77 V (FF).
 
 The block's grid assumes that the chip feeds each rail from bumps 50 um apart, VDD and
-VSS interleaved, each bump reaching the M9 straps under its 16 um pad. The sign-off
+VSS interleaved, each bump reaching the M9 straps under its 16 um pad. Every bump lands
+on a strap of its own rail, since eight strap pairs span the 50 um pitch. The sign-off
 configuration takes those points as the power sources (signoff/chol_bumps.toml, written
 by ``make bumps``). A bump pitch above about 60 um would break the limit over the panel
-banks.
+banks, an estimate that rests on the stated macro powers.
 
-The block's own static drop is at most 3% of the supply per rail at the typical corner,
-counted from those feed points. The drop in the package, the bumps and the chip's grid
-above the M9 straps is not in that figure. It adds to the block's, so the chip must
-budget it out of whatever its supply tolerance leaves after the block's 3%.
+The block's own static drop must be at most 3% of the supply per rail at the typical
+corner, counted from those feed points. The drop in the package, the bumps and the
+chip's grid above the M9 straps is not in that figure. It adds to the block's, so the
+chip must budget it out of whatever its supply tolerance leaves after the block's 3%.
 
 =================================  ======================================================
 Figure                             Value
 =================================  ======================================================
-block power                        195.0 mW (run full_cf5392d)
+block power                        187.1 mW on the workload at TT (run partial_e888711)
 macro power, as the drop assumes   3 mW per panel bank, 4 mW per update buffer, 1 mW for
                                    each other macro, 67 mW in all
-static drop                        5.82% on VDD and 7.45% on VSS, worst at panel bank
-                                   11's macro (run full_cf5392d)
+static drop                        3.10% (21.7 mV) on VDD at the top edge over the upper
+                                   bank row, 1.78% on VSS (run partial_e888711)
 =================================  ======================================================
 
 
@@ -253,17 +279,19 @@ its extracted parasitics, one corner a session, from the functional constraints 
 their port drivers. The writer leaves the port delays, port loads, uncertainty and
 derates out, so your own apply at chip level. The models carry no power tables.
 
-You should know three properties of the models before you rely on them:
+You should know three properties of the models before you rely on them. The figures
+are from the 2 x 2 array's models (run full_cf5392d), since none has been written for
+the 2 x 1 block.
 
 * The clock-to-output arcs hold the late path only. The early path to an output is up
   to 14.8 ps shorter at FF (22.4 ps at SS), where two registers of a skid buffer reach
   one port, so a hold check at chip level on a path from the block's outputs is that
-  much optimistic (run full_cf5392d).
+  much optimistic.
 * The writer adds your load to an output through the output buffer's table as a lumped
   capacitance. On the routed port nets with the most resistance, the clock-to-output
   arcs are up to 7.6 ps slower than the block's own timing at SS, 5.1 ps at TT and
-  3.8 ps at FF, at ``s_axis_tready`` and eight bits of ``m_axis_tdata`` (run
-  full_cf5392d). Setup and hold at the inputs agree within 0.01 ps.
+  3.8 ps at FF, at ``s_axis_tready`` and eight bits of ``m_axis_tdata``. Setup and hold
+  at the inputs agree within 0.01 ps.
 * The models read only the functional mode, with ``scan_en`` at 0.
 
 ``make check-views`` (and ``make check-views-eco``) compares every stream and status
@@ -284,44 +312,83 @@ hold for both. The ports behave the same and return the same words. Only the num
 cycles that a bank conflict costs changes. The netlist's top module and the models' cell
 are named ``chol`` in both revisions, so you swap the files, not the instance.
 
-Revision B's views are built by ``make views-eco`` from the ECO's final database. That
-database does not exist yet. The files committed under views/chol_eco/ were built by
-the same rules from revision A's final database under revision B's name, and must be
-rebuilt from the ECO's final database before they are handed off. In the ECO trial on a
-global-route database the new arbiter logic missed setup by 9.5 ps at SS.
+Revision B's views are built by ``make views-eco`` from the ECO's final database, which
+does not exist yet. The ECO stage has run only as trials, which stop before detailed
+routing, on copies of two 2 x 1 databases of revision A, the clock-tree database of the
+earlier 52.6% outline (run eco_trial_cts) and the repaired global routes of run
+full_e888711 (run eco_trial_e888711). In both, the cells added and moved stay within
+the 400 allowed, the arbiter's cones were proved equal to revision B's RTL, and the
+frozen check passed 10 of 10 items.
+
+===============================  =============================  =============================
+Figure                           eco_trial_cts                  eco_trial_e888711
+===============================  =============================  =============================
+cells added                      338 (3 flops, 1 hold buffer)   337 (3 flops)
+revision A cells removed         141, all in the arbiter        141, all in the arbiter
+cells moved                      0                              0
+new logic, setup and hold        +47.6 and +22.6 ps             -0.1 and +25.0 ps
+===============================  =============================  =============================
+
+The timing of the new logic is a placement estimate. Routing, extraction and the finish
+stage of the ECO have not run on a 2 x 1 database. The files committed under
+views/chol_eco/ were built by the same rules from revision A's final database of the
+2 x 2 array (run full_cf5392d) under revision B's name, and are not for hand-off.
 
 
 Misses
 ======
 
-Every miss below stands in the sign-off configuration's pending list or in the README,
-and all of them are from run full_cf5392d unless stated otherwise.
+Every miss below stands in the sign-off configuration's pending list or in the README's
+open items. The bank unit testbench now checks each revision against its own issue
+order, the same-word holds at distances 1 and 2 are reached from the ports in both
+revisions, and each surviving mutant is settled by a unit case or a proof, so those are
+no longer misses.
 
-=========================  ======================================================  =========================================
-Item                       Miss                                                    Reason
-=========================  ======================================================  =========================================
-detailed routing           28,222 markers in 41 rules                              the router has not converged south of the
-                                                                                   lower bank row, where the cells are densest
-DRC                        23 of 26 judged rules fail in 111 of 551 windows        left by the unconverged routing
-LVS                        889 shorts, VDD to VSS among them                       left by the unconverged routing
-setup                      -91.0 ps at SS, 189 endpoints, TNS -5,385 ps            scatter read pointer to panel bank 1's
-                                                                                   read enable, 58 ps lost to extraction
-hold                       -14.9 ps at FF (16 endpoints), -0.9 ps at TT (1)        shift paths into the array's strip 1
-clock slew                 77.0 ps at TT against 60 ps at 3 of 20,164 pins
-slew and capacitance       328 slew misses at SS (450 ps against 320 ps), 7        the crowded area south of the lower
-                           capacitance misses (28.1 fF against 23.0 fF)            bank row
-static drop                5.82% VDD, 7.45% VSS against 3%                         the M8 and M9 straps are still 1.6 um at
-                                                                                   25 um; the grid has not been resized
-port registers' clock      17 of 266 at 316.3 to 317.0 ps, below 320 ps            registers behind ``m_axis_tready``
-revision B room            arbiter region at 58.0% against a mean of 49.8%         the arbiter's neighbourhood is not below
-                                                                                   the mean density
-model clock to output      up to 7.6 ps slower than the block's own timing         lumped load in the model writer
-revision B timing          new logic -9.5 ps at SS in the ECO trial                no final database of revision B yet
-``m_axis_tready``          three logic levels to 133 registers, not one
-cell count                 137,256 cells, 2.7 times the 50,000-cell estimate       the FP32 operators and operand strips
-bank unit testbench        2 of 16 cases fail on revision B                        they expect revision A's issue order
-scatter holds              distances 1 and 2 are reached only by the bank unit
-                           testbench, not from the ports
-mutants                    4 survive                                               by reading the RTL they cannot change an
-                                                                                   output
-=========================  ======================================================  =========================================
+======================  ==================================================  ==================  ==========================================
+Item                    Miss                                                Run                 Reason
+======================  ==================================================  ==================  ==========================================
+detailed routing        13,829 markers on the routes capped at two          full_e888711        after pass 5, 2,834 of the 2,887 markers
+                        passes, and 2,377 after pass 7 of the uncapped                          lay on the clock trunks' rule of double
+                        route, which was stopped                                                width, whose shapes are not all
+                                                                                                rectangles as the kit requires
+global-route overflow   4 cells (18 in all, on M2 and M4 to M6) before      full_e888711        no cause recorded yet
+                        repair
+post-route repair       stopped in its first repair (``RSZ-0074``), so      full_e888711        no tree could be built for one net whose
+                        the final database has none                                             global route reaches one of its two pins
+DRC                     23 of 26 judged rules fail in 111 of 551 windows,   full_cf5392d        left by the unconverged routing
+                        not run on the 2 x 1 block                          (2 x 2)
+LVS                     889 shorts, VDD to VSS among them, not run on the   full_cf5392d        left by the unconverged routing
+                        2 x 1 block                                         (2 x 2)
+setup                   -104.9 ps at SS, 40 endpoints, TNS -973 ps, in      partial_e888711     the crossbar's return register through six
+                        both modes                                                              AO221 cells of a scatter lane's operand
+                                                                                                select to its adder, with no post-route
+                                                                                                repair
+hold                    -9.1 ps at FF (24 endpoints), -1.1 ps at TT (2),    partial_e888711     bank 6's write data at FF and a stream-in
+                        in both modes                                                           scan path at TT, with no post-route
+                                                                                                repair
+clock slew              66.2 ps at TT against 60 ps at 6 of 14,266 pins,    partial_e888711     at bank 6's write data registers
+                        in both modes
+slew and capacitance    119 slew misses at SS (619 ps against 320 ps), 2    partial_e888711     no post-route repair
+                        capacitance misses (25.4 fF against 23.0 fF)
+static drop             3.10% on VDD against 3%, 1.78% on VSS               partial_e888711     at the top edge over the upper bank row,
+                                                                                                where the nearest VDD bump points lie
+                                                                                                about 25 um further than the VSS ones
+port registers' clock   265 of 265 at 283.1 to 314.9 ps, below 320 ps       full_e888711        the tree is about 50 ps faster on
+                                                                                                extracted wires than on the estimate
+                                                                                                that balanced it
+revision B room         arbiter region at 47.8% against a mean of 44.9%     full_e888711        the arbiter's cells had the same
+                                                                                                placement padding as every other
+                                                                                                register
+full sign-off run       none on the 2 x 1 block, and a partial run of 16    partial_e888711     routing, drc, lvs, function and netlist
+                        checks passes 11                                                        were left out on the capped routes
+hand-off views          the committed views are of the 2 x 2 array          full_cf5392d        no views built from a 2 x 1 database
+                                                                            (2 x 2)
+model clock to output   up to 7.6 ps slower than the block's own timing     full_cf5392d        lumped load in the model writer
+                        at SS                                               (2 x 2)
+revision B              run only as trials before detailed routing, and     eco_trial_e888711   no ECO on a final database of revision A
+                        the new logic -0.1 ps at SS on placement estimates
+mutant proof            the proof that mutant 91 changes no output passed   commit abe9bee,     pdr timing out on its frames, so each
+                        in 542 s, and was undecided after 2 h 34 min in     then                proof now stops at one hour, and a
+                        a later run on a loaded machine                     tests/mutants/      time-out counts as a failure
+                                                                            run.sh
+======================  ==================================================  ==================  ==========================================
