@@ -21,12 +21,21 @@ proc extract_routes {spef} {
     read_spef -corner $corner $spef
   }
 }
+# Extract the routes in a session of their own. Extracted in this session, they left the
+# incremental route about 1.9 million markers a third of the way through its first pass in
+# three trials on the routes of run full_0ffd6c0, and 4,100 at that point when read from a
+# file.
+exec env EXTRACT_DB=$build_dir/9_route.odb EXTRACT_SPEF=$build_dir/9_route.spef \
+  openroad -exit -no_init -no_splash -threads $::env(THREADS) flow/extract.tcl >@ stdout 2>@ stderr
+
 # The nets that the repair makes are timed on placement estimates until they are routed, so
 # those estimates are set up first and the extracted wires read over them. Estimates from the
 # global routes stopped repair_design at RSZ-0074 (a net whose guides reach one of its two
 # pins) in run full_e888711.
 estimate_parasitics -placement
-extract_routes $build_dir/9_route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/9_route.spef
+}
 report_stage 9_post_route_before
 
 # note each cell's master and place, to find the nets that the repair touches
