@@ -12,13 +12,15 @@ These notes give what you need to place, power, clock, time and test the block i
 chip.
 
 The block is not signed off, and the misses are listed at the end. Every figure that
-comes from the layout names its run. Run full_e888711 is the first full pass of the
-2 x 1 block, whose final database was made from detailed routes capped at two passes,
-and run partial_e888711 is a partial sign-off run on that database. Run full_b794ed1
-gives the pin places and the scan chains of the current floorplan. Where no 2 x 1 run
-has measured a figure, the figure of the 2 x 2 array's last full pass (run
-full_cf5392d, die 281.34 x 189.00 um) is given and marked as such. All of these will
-change with the final database.
+comes from the layout names its run. Run full_0ffd6c0 is the latest full pass of the
+2 x 1 block. Its detailed routing converged to one marker, and its final database was
+made from the detailed routes without a post-route repair. The full sign-off run on that
+database, run signoff_0ffd6c0, ended in SIGNOFF FAIL. The macro clock buffers of that
+pass were BUFx4, which clocked the macros late, and the flow has since gone back to the
+leaf buffer. Run full_e888711 is the pass before it, and run partial_e888711 is a
+partial sign-off run on its database. Where no 2 x 1 run has measured a figure, the
+figure of the 2 x 2 array's last full pass (run full_cf5392d, die 281.34 x 189.00 um) is
+given and marked as such. All of these figures will change with the next pass.
 
 
 Views
@@ -81,7 +83,7 @@ built for a driver of BUFx4_ASAP7_75t_L strength and a load of 10 fF at every po
 
 The pins are on M5 on the north edge and on M4 on the east and west edges. Each pin is
 0.024 um wide and 0.084 um deep, and the places below are pin centres (run
-full_b794ed1). Neighbouring pins of a group stand 0.624 um apart. The bits of a bus are
+full_0ffd6c0). Neighbouring pins of a group stand 0.624 um apart. The bits of a bus are
 not in index order along the edge, so take each bit's place from the LEF.
 
 =================  ====  =====  ==================================  ========================  ======================
@@ -153,20 +155,26 @@ and those blocks must keep their own stream registers at 350 ps. A port register
 150 ps early (200 ps) would see input data 150 ps late, cutting its 578 ps input budget
 to 428 ps, and on an output it would take 150 ps from the neighbour's hold margin.
 
-=============================  ==================  =================  =================  =================
-Sinks                          2 x 1, SS           2 x 2, SS          2 x 2, TT          2 x 2, FF
-=============================  ==================  =================  =================  =================
-flops                          266.3 to 329.5 ps   284.0 to 346.4 ps  226.4 to 282.3 ps  193.9 to 250.9 ps
-39 macro clock pins            not recorded        241.8 to 296.1 ps  189.9 to 241.0 ps  164.2 to 214.4 ps
-port registers                 283.1 to 314.9 ps,  335.8 ps mean      268.3 ps mean      235.1 ps mean
-                               300.4 ps mean
-=============================  ==================  =================  =================  =================
+=============================  ==================  ==================  ==================
+Sinks                          SS                  TT                  FF
+=============================  ==================  ==================  ==================
+flops                          270.7 to 332.4 ps,  214.5 to 275.0 ps,  183.2 to 248.7 ps,
+                               296.6 ps mean       234.9 ps mean       204.1 ps mean
+39 macro clock pins            239.7 to 319.8 ps   187.6 to 248.8 ps   160.4 to 212.0 ps
+port registers                 283.6 to 328.2 ps,  236.3 ps mean       205.5 ps mean
+                               297.1 ps mean
+=============================  ==================  ==================  ==================
 
-The 2 x 1 column is from the extracted wires of run full_e888711, in both modes, and the
-other columns are from the 2 x 2 array's run full_cf5392d. On the 2 x 1 block the
-insertion delay is at most 329.5 ps, within the cap, but the tree is about 50 ps faster
-on extracted wires than on the placement estimate that balanced it, so all 265 port
-registers are clocked below the 320 ps window (run full_e888711).
+The figures are from the extracted wires of run full_0ffd6c0 in the functional mode
+(scripts/check_insertion_delay.tcl). The insertion delay is at most 332.4 ps at SS,
+within the cap in both modes. The macro clock pins of that run hang on BUFx4 buffers,
+which the flow has since replaced by the leaf buffer, so their figures will change.
+
+In the same run 262 of the 265 port registers are clocked below the 320 ps window, at
+283.6 to 328.2 ps. The route stage put them in the window on the global routes (324.1 to
+347.4 ps), which read the clock about 35 ps later than extraction. It now judges the
+window on the global routes less that gap (commit ec53711), which has not yet been
+through a full pass.
 
 Each model gives the insertion delay as clock tree path arcs on ``clk``, 209.2 to
 357.5 ps at SS in the 2 x 2 array (run full_cf5392d), for your tree builder to balance
@@ -224,16 +232,18 @@ in the northernmost, and reordered after the clock tree to visit the flops leaf 
 The order of the flops is therefore that of the final netlist, and
 scripts/scan_shift_sim/chains.tcl traces it there.
 
-Every chain holds 1,789 flops (run full_b794ed1). The scan flops have an inverting
+Every chain holds 1,783 flops (run full_0ffd6c0). The scan flops have an inverting
 output only, and each QN drives the next SI pin, so every flop inverts. A chain of odd
 length returns the complement of what you shifted in, and all eight chains of revision
 A do. In revision B the ECO stitches its three new flops into one chain, which is then
 three flops longer and does not invert.
 
 The scan shift simulation (scripts/scan_shift_sim) shifts random bits through all eight
-chains of the final netlist with ``rst_n`` held low, and passes on the 2 x 1 final
-database of run full_e888711. The capture cycle is timed only as the functional mode,
-and no ATPG patterns or test protocol file come with the block.
+chains of the final netlist with ``rst_n`` held low, and passes on the final netlist of
+run full_0ffd6c0 (SCAN SHIFT PASS). The four-state reset simulation passes on the same
+netlist, with no unknown control output in 602 cycles (XCHECK PASS). The capture cycle
+is timed only as the functional mode, and no ATPG patterns or test protocol file come
+with the block.
 
 
 Power
@@ -241,7 +251,7 @@ Power
 
 VDD and VSS are the only supplies. In the LEF they are the M9 straps of the block's
 mesh, which run north to south, 2.0 um wide with a strap of each rail every 6.25 um,
-VDD and VSS interleaved (41 VDD and 42 VSS straps, run full_b794ed1). The M8 straps
+VDD and VSS interleaved (41 VDD and 42 VSS straps, run full_0ffd6c0). The M8 straps
 under them run east to west at the same width and pitch. M8 and M9 carry only power,
 and every signal of the block is routed on M1 to M7, as the outline check found in run
 full_e888711. Thin M5, M6 and M7 straps bring the supply down to the cells, and every
@@ -263,11 +273,11 @@ chip must budget it out of whatever its supply tolerance leaves after the block'
 =================================  ======================================================
 Figure                             Value
 =================================  ======================================================
-block power                        187.1 mW on the workload at TT (run partial_e888711)
+block power                        187.2 mW on the workload at TT (run signoff_0ffd6c0)
 macro power, as the drop assumes   3 mW per panel bank, 4 mW per update buffer, 1 mW for
                                    each other macro, 67 mW in all
-static drop                        3.10% (21.7 mV) on VDD at the top edge over the upper
-                                   bank row, 1.78% on VSS (run partial_e888711)
+static drop                        2.85% (19.95 mV) at worst, within 3% (run
+                                   signoff_0ffd6c0)
 =================================  ======================================================
 
 
@@ -342,51 +352,47 @@ Every miss below stands in the sign-off configuration's pending list or in the R
 open items. The bank unit testbench now checks each revision against its own issue
 order, the same-word holds at distances 1 and 2 are reached from the ports in both
 revisions, and each surviving mutant is settled by a unit case or a proof, so those are
-no longer misses.
+no longer misses. DRC, LVS and the static drop passed on run signoff_0ffd6c0, with 0
+markers in the judged rules of the 98 windows drawn, a clean LVS and a worst drop of
+2.85%.
 
 ======================  ==================================================  ==================  ==========================================
 Item                    Miss                                                Run                 Reason
 ======================  ==================================================  ==================  ==========================================
-detailed routing        13,829 markers on the routes capped at two          full_e888711        after pass 5, 2,834 of the 2,887 markers
-                        passes, and 2,377 after pass 7 of the uncapped                          lay on the clock trunks' rule of double
-                        route, which was stopped                                                width, whose shapes are not all
-                                                                                                rectangles as the kit requires
-global-route overflow   4 cells (18 in all, on M2 and M4 to M6) before      full_e888711        no cause recorded yet
-                        repair
-post-route repair       stopped in its first repair (``RSZ-0074``), so      full_e888711        no tree could be built for one net whose
-                        the final database has none                                             global route reaches one of its two pins
-DRC                     23 of 26 judged rules fail in 111 of 551 windows,   full_cf5392d        left by the unconverged routing
-                        not run on the 2 x 1 block                          (2 x 2)
-LVS                     889 shorts, VDD to VSS among them, not run on the   full_cf5392d        left by the unconverged routing
-                        2 x 1 block                                         (2 x 2)
-setup                   -104.9 ps at SS, 40 endpoints, TNS -973 ps, in      partial_e888711     the crossbar's return register through six
-                        both modes                                                              AO221 cells of a scatter lane's operand
-                                                                                                select to its adder, with no post-route
-                                                                                                repair
-hold                    -9.1 ps at FF (24 endpoints), -1.1 ps at TT (2),    partial_e888711     bank 6's write data at FF and a stream-in
-                        in both modes                                                           scan path at TT, with no post-route
-                                                                                                repair
-clock slew              66.2 ps at TT against 60 ps at 6 of 14,266 pins,    partial_e888711     at bank 6's write data registers
-                        in both modes
-slew and capacitance    119 slew misses at SS (619 ps against 320 ps), 2    partial_e888711     no post-route repair
-                        capacitance misses (25.4 fF against 23.0 fF)
-static drop             3.10% on VDD against 3%, 1.78% on VSS               partial_e888711     at the top edge over the upper bank row,
-                                                                                                where the nearest VDD bump points lie
-                                                                                                about 25 um further than the VSS ones
-port registers' clock   265 of 265 at 283.1 to 314.9 ps, below 320 ps       full_e888711        the tree is about 50 ps faster on
-                                                                                                extracted wires than on the estimate
-                                                                                                that balanced it
-revision B room         arbiter region at 47.8% against a mean of 44.9%     full_e888711        the arbiter's cells had the same
-                                                                                                placement padding as every other
-                                                                                                register
-full sign-off run       none on the 2 x 1 block, and a partial run of 16    partial_e888711     routing, drc, lvs, function and netlist
-                        checks passes 11                                                        were left out on the capped routes
-hand-off views          the committed views are of the 2 x 2 array          full_cf5392d        no views built from a 2 x 1 database
-                                                                            (2 x 2)
+detailed routing        1 Metal Spacing marker on M4, where detailed        signoff_0ffd6c0     map 0's ``rd_data[0]`` pin lies against
+                        routing converged                                                       update buffer 0, fixed in the floorplan
+                                                                                                by commit d883844, which has not yet
+                                                                                                been through a pass
+setup                   -219.6 ps at SS, 338 endpoints, TNS -16.1 ns, in    signoff_0ffd6c0     the macros were clocked late through
+                        both modes, worst from ``u_sequencer.abort`` to                         BUFx4 clock buffers. The pass before,
+                        ``u_diag.row_urgent[14]``                                               with the leaf buffer, had -104.9 ps from
+                                                                                                the crossbar's return register (run
+                                                                                                partial_e888711).
+hold                    -23.4 ps at FF (43 endpoints), -0.2 ps at TT (1),   signoff_0ffd6c0     the final database has no post-route
+                        in both modes                                                           repair
+clock slew              132.7 ps at TT against 60 ps at 13 of 14,266        signoff_0ffd6c0     at the diagonal unit's inverse registers
+                        pins, in both modes
+slew                    315 pins at SS, 94 at TT and 56 at FF, worst        signoff_0ffd6c0     at bank 7's write data registers, with
+                        577 ps against 320 ps, and no capacitance miss                          no post-route repair
+rtl check               the next state of 3,085 of 14,084 registers         signoff_0ffd6c0     gatesim and equiv pass on the same
+                        differs from the RTL                                                    netlist, and the cause was not found
+port registers' clock   262 of 265 at 283.6 to 328.2 ps, below 320 ps       full_0ffd6c0        the global routes read the clock about
+                                                                                                35 ps late, which the route stage now
+                                                                                                takes off (commit ec53711), not yet
+                                                                                                through a full pass
+revision B room         arbiter region at 47.5% against a mean of 45.3%     full_0ffd6c0        the arbiter's cells had the padding of
+                                                                                                the other registers, and commit acfa5c7
+                                                                                                doubles it, not yet through a full pass
+post-route repair       no final database has one, and its incremental      full_0ffd6c0        the routes were extracted in the same
+                        route met about 1.9 million markers in its first                        session; commit 285561c extracts in a
+                        pass in trials on this run's routes                                     session of its own
+full sign-off run       SIGNOFF FAIL, 20 checks pass                        signoff_0ffd6c0     the misses above, rebuilt with no views
+                                                                                                built, and drc, lvs and ir on pending
+                                                                                                rows that still named them
+hand-off views          the committed views are of the 2 x 2 array, not     full_cf5392d        no views built from a 2 x 1 database
+                        for hand-off                                        (2 x 2)
 model clock to output   up to 7.6 ps slower than the block's own timing     full_cf5392d        lumped load in the model writer
                         at SS                                               (2 x 2)
-revision B              run only as trials before detailed routing, and     eco_trial_e888711   no ECO on a final database of revision A
-                        the new logic -0.1 ps at SS on placement estimates
 mutant proof            the proof that mutant 91 changes no output passed   commit abe9bee,     pdr timing out on its frames, so each
                         in 542 s, and was undecided after 2 h 34 min in     then                proof now stops at one hour, and a
                         a later run on a loaded machine                     tests/mutants/      time-out counts as a failure

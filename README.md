@@ -49,12 +49,12 @@ What is closed and what is open, with the figures of the runs that each line nam
   23.4 ps at FF, clock slew is 132.7 ps at TT at 13 pins, 315 pins miss the slew limit,
   the rtl check finds 3,085 registers whose next state differs from the RTL although the
   gate-level simulation and equiv pass, and 262 of 265 port registers are clocked below
-  their 320 to 350 ps window (283.6 to 328.2 ps). The macro clock buffers of that run were BUFx4, which clocked the macros late;
-  commit b794ed1 takes the leaf buffer again, and the worst path of the pass before it
-  (-104.9 ps, run partial_e888711) runs from the crossbar's return register to the
-  lanes' adders. The post-route repair stage has not yet routed cleanly (its
-  incremental route met 1.9 million markers), and no hand-off views of the 2 x 1 block
-  exist. Each miss stands in signoff/pending with its figure.
+  their 320 to 350 ps window (283.6 to 328.2 ps). The macro clock buffers of that run
+  were BUFx4, which clocked the macros late; commit b794ed1 takes the leaf buffer again,
+  and the worst path of the pass before it (-104.9 ps, run partial_e888711) runs from
+  the crossbar's return register to the lanes' adders. No final database has a
+  post-route repair yet, and no hand-off views of the 2 x 1 block exist. Each miss
+  stands in signoff/pending with its figure.
 - Revision B passes the testbench as RTL. Its ECO stage has run as a trial on the 2 x 1
   clock-tree and global-route databases (runs/eco_trial.rst) and on the routed final
   database of run full_0ffd6c0 (runs/full_0ffd6c0.rst).
@@ -104,11 +104,12 @@ signoff/pending):
   return register through the bank decode to the lanes' adders (-104.9 ps, run
   partial_e888711). Registering the decoded select made global routing fail and was
   taken out (runs/return_select.rst).
-- The post-route repair stage no longer stops at RSZ-0074, but its incremental detailed
-  route met about 1.9 million markers half way through its first pass in three trials on
-  the routes of run full_0ffd6c0, with and without pin swaps and buffer removal in the
-  repair, while the ECO stage's incremental route on the same block met a few thousand.
-  The cause has not been found, and no final database has a post-route repair.
+- The post-route repair stage no longer stops at RSZ-0074. Its incremental detailed route
+  met about 1.9 million markers a third of the way through its first pass in three trials
+  on the routes of run full_0ffd6c0, with and without pin swaps in the repair, when the
+  routes had been extracted in the same session; read from a file, the same extraction
+  left 4,100 at that point. Commit 285561c extracts in a session of its own. No final
+  database has a post-route repair yet.
 - The global routes read the clock about 35 ps late against extraction, so the tree is
   balanced and the port registers are buffered on pessimistic estimates.
 - The rtl check fails on the 2 x 1 final netlist (3,085 of 14,084 registers), while
