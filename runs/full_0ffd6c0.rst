@@ -93,8 +93,23 @@ The repair started from -219.6 ps and no longer stopped at RSZ-0074. It added 33
 and with every cell free to legalize, 1,046 routed cells were resized or moved and 2,821
 nets were marked for routing again. The incremental detailed route then counted
 1,846,157 markers half way through its first pass, and the run was stopped there.
-Commit 9e8f7b7 locks every cell that keeps its master around the legalization, as the
-ECO stage does.
+Three more trials of the stage on the same routes, each stopped in the router's first
+pass, found the cause.
+
+=====================================================  ===========  =================
+Trial                                                  Cells added  Markers, pass 0
+=====================================================  ===========  =================
+every cell free to legalize                            337          1,846,157 at 50%
+unchanged cells locked, port buffers (commit 9e8f7b7)  669          1,917,242 at 30%
+and no pin swaps, buffer removal or cloning (77b7d25)  672          1,917,541 at 30%
+and the extraction read from a file                    672          4,100 at 30%
+=====================================================  ===========  =================
+
+With the routes extracted in the stage's own session, the router's first pass met about
+1.9 million markers whatever the repair did; with the same extraction written by another
+session and read back, it met 4,100, as the ECO stage's route did. Commit 285561c
+extracts in a session of its own (flow/extract.tcl). The locking of unchanged cells and
+the narrower repair stay, since each keeps routed cells and their nets as they were.
 
 Sign-off run
 ------------

@@ -4,7 +4,7 @@ Runs
 Each row is one run that decided something. Timing is at SS unless noted; hold is the
 worst hold slack of the run's corners. A dash means that the stage did not produce the
 figure. runs/signoff.csv is generated: ``signoff run signoff/chol.toml --record`` writes it,
-and it holds the figures of the last full sign-off run, full_cf5392d.
+and it holds the figures of the last full sign-off run, signoff_0ffd6c0.
 
 =====================  ========  ============  ========  =========  =========  ========  =====  ===========  ==========================
 Run                    Commit    Stage         WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC    Cell area    Record
@@ -57,4 +57,19 @@ ci_0a2ea89             0a2ea89   CI            --        --         --         -
 full_e888711           e888711   final         -104.9    -973       -9.1       --        13829  14,791 um2   full_e888711.rst
 partial_e888711        e888711   sign-off      -104.9    -973       -9.1       --        --     14,791 um2   full_e888711.rst
 ci_68d2037             68d2037   CI            --        --         --         --        --     --           full_e888711.rst
+full_0ffd6c0           0ffd6c0   placement     +2.7      0          -15.0      --        --     13,641 um2   full_0ffd6c0.rst
+full_0ffd6c0           0ffd6c0   clock tree    -0.0      0          +5.8       --        --     14,766 um2   full_0ffd6c0.rst
+full_0ffd6c0           0ffd6c0   GR no repair  -221.7    -49,208    -44.4      0         --     14,766 um2   full_0ffd6c0.rst
+full_0ffd6c0           0ffd6c0   global route  -206.6    -21,242    -35.1      0         --     14,922 um2   full_0ffd6c0.rst
+full_0ffd6c0           0ffd6c0   final         -219.6    -16,121    -23.4      --        1      14,922 um2   full_0ffd6c0.rst
+signoff_0ffd6c0        0ffd6c0   sign-off      -219.6    -16,121    -23.4      --        0      14,922 um2   full_0ffd6c0.rst
+ret1h_rtl              202e88b   RTL checks    --        --         --         --        --     --           return_select.rst
+full_559c09a           559c09a   clock tree    +0.1      0          +7.6       --        --     14,517 um2   return_select.rst
+full_559c09a           559c09a   GR probe      --        --         --         1,140     --     14,517 um2   return_select.rst
+full_d883844           d883844   GR probe      --        --         --         900       --     13,565 um2   return_select.rst
+full_97fd0b3           97fd0b3   clock tree    -0.2      -0         +7.1       --        --     14,681 um2   return_select.rst
+full_2db17d8           2db17d8   clock tree    -0.2      -0         +7.1       --        --     14,626 um2   full_2db17d8.rst
+full_2db17d8           2db17d8   GR no repair  -236.2    -35,577    -20.5      0         --     14,626 um2   full_2db17d8.rst
+full_2db17d8           2db17d8   global route  -137.1    -4,767     -27.0      --        --     14,775 um2   full_2db17d8.rst
+ci_492e4ad             492e4ad   CI            --        --         --         --        --     --           full_2db17d8.rst
 =====================  ========  ============  ========  =========  =========  ========  =====  ===========  ==========================

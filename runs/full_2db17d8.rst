@@ -1,0 +1,42 @@
+Fifth full pass: the leaf buffer back at the macros
+===================================================
+
+Run ``full_2db17d8`` takes the RTL of commit 5114408 through the scripts of commit
+2db17d8, at 8 threads and with detailed routing at the 12 threads that the stage pins. Synthesis to placement ran with the scripts of commit
+97fd0b3, whose inputs to those stages are the same. Against run full_0ffd6c0 it has the
+leaf buffer (BUFx16f) at the macro clock pins again, the index maps 2.16 um above the
+update buffers, the arbiter's cells padded by 4 sites, the port-register window judged on
+the global routes less 35 ps, and a post-route stage that extracts in a session of its
+own and repairs by adding and resizing cells only.
+
+=============================  ========  =======  =========  ========  ==========
+Stage                          WNS (ps)  TNS      Hold (ps)  Cells     Worst bin
+=============================  ========  =======  =========  ========  ==========
+placement                      +1.8      0        -15.4      98,364    59.5% (0)
+clock tree                     -0.2      -0       +7.1       105,293   73.4% (2)
+global route, before repair    -236.2    -35,577  -20.5      105,293   --
+global route, after repair     -137.1    -4,767   -27.0      106,704   73.4% (3)
+=============================  ========  =======  =========  ========  ==========
+
+The tree has 155 skew buffers and 4,541 hold buffers after it, against 523 and 5,328 in
+run full_0ffd6c0. Its latest leaf is at 419.0 ps at SS on placement estimates, where run
+full_0ffd6c0 had 372.9 ps and met 350 ps on extracted wires at 332.4 ps. Global routing
+had no overflow. The route stage buffered the port registers with 70 BUFx8, judging them
+at 282.6 to 360.7 ps on the global routes less 35 ps, and its repair added 894 hold
+buffers.
+
+Detailed routing
+----------------
+
+====  ==============  ==============
+Pass  full_0ffd6c0    full_2db17d8
+====  ==============  ==============
+0     42,629          40,559
+1     8,059           7,525
+====  ==============  ==============
+
+CI
+--
+
+Run ``ci_492e4ad``: ``.ci/run`` on a clean clone of commit 492e4ad with an empty HOME
+passed in 17 minutes 28 seconds.
