@@ -120,3 +120,26 @@ first trial on the global routes failed the frozen logic check on 56 changes, al
 head fields of the scatter, which take their next state through ``lane_pop``; they are
 now excepted with that reason. Routing, extraction and the finish stage of the ECO have
 not run on a 2 x 1 database, and the -0.1 ps of the new logic is a placement estimate.
+
+On a routed final database
+--------------------------
+
+Run ``eco_0ffd6c0`` ran ``make eco`` with ``ECO_START`` on the final database of run
+full_0ffd6c0 (commit 0ffd6c0, 4 threads, routing on 4 with ``ROUTE_THREADS``). The logic
+part behaved as in the trials: 24 of 529 end points change, 337 cells added (3 flops on
+leaf ``clknet_leaf_7_clk_regs``, now 23 sinks), 141 revision A cells removed, none moved,
+14,587 of 518,466 fill cells removed around the new cells, no new cell on a clock net, and
+all 529 end points match revision B on 4,096 patterns. The new logic's setup slack was
+-61.9 ps after placement and -37.7 ps after repair on the extracted wires of the rest,
+with hold at +25.0 ps; the block itself was at -219.6 ps there.
+
+The incremental route of 591 nets stopped at the end of its first attempt on a pin that
+was not touched::
+
+    [ERROR DRT-1231] Pin u_scatter.g_slot\[3\].slot_data\[25\]$_DFF_P_/SE does not have access point
+    eco: 1 pins without access after attempt 1, routing again
+
+Its first pass had met 3,393 markers at 90%. The stage then routed that cell's nets again,
+as it is written to, and the second attempt was killed by the kernel for memory (23.6 GB)
+while two other routed sessions ran. So the ECO has no routed result, and the proof,
+finish, frozen check and revision B sign-off have not run on a routed database.
