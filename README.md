@@ -56,8 +56,9 @@ What is closed and what is open, with the figures of the runs that each line nam
   post-route repair yet, and no hand-off views of the 2 x 1 block exist. Each miss
   stands in signoff/pending with its figure.
 - Revision B passes the testbench as RTL. Its ECO stage has run as a trial on the 2 x 1
-  clock-tree and global-route databases (runs/eco_trial.rst) and on the routed final
-  database of run full_0ffd6c0 (runs/full_0ffd6c0.rst).
+  clock-tree and global-route databases, and on the routed final database of run
+  full_0ffd6c0 up to its incremental route, whose second attempt was killed for memory
+  (runs/eco_trial.rst). No routed revision B exists.
 
 ## Targets and measured results
 
@@ -89,7 +90,7 @@ Every figure names the commit and the run that made it; the runs are recorded in
 | cell count | 95,682 planned, the 2 x 1 synthesis (about 50,000 estimated before any synthesis) | 95,682 synthesized at 2 x 1, 1.9 times the estimate, and 108,006 in the final block; 2 x 2: 121,525 synthesized, 137,256 in the final block | 5114408, synth_5114408; 0ffd6c0, full_0ffd6c0; cf5392d, full_cf5392d | set from synthesis |
 | revision B room | arbiter's neighbourhood below mean density | 2 x 1: 47.5% against a mean of 45.3% (`scripts/check_eco_room.tcl` on the final database, fill left out); 47.8% against 44.9% in run full_e888711 | 0ffd6c0, full_0ffd6c0; e888711, full_e888711 | open |
 | DRC, LVS, antennas | clean | 2 x 1: DRC 0 markers in the judged rules of the 98 windows drawn, LVS clean; antennas: not applicable, the kit has no antenna rules; 2 x 2: 23 of 26 rules failed, 889 shorts | 0ffd6c0, signoff_0ffd6c0; cf5392d, full_cf5392d | met on a first-pass layout |
-| revision B (ECO) | same targets, 400 cells | trial on the 2 x 1 global routes: 337 added, 0 moved, cones proved equal, new logic -0.1 ps at SS on placement estimates, frozen check 10 of 10 | 8929114, eco_trial_e888711 | open: timing, no final database |
+| revision B (ECO) | same targets, 400 cells | on the final database of run full_0ffd6c0: 337 added, 141 removed, 0 moved, cones equal on 4,096 patterns, new logic -37.7 ps at SS after repair; the incremental route stopped at DRT-1231 and its second attempt was killed for memory | 0ffd6c0, eco_0ffd6c0; 8929114, eco_trial_e888711 | open: no routed revision B |
 
 Open items, besides the misses in the table (each sign-off miss also stands in
 signoff/pending):
@@ -159,8 +160,8 @@ floorplan check.
 Each stage is rerun when the content of its scripts or settings changes, not their dates,
 so a build folder that matches the checkout is reused. The own checks fail on a missing
 database or report. `make eco` builds revision B on revision A's final database (patch,
-synthesis, cone copy, routing, proof and finish), and has run only as a trial that stops
-before detailed routing.
+synthesis, cone copy, routing, proof and finish). It has run to the end of its placement
+and repair on a routed database, and not yet through its routing.
 
 ## Documents
 
