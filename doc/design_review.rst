@@ -253,8 +253,11 @@ exist yet.
        extracted wires with incremental routing, flow/post_route.tcl (commit 0ed5fb8).
      - Open: setup and hold slack at zero on the extracted wires. On the 2 x 1 block the
        extracted wires read 18.5 ps better than the global routes (-104.9 ps against
-       -123.4 ps, run full_e888711), so the wire model agrees within that. The post-route
-       stage stopped in its first repair (RSZ-0074) and has not repaired a routed block
+       -123.4 ps, run full_e888711), and 12.9 ps worse in run full_0ffd6c0 (-219.6 ps
+       against -206.7 ps), so the wire model agrees within that. The post-route stage no
+       longer stops at RSZ-0074, and its incremental route met about 1.9 million markers
+       until the extraction moved to a session of its own (commit 285561c,
+       runs/full_0ffd6c0.rst). It has not yet repaired a routed block
    * - V1
      - medium
      - A 2 x 3 tile fills one update-buffer entry and half of the next, and the buffers
