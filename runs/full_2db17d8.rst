@@ -33,10 +33,22 @@ Pass  full_0ffd6c0    full_2db17d8
 ====  ==============  ==============
 0     42,629          40,559
 1     8,059           7,525
+2     6,894           6,098
+3     256             250
+4     11              10
+5     2               1
+6     2               1
+7     1, to pass 48   0
 ====  ==============  ==============
+
+The router converged to zero markers in eight passes and 45 minutes. With the index maps
+standing 2.16 um above the update buffers, the marker that run full_0ffd6c0 kept at map
+0's lowest pin did not appear. On the global-route estimates of the routed block, setup
+is -137.1 ps at SS and hold -27.9 ps at FF.
 
 CI
 --
 
 Run ``ci_492e4ad``: ``.ci/run`` on a clean clone of commit 492e4ad with an empty HOME
-passed in 17 minutes 28 seconds.
+passed in 17 minutes 28 seconds, and run ``ci_fb90c17`` on commit fb90c17 in 14 minutes
+30 seconds.

@@ -72,4 +72,6 @@ full_2db17d8           2db17d8   clock tree    -0.2      -0         +7.1       -
 full_2db17d8           2db17d8   GR no repair  -236.2    -35,577    -20.5      0         --     14,626 um2   full_2db17d8.rst
 full_2db17d8           2db17d8   global route  -137.1    -4,767     -27.0      --        --     14,775 um2   full_2db17d8.rst
 ci_492e4ad             492e4ad   CI            --        --         --         --        --     --           full_2db17d8.rst
+full_2db17d8           2db17d8   detail route  -137.1    -4,719     -27.9      --        0      14,775 um2   full_2db17d8.rst
+ci_fb90c17             fb90c17   CI            --        --         --         --        --     --           full_2db17d8.rst
 =====================  ========  ============  ========  =========  =========  ========  =====  ===========  ==========================
