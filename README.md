@@ -43,8 +43,9 @@ What is closed and what is open, with the figures of the runs that each line nam
   double spacing, detailed routing converged from 42,629 markers to 1, and the full
   sign-off run on that block (run signoff_0ffd6c0, runs/full_0ffd6c0.rst) found the
   judged DRC rules clean, LVS clean, the static drop at 2.85% and the insertion delay at
-  332.4 ps. The one marker is an index-map pin against the update buffer below it, and
-  commit d883844 stands the maps 2.16 um higher.
+  332.4 ps. The one marker is an index-map pin against the update buffer below it.
+  With the maps standing 2.16 um higher (commit d883844), the router reached zero
+  markers in run full_2db17d8, whose global-route estimates read -137.1 ps of setup.
 - Open: that run ended in SIGNOFF FAIL. Setup misses by 219.6 ps at SS and hold by
   23.4 ps at FF, clock slew is 132.7 ps at TT at 13 pins, 315 pins miss the slew limit,
   the rtl check finds 3,085 registers whose next state differs from the RTL although the
@@ -83,7 +84,7 @@ Every figure names the commit and the run that made it; the runs are recorded in
 | outline and utilization | 1.5:1 at 52% | 258.390 x 172.260 um, 1.500 at 52.0% with the 12,001 um2 of synthesized cells; die 46,389 um2 against the 53,200 um2 goal | 8891fe1, ci_8891fe1 (floorplan stage) | met at floorplan |
 | signal layers | M1 to M7 | signals on M2 to M7 only, on the final database (`scripts/check_outline.tcl`) | 0ffd6c0, full_0ffd6c0 | met on a first-pass layout |
 | global-route overflow | 0 | 2 x 1: 0 before and after repair, 1 trunk rule turned off; 2 x 2: 0 | 0ffd6c0, full_0ffd6c0; d4637bf, route_d4637bf | met on a first-pass layout |
-| detailed-route violations | 0 | 2 x 1: 1 marker after pass 7 and to pass 48 (42,629 after pass 0), an index-map pin against the update buffer below it, and 1 in the sign-off routing check; 2,377 after pass 7 with the double-width clock rule (run full_e888711); 2 x 2: 28,222 | 0ffd6c0, full_0ffd6c0 and signoff_0ffd6c0; e888711, full_e888711; cf5392d, full_cf5392d | open: 1 marker, floorplan fixed in d883844 |
+| detailed-route violations | 0 | 2 x 1: 0 after pass 7 (40,559 after pass 0) with the index maps standing clear of the update buffers; 1 marker in run full_0ffd6c0, to pass 48 and in its sign-off routing check; 2,377 after pass 7 with the double-width clock rule (run full_e888711); 2 x 2: 28,222 | 2db17d8, full_2db17d8; 0ffd6c0, full_0ffd6c0 and signoff_0ffd6c0; e888711, full_e888711; cf5392d, full_cf5392d | met by the router; the sign-off routing check has not run on it |
 | SLVT share | at most 25% | 2 x 1: 3.0% (3,282 of 108,006) on the final database | 0ffd6c0, full_0ffd6c0 | met on a first-pass layout |
 | scan shift and four-state reset | all eight chains shift, no unknown control output | 8 chains of 1,783 flops, each inverting, SCAN SHIFT PASS; XCHECK PASS in 602 cycles, on the final netlist | 0ffd6c0, full_0ffd6c0 | met on a first-pass layout |
 | static IR drop | at most 3% per rail | 2 x 1: 2.85% (19.95 mV) at 187.2 mW, by the sign-off run; 3.10% on VDD in run partial_e888711; 2 x 2: 5.82% and 7.45% | 0ffd6c0, signoff_0ffd6c0; e888711, partial_e888711; cf5392d, full_cf5392d | met on a first-pass layout |
