@@ -130,9 +130,34 @@ puts "9_post_route: $added cells added, $changed resized or moved, [dict size $t
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_post_route.rpt
 global_connect
 
-# Route at the thread count of the first detailed route, whose result depends on it.
+# Route at the thread count of the first detailed route, whose result depends on it. A pin
+# that the router finds no access to stops it (DRT-1231), also on a net that was not touched,
+# as at u_diag.g_strip[13].strip_register[6] in run full_2db17d8. The wires of that pin's cell
+# are then routed again too, and the router runs once more.
 set_thread_count 12
-detailed_route -output_drc $build_dir/reports/post_route_drc.rpt -drc_report_iter_step 5 -verbose 1 {*}$route_pass_options
+for {set attempt 1} {1} {incr attempt} {
+  set router_log ""
+  set router [list detailed_route -output_drc $build_dir/reports/post_route_drc.rpt \
+    -drc_report_iter_step 5 -verbose 1 {*}$route_pass_options]
+  if {![catch {tee -variable router_log $router} message]} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $router_log]
+  if {![string match *DRT-1231* $message] || [llength $pins] == 0 || $attempt == 3} {
+    error $message
+  }
+  foreach {- pin} $pins {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  puts "9_post_route: [expr {[llength $pins] / 2}] pins without access after attempt $attempt, routing again"
+}
 set_thread_count $::env(THREADS)
 
 # count the router's remaining markers
