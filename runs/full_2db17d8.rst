@@ -52,3 +52,18 @@ CI
 Run ``ci_492e4ad``: ``.ci/run`` on a clean clone of commit 492e4ad with an empty HOME
 passed in 17 minutes 28 seconds, and run ``ci_fb90c17`` on commit fb90c17 in 14 minutes
 30 seconds.
+
+Post-route stage
+----------------
+
+The stage extracted the detailed routes in a session of its own and read them back: setup
+was -121.6 ps at SS (TNS -2,137 ps) and hold -23.2 ps at FF, so extraction read 15.5 ps
+better than the global routes. The port registers' leaves took 4 more BUFx8. The repair
+added 267 cells (158 buffers for slew and load, 104 hold buffers) and resized 76, and 687
+nets were marked for routing again. The first incremental route stopped at 20% of its
+first pass with 0 markers, on a pin that the repair had not touched::
+
+    [ERROR DRT-1231] Pin u_diag.g_strip\[13\].strip_register\[6\]$_DFF_P_/SE does not have access point
+
+Commit 10227f2 gives the stage the ECO stage's answer: destroy the wires of that pin's
+cell and route again. The stage was run again from the detailed routes.
