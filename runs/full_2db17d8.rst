@@ -66,4 +66,56 @@ first pass with 0 markers, on a pin that the repair had not touched::
     [ERROR DRT-1231] Pin u_diag.g_strip\[13\].strip_register\[6\]$_DFF_P_/SE does not have access point
 
 Commit 10227f2 gives the stage the ECO stage's answer: destroy the wires of that pin's
-cell and route again. The stage was run again from the detailed routes.
+cell and route again. Run again from the detailed routes, the stage met DRT-1231 again
+in its second attempt, on another untouched scan enable pin::
+
+    [ERROR DRT-1231] Pin u_array.g_port\[0\].spare_entry\[5\]$_DFFE_PP_/SE does not have access point
+
+Its third attempt had not ended when the final database was needed, so the final
+database was made by the finish stage from the detailed routes directly, in a build
+folder of its own, as run full_0ffd6c0's was.
+
+Final database
+--------------
+
+============================  ============================  ============================
+Figure                        full_0ffd6c0                  full_2db17d8
+============================  ============================  ============================
+setup at SS, extracted        -219.6 ps, TNS -16.1 ns       -121.6 ps, TNS -2,137 ps
+hold, extracted               -23.4 ps at FF                -23.2 ps at FF, -18.8 at SS
+hold buffers in the block     6,572                         5,414
+cells (without fill)          108,006                       106,704
+insertion delay, SS           332.4 ps (PASS)               352.7 ps (FAIL, at most 350)
+port registers, SS            283.6 to 328.2 ps, 262 of     313.8 to 342.7 ps, 24 of 265
+                              265 outside                   outside
+revision B room               47.5% against 45.3% (FAIL)    44.4% against 44.9% (PASS)
+SLVT share                    3.0%                          2.9%
+outline and layers            PASS                          PASS
+scan shift, reset             PASS, PASS                    PASS, PASS
+============================  ============================  ============================
+
+The own checks were run on each final database (``scripts/check_*.tcl``,
+``scripts/scan_shift_sim``, ``tests/xcheck``). The latest flop, at bank 10's write data,
+is 352.7 ps at SS: the tree's latest leaf was 419.0 ps on placement estimates, and the
+extracted tree is about 45 ps faster than that estimate. The 24 port registers below the
+window are at 313.8 ps and up; the route stage's window judged less 35 ps brought the
+rest in. The arbiter's padding of 4 sites brought its region below the mean density.
+
+Views
+-----
+
+``make views`` built the LEF, the Liberty models at SS, TT and FF, the netlist, the SPEF
+files and the SDC files from this final database in about 80 seconds, and the built LEF
+and Liberty models are committed under views/chol/. ``scripts/check_views.tcl`` fails at
+each corner on the clock-to-output arcs of ``m_axis_tdata`` bits, as in run
+full_cf5392d: 33 of 1,056 arcs at SS, with the model up to 6.8 ps slower than the block's
+own timing, 19 at TT (up to 4.5 ps) and 5 at FF (up to 3.3 ps).
+
+The checksums of the views that are built and not committed, from
+build/chol/views/chol.sha256::
+
+    3b10b872b6c28d5534f2a18c1edfedc2699c02839b429511190f0620dff78276  chol.gds
+    ba670cbab09ca49e47d2f0ae2023b4d086f89be74f3c8c88f881fa37e6687b94  chol.v
+    12e01e29badde109abfe8200d1aad9294669af2b40330194ccf3ec078a101f5c  chol_SS.spef
+    12e01e29badde109abfe8200d1aad9294669af2b40330194ccf3ec078a101f5c  chol_TT.spef
+    12e01e29badde109abfe8200d1aad9294669af2b40330194ccf3ec078a101f5c  chol_FF.spef
