@@ -19,8 +19,8 @@ cells in red. Its global route and first routing are in runs/route_38e50b1.rst.
 ![Routed block, 2 x 1 pass](runs/chol_final.png)
 
 The routed 2 x 1 block of run full_0ffd6c0 (commit 0ffd6c0, drawn by `make image-final` and
-reduced), signal wires over the cells, supply nets hidden. Detailed routing converged to one
-marker, which is not drawn.
+reduced), signal wires over the cells, supply nets hidden. The later run full_2db17d8 has the
+same floorplan but for the index maps, which stand 2.16 um higher; it has not been drawn.
 
 The block is **not signed off**. RTL freeze is declared at commit 5114408 for the 2 x 1
 array (`ARRAY_COLS` = 1), whose synthesis measures 95,682 cells and 12,001 um2 of standard
@@ -40,22 +40,20 @@ What is closed and what is open, with the figures of the runs that each line nam
   (30 of 30, 17 of 20 control) with every survivor settled by a test or a proof (run
   signoff_0ffd6c0).
 - Closed on a routed 2 x 1 block: with the clock trunks' rule at the default width and
-  double spacing, detailed routing converged from 42,629 markers to 1, and the full
-  sign-off run on that block (run signoff_0ffd6c0, runs/full_0ffd6c0.rst) found the
-  judged DRC rules clean, LVS clean, the static drop at 2.85% and the insertion delay at
-  332.4 ps. The one marker is an index-map pin against the update buffer below it.
-  With the maps standing 2.16 um higher (commit d883844), the router reached zero
-  markers in run full_2db17d8, whose global-route estimates read -137.1 ps of setup.
-- Open: that run ended in SIGNOFF FAIL. Setup misses by 219.6 ps at SS and hold by
-  23.4 ps at FF, clock slew is 132.7 ps at TT at 13 pins, 315 pins miss the slew limit,
-  the rtl check finds 3,085 registers whose next state differs from the RTL although the
-  gate-level simulation and equiv pass, and 262 of 265 port registers are clocked below
-  their 320 to 350 ps window (283.6 to 328.2 ps). The macro clock buffers of that run
-  were BUFx4, which clocked the macros late; commit b794ed1 takes the leaf buffer again,
-  and the worst path of the pass before it (-104.9 ps, run partial_e888711) runs from
-  the crossbar's return register to the lanes' adders. No final database has a
-  post-route repair yet, and no hand-off views of the 2 x 1 block exist. Each miss
-  stands in signoff/pending with its figure.
+  double spacing, detailed routing converges (42,629 markers to 1 in run full_0ffd6c0,
+  40,559 to 0 in run full_2db17d8). The full sign-off run on the final database of run
+  full_2db17d8 (run signoff_2db17d8, runs/full_2db17d8.rst) found routing, the judged DRC
+  rules and LVS clean, clock slew at 36.6 ps and the revision B room below the mean
+  density. The hand-off views of revision A under views/chol/ are built from it.
+- Open: that run ended in SIGNOFF FAIL. Setup misses by 121.6 ps at SS on the path from
+  the crossbar's return register through the bank decode to the lanes' adders, and hold
+  by 11.6 ps at FF at the s_axis_tdata port registers; 142 pins miss the slew limit and
+  2 the capacitance limit; the static drop is 3.08% on VDD; the insertion delay is
+  352.7 ps, 2.7 ps over; 24 of 265 port registers are clocked below 320 ps; and the rtl
+  check finds 3,085 registers whose next state differs from the RTL although gatesim and
+  equiv pass. The final database has no post-route repair, because the post-route
+  stage's incremental route stopped twice on untouched scan enable pins (DRT-1231).
+  Each miss stands in signoff/pending with its figure.
 - Revision B passes the testbench as RTL. Its ECO stage has run as a trial on the 2 x 1
   clock-tree and global-route databases, and on the routed final database of run
   full_0ffd6c0 up to its incremental route, whose second attempt was killed for memory
@@ -71,60 +69,55 @@ Every figure names the commit and the run that made it; the runs are recorded in
 | top-level testbench, 12 runs | all pass | 12 of 12 at 2 x 1, and at 2 x 2 with `CHOL_ARRAY_COLS=2` | 5114408, signoff_rtl; 67b9abf | met at RTL |
 | coverage, lines and branches | 90% | 99.4% and 99.0% | 0ffd6c0, signoff_0ffd6c0; 5114408, signoff_rtl | met at RTL |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30 and 17 of 20 at 2 x 1. Survivors 103 and 110 are caught by unit cases, and 105 is proved to change no output | 0ffd6c0, signoff_0ffd6c0; 5114408, signoff_rtl | met at RTL |
-| setup at SS, 900 MHz, OCV | WNS >= 0 signed off | 2 x 1: -219.6 ps, TNS -16.1 ns, 338 endpoints, by the sign-off run, with the macros clocked late through BUFx4 buffers; -104.9 ps with the leaf buffer (run full_e888711); 2 x 2: -91.0 ps | 0ffd6c0, signoff_0ffd6c0; e888711, partial_e888711; cf5392d, full_cf5392d | open |
-| hold at SS and FF | >= 0 signed off | 2 x 1: -23.4 ps at FF (43 endpoints), -0.2 ps at TT (1), +16.3 ps at SS, by the sign-off run; 2 x 2: -14.9 ps at FF | 0ffd6c0, signoff_0ffd6c0; cf5392d, full_cf5392d | open |
-| hold buffers (review finding R9) | 3,000 to 15,000 | 2 x 1: 6,572 in the final block (5,328 after the tree, 1,255 at global route), 4,684 in run full_e888711; 2 x 2: 9,418 | 0ffd6c0, full_0ffd6c0; e888711, full_e888711; cf5392d, full_cf5392d | met |
-| port budgets and constraints, both modes | sdc, constrained, exceptions | pass on the routed 2 x 1 block in both modes | 0ffd6c0, signoff_0ffd6c0 | met on a first-pass layout |
-| netlist against RTL and synthesis | equiv, rtl, gatesim | 2 x 1: equiv and gatesim pass; rtl fails, 3,085 of 14,084 registers with a different next state, cause not found; 2 x 2: all three pass | 0ffd6c0, signoff_0ffd6c0; cf5392d, full_cf5392d | open: rtl |
-| clock insertion delay | at most 350 ps at SS | 2 x 1: 332.4 ps at most, extracted wires, both modes (`scripts/check_insertion_delay.tcl`); 329.5 ps in run full_e888711 | 0ffd6c0, full_0ffd6c0; e888711, full_e888711 | met on a first-pass layout |
-| clock slew | at most 60 ps | 2 x 1: 132.7 ps at TT at 13 of 14,266 clock pins, the diagonal unit's inverse registers, both modes; 66.2 ps in run partial_e888711; 2 x 2: 77.0 ps | 0ffd6c0, signoff_0ffd6c0; e888711, partial_e888711; cf5392d, full_cf5392d | open |
-| slew and capacitance | Liberty and SDC limits | 2 x 1: 315 slew misses at SS (worst 577 ps against 320 ps), no capacitance miss; 2 x 2: 328 and 7 | 0ffd6c0, signoff_0ffd6c0; cf5392d, full_cf5392d | open |
-| full sign-off run, both modes | SIGNOFF PASS | 2 x 1: SIGNOFF FAIL, 20 checks pass, rtl and rebuilt fail, routing, slack, clocks and electrical open, and drc, lvs and ir fail only on their stale pending rows; 2 x 2: SIGNOFF OPEN | 0ffd6c0, signoff_0ffd6c0; cf5392d, full_cf5392d | open |
-| port registers' clock | 320 to 350 ps at SS | 2 x 1: 262 of 265 outside, 283.6 to 328.2 ps on extracted wires, where the global routes read 324.1 to 347.4 ps; 2 x 2: 17 of 266 outside | 0ffd6c0, full_0ffd6c0; cf5392d, full_cf5392d | open: global routes read the clock late |
+| setup at SS, 900 MHz, OCV | WNS >= 0 signed off | 2 x 1: -121.6 ps, TNS -2.14 ns, 69 endpoints, by the sign-off run, from the crossbar's return register to a lane's adder; -219.6 ps with BUFx4 macro clock buffers (run signoff_0ffd6c0); 2 x 2: -91.0 ps | 2db17d8, signoff_2db17d8; 0ffd6c0, signoff_0ffd6c0; cf5392d, full_cf5392d | open |
+| hold at SS and FF | >= 0 signed off | 2 x 1: -11.6 ps at FF (27 endpoints), -8.4 ps at TT (3), -3.9 ps at SS (1), from s_axis_tdata to its port registers, by the sign-off run; 2 x 2: -14.9 ps at FF | 2db17d8, signoff_2db17d8; cf5392d, full_cf5392d | open |
+| hold buffers (review finding R9) | 3,000 to 15,000 | 2 x 1: 5,414 in the final block (4,541 after the tree, 894 at global route); 2 x 2: 9,418 | 2db17d8, full_2db17d8; cf5392d, full_cf5392d | met |
+| port budgets and constraints, both modes | sdc, constrained, exceptions | pass on the routed 2 x 1 block in both modes | 2db17d8, signoff_2db17d8 | met on a first-pass layout |
+| netlist against RTL and synthesis | equiv, rtl, gatesim | 2 x 1: equiv and gatesim pass; rtl fails, 3,085 of 14,084 registers with a different next state, cause not found; 2 x 2: all three pass | 2db17d8, signoff_2db17d8; 0ffd6c0, signoff_0ffd6c0; cf5392d, full_cf5392d | open: rtl |
+| clock insertion delay | at most 350 ps at SS | 2 x 1: 352.7 ps at bank 10's write data registers, extracted wires, both modes (`scripts/check_insertion_delay.tcl`); 332.4 ps in run full_0ffd6c0 | 2db17d8, full_2db17d8; 0ffd6c0, full_0ffd6c0 | open: 2.7 ps over |
+| clock slew | at most 60 ps | 2 x 1: 36.6 ps at most, by the sign-off run (132.7 ps in run signoff_0ffd6c0); 2 x 2: 77.0 ps | 2db17d8, signoff_2db17d8; 0ffd6c0, signoff_0ffd6c0; cf5392d, full_cf5392d | met on a first-pass layout |
+| slew and capacitance | Liberty and SDC limits | 2 x 1: 142 slew misses at SS (worst 706 ps against 320 ps), 2 capacitance misses (24.9 fF against 23.0 fF), without post-route repair; 2 x 2: 328 and 7 | 2db17d8, signoff_2db17d8; cf5392d, full_cf5392d | open |
+| full sign-off run, both modes | SIGNOFF PASS | 2 x 1: SIGNOFF FAIL, 21 checks pass; rtl fails; ir, slack and electrical open; routing, drc, lvs and clocks failed only on pending rows that no longer apply, since removed; 2 x 2: SIGNOFF OPEN | 2db17d8, signoff_2db17d8; 0ffd6c0, signoff_0ffd6c0; cf5392d, full_cf5392d | open |
+| port registers' clock | 320 to 350 ps at SS | 2 x 1: 24 of 265 outside, 313.8 to 342.7 ps on extracted wires; 262 of 265 in run full_0ffd6c0; 2 x 2: 17 of 266 outside | 2db17d8, full_2db17d8; 0ffd6c0, full_0ffd6c0; cf5392d, full_cf5392d | open |
 | outline and utilization | 1.5:1 at 52% | 258.390 x 172.260 um, 1.500 at 52.0% with the 12,001 um2 of synthesized cells; die 46,389 um2 against the 53,200 um2 goal | 8891fe1, ci_8891fe1 (floorplan stage) | met at floorplan |
-| signal layers | M1 to M7 | signals on M2 to M7 only, on the final database (`scripts/check_outline.tcl`) | 0ffd6c0, full_0ffd6c0 | met on a first-pass layout |
-| global-route overflow | 0 | 2 x 1: 0 before and after repair, 1 trunk rule turned off; 2 x 2: 0 | 0ffd6c0, full_0ffd6c0; d4637bf, route_d4637bf | met on a first-pass layout |
-| detailed-route violations | 0 | 2 x 1: 0 after pass 7 (40,559 after pass 0) with the index maps standing clear of the update buffers; 1 marker in run full_0ffd6c0, to pass 48 and in its sign-off routing check; 2,377 after pass 7 with the double-width clock rule (run full_e888711); 2 x 2: 28,222 | 2db17d8, full_2db17d8; 0ffd6c0, full_0ffd6c0 and signoff_0ffd6c0; e888711, full_e888711; cf5392d, full_cf5392d | met by the router; the sign-off routing check has not run on it |
-| SLVT share | at most 25% | 2 x 1: 3.0% (3,282 of 108,006) on the final database | 0ffd6c0, full_0ffd6c0 | met on a first-pass layout |
-| scan shift and four-state reset | all eight chains shift, no unknown control output | 8 chains of 1,783 flops, each inverting, SCAN SHIFT PASS; XCHECK PASS in 602 cycles, on the final netlist | 0ffd6c0, full_0ffd6c0 | met on a first-pass layout |
-| static IR drop | at most 3% per rail | 2 x 1: 2.85% (19.95 mV) at 187.2 mW, by the sign-off run; 3.10% on VDD in run partial_e888711; 2 x 2: 5.82% and 7.45% | 0ffd6c0, signoff_0ffd6c0; e888711, partial_e888711; cf5392d, full_cf5392d | met on a first-pass layout |
-| cell count | 95,682 planned, the 2 x 1 synthesis (about 50,000 estimated before any synthesis) | 95,682 synthesized at 2 x 1, 1.9 times the estimate, and 108,006 in the final block; 2 x 2: 121,525 synthesized, 137,256 in the final block | 5114408, synth_5114408; 0ffd6c0, full_0ffd6c0; cf5392d, full_cf5392d | set from synthesis |
-| revision B room | arbiter's neighbourhood below mean density | 2 x 1: 47.5% against a mean of 45.3% (`scripts/check_eco_room.tcl` on the final database, fill left out); 47.8% against 44.9% in run full_e888711 | 0ffd6c0, full_0ffd6c0; e888711, full_e888711 | open |
-| DRC, LVS, antennas | clean | 2 x 1: DRC 0 markers in the judged rules of the 98 windows drawn, LVS clean; antennas: not applicable, the kit has no antenna rules; 2 x 2: 23 of 26 rules failed, 889 shorts | 0ffd6c0, signoff_0ffd6c0; cf5392d, full_cf5392d | met on a first-pass layout |
+| signal layers | M1 to M7 | signals on M2 to M7 only, on the final database (`scripts/check_outline.tcl`) | 2db17d8, full_2db17d8 | met on a first-pass layout |
+| global-route overflow | 0 | 2 x 1: 0 before and after repair; 2 x 2: 0 | 2db17d8, full_2db17d8; 0ffd6c0, full_0ffd6c0 | met on a first-pass layout |
+| detailed-route violations | 0 | 2 x 1: 0 after pass 7 (40,559 after pass 0), and 0 in the sign-off routing check; 1 marker in run full_0ffd6c0; 2,377 after pass 7 with the double-width clock rule (run full_e888711); 2 x 2: 28,222 | 2db17d8, full_2db17d8 and signoff_2db17d8; 0ffd6c0, signoff_0ffd6c0; e888711, full_e888711 | met on a first-pass layout |
+| SLVT share | at most 25% | 2 x 1: 2.9% (3,133 of 106,704) on the final database | 2db17d8, full_2db17d8 | met on a first-pass layout |
+| scan shift and four-state reset | all eight chains shift, no unknown control output | 8 chains of 1,783 flops, each inverting, SCAN SHIFT PASS; XCHECK PASS in 602 cycles, on the final netlist | 2db17d8, full_2db17d8; 0ffd6c0, full_0ffd6c0 | met on a first-pass layout |
+| static IR drop | at most 3% per rail | 2 x 1: 3.08% (21.6 mV) on VDD at clkbuf_macro_4 on the top edge, at 186.0 mW; 2.85% with BUFx4 macro clock buffers (run signoff_0ffd6c0); 2 x 2: 5.82% and 7.45% | 2db17d8, signoff_2db17d8; 0ffd6c0, signoff_0ffd6c0; cf5392d, full_cf5392d | open: VDD by 0.08 point |
+| cell count | 95,682 planned, the 2 x 1 synthesis (about 50,000 estimated before any synthesis) | 95,682 synthesized at 2 x 1, 1.9 times the estimate, and 106,704 in the final block; 2 x 2: 121,525 synthesized, 137,256 in the final block | 5114408, synth_5114408; 2db17d8, full_2db17d8; cf5392d, full_cf5392d | set from synthesis |
+| revision B room | arbiter's neighbourhood below mean density | 2 x 1: 44.4% against a mean of 44.9% with the arbiter padded by 4 sites (`scripts/check_eco_room.tcl` on the final database, fill left out); 47.5% against 45.3% with 2 sites (run full_0ffd6c0) | 2db17d8, full_2db17d8; 0ffd6c0, full_0ffd6c0 | met on a first-pass layout |
+| DRC, LVS, antennas | clean | 2 x 1: DRC 0 markers in the judged rules of the windows drawn, LVS clean, in both sign-off runs; antennas: not applicable, the kit has no antenna rules; 2 x 2: 23 of 26 rules failed, 889 shorts | 2db17d8, signoff_2db17d8; 0ffd6c0, signoff_0ffd6c0; cf5392d, full_cf5392d | met on a first-pass layout |
 | revision B (ECO) | same targets, 400 cells | on the final database of run full_0ffd6c0: 337 added, 141 removed, 0 moved, cones equal on 4,096 patterns, new logic -37.7 ps at SS after repair; the incremental route stopped at DRT-1231 and its second attempt was killed for memory | 0ffd6c0, eco_0ffd6c0; 8929114, eco_trial_e888711 | open: no routed revision B |
 
 Open items, besides the misses in the table (each sign-off miss also stands in
 signoff/pending):
 
-- The latest full sign-off run, signoff_0ffd6c0, is of a block whose macro clock buffers
-  were BUFx4. They clocked the macros 20 to 90 ps late, and setup on extracted wires was
-  -219.6 ps against -104.9 ps in the pass before (run full_e888711). The flow has the leaf buffer again (commit b794ed1), and the stand-off
-  of the index maps (commit d883844), the padding of the arbiter (commit acfa5c7) and the
-  port-register window judged less the global routes' clock gap (commit ec53711) have not
-  been through a full pass.
-- The worst setup path of the 2 x 1 block with the leaf buffer runs from the crossbar's
-  return register through the bank decode to the lanes' adders (-104.9 ps, run
-  partial_e888711). Registering the decoded select made global routing fail and was
-  taken out (runs/return_select.rst).
-- The post-route repair stage no longer stops at RSZ-0074. Its incremental detailed route
-  met about 1.9 million markers a third of the way through its first pass in three trials
-  on the routes of run full_0ffd6c0, with and without pin swaps in the repair, when the
-  routes had been extracted in the same session; read from a file, the same extraction
-  left 4,100 at that point. Commit 285561c extracts in a session of its own. No final
-  database has a post-route repair yet.
-- The global routes read the clock about 35 ps late against extraction, so the tree is
-  balanced and the port registers are buffered on pessimistic estimates.
-- The rtl check fails on the 2 x 1 final netlist (3,085 of 14,084 registers), while
-  gatesim and equiv pass on it (runs/full_0ffd6c0.rst).
-- The revision B room check fails: the arbiter region is at 47.5% against a mean of
-  45.3%.
+- The worst setup path runs from the crossbar's return register through the bank decode
+  to the lanes' adders (-121.6 ps, run signoff_2db17d8). Registering the decoded select
+  made global routing fail and was taken out (runs/return_select.rst).
+- The post-route repair stage no longer stops at RSZ-0074, and it now extracts in a
+  session of its own: extracted in the same session, the routes left its incremental
+  route about 1.9 million markers (runs/full_0ffd6c0.rst). On run full_2db17d8 its
+  route stopped on DRT-1231 at two untouched scan enable pins in two attempts; the stage
+  routes such a cell's nets again, up to three attempts, and the third had not ended
+  when the final database was made from the detailed routes (runs/full_2db17d8.rst).
+- The tree's latest leaf lies in a gated branch of the panel banks' write registers,
+  and the extracted insertion delay follows the placement: 332.4 ps in run full_0ffd6c0,
+  352.7 ps in run full_2db17d8. A step that raised late clock gates made the tree later
+  on one placement and was taken out (runs/return_select.rst).
+- The rtl check fails on the 2 x 1 final netlists (3,085 of 14,084 registers), while
+  gatesim and equiv pass on them (runs/full_0ffd6c0.rst).
 - The proof that mutant 91 of the stream input changes no output passed in 542 s at
   commit abe9bee and was undecided after 2 h 34 min in a later run on a loaded machine.
   `tests/mutants/run.sh` stops each proof at one hour and counts that as a failure.
-- The hand-off views under views/chol/ and views/chol_eco/ are from run full_cf5392d's
-  final database (2 x 2), and the models' clock-to-output arcs are up to 7.6 ps slower
-  than the block's own timing at SS on the port nets with the most resistance, beyond the
-  1 ps or 1% of `scripts/check_views.tcl`. They are not for hand-off.
+- The timing models' clock-to-output arcs of some m_axis_tdata bits are up to 6.8 ps
+  slower than the block's own timing at SS, beyond the 1 ps or 1% of
+  `scripts/check_views.tcl`, since the model writer lumps the port load (run
+  full_2db17d8). The views of revision B under views/chol_eco/ are still from the 2 x 2
+  run full_cf5392d, and no routed revision B exists. No view is for hand-off until the
+  block is signed off.
 
 ## Using the repository
 
