@@ -119,3 +119,49 @@ build/chol/views/chol.sha256::
     12e01e29badde109abfe8200d1aad9294669af2b40330194ccf3ec078a101f5c  chol_SS.spef
     12e01e29badde109abfe8200d1aad9294669af2b40330194ccf3ec078a101f5c  chol_TT.spef
     12e01e29badde109abfe8200d1aad9294669af2b40330194ccf3ec078a101f5c  chol_FF.spef
+
+Sign-off run
+------------
+
+Run ``signoff_2db17d8`` is ``signoff run signoff/chol.toml -j 8 --record`` on that final
+database, in a checkout of commit 10227f2 with the views just built in views/chol/. Its
+pending list was still that of commit 0ffd6c0, so routing, drc, lvs and clocks failed only
+because rows named them that no longer apply; they were removed after the run.
+
+::
+
+    FAIL  routing      6 of 7 items passed, 1434 s
+            fail pending/*: nothing fails under the pending row chol:routing: remove the row
+    FAIL  clocks       10 of 11 items passed, 1009 s
+            fail pending/*: nothing fails under the pending row chol:clocks: remove the row
+    OPEN  ir           1 of 2 items passed, 1092 s
+            fail drop/VDD: 3.0829 % (at most 3), 21.6 mV at clkbuf_macro_4 (156.978, 171.99)
+    OPEN  slack        29 of 36 items passed, 593 s
+            fail setup/func/SS: -0.12162 ns (at least 0), u_bank_crossbar.return_bank_d[2][2]$_DFF_P_/QN
+            to u_scatter.g_lane[2].u_add.a[20]$_DFF_P_/D; 69 of 31687 endpoints miss, by 2.137 ns in all
+            fail hold/func/FF: -0.011627 ns (at least 0), s_axis_tdata[107] to
+            u_stream_in.port_data[107]$_DFF_P_/D; 27 of 31686 endpoints miss, by 0.07619 ns in all
+    FAIL  rtl          5 of 6 items passed, 1324 s
+    SIGNOFF FAIL chol (not signed off): 21 passed; failed: rtl, routing, drc, lvs, clocks; open:
+    ir, slack, electrical
+
+======================  ==============================  ==============================
+Check                   signoff_0ffd6c0                 signoff_2db17d8
+======================  ==============================  ==============================
+routing                 1 marker                        0
+drc, lvs                clean                           clean
+clocks, slew at TT      132.7 ps at 13 pins             36.6 ps at most
+setup at SS             -219.6 ps, 338 endpoints        -121.6 ps, 69 endpoints
+hold                    -23.4 ps at FF                  -11.6 ps at FF, -8.4 ps at TT,
+                                                        -3.9 ps at SS
+electrical              315 slew misses                 142 slew, 2 capacitance misses
+ir                      2.85%                           3.08% on VDD
+power                   187.2 mW                        186.0 mW
+rebuilt                 no views                        pass
+rtl                     3,085 registers                 3,085 registers
+======================  ==============================  ==============================
+
+The static drop is back over 3% at the same place as in run partial_e888711, the top edge
+above the upper bank row at a macro clock buffer, now that those buffers are BUFx16f again.
+The hold misses lie on the s_axis_tdata inputs, whose port registers the route stage
+clocked later. The rtl failure is the same as in run signoff_0ffd6c0.

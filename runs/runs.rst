@@ -4,7 +4,7 @@ Runs
 Each row is one run that decided something. Timing is at SS unless noted; hold is the
 worst hold slack of the run's corners. A dash means that the stage did not produce the
 figure. runs/signoff.csv is generated: ``signoff run signoff/chol.toml --record`` writes it,
-and it holds the figures of the last full sign-off run, signoff_0ffd6c0.
+and it holds the figures of the last full sign-off run, signoff_2db17d8.
 
 =====================  ========  ============  ========  =========  =========  ========  =====  ===========  ==========================
 Run                    Commit    Stage         WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC    Cell area    Record
@@ -74,4 +74,6 @@ full_2db17d8           2db17d8   global route  -137.1    -4,767     -27.0      -
 ci_492e4ad             492e4ad   CI            --        --         --         --        --     --           full_2db17d8.rst
 full_2db17d8           2db17d8   detail route  -137.1    -4,719     -27.9      --        0      14,775 um2   full_2db17d8.rst
 ci_fb90c17             fb90c17   CI            --        --         --         --        --     --           full_2db17d8.rst
+full_2db17d8           2db17d8   final         -121.6    -2,137     -23.2      --        0      14,775 um2   full_2db17d8.rst
+signoff_2db17d8        10227f2   sign-off      -121.6    -2,137     -11.6      --        0      14,775 um2   full_2db17d8.rst
 =====================  ========  ============  ========  =========  =========  ========  =====  ===========  ==========================
