@@ -72,7 +72,7 @@ in its second attempt, on another untouched scan enable pin::
     [ERROR DRT-1231] Pin u_array.g_port\[0\].spare_entry\[5\]$_DFFE_PP_/SE does not have access point
 
 Its third attempt had not ended when the final database was needed, and was later
-killed by the kernel for memory (23.7 GB) while the sign-off run ran beside it. The final
+killed by the kernel for memory (24.6 GB resident) while the sign-off run ran beside it. The final
 database was made by the finish stage from the detailed routes directly, in a build folder
 of its own, as run full_0ffd6c0's was.
 
