@@ -12,13 +12,13 @@ These notes give what you need to place, power, clock, time and test the block i
 chip.
 
 The block is not signed off, and the misses are listed at the end. Every figure that
-comes from the layout names its run. Run full_0ffd6c0 is the latest full pass of the
-2 x 1 block. Its detailed routing converged to one marker, and its final database was
-made from the detailed routes without a post-route repair. The full sign-off run on that
-database, run signoff_0ffd6c0, ended in SIGNOFF FAIL. The macro clock buffers of that
-pass were BUFx4, which clocked the macros late, and the flow has since gone back to the
-leaf buffer. Run full_e888711 is the pass before it, and run partial_e888711 is a
-partial sign-off run on its database. Where no 2 x 1 run has measured a figure, the
+comes from the layout names its run. Run full_2db17d8 is the latest full pass of the
+2 x 1 block, with the leaf buffer at the macro clock pins. Its detailed routing
+converged to zero markers. The post-route stage stopped twice on DRT-1231, so the final
+database was made from the detailed routes without a post-route repair. The full
+sign-off run on that database, run signoff_2db17d8, ended in SIGNOFF FAIL with 21 checks
+passing. Run full_0ffd6c0 is the pass before it, whose macro clock buffers were BUFx4.
+Where no 2 x 1 run has measured a figure, the
 figure of the 2 x 2 array's last full pass (run full_cf5392d, die 281.34 x 189.00 um) is
 given and marked as such. All of these figures will change with the next pass.
 
@@ -50,10 +50,12 @@ GDS merge              chol.gds                      the final layout with fill
 LVS                    chol.v, chol.gds              the netlist and layout of one database
 =====================  ============================  ===============================================
 
-The files committed under views/chol/ and views/chol_eco/ were built from the 2 x 2
-array's final database (run full_cf5392d), with its outline, pins and power grid, so
-they do not fit the 2 x 1 block. No views have been built from a 2 x 1 database. You
-must take the views from ``make views`` on the final database, not the committed files.
+The LEF and Liberty models committed under views/chol/ were built from the final
+database of run full_2db17d8, and the record of that run gives the checksums of its GDS,
+netlist and SPEF in its Views section. The views of revision B under views/chol_eco/ are
+still those of the 2 x 2 array's run full_cf5392d, with its outline, pins and power
+grid, so they do not fit the 2 x 1 block. No view is for hand-off until the block is
+signed off.
 
 Use the SS model for setup, and the FF model for hold. The kit has one set of
 extraction rules, so the three parasitics files hold one extraction and are identical.
@@ -83,7 +85,7 @@ built for a driver of BUFx4_ASAP7_75t_L strength and a load of 10 fF at every po
 
 The pins are on M5 on the north edge and on M4 on the east and west edges. Each pin is
 0.024 um wide and 0.084 um deep, and the places below are pin centres (run
-full_0ffd6c0). Neighbouring pins of a group stand 0.624 um apart. The bits of a bus are
+full_2db17d8). Neighbouring pins of a group stand 0.624 um apart. The bits of a bus are
 not in index order along the edge, so take each bit's place from the LEF.
 
 =================  ====  =====  ==================================  ========================  ======================
@@ -116,9 +118,10 @@ shift mode by case analysis. In the shift mode the stream and status ports keep 
 functional budgets.
 
 The models' arcs at SS and FF are these, counted from the clock pin with the clock
-propagated through the block's tree, at 10 fF of load on each output. No model has been
-written for the 2 x 1 block, so the figures are those of the 2 x 2 array (run
-full_cf5392d), whose ``m_axis_tready`` still passed three logic levels.
+propagated through the block's tree, at 10 fF of load on each output. The figures are
+those of the 2 x 2 array's models (run full_cf5392d), whose ``m_axis_tready`` still
+passed three logic levels, and have not been read again from the models of run
+full_2db17d8.
 
 ============================  ==================  ==================  =====================
 Ports                         Setup (SS)          Hold (FF)           Clock to output
@@ -133,8 +136,8 @@ done, error                                                           500.9 ps S
 
 A hold figure of 160 ps means that you must keep the input stable for 160 ps after the
 clock edge at the block's clock pin. The neighbours' stream registers are clocked at
-about the same time as the block's port registers, 235 ps after that edge at FF in the
-2 x 2 array (run full_cf5392d), so the data that they launch changes later than that.
+about the same time as the block's port registers, 222.8 ps on average after that edge
+at FF (run full_2db17d8), so the data that they launch changes later than that.
 
 
 Clock
@@ -158,23 +161,23 @@ to 428 ps, and on an output it would take 150 ps from the neighbour's hold margi
 =============================  ==================  ==================  ==================
 Sinks                          SS                  TT                  FF
 =============================  ==================  ==================  ==================
-flops                          270.7 to 332.4 ps,  214.5 to 275.0 ps,  183.2 to 248.7 ps,
-                               296.6 ps mean       234.9 ps mean       204.1 ps mean
-39 macro clock pins            239.7 to 319.8 ps   187.6 to 248.8 ps   160.4 to 212.0 ps
-port registers                 283.6 to 328.2 ps,  236.3 ps mean       205.5 ps mean
-                               297.1 ps mean
+flops                          268.7 to 352.7 ps,  212.5 to 277.1 ps,  181.1 to 243.9 ps,
+                               307.0 ps mean       240.0 ps mean       206.3 ps mean
+39 macro clock pins            228.6 to 320.7 ps   179.0 to 251.0 ps   153.7 to 215.6 ps
+port registers                 313.8 to 342.7 ps,  259.1 ps mean       222.8 ps mean
+                               330.5 ps mean
 =============================  ==================  ==================  ==================
 
-The figures are from the extracted wires of run full_0ffd6c0 in the functional mode
-(scripts/check_insertion_delay.tcl). The insertion delay is at most 332.4 ps at SS,
-within the cap in both modes. The macro clock pins of that run hang on BUFx4 buffers,
-which the flow has since replaced by the leaf buffer, so their figures will change.
+The figures are from the extracted wires of run full_2db17d8 in the functional mode
+(scripts/check_insertion_delay.tcl). The insertion delay reaches 352.7 ps at SS at bank
+10's write data registers, 2.7 ps over the 350 ps cap, in both modes. It was 332.4 ps in
+run full_0ffd6c0. The clock slew is at most 36.6 ps against the 60 ps limit (run
+signoff_2db17d8).
 
-In the same run 262 of the 265 port registers are clocked below the 320 ps window, at
-283.6 to 328.2 ps. The route stage put them in the window on the global routes (324.1 to
-347.4 ps), which read the clock about 35 ps later than extraction. It now judges the
-window on the global routes less that gap (commit ec53711), which has not yet been
-through a full pass.
+In the same run 24 of the 265 port registers are clocked below the 320 ps window, and
+the port registers span 313.8 to 342.7 ps. The global routes read the clock about 35 ps
+later than extraction, so the route stage judged the window on the global routes less
+35 ps (commit ec53711).
 
 Each model gives the insertion delay as clock tree path arcs on ``clk``, 209.2 to
 357.5 ps at SS in the 2 x 2 array (run full_cf5392d), for your tree builder to balance
@@ -232,7 +235,7 @@ in the northernmost, and reordered after the clock tree to visit the flops leaf 
 The order of the flops is therefore that of the final netlist, and
 scripts/scan_shift_sim/chains.tcl traces it there.
 
-Every chain holds 1,783 flops (run full_0ffd6c0). The scan flops have an inverting
+Every chain holds 1,783 flops (run full_2db17d8). The scan flops have an inverting
 output only, and each QN drives the next SI pin, so every flop inverts. A chain of odd
 length returns the complement of what you shifted in, and all eight chains of revision
 A do. In revision B the ECO stitches its three new flops into one chain, which is then
@@ -240,7 +243,7 @@ three flops longer and does not invert.
 
 The scan shift simulation (scripts/scan_shift_sim) shifts random bits through all eight
 chains of the final netlist with ``rst_n`` held low, and passes on the final netlist of
-run full_0ffd6c0 (SCAN SHIFT PASS). The four-state reset simulation passes on the same
+run full_2db17d8 (SCAN SHIFT PASS). The four-state reset simulation passes on the same
 netlist, with no unknown control output in 602 cycles (XCHECK PASS). The capture cycle
 is timed only as the functional mode, and no ATPG patterns or test protocol file come
 with the block.
@@ -254,7 +257,7 @@ mesh, which run north to south, 2.0 um wide with a strap of each rail every 6.25
 VDD and VSS interleaved (41 VDD and 42 VSS straps, run full_0ffd6c0). The M8 straps
 under them run east to west at the same width and pitch. M8 and M9 carry only power,
 and every signal of the block is routed on M1 to M7, as the outline check found in run
-full_e888711. Thin M5, M6 and M7 straps bring the supply down to the cells, and every
+full_2db17d8. Thin M5, M6 and M7 straps bring the supply down to the cells, and every
 macro has M5, M6 and M7 straps of its own with via stacks to its M4 rails. The Liberty
 models give VDD and VSS as supply pins, VDD at 0.63 V (SS), 0.70 V (TT) and 0.77 V (FF).
 
@@ -273,10 +276,12 @@ chip must budget it out of whatever its supply tolerance leaves after the block'
 =================================  ======================================================
 Figure                             Value
 =================================  ======================================================
-block power                        187.2 mW on the workload at TT (run signoff_0ffd6c0)
+block power                        186.0 mW on the workload at TT (run signoff_2db17d8)
 macro power, as the drop assumes   3 mW per panel bank, 4 mW per update buffer, 1 mW for
                                    each other macro, 67 mW in all
-static drop                        2.85% (19.95 mV) at worst, within 3% (run
+static drop                        3.08% (21.6 mV) on VDD at clkbuf_macro_4 on the top
+                                   edge, over the 3% limit (run signoff_2db17d8), and
+                                   2.85% with BUFx4 macro clock buffers (run
                                    signoff_0ffd6c0)
 =================================  ======================================================
 
@@ -289,19 +294,18 @@ its extracted parasitics, one corner a session, from the functional constraints 
 their port drivers. The writer leaves the port delays, port loads, uncertainty and
 derates out, so your own apply at chip level. The models carry no power tables.
 
-You should know three properties of the models before you rely on them. The figures
-are from the 2 x 2 array's models (run full_cf5392d), since none has been written for
-the 2 x 1 block.
+You should know three properties of the models before you rely on them.
 
-* The clock-to-output arcs hold the late path only. The early path to an output is up
-  to 14.8 ps shorter at FF (22.4 ps at SS), where two registers of a skid buffer reach
-  one port, so a hold check at chip level on a path from the block's outputs is that
-  much optimistic.
+* The clock-to-output arcs hold the late path only. In the 2 x 2 array's models (run
+  full_cf5392d), the early path to an output is up to 14.8 ps shorter at FF (22.4 ps at
+  SS), where two registers of a skid buffer reach one port, so a hold check at chip
+  level on a path from the block's outputs is that much optimistic.
 * The writer adds your load to an output through the output buffer's table as a lumped
   capacitance. On the routed port nets with the most resistance, the clock-to-output
-  arcs are up to 7.6 ps slower than the block's own timing at SS, 5.1 ps at TT and
-  3.8 ps at FF, at ``s_axis_tready`` and eight bits of ``m_axis_tdata``. Setup and hold
-  at the inputs agree within 0.01 ps.
+  arcs of some ``m_axis_tdata`` bits are up to 6.8 ps slower than the block's own timing
+  at SS, 4.5 ps at TT and 3.3 ps at FF, at 33, 19 and 5 of the 1,056 arcs (run
+  full_2db17d8). Setup and hold at the inputs agreed within 0.01 ps in the 2 x 2 array's
+  models.
 * The models read only the functional mode, with ``scan_en`` at 0.
 
 ``make check-views`` (and ``make check-views-eco``) compares every stream and status
@@ -323,7 +327,7 @@ cycles that a bank conflict costs changes. The netlist's top module and the mode
 are named ``chol`` in both revisions, so you swap the files, not the instance.
 
 Revision B's views are built by ``make views-eco`` from the ECO's final database, which
-does not exist yet. The ECO stage has run only as trials, which stop before detailed
+does not exist yet. The ECO stage has run as trials, which stop before detailed
 routing, on copies of two 2 x 1 databases of revision A, the clock-tree database of the
 earlier 52.6% outline (run eco_trial_cts) and the repaired global routes of run
 full_e888711 (run eco_trial_e888711). In both, the cells added and moved stay within
@@ -339,8 +343,11 @@ cells moved                      0                              0
 new logic, setup and hold        +47.6 and +22.6 ps             -0.1 and +25.0 ps
 ===============================  =============================  =============================
 
-The timing of the new logic is a placement estimate. Routing, extraction and the finish
-stage of the ECO have not run on a 2 x 1 database. The files committed under
+The timing of the new logic in those trials is a placement estimate. On the routed
+final database of run full_0ffd6c0 (run eco_0ffd6c0), the ECO added 337 cells, removed
+141 and moved none, its cones were equal to revision B's RTL on 4,096 patterns and its
+new logic was at -37.7 ps at SS after repair, but its route stopped at DRT-1231 and
+its second attempt was killed for memory, so no routed revision B exists. The files committed under
 views/chol_eco/ were built by the same rules from revision A's final database of the
 2 x 2 array (run full_cf5392d) under revision B's name, and are not for hand-off.
 
@@ -352,49 +359,58 @@ Every miss below stands in the sign-off configuration's pending list or in the R
 open items. The bank unit testbench now checks each revision against its own issue
 order, the same-word holds at distances 1 and 2 are reached from the ports in both
 revisions, and each surviving mutant is settled by a unit case or a proof, so those are
-no longer misses. DRC, LVS and the static drop passed on run signoff_0ffd6c0, with 0
-markers in the judged rules of the 98 windows drawn, a clean LVS and a worst drop of
-2.85%.
+no longer misses. Routing, DRC, LVS, clock slew and the revision B room passed on run
+full_2db17d8 and its sign-off run signoff_2db17d8, with zero routing markers, a clean
+DRC in the judged rules and a clean LVS, a clock slew of at most 36.6 ps and the
+arbiter's region at 44.4% against a mean of 44.9%.
 
 ======================  ==================================================  ==================  ==========================================
 Item                    Miss                                                Run                 Reason
 ======================  ==================================================  ==================  ==========================================
-detailed routing        1 Metal Spacing marker on M4, where detailed        signoff_0ffd6c0     map 0's ``rd_data[0]`` pin lies against
-                        routing converged                                                       update buffer 0, fixed in the floorplan
-                                                                                                by commit d883844, which has not yet
-                                                                                                been through a pass
-setup                   -219.6 ps at SS, 338 endpoints, TNS -16.1 ns, in    signoff_0ffd6c0     the macros were clocked late through
-                        both modes, worst from ``u_sequencer.abort`` to                         BUFx4 clock buffers. The pass before,
-                        ``u_diag.row_urgent[14]``                                               with the leaf buffer, had -104.9 ps from
-                                                                                                the crossbar's return register (run
-                                                                                                partial_e888711).
-hold                    -23.4 ps at FF (43 endpoints), -0.2 ps at TT (1),   signoff_0ffd6c0     the final database has no post-route
-                        in both modes                                                           repair
-clock slew              132.7 ps at TT against 60 ps at 13 of 14,266        signoff_0ffd6c0     at the diagonal unit's inverse registers
-                        pins, in both modes
-slew                    315 pins at SS, 94 at TT and 56 at FF, worst        signoff_0ffd6c0     at bank 7's write data registers, with
-                        577 ps against 320 ps, and no capacitance miss                          no post-route repair
-rtl check               the next state of 3,085 of 14,084 registers         signoff_0ffd6c0     gatesim and equiv pass on the same
+setup                   -121.6 ps at SS, 69 endpoints, TNS -2.14 ns, from   signoff_2db17d8     the final database has no post-route
+                        the crossbar's return register                                          repair, and registering the decoded
+                        ``u_bank_crossbar.return_bank_d`` through the bank                      select made global routing fail and was
+                        decode to a scatter lane's adder                                        taken out (commit 97fd0b3)
+hold                    -11.6 ps at FF (27 endpoints), -8.4 ps at TT (3),   signoff_2db17d8     the route stage clocked those port
+                        -3.9 ps at SS (1), in both modes, from                                  registers later, and the final database
+                        ``s_axis_tdata`` to its port registers                                  has no post-route repair
+slew and capacitance    142 pins over the slew limit at SS, 37 at TT and    signoff_2db17d8     no post-route repair
+                        21 at FF, worst 706 ps against 320 ps, and 2 over
+                        the capacitance limit, 24.9 fF against 23.0 fF,
+                        in both modes
+static drop             3.08% (21.6 mV) on VDD against 3%, at               signoff_2db17d8     the nearest VDD bump points lie about
+                        clkbuf_macro_4 on the top edge over the upper                           25 um further than the VSS ones there.
+                        bank row                                                                It was 2.85% with BUFx4 macro clock
+                                                                                                buffers (run signoff_0ffd6c0).
+insertion delay         352.7 ps at SS at bank 10's write data registers,   full_2db17d8        the latest leaf lies in a gated branch
+                        against at most 350 ps, in both modes                                   of the panel banks' write registers and
+                                                                                                follows the placement (419.0 ps on
+                                                                                                placement estimates)
+port registers' clock   24 of 265 below 320 ps at SS, from 313.8 ps         full_2db17d8        the route stage's window, judged on the
+                                                                                                global routes less 35 ps (commit
+                                                                                                ec53711), brought the other 241 in
+rtl check               the next state of 3,085 of 14,084 registers         signoff_2db17d8     gatesim and equiv pass on the same
                         differs from the RTL                                                    netlist, and the cause was not found
-port registers' clock   262 of 265 at 283.6 to 328.2 ps, below 320 ps       full_0ffd6c0        the global routes read the clock about
-                                                                                                35 ps late, which the route stage now
-                                                                                                takes off (commit ec53711), not yet
-                                                                                                through a full pass
-revision B room         arbiter region at 47.5% against a mean of 45.3%     full_0ffd6c0        the arbiter's cells had the padding of
-                                                                                                the other registers, and commit acfa5c7
-                                                                                                doubles it, not yet through a full pass
-post-route repair       no final database has one, and its incremental      full_0ffd6c0        the routes were extracted in the same
-                        route met about 1.9 million markers in its first                        session; commit 285561c extracts in a
-                        pass in trials on this run's routes                                     session of its own
-full sign-off run       SIGNOFF FAIL, 20 checks pass                        signoff_0ffd6c0     the misses above, rebuilt with no views
-                                                                                                built, and drc, lvs and ir on pending
-                                                                                                rows that still named them
-hand-off views          the committed views are of the 2 x 2 array, not     full_cf5392d        no views built from a 2 x 1 database
-                        for hand-off                                        (2 x 2)
-model clock to output   up to 7.6 ps slower than the block's own timing     full_cf5392d        lumped load in the model writer
-                        at SS                                               (2 x 2)
+post-route repair       none on the final database                          full_2db17d8        its incremental route stopped twice on
+                                                                                                DRT-1231 at scan enable pins that the
+                                                                                                repair had not touched
+full sign-off run       SIGNOFF FAIL, 21 checks pass                        signoff_2db17d8     the misses above. Routing, drc, lvs and
+                                                                                                clocks failed only on pending rows that
+                                                                                                no longer applied, which were removed
+                                                                                                after the run.
+views of revision B     the committed views of revision B are of the        full_cf5392d        no routed revision B exists
+                        2 x 2 array, not for hand-off                       (2 x 2)
+model clock to output   up to 6.8 ps slower than the block's own timing     full_2db17d8        lumped load in the model writer
+                        at SS (4.5 at TT, 3.3 at FF), at 33, 19 and 5 of
+                        1,056 arcs of ``m_axis_tdata`` bits
 mutant proof            the proof that mutant 91 changes no output passed   commit abe9bee,     pdr timing out on its frames, so each
                         in 542 s, and was undecided after 2 h 34 min in     then                proof now stops at one hour, and a
                         a later run on a loaded machine                     tests/mutants/      time-out counts as a failure
                                                                             run.sh
+revision B not routed   no routed revision B                                eco_0ffd6c0         the ECO's route on run full_0ffd6c0's
+                                                                                                final database stopped at DRT-1231, and
+                                                                                                its second attempt was killed for
+                                                                                                memory (record of the revision B ECO
+                                                                                                trial, section On a routed final
+                                                                                                database)
 ======================  ==================================================  ==================  ==========================================
