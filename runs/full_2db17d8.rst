@@ -105,6 +105,9 @@ rest in. The arbiter's padding of 4 sites brought its region below the mean dens
 Views
 -----
 
+runs/chol_final.png is this final database drawn by ``make image-final``, reduced to 700
+pixels and 64 colours.
+
 ``make views`` built the LEF, the Liberty models at SS, TT and FF, the netlist, the SPEF
 files and the SDC files from this final database in about 80 seconds, and the built LEF
 and Liberty models are committed under views/chol/. ``scripts/check_views.tcl`` fails at

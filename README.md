@@ -18,9 +18,9 @@ cells in red. Its global route and first routing are in runs/route_38e50b1.rst.
 
 ![Routed block, 2 x 1 pass](runs/chol_final.png)
 
-The routed 2 x 1 block of run full_0ffd6c0 (commit 0ffd6c0, drawn by `make image-final` and
-reduced), signal wires over the cells, supply nets hidden. The later run full_2db17d8 has the
-same floorplan but for the index maps, which stand 2.16 um higher; it has not been drawn.
+The routed 2 x 1 block of run full_2db17d8 (commit 2db17d8, drawn by `make image-final`
+and reduced to 700 pixels and 64 colours), signal wires over the cells, supply nets hidden.
+Detailed routing left no marker.
 
 The block is **not signed off**. RTL freeze is declared at commit 5114408 for the 2 x 1
 array (`ARRAY_COLS` = 1), whose synthesis measures 95,682 cells and 12,001 um2 of standard
