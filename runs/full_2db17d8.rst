@@ -50,8 +50,8 @@ CI
 --
 
 Run ``ci_492e4ad``: ``.ci/run`` on a clean clone of commit 492e4ad with an empty HOME
-passed in 17 minutes 28 seconds, and run ``ci_fb90c17`` on commit fb90c17 in 14 minutes
-30 seconds.
+passed in 17 minutes 28 seconds, run ``ci_fb90c17`` on commit fb90c17 in 14 minutes
+30 seconds, and run ``ci_9fc352d`` on commit 9fc352d in 12 minutes 36 seconds.
 
 Post-route stage
 ----------------

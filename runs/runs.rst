@@ -76,4 +76,5 @@ full_2db17d8           2db17d8   detail route  -137.1    -4,719     -27.9      -
 ci_fb90c17             fb90c17   CI            --        --         --         --        --     --           full_2db17d8.rst
 full_2db17d8           2db17d8   final         -121.6    -2,137     -23.2      --        0      14,775 um2   full_2db17d8.rst
 signoff_2db17d8        10227f2   sign-off      -121.6    -2,137     -11.6      --        0      14,775 um2   full_2db17d8.rst
+ci_9fc352d             9fc352d   CI            --        --         --         --        --     --           full_2db17d8.rst
 =====================  ========  ============  ========  =========  =========  ========  =====  ===========  ==========================
