@@ -82,34 +82,58 @@ repair_timing -setup -setup_margin $post_route_setup_margin_ps -repair_tns 100 \
   -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
 repair_timing -hold -hold_margin $post_route_hold_margin_ps -setup_margin $post_route_setup_margin_ps
 
+# Cells that only changed threshold voltage keep their place and wires: the ASAP7 R, L and SL
+# variants of a cell differ only in their implant layers, not in size, pins or obstructions.
+proc footprint {master} {
+  regsub {_75t_(R|L|SL)$} $master {} name
+  return $name
+}
+
 # Legalize with only the new and resized cells free, so that no routed cell moves under the
 # wires of the nets that keep them. With every cell free, 1,046 routed cells were resized or
 # moved, and the router then met 1.8 million markers in its first pass (run full_0ffd6c0).
+# The free cells keep one site clear on each side. Without it, new cells filled gaps of five
+# and three sites beside two routed scan flops of run full_2db17d8, whose SE pins then had no
+# access point (DRT-1231) and stopped the router.
+set post_route_padding 1
 set locked {}
+set free {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
-  if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict exists $before $name] &&
+      [footprint [lindex [dict get $before $name] 0]] eq [footprint [[$inst getMaster] getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } else {
+    lappend free $inst
   }
 }
+set_placement_padding -instances $free -left $post_route_padding -right $post_route_padding
 detailed_placement
+set_placement_padding -instances $free -left 0 -right 0
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
-# Route again every net of a cell that is new, resized or moved. The other nets keep
-# their wires.
+# Route again every net of a cell that is new, resized to another footprint or moved. The
+# other nets keep their wires.
 set touched {}
 set added 0
 set changed 0
+set vt_swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]} {
     lassign [dict get $before $name] master location
-    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+    if {$location eq [$inst getLocation] &&
+        [footprint $master] eq [footprint [[$inst getMaster] getName]]} {
+      if {$master ne [[$inst getMaster] getName]} {
+        incr vt_swapped
+      }
+      continue
+    }
     incr changed
   } else {
     incr added
@@ -126,7 +150,7 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "9_post_route: $added cells added, $changed resized or moved, [dict size $touched] nets to route again"
+puts "9_post_route: $added cells added, $changed resized or moved, $vt_swapped swapped in place to another Vt, [dict size $touched] nets to route again"
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_post_route.rpt
 global_connect
 
