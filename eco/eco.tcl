@@ -238,7 +238,9 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $fillers_removed of $filler_count fill cells removed around the new cells"
 
-# Legalize with only the new cells free to move.
+# Legalize with only the new cells free to move, each with one site clear on either side.
+# New cells that filled gaps beside routed scan flops left their SE pins without access
+# (DRT-1231) in the post-route stage of run full_2db17d8.
 proc legalize {free} {
   set movable {}
   foreach inst $free {
@@ -251,7 +253,10 @@ proc legalize {free} {
       lappend locked $inst
     }
   }
+  set free_cells [get_cells [lmap inst $free {$inst getName}]]
+  set_placement_padding -instances $free_cells -left 1 -right 1
   detailed_placement
+  set_placement_padding -instances $free_cells -left 0 -right 0
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }

@@ -109,9 +109,10 @@ foreach inst [$block getInsts] {
     lappend free $inst
   }
 }
-set_placement_padding -instances $free -left $post_route_padding -right $post_route_padding
+set free_cells [get_cells [lmap inst $free {$inst getName}]]
+set_placement_padding -instances $free_cells -left $post_route_padding -right $post_route_padding
 detailed_placement
-set_placement_padding -instances $free -left 0 -right 0
+set_placement_padding -instances $free_cells -left 0 -right 0
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
