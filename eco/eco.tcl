@@ -441,12 +441,15 @@ if {[info exists ::env(ECO_TRIAL)]} {
   exit
 }
 
-# Route at the thread count of the first detailed route, whose result depends on it. A trial
-# may set ROUTE_THREADS to route on fewer. A pin that the router finds no access to stops it
-# (DRT-1231), also on a net that was not touched. The wires of that pin's cell are then routed
-# again too, and the router runs once more.
+# Find the access points of every pin again before routing, since the change reconnects pins
+# of cells that stay in place.
 set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 12}]
 set_thread_count $route_threads
+pin_access
+
+# Route at the thread count of the first detailed route, whose result depends on it. A trial
+# may set ROUTE_THREADS to route on fewer. Should a pin still have no access point (DRT-1231),
+# the wires of its cell are routed again too, and the router runs once more.
 for {set attempt 1} {1} {incr attempt} {
   set router_log ""
   set router [list detailed_route -output_drc $build_dir/reports/eco_drc.rpt \
@@ -455,7 +458,7 @@ for {set attempt 1} {1} {incr attempt} {
     break
   }
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $router_log]
-  if {![string match *DRT-1231* $message] || [llength $pins] == 0 || $attempt == 3} {
+  if {![string match *DRT-1231* $message] || [llength $pins] == 0 || $attempt == 5} {
     error $message
   }
   foreach {- pin} $pins {

@@ -154,12 +154,19 @@ foreach net [dict values $touched] {
 puts "9_post_route: $added cells added, $changed resized or moved, $vt_swapped swapped in place to another Vt, [dict size $touched] nets to route again"
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_post_route.rpt
 global_connect
+write_db $build_dir/9_post_route_repaired.odb
 
-# Route at the thread count of the first detailed route, whose result depends on it. A pin
-# that the router finds no access to stops it (DRT-1231), also on a net that was not touched,
-# as at u_diag.g_strip[13].strip_register[6] in run full_2db17d8. The wires of that pin's cell
-# are then routed again too, and the router runs once more.
+# Find the access points of every pin again before routing. The repair reconnects pins of
+# cells that stay in place, such as the scan enables behind a new slew buffer, and the router
+# found no access point at two of them in run full_2db17d8 (DRT-1231 at
+# u_diag.g_strip[13].strip_register[6]/SE and u_array.g_port[0].spare_entry[5]/SE), though
+# neither cell nor its neighbours had moved.
 set_thread_count 12
+pin_access
+
+# Route at the thread count of the first detailed route, whose result depends on it. Should a
+# pin still have no access point, the wires of its cell are routed again too, and the router
+# runs once more.
 for {set attempt 1} {1} {incr attempt} {
   set router_log ""
   set router [list detailed_route -output_drc $build_dir/reports/post_route_drc.rpt \
@@ -168,7 +175,7 @@ for {set attempt 1} {1} {incr attempt} {
     break
   }
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $router_log]
-  if {![string match *DRT-1231* $message] || [llength $pins] == 0 || $attempt == 3} {
+  if {![string match *DRT-1231* $message] || [llength $pins] == 0 || $attempt == 5} {
     error $message
   }
   foreach {- pin} $pins {
