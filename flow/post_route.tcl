@@ -49,7 +49,6 @@ foreach inst [$block getInsts] {
 # the clock about 35 ps late: in run full_0ffd6c0 they put the port registers at 324.1 to
 # 347.4 ps, and extraction at 283.6 to 328.2 ps. Each leaf's port registers get as many BUFx8
 # as bring its earliest into the window and keep its latest in it.
-global_route -start_incremental
 source flow/port_registers.tcl
 port_register_clock_pins
 set port_groups_by_leaf {}
@@ -73,28 +72,21 @@ dict for {net pins} $port_groups_by_leaf {
 puts "9_post_route: $port_buffers port register buffers on [dict size $port_groups_by_leaf] leaves"
 
 # Repair slew and load, then setup, then hold, on the extracted wires, by adding and resizing
-# cells only. Pin swaps and buffer removal change the nets of routed cells that keep their
-# master and place, so those nets would keep stale wires. After a repair with them the
-# incremental route of run full_0ffd6c0 met 1.9 million markers in its first pass, while the
-# ECO stage, which only adds cells, met 1,557 at the same point on that run's final database.
+# cells only, so that the placement that was timed stays.
 repair_design -slew_margin $post_route_slew_margin -cap_margin $post_route_cap_margin
 repair_timing -setup -setup_margin $post_route_setup_margin_ps -repair_tns 100 \
   -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
 repair_timing -hold -hold_margin $post_route_hold_margin_ps -setup_margin $post_route_setup_margin_ps
 
-# Cells that only changed threshold voltage keep their place and wires: the ASAP7 R, L and SL
+# Cells that only changed threshold voltage keep their place: the ASAP7 R, L and SL
 # variants of a cell differ only in their implant layers, not in size, pins or obstructions.
 proc footprint {master} {
   regsub {_75t_(R|L|SL)$} $master {} name
   return $name
 }
 
-# Legalize with only the new and resized cells free, so that no routed cell moves under the
-# wires of the nets that keep them. With every cell free, 1,046 routed cells were resized or
-# moved, and the router then met 1.8 million markers in its first pass (run full_0ffd6c0).
-# The free cells keep one site clear on each side. Without it, new cells filled gaps of five
-# and three sites beside two routed scan flops of run full_2db17d8, whose SE pins then had no
-# access point (DRT-1231) and stopped the router.
+# Legalize with only the new and resized cells free, each with one site clear on either side,
+# so that the other cells keep the places that the repair timed.
 set post_route_padding 1
 set locked {}
 set free {}
@@ -118,78 +110,43 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Route again every net of a cell that is new, resized to another footprint or moved. The
-# other nets keep their wires.
-set touched {}
+# count the cells that the repair added, resized or moved
 set added 0
 set changed 0
 set vt_swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name]} {
-    lassign [dict get $before $name] master location
-    if {$location eq [$inst getLocation] &&
-        [footprint $master] eq [footprint [[$inst getMaster] getName]]} {
-      if {$master ne [[$inst getMaster] getName]} {
-        incr vt_swapped
-      }
-      continue
-    }
-    incr changed
-  } else {
+  if {![dict exists $before $name]} {
     incr added
+    continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getId] $net
-    }
+  lassign [dict get $before $name] master location
+  if {$location ne [$inst getLocation] || [footprint $master] ne [footprint [[$inst getMaster] getName]]} {
+    incr changed
+  } elseif {$master ne [[$inst getMaster] getName]} {
+    incr vt_swapped
   }
 }
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} {
+puts "9_post_route: $added cells added, $changed resized or moved, $vt_swapped swapped in place to another Vt"
+
+# Route the whole block again on the repaired placement, at the first route's settings. An
+# incremental route of the changed nets stopped on DRT-1231 in each of six attempts on run
+# full_2db17d8, at scan enable pins of cells that had not moved (first
+# u_diag.g_strip[13].strip_register[6]/SE), although pin access found a point for every pin.
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "9_post_route: $added cells added, $changed resized or moved, $vt_swapped swapped in place to another Vt, [dict size $touched] nets to route again"
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_post_route.rpt
+global_route -congestion_iterations 10 -allow_congestion \
+  -congestion_report_file $build_dir/reports/congestion_post_route.rpt
 global_connect
 write_db $build_dir/9_post_route_repaired.odb
 
-# Find the access points of every pin again before routing. The repair reconnects pins of
-# cells that stay in place, such as the scan enables behind a new slew buffer, and the router
-# found no access point at two of them in run full_2db17d8 (DRT-1231 at
-# u_diag.g_strip[13].strip_register[6]/SE and u_array.g_port[0].spare_entry[5]/SE), though
-# neither cell nor its neighbours had moved.
+# Route at the thread count of the first detailed route, whose result depends on it.
 set_thread_count 12
-pin_access
-
-# Route at the thread count of the first detailed route, whose result depends on it. Should a
-# pin still have no access point, the wires of its cell are routed again too, and the router
-# runs once more.
-for {set attempt 1} {1} {incr attempt} {
-  set router_log ""
-  set router [list detailed_route -output_drc $build_dir/reports/post_route_drc.rpt \
-    -drc_report_iter_step 5 -verbose 1 {*}$route_pass_options]
-  if {![catch {tee -variable router_log $router} message]} {
-    break
-  }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $router_log]
-  if {![string match *DRT-1231* $message] || [llength $pins] == 0 || $attempt == 5} {
-    error $message
-  }
-  foreach {- pin} $pins {
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  puts "9_post_route: [expr {[llength $pins] / 2}] pins without access after attempt $attempt, routing again"
-}
+detailed_route -output_drc $build_dir/reports/post_route_drc.rpt -drc_report_iter_step 5 \
+  {*}$route_pass_options -verbose 1
 set_thread_count $::env(THREADS)
 
 # count the router's remaining markers
