@@ -47,8 +47,10 @@ foreach inst [$block getInsts] {
 # Delay the stream port registers into the 320 to 350 ps window of the neighbouring blocks'
 # trees on the extracted wires. The route stage does it on global-route estimates, which read
 # the clock about 35 ps late: in run full_0ffd6c0 they put the port registers at 324.1 to
-# 347.4 ps, and extraction at 283.6 to 328.2 ps. Each leaf's port registers get as many BUFx8
-# as bring its earliest into the window and keep its latest in it.
+# 347.4 ps, and extraction at 283.6 to 328.2 ps. Only the port registers of a leaf that lie
+# below the window get BUFx8 buffers, as many as bring the earliest of them into the window
+# and keep the latest of them in it. Buffering the whole leaf left 24 of 265 below the window
+# in run full_2db17d8, where its latest registers had no room for a step.
 source flow/port_registers.tcl
 port_register_clock_pins
 set port_groups_by_leaf {}
@@ -61,11 +63,18 @@ set port_window_high_ps 348.0
 set port_step_ps 20.0
 set port_buffers 0
 dict for {net pins} $port_groups_by_leaf {
-  set mids [lmap pin $pins {expr {[get_property $pin arrival_max_rise] / 1.05}}]
+  set early {}
+  foreach pin $pins {
+    if {[get_property $pin arrival_max_rise] / 1.05 < $port_window_low_ps} {
+      lappend early $pin
+    }
+  }
+  if {[llength $early] == 0} continue
+  set mids [lmap pin $early {expr {[get_property $pin arrival_max_rise] / 1.05}}]
   set steps [expr {int(ceil(($port_window_low_ps - [tcl::mathfunc::min {*}$mids]) / $port_step_ps))}]
   set room [expr {int(floor(($port_window_high_ps - [tcl::mathfunc::max {*}$mids]) / $port_step_ps))}]
   for {set step 0} {$step < max(0, min($steps, $room))} {incr step} {
-    insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -load_pins $pins -buffer_name clkport_
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -load_pins $early -buffer_name clkport_
     incr port_buffers
   }
 }
