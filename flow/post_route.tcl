@@ -51,6 +51,7 @@ foreach inst [$block getInsts] {
 # below the window get BUFx8 buffers, as many as bring the earliest of them into the window
 # and keep the latest of them in it. Buffering the whole leaf left 24 of 265 below the window
 # in run full_2db17d8, where its latest registers had no room for a step.
+global_route -start_incremental
 source flow/port_registers.tcl
 port_register_clock_pins
 set port_groups_by_leaf {}
@@ -87,15 +88,19 @@ repair_timing -setup -setup_margin $post_route_setup_margin_ps -repair_tns 100 \
   -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
 repair_timing -hold -hold_margin $post_route_hold_margin_ps -setup_margin $post_route_setup_margin_ps
 
-# Cells that only changed threshold voltage keep their place: the ASAP7 R, L and SL
+# Cells that only changed threshold voltage keep their place and wires: the ASAP7 R, L and SL
 # variants of a cell differ only in their implant layers, not in size, pins or obstructions.
 proc footprint {master} {
   regsub {_75t_(R|L|SL)$} $master {} name
   return $name
 }
 
-# Legalize with only the new and resized cells free, each with one site clear on either side,
-# so that the other cells keep the places that the repair timed.
+# Legalize with only the new and resized cells free, so that no routed cell moves under the
+# wires of the nets that keep them. With every cell free, 1,046 routed cells were resized or
+# moved, and the router then met 1.8 million markers in its first pass (run full_0ffd6c0).
+# The free cells keep one site clear on each side. Without it, new cells filled gaps of five
+# and three sites beside two routed scan flops of run full_2db17d8, whose SE pins then had no
+# access point (DRT-1231) and stopped the router.
 set post_route_padding 1
 set locked {}
 set free {}
@@ -119,43 +124,86 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# count the cells that the repair added, resized or moved
+# Route again every net of a cell that is new, resized to another footprint or moved. The
+# other nets keep their wires.
+set touched {}
 set added 0
 set changed 0
 set vt_swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name]} {
-    incr added
-    continue
-  }
-  lassign [dict get $before $name] master location
-  if {$location ne [$inst getLocation] || [footprint $master] ne [footprint [[$inst getMaster] getName]]} {
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location
+    if {$location eq [$inst getLocation] &&
+        [footprint $master] eq [footprint [[$inst getMaster] getName]]} {
+      if {$master ne [[$inst getMaster] getName]} {
+        incr vt_swapped
+      }
+      continue
+    }
     incr changed
-  } elseif {$master ne [[$inst getMaster] getName]} {
-    incr vt_swapped
+  } else {
+    incr added
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getId] $net
+    }
   }
 }
-puts "9_post_route: $added cells added, $changed resized or moved, $vt_swapped swapped in place to another Vt"
 
-# Route the whole block again on the repaired placement, at the first route's settings. An
-# incremental route of the changed nets stopped on DRT-1231 in each of six attempts on run
-# full_2db17d8, at scan enable pins of cells that had not moved (first
-# u_diag.g_strip[13].strip_register[6]/SE), although pin access found a point for every pin.
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+# Route every net that reaches a scan enable pin again too. The incremental route of the
+# changed nets alone stopped on DRT-1231 at the SE pins of three scan flops that had neither
+# moved nor changed nets (u_diag.g_strip[13].strip_register[6], u_array.g_port[0].spare_entry[5]
+# and u_scatter.head_row[11], run full_2db17d8), though pin access found a point for every
+# pin. The router stops so when a net's old wire meets a pin inside a routing window while
+# none of the pin's access points lies in it. A whole new route of the block cleared it, but
+# read 53 ps worse at SS than the first route (run post_b053faa).
+set changed_nets [dict size $touched]
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm SE]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    dict set touched [[$iterm getNet] getId] [$iterm getNet]
+  }
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -congestion_iterations 10 -allow_congestion \
-  -congestion_report_file $build_dir/reports/congestion_post_route.rpt
+puts "9_post_route: $added cells added, $changed resized or moved, $vt_swapped swapped in place to another Vt, $changed_nets nets changed, [dict size $touched] nets to route again with the scan enables"
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_post_route.rpt
 global_connect
 write_db $build_dir/9_post_route_repaired.odb
 
-# Route at the thread count of the first detailed route, whose result depends on it.
+# Route at the thread count of the first detailed route, whose result depends on it. Should a
+# pin still have no access point, the wires of its cell are routed again too, and the router
+# runs once more.
 set_thread_count 12
-detailed_route -output_drc $build_dir/reports/post_route_drc.rpt -drc_report_iter_step 5 \
-  {*}$route_pass_options -verbose 1
+for {set attempt 1} {1} {incr attempt} {
+  set router_log ""
+  set router [list detailed_route -output_drc $build_dir/reports/post_route_drc.rpt \
+    -drc_report_iter_step 5 -verbose 1 {*}$route_pass_options]
+  if {![catch {tee -variable router_log $router} message]} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $router_log]
+  if {![string match *DRT-1231* $message] || [llength $pins] == 0 || $attempt == 5} {
+    error $message
+  }
+  foreach {- pin} $pins {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  puts "9_post_route: [expr {[llength $pins] / 2}] pins without access after attempt $attempt, routing again"
+}
 set_thread_count $::env(THREADS)
 
 # count the router's remaining markers
