@@ -28,10 +28,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# A trial routes the changed nets alone, so its global router follows every change from here on.
-if {[info exists ::env(ECO_TRIAL)]} {
-  global_route -start_incremental
-}
+# The router follows every change from here on.
+global_route -start_incremental
 
 # read the revision B netlist beside the layout
 set netlist_db [odb::dbDatabase_create]
@@ -419,49 +417,69 @@ dict for {name record} $before {
 close $removed_list
 puts "eco: $cells_added cells added, $cells_removed removed, $cells_moved moved, $fillers_removed fill cells removed"
 
-# Count the nets whose pins changed: the new nets, and the revision A nets that gained or lost
-# pins.
+# Route again every net whose pins changed: the new nets, and the revision A nets that gained
+# or lost pins. The other nets keep their wires.
 foreach inst $added_cells {
   foreach iterm [concat [signal_iterms $inst in] [signal_iterms $inst out]] {
     touch [$iterm getNet]
   }
 }
-puts "eco: [dict size $touched] nets changed"
+set changed_nets [dict size $touched]
+
+# Route every net that reaches a scan enable pin again too, since an incremental route stops
+# on DRT-1231 at the SE pins of unmoved scan flops (the post-route stage's record of run
+# full_2db17d8 gives the cause).
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm SE]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    touch [$iterm getNet]
+  }
+}
+foreach net [dict keys $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: $changed_nets nets changed, [dict size $touched] nets to route again with the scan enables"
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_eco.rpt
+global_connect
 
 # A trial stops before detailed routing, which needs the whole machine.
 if {[info exists ::env(ECO_TRIAL)]} {
-  foreach net [dict keys $touched] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_eco.rpt
   estimate_parasitics -placement
   report_stage 9_eco_trial
   write_db $build_dir/9_eco_trial.odb
   exit
 }
 
-# Route the whole block again, at the first route's settings, on revision A's placement with
-# the new cells. Incremental routes of the changed nets stopped on DRT-1231 at pins of cells
-# that had not moved, in two attempts on the final database of run full_0ffd6c0 and in six
-# attempts of the post-route stage on run full_2db17d8, although pin access found a point for
-# every pin. The frozen check keeps every cell, the clock tree and the M8 and M9 power mesh,
-# not the signal wires.
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -congestion_iterations 10 -allow_congestion \
-  -congestion_report_file $build_dir/reports/congestion_eco.rpt
-global_connect
-
-# Route at the thread count of the first detailed route, whose result depends on it. A trial
-# may set ROUTE_THREADS to route on fewer.
 set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 12}]
 set_thread_count $route_threads
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt {*}$route_pass_options -verbose 1
+# Route at the thread count of the first detailed route, whose result depends on it. A trial
+# may set ROUTE_THREADS to route on fewer. Should a pin still have no access point (DRT-1231),
+# the wires of its cell are routed again too, and the router runs once more.
+for {set attempt 1} {1} {incr attempt} {
+  set router_log ""
+  set router [list detailed_route -output_drc $build_dir/reports/eco_drc.rpt \
+    {*}$route_pass_options -verbose 1]
+  if {![catch {tee -variable router_log $router} message]} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $router_log]
+  if {![string match *DRT-1231* $message] || [llength $pins] == 0 || $attempt == 5} {
+    error $message
+  }
+  foreach {- pin} $pins {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} continue
+    foreach iterm [concat [signal_iterms $inst in] [signal_iterms $inst out]] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  puts "eco: [expr {[llength $pins] / 2}] pins without access after attempt $attempt, routing again"
+}
 set_thread_count $::env(THREADS)
 
 # repair antennas found on the new routes, routing again after each repair
