@@ -215,6 +215,12 @@ puts "check_views: setup and hold compared, $compared arcs"
 set spread_worst {0.0 ""}
 foreach load $loads_ff {
   set_load $load $outputs
+
+  # Read the parasitics again after each load change. Once the delays have been found, a
+  # set_load on an output port drops the extracted network of the port's net, and the port
+  # wire's capacitance and resistance would be missing from the block's own arrival.
+  read_spef $parasitics
+
   foreach port [lsort [lmap object $outputs {get_full_name $object}]] {
     set arc [model_arc $port rising_edge]
     if {$arc eq ""} {
