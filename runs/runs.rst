@@ -4,7 +4,7 @@ Runs
 Each row is one run that decided something. Timing is at SS unless noted; hold is the
 worst hold slack of the run's corners. A dash means that the stage did not produce the
 figure. runs/signoff.csv is generated: ``signoff run signoff/chol.toml --record`` writes it,
-and it holds the figures of the last full sign-off run, signoff_2db17d8.
+and it holds the figures of the last full sign-off run, signoff_bfe8aed.
 
 =====================  ========  ============  ========  =========  =========  ========  =====  ===========  ==========================
 Run                    Commit    Stage         WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC    Cell area    Record
@@ -77,4 +77,10 @@ ci_fb90c17             fb90c17   CI            --        --         --         -
 full_2db17d8           2db17d8   final         -121.6    -2,137     -23.2      --        0      14,775 um2   full_2db17d8.rst
 signoff_2db17d8        10227f2   sign-off      -121.6    -2,137     -11.6      --        0      14,775 um2   full_2db17d8.rst
 ci_9fc352d             9fc352d   CI            --        --         --         --        --     --           full_2db17d8.rst
+rtlq_control           5114408   rtl check     --        --         --         --        --     --           rtl_names.rst
+rtlq_fix               a558dbf   rtl check     --        --         --         --        --     --           rtl_names.rst
+rtlq_equiv             a558dbf   equiv check   --        --         --         --        --     --           rtl_names.rst
+post_b053faa           b053faa   post-route    -174.7    -6,084     -22.1      --        0      14,809 um2   post_route_2db17d8.rst
+post_bfe8aed           bfe8aed   post-route    -71.0     -285       +3.6       --        0      14,809 um2   post_route_2db17d8.rst
+signoff_bfe8aed        88320e4   sign-off      -71.0     -285       +3.6       --        48188  14,809 um2   post_route_2db17d8.rst
 =====================  ========  ============  ========  =========  =========  ========  =====  ===========  ==========================

@@ -1,0 +1,151 @@
+Post-route repair on the routes of run full_2db17d8
+===================================================
+
+The post-route stage times the routed block on its extracted wires, repairs slew, load,
+setup and hold by adding and resizing cells, legalizes the new and resized cells with the
+rest locked, routes what changed and extracts again. Every run below starts from the
+detailed routes of run full_2db17d8 (``9_route.odb``), whose extracted timing was -121.6 ps
+setup at SS (TNS -2,137 ps), -23.2 ps hold at FF, 142 slew and 2 capacitance misses.
+
+The repair
+----------
+
+The repair is the same in each run, since its inputs are. It added 158 buffers for slew and
+load, resized 67 cells for setup (22 upsized, 45 swapped to a faster Vt) and added 104 hold
+buffers, which took setup to +10.1 ps and hold to +5.0 ps on the extracted wires before
+routing::
+
+       0* |  ... |    +0.0% | -121.622 |  -828.2 | -1457.6 |  68 | u_scatter.g_lane\[2\].u_add.a\[20\]$_DFF_P_/D
+    final |  ... |    +0.0% |   10.061 |     0.0 |     0.0 |   0 | u_scatter.g_lane\[2\].u_add.a\[8\]$_DFF_P_/D
+    [INFO RSZ-0032] Inserted 104 hold buffers.
+
+The router stopping at scan enable pins
+---------------------------------------
+
+The incremental route of the changed nets stopped in every attempt on DRT-1231, each time at
+the SE pin of a scan flop that had neither moved nor changed its nets::
+
+    [ERROR DRT-1231] Pin u_diag.g_strip\[13\].strip_register\[6\]$_DFF_P_/SE does not have access point
+    [ERROR DRT-1231] Pin u_array.g_port\[0\].spare_entry\[5\]$_DFFE_PP_/SE does not have access point
+    [ERROR DRT-1231] Pin u_scatter.head_row\[11\]$_DFF_P_/SE does not have access point
+
+=========  ===============================================  =========================================
+Commit     Change                                           Result
+=========  ===============================================  =========================================
+10227f2    route the failing pin's cell again, 3 attempts   strip_register[6], then spare_entry[5],
+                                                            then killed for memory
+a366460    pad new and resized cells by one site            not run: the padding named odb objects,
+                                                            which ``set_placement_padding`` refuses
+297f8f3    padding through ``get_cells``                    strip_register[6], spare_entry[5] in
+                                                            pass 2, head_row[11] in pass 2
+53ed204    ``pin_access`` before routing                    strip_register[6] in pass 0
+b053faa    route the whole block again (run post_b053faa)   0 markers, timing worse, see below
+bfe8aed    route every scan enable net again with the       see below (run post_bfe8aed)
+           changed nets
+=========  ===============================================  =========================================
+
+The padding did not help, because nothing new stood beside those flops: in the repaired
+database their neighbours are the cells of the detailed routes. Pin access found a point for
+every pin (``#stdCellPinNoAp = 0``), as in the first route. The router raises DRT-1231 when a
+net in a routing window has a pin none of whose access points lies in the window. In an
+incremental route an untouched net keeps its old wire, which meets the pin where the first
+route's access point was, so a window can take in the net at that wire while this route's
+access points lie outside it. All three pins are SE pins of SDFHx1 flops in MX orientation,
+on scan enable nets that the route stage had buffered. That the old wire's end is what puts
+the net in the window is inferred from the router's source and the pattern of the failures;
+it was not traced in the router.
+
+Run post_b053faa: the whole block routed again
+----------------------------------------------
+
+With every signal wire taken up and the block routed again from global routing at the first
+route's settings, detailed routing converged to 0 markers in eight passes. The new routes
+were longer (1,121,069 extracted wires against 1,099,721), and the repair no longer held::
+
+    9_post_route: setup WNS -174.7 ps, TNS -6084 ps, hold WNS -22.1 ps, 106971 cells, 14809 um2 of cells, slew 199, cap 0
+
+Setup read 53.1 ps worse than the first route before repair, so a whole new route is not a
+repair stage. The run was stopped before its finish stage.
+
+Run post_bfe8aed: the changed nets and every scan enable net
+------------------------------------------------------------
+
+Commit bfe8aed goes back to the incremental route, and takes up with the changed nets every
+net that reaches a scan enable pin (320 nets), so that no old wire meets an SE pin. The
+repair added 264 cells, resized or moved 31 and swapped 45 to another Vt in place; 553 nets
+had changed and 873 were routed again. The router met no DRT-1231 and converged in seven
+passes and 30 minutes at 12 threads (peak 23.9 GB)::
+
+    pass  0      1      2      3    4    5    6
+          9,426  2,241  2,063  25   6    6    0
+
+The finish stage made the final database from it at commit bfe8aed::
+
+    final: setup WNS -71.0 ps, TNS -285 ps, hold WNS 3.6 ps, 628771 cells, 29478 um2 of cells, slew 0, cap 0
+    final: 5515 hold buffers in the block
+
+========================  ========================  ========================  ========================
+Figure                    detailed routes           post_b053faa              post_bfe8aed
+========================  ========================  ========================  ========================
+routing markers           0                         0                         0
+setup at SS               -121.6 ps, TNS -2,137 ps  -174.7 ps, TNS -6,084 ps  -71.0 ps, TNS -285 ps
+hold, worst corner        -23.2 ps at FF            -22.1 ps at FF            +3.6 ps at FF
+slew and load misses      142 and 2                 199 and 0                 0 and 0
+========================  ========================  ========================  ========================
+
+The repair had reached +10.1 ps on the old wires. The worst path after routing runs from
+``u_bank_crossbar.return_bank_d[2][3]`` (upsized to SDFHx3) through the bank decode and two
+BUFx2 of fanout 10 to ``u_scatter.g_lane[2].u_add.a[28]``. Its launch clock arrives at
+338.1 ps and its capture clock at 283.9 ps, so 54 ps of the miss is clock skew between the
+crossbar's return registers and the lanes' adder inputs. Clocking those adder inputs later,
+where the paths that start at them have room and their insertion delay stays below 350 ps,
+is the next repair for this path; it has not been tried.
+
+Sign-off run signoff_bfe8aed
+----------------------------
+
+Run ``signoff_bfe8aed`` is ``signoff run signoff/chol.toml -j 8 --record`` on that final
+database, at commit 88320e4, whose flow and scripts for these stages are those of bfe8aed.
+Timing and electrical rules improved as the stage measured, and hold passed at every corner.
+The routing, DRC and LVS checks, clean on the detailed routes in run signoff_2db17d8, failed::
+
+    FAIL  routing      5 of 21 items passed, 1870 s
+            fail rules/Corner_Spacing/M3: 9987 in .../routing/violations.txt: _000004_ and _004445_ at 246.843 130.545 um, ...
+    FAIL  drc          2 of 9 items passed, 1188 s
+            fail rule/V1.M2.EN.2: 24317 of 'enclosure of V1 by M2 on one side : 5nm' at (154.49, 77.98) in chol, ...
+    FAIL  lvs          6 of 7 items passed, 732 s
+            fail gds/wires: 13 wires, vias or pins of the database are missing from the GDS: on M2 at 156.756 22.257 um, ...
+    OPEN  slack        35 of 36 items passed, 925 s
+            fail setup/func/SS: -0.070993 ns (at least 0), u_bank_crossbar.return_bank_d[2][3]$_DFF_P_/QN to
+            u_scatter.g_lane[2].u_add.a[28]$_DFF_P_/D; 18 of 31687 endpoints miss, by 0.2851 ns in all
+    SIGNOFF FAIL chol (not signed off): 21 passed; failed: routing, drc, lvs, electrical, rebuilt; open: rtl, ir, slack
+
+The electrical check failed only on its pending row, which no longer applies and has been
+removed. The rebuilt check had no views to compare, because the views were built while the
+run ran.
+
+==================  ============================  ============================
+Check               signoff_2db17d8               signoff_bfe8aed
+==================  ============================  ============================
+routing             0 violations                  48,188 violations
+drc, judged rules   clean                         27,364 markers in 7 rules
+lvs                 clean                         13 wires missing from the GDS
+setup at SS         -121.6 ps, 69 endpoints       -71.0 ps, 18 endpoints
+hold                -11.6 ps at FF                +3.6 ps at FF, +11.9 at TT
+electrical          142 slew, 2 load misses       none
+clock slew          36.6 ps                       36.8 ps
+static drop, VDD    3.08%                         3.08%
+power               186.0 mW                      186.1 mW
+==================  ============================  ============================
+
+The markers lie at nets that the stage did not route again. Five nets beside the first
+DRC markers (``_026450_``, ``_026500_``, ``_035660_``, ``_025755_`` and ``_026823_``) keep
+the same vias in both databases, but their wires in the detailed routes hold 15, 1, 1, 1 and
+18 patch rectangles and after the post-route stage none. The incremental router wrote the
+old wires back without DRT's patches, and the corner-spacing violations of the routing
+check are taken to be of the same kind; only those five nets were decoded. So the
+post-route stage's final database is not a candidate for sign-off, and the final database
+of run full_2db17d8, without post-route repair, stays revision A's best. The stage needs
+the untouched nets' own wires back after the route, for example kept as each net's global
+wire and restored where the router did not change the net, before it can serve; that is not
+written yet.
