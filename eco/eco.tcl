@@ -253,7 +253,7 @@ proc legalize {free} {
       lappend locked $inst
     }
   }
-  set free_cells [get_cells [lmap inst $free {$inst getName}]]
+  set free_cells [lmap inst $free {sta::find_instance [$inst getName]}]
   set_placement_padding -instances $free_cells -left 1 -right 1
   detailed_placement
   set_placement_padding -instances $free_cells -left 0 -right 0

@@ -115,7 +115,7 @@ foreach inst [$block getInsts] {
     lappend free $inst
   }
 }
-set free_cells [get_cells [lmap inst $free {$inst getName}]]
+set free_cells [lmap inst $free {sta::find_instance [$inst getName]}]
 set_placement_padding -instances $free_cells -left $post_route_padding -right $post_route_padding
 detailed_placement
 set_placement_padding -instances $free_cells -left 0 -right 0
