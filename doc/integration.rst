@@ -389,11 +389,15 @@ insertion delay         352.7 ps at SS at bank 10's write data registers,   full
 port registers' clock   24 of 265 below 320 ps at SS, from 313.8 ps         full_2db17d8        the route stage's window, judged on the
                                                                                                 global routes less 35 ps (commit
                                                                                                 ec53711), brought the other 241 in
-rtl check               the next state of 3,085 of 14,084 registers         signoff_2db17d8     gatesim and equiv pass on the same
-                        differs from the RTL                                                    netlist, and the cause was not found
-post-route repair       none on the final database                          full_2db17d8        its incremental route stopped twice on
-                                                                                                DRT-1231 at scan enable pins that the
-                                                                                                repair had not touched
+rtl check               the next state of 3,085 of 14,084 registers         signoff_2db17d8     synthesis widened register arrays and
+                        differs from the RTL                                                    renamed their flops; the synthesis of
+                                                                                                commit a558dbf keeps the names and
+                                                                                                passes without layout (run rtlq_fix)
+post-route repair       none on the final database                          signoff_bfe8aed     with it, setup is -71.0 ps and hold and
+                                                                                                the electrical rules are met, but its
+                                                                                                incremental router drops the patches of
+                                                                                                untouched nets, and routing, DRC and
+                                                                                                LVS fail
 full sign-off run       SIGNOFF FAIL, 21 checks pass                        signoff_2db17d8     the misses above. Routing, drc, lvs and
                                                                                                 clocks failed only on pending rows that
                                                                                                 no longer applied, which were removed

@@ -45,16 +45,26 @@ What is closed and what is open, with the figures of the runs that each line nam
   40,559 to 0 in run full_2db17d8). The full sign-off run on the final database of run
   full_2db17d8 (run signoff_2db17d8, runs/full_2db17d8.rst) found routing, the judged DRC
   rules and LVS clean, clock slew at 36.6 ps and the revision B room below the mean
-  density. The hand-off views of revision A under views/chol/ are built from it.
-- Open: that run ended in SIGNOFF FAIL. Setup misses by 121.6 ps at SS on the path from
-  the crossbar's return register through the bank decode to the lanes' adders, and hold
-  by 11.6 ps at FF at the s_axis_tdata port registers; 142 pins miss the slew limit and
-  2 the capacitance limit; the static drop is 3.08% on VDD; the insertion delay is
-  352.7 ps, 2.7 ps over; 24 of 265 port registers are clocked below 320 ps; and the rtl
-  check finds 3,085 registers whose next state differs from the RTL although gatesim and
-  equiv pass. The final database has no post-route repair, because the post-route
-  stage's incremental route stopped twice on untouched scan enable pins (DRT-1231).
-  Each miss stands in signoff/pending with its figure.
+  density. That database is revision A's best so far, and the hand-off views of revision
+  A under views/chol/ are built from it.
+- Open on that database: setup misses by 121.6 ps at SS on the path from the crossbar's
+  return register through the bank decode to the lanes' adders, hold by 11.6 ps at FF at
+  the s_axis_tdata port registers, 142 pins miss the slew limit and 2 the capacitance
+  limit, the static drop is 3.08% on VDD, the insertion delay is 352.7 ps (2.7 ps over),
+  24 of 265 port registers are clocked below 320 ps, and the rtl check fails (run
+  signoff_2db17d8).
+- The post-route stage now repairs on the extracted wires and routes the changed nets and
+  every scan enable net again (runs/post_route_2db17d8.rst). On the routes of run
+  full_2db17d8 it brought setup to -71.0 ps with 18 endpoints, hold to +3.6 ps at FF and
+  the slew and capacitance misses to none (run signoff_bfe8aed). Its incremental router,
+  though, wrote the wires of the nets it did not route back without their patches, and
+  that database fails routing (48,188 violations), DRC and LVS, so it is not a candidate.
+  Each miss of that run stands in signoff/pending with its figure.
+- The rtl check failure is a naming fault, not a logic one: synthesis widened register
+  arrays and renamed their flops. The synthesis at the head of main keeps the RTL's names,
+  and its netlist passes the check on a database without layout (run rtlq_fix,
+  runs/rtl_names.rst). No layout has been built from it yet; on its global routes the
+  block had 66 overflowed cells before repair.
 - Revision B passes the testbench as RTL. Its ECO stage has run as a trial on the 2 x 1
   clock-tree and global-route databases, and on the routed final database of run
   full_0ffd6c0 up to its incremental route, whose second attempt was killed for memory
@@ -70,55 +80,52 @@ Every figure names the commit and the run that made it; the runs are recorded in
 | top-level testbench, 12 runs | all pass | 12 of 12 at 2 x 1, and at 2 x 2 with `CHOL_ARRAY_COLS=2` | 5114408, signoff_rtl; 67b9abf | met at RTL |
 | coverage, lines and branches | 90% | 99.4% and 99.0% | 0ffd6c0, signoff_0ffd6c0; 5114408, signoff_rtl | met at RTL |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30 and 17 of 20 at 2 x 1. Survivors 103 and 110 are caught by unit cases, and 105 is proved to change no output | 0ffd6c0, signoff_0ffd6c0; 5114408, signoff_rtl | met at RTL |
-| setup at SS, 900 MHz, OCV | WNS >= 0 signed off | 2 x 1: -121.6 ps, TNS -2.14 ns, 69 endpoints, by the sign-off run, from the crossbar's return register to a lane's adder; -219.6 ps with BUFx4 macro clock buffers (run signoff_0ffd6c0); 2 x 2: -91.0 ps | 2db17d8, signoff_2db17d8; 0ffd6c0, signoff_0ffd6c0; cf5392d, full_cf5392d | open |
-| hold at SS and FF | >= 0 signed off | 2 x 1: -11.6 ps at FF (27 endpoints), -8.4 ps at TT (3), -3.9 ps at SS (1), from s_axis_tdata to its port registers, by the sign-off run; 2 x 2: -14.9 ps at FF | 2db17d8, signoff_2db17d8; cf5392d, full_cf5392d | open |
-| hold buffers (review finding R9) | 3,000 to 15,000 | 2 x 1: 5,414 in the final block (4,541 after the tree, 894 at global route); 2 x 2: 9,418 | 2db17d8, full_2db17d8; cf5392d, full_cf5392d | met |
+| setup at SS, 900 MHz, OCV | WNS >= 0 signed off | 2 x 1: -121.6 ps, TNS -2.14 ns, 69 endpoints, by the sign-off run, from the crossbar's return register to a lane's adder; -71.0 ps, TNS -0.29 ns, 18 endpoints after the post-route repair, on a database that fails routing (run signoff_bfe8aed); 2 x 2: -91.0 ps | 2db17d8, signoff_2db17d8; 88320e4, signoff_bfe8aed; cf5392d, full_cf5392d | open |
+| hold at SS and FF | >= 0 signed off | 2 x 1: -11.6 ps at FF (27 endpoints), -8.4 ps at TT, -3.9 ps at SS, from s_axis_tdata to its port registers, by the sign-off run; +3.6 ps at FF, +11.9 ps at TT and +21.3 ps at SS after the post-route repair (run signoff_bfe8aed); 2 x 2: -14.9 ps at FF | 2db17d8, signoff_2db17d8; 88320e4, signoff_bfe8aed | open: met only on the post-route database |
+| hold buffers (review finding R9) | 3,000 to 15,000 | 2 x 1: 5,414 in the final block (4,541 after the tree, 894 at global route), 5,515 after the post-route repair; 2 x 2: 9,418 | 2db17d8, full_2db17d8; bfe8aed, post_bfe8aed; cf5392d, full_cf5392d | met |
 | port budgets and constraints, both modes | sdc, constrained, exceptions | pass on the routed 2 x 1 block in both modes | 2db17d8, signoff_2db17d8 | met on a first-pass layout |
-| netlist against RTL and synthesis | equiv, rtl, gatesim | 2 x 1: equiv and gatesim pass; rtl fails, 3,085 of 14,084 registers with a different next state, cause not found; 2 x 2: all three pass | 2db17d8, signoff_2db17d8; 0ffd6c0, signoff_0ffd6c0; cf5392d, full_cf5392d | open: rtl |
+| netlist against RTL and synthesis | equiv, rtl, gatesim | 2 x 1: equiv and gatesim pass; rtl fails at 3,085 of 14,084 registers, because synthesis renamed the flops of widened register arrays; the synthesis of commit a558dbf keeps the names, and its netlist passes rtl without layout (14,280 of 14,283 proved, 3 by random runs); 2 x 2: all three pass | 2db17d8, signoff_2db17d8; a558dbf, rtlq_fix; cf5392d, full_cf5392d | open: rtl, until a layout is built from commit a558dbf |
 | clock insertion delay | at most 350 ps at SS | 2 x 1: 352.7 ps at bank 10's write data registers, extracted wires, both modes (`scripts/check_insertion_delay.tcl`); 332.4 ps in run full_0ffd6c0 | 2db17d8, full_2db17d8; 0ffd6c0, full_0ffd6c0 | open: 2.7 ps over |
 | clock slew | at most 60 ps | 2 x 1: 36.6 ps at most, by the sign-off run (132.7 ps in run signoff_0ffd6c0); 2 x 2: 77.0 ps | 2db17d8, signoff_2db17d8; 0ffd6c0, signoff_0ffd6c0; cf5392d, full_cf5392d | met on a first-pass layout |
-| slew and capacitance | Liberty and SDC limits | 2 x 1: 142 slew misses at SS (worst 706 ps against 320 ps), 2 capacitance misses (24.9 fF against 23.0 fF), without post-route repair; 2 x 2: 328 and 7 | 2db17d8, signoff_2db17d8; cf5392d, full_cf5392d | open |
-| full sign-off run, both modes | SIGNOFF PASS | 2 x 1: SIGNOFF FAIL, 21 checks pass; rtl fails; ir, slack and electrical open; routing, drc, lvs and clocks failed only on pending rows that no longer apply, since removed; 2 x 2: SIGNOFF OPEN | 2db17d8, signoff_2db17d8; 0ffd6c0, signoff_0ffd6c0; cf5392d, full_cf5392d | open |
-| port registers' clock | 320 to 350 ps at SS | 2 x 1: 24 of 265 outside, 313.8 to 342.7 ps on extracted wires; 262 of 265 in run full_0ffd6c0; 2 x 2: 17 of 266 outside | 2db17d8, full_2db17d8; 0ffd6c0, full_0ffd6c0; cf5392d, full_cf5392d | open |
+| slew and capacitance | Liberty and SDC limits | 2 x 1: 142 slew misses at SS (worst 706 ps against 320 ps) and 2 capacitance misses without post-route repair; none after it (run signoff_bfe8aed); 2 x 2: 328 and 7 | 2db17d8, signoff_2db17d8; 88320e4, signoff_bfe8aed; cf5392d, full_cf5392d | open: met only on the post-route database |
+| full sign-off run, both modes | SIGNOFF PASS | 2 x 1: SIGNOFF FAIL on the detailed routes, 21 checks pass, rtl fails, ir, slack and electrical open (run signoff_2db17d8); SIGNOFF FAIL after the post-route stage, 21 pass, routing, drc and lvs fail from the lost patches, rtl, ir and slack open (run signoff_bfe8aed); 2 x 2: SIGNOFF OPEN | 2db17d8, signoff_2db17d8; 88320e4, signoff_bfe8aed; cf5392d, full_cf5392d | open |
+| port registers' clock | 320 to 350 ps at SS | 2 x 1: 24 of 265 outside, 313.8 to 342.7 ps on extracted wires; 12 of 265 outside, 317.4 to 342.8 ps, after the post-route stage; 2 x 2: 17 of 266 outside | 2db17d8, full_2db17d8; bfe8aed, post_bfe8aed; cf5392d, full_cf5392d | open |
 | outline and utilization | 1.5:1 at 52% | 258.390 x 172.260 um, 1.500 at 52.0% with the 12,001 um2 of synthesized cells; die 46,389 um2 against the 53,200 um2 goal | 8891fe1, ci_8891fe1 (floorplan stage) | met at floorplan |
 | signal layers | M1 to M7 | signals on M2 to M7 only, on the final database (`scripts/check_outline.tcl`) | 2db17d8, full_2db17d8 | met on a first-pass layout |
 | global-route overflow | 0 | 2 x 1: 0 before and after repair; 2 x 2: 0 | 2db17d8, full_2db17d8; 0ffd6c0, full_0ffd6c0 | met on a first-pass layout |
-| detailed-route violations | 0 | 2 x 1: 0 after pass 7 (40,559 after pass 0), and 0 in the sign-off routing check; 1 marker in run full_0ffd6c0; 2,377 after pass 7 with the double-width clock rule (run full_e888711); 2 x 2: 28,222 | 2db17d8, full_2db17d8 and signoff_2db17d8; 0ffd6c0, signoff_0ffd6c0; e888711, full_e888711 | met on a first-pass layout |
+| detailed-route violations | 0 | 2 x 1: 0 after pass 7 (40,559 after pass 0), and 0 in the sign-off routing check; the post-route stage's router ended at 0 markers, but the sign-off routing check found 48,188 violations on the nets it wrote back (run signoff_bfe8aed); 2 x 2: 28,222 | 2db17d8, full_2db17d8 and signoff_2db17d8; 88320e4, signoff_bfe8aed | met on the detailed routes, open after the post-route stage |
 | SLVT share | at most 25% | 2 x 1: 2.9% (3,133 of 106,704) on the final database | 2db17d8, full_2db17d8 | met on a first-pass layout |
 | scan shift and four-state reset | all eight chains shift, no unknown control output | 8 chains of 1,783 flops, each inverting, SCAN SHIFT PASS; XCHECK PASS in 602 cycles, on the final netlist | 2db17d8, full_2db17d8; 0ffd6c0, full_0ffd6c0 | met on a first-pass layout |
 | static IR drop | at most 3% per rail | 2 x 1: 3.08% (21.6 mV) on VDD at clkbuf_macro_4 on the top edge, at 186.0 mW; 2.85% with BUFx4 macro clock buffers (run signoff_0ffd6c0); 2 x 2: 5.82% and 7.45% | 2db17d8, signoff_2db17d8; 0ffd6c0, signoff_0ffd6c0; cf5392d, full_cf5392d | open: VDD by 0.08 point |
 | cell count | 95,682 planned, the 2 x 1 synthesis (about 50,000 estimated before any synthesis) | 95,682 synthesized at 2 x 1, 1.9 times the estimate, and 106,704 in the final block; 2 x 2: 121,525 synthesized, 137,256 in the final block | 5114408, synth_5114408; 2db17d8, full_2db17d8; cf5392d, full_cf5392d | set from synthesis |
 | revision B room | arbiter's neighbourhood below mean density | 2 x 1: 44.4% against a mean of 44.9% with the arbiter padded by 4 sites (`scripts/check_eco_room.tcl` on the final database, fill left out); 47.5% against 45.3% with 2 sites (run full_0ffd6c0) | 2db17d8, full_2db17d8; 0ffd6c0, full_0ffd6c0 | met on a first-pass layout |
-| DRC, LVS, antennas | clean | 2 x 1: DRC 0 markers in the judged rules of the windows drawn, LVS clean, in both sign-off runs; antennas: not applicable, the kit has no antenna rules; 2 x 2: 23 of 26 rules failed, 889 shorts | 2db17d8, signoff_2db17d8; 0ffd6c0, signoff_0ffd6c0; cf5392d, full_cf5392d | met on a first-pass layout |
+| DRC, LVS, antennas | clean | 2 x 1: DRC 0 markers in the judged rules of the windows drawn, LVS clean, on the detailed routes; after the post-route stage 27,364 DRC markers in 7 judged rules and 13 wires missing from the GDS (run signoff_bfe8aed); antennas: not applicable, the kit has no antenna rules; 2 x 2: 23 of 26 rules failed, 889 shorts | 2db17d8, signoff_2db17d8; 88320e4, signoff_bfe8aed; cf5392d, full_cf5392d | met on the detailed routes, open after the post-route stage |
 | revision B (ECO) | same targets, 400 cells | on the final database of run full_0ffd6c0: 337 added, 141 removed, 0 moved, cones equal on 4,096 patterns, new logic -37.7 ps at SS after repair; the incremental route stopped at DRT-1231 and its second attempt was killed for memory | 0ffd6c0, eco_0ffd6c0; 8929114, eco_trial_e888711 | open: no routed revision B |
 
 Open items, besides the misses in the table (each sign-off miss also stands in
 signoff/pending):
 
 - The worst setup path runs from the crossbar's return register through the bank decode
-  to the lanes' adders (-121.6 ps, run signoff_2db17d8). Registering the decoded select
-  made global routing fail and was taken out (runs/return_select.rst).
-- The post-route repair stage no longer stops at RSZ-0074, and it now extracts in a
-  session of its own: extracted in the same session, the routes left its incremental
-  route about 1.9 million markers (runs/full_0ffd6c0.rst). On run full_2db17d8 its
-  route stopped on DRT-1231 at two untouched scan enable pins in two attempts; the stage
-  routes such a cell's nets again, up to three attempts, and the third had not ended
-  when the final database was made from the detailed routes (runs/full_2db17d8.rst).
+  to the lanes' adders (-121.6 ps in run signoff_2db17d8, -71.0 ps after the post-route
+  repair). After that repair its launch clock arrives at 338.1 ps and its capture clock at
+  283.9 ps, so 54 ps of the miss is skew between the two registers. Registering the
+  decoded select made global routing fail and was taken out (runs/return_select.rst).
+- The post-route stage's incremental router writes back the wires of nets that it does not
+  route without their patches (runs/post_route_2db17d8.rst). Until the stage keeps those
+  wires, its database fails routing, DRC and LVS. Routing the whole block again cleared
+  that but read 53 ps worse on setup (run post_b053faa).
 - The tree's latest leaf lies in a gated branch of the panel banks' write registers,
   and the extracted insertion delay follows the placement: 332.4 ps in run full_0ffd6c0,
   352.7 ps in run full_2db17d8. A step that raised late clock gates made the tree later
   on one placement and was taken out (runs/return_select.rst).
-- The rtl check fails on the 2 x 1 final netlists (3,085 of 14,084 registers), while
-  gatesim and equiv pass on them (runs/full_0ffd6c0.rst).
+- The synthesis at the head of main (commit a558dbf) keeps register names for the rtl
+  check, and no layout has been built from it.
 - The proof that mutant 91 of the stream input changes no output passed in 542 s at
   commit abe9bee and was undecided after 2 h 34 min in a later run on a loaded machine.
   `tests/mutants/run.sh` stops each proof at one hour and counts that as a failure.
-- The timing models' clock-to-output arcs of some m_axis_tdata bits are up to 6.8 ps
-  slower than the block's own timing at SS, beyond the 1 ps or 1% of
-  `scripts/check_views.tcl`, since the model writer lumps the port load (run
-  full_2db17d8). The views of revision B under views/chol_eco/ are still from the 2 x 2
-  run full_cf5392d, and no routed revision B exists. No view is for hand-off until the
-  block is signed off.
+- The views of revision B under views/chol_eco/ are still from the 2 x 2 run
+  full_cf5392d, and no routed revision B exists. No view is for hand-off until the block
+  is signed off.
 
 ## Using the repository
 
