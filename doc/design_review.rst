@@ -257,7 +257,10 @@ exist yet.
        against -206.7 ps), so the wire model agrees within that. The post-route stage no
        longer stops at RSZ-0074, and its incremental route met about 1.9 million markers
        until the extraction moved to a session of its own (commit 285561c,
-       runs/full_0ffd6c0.rst). It has not yet repaired a routed block
+       runs/full_0ffd6c0.rst). On the routes of run full_2db17d8 it took setup from
+       -121.6 ps to -71.0 ps and met hold and the electrical rules (run signoff_bfe8aed),
+       but its incremental router wrote the untouched nets back without their patches,
+       so routing, DRC and LVS failed there (runs/post_route_2db17d8.rst)
    * - V1
      - medium
      - A 2 x 3 tile fills one update-buffer entry and half of the next, and the buffers
