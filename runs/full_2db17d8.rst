@@ -115,6 +115,19 @@ each corner on the clock-to-output arcs of ``m_axis_tdata`` bits, as in run
 full_cf5392d: 33 of 1,056 arcs at SS, with the model up to 6.8 ps slower than the block's
 own timing, 19 at TT (up to 4.5 ps) and 5 at FF (up to 3.3 ps).
 
+The check was wrong first: it set its port loads after timing, which dropped the port
+nets' extracted networks, and the model writer then proved fast at 40 fF, because it lumps
+the parent's load behind the output driver and leaves out the port wire's resistance.
+Commit dabaa94 reads the parasitics again after each load in the check, and times each
+output again at every load of its clock-to-output table in the views stage. Run
+``views_88320e4`` built the views again from this final database with that generator, and
+``scripts/check_views.tcl`` passes at each corner: 0 of 1,056 arcs beyond 1 ps or 1%, the
+worst +1.75 ps at SS, +1.78 ps at TT and +1.74 ps at FF, all at ``m_axis_tdata[9]``. The
+check failed on the earlier models (11, 38 and 92 arcs) and on a model with two arcs
+altered on purpose. The Liberty models under views/chol/ are those of run views_88320e4,
+and ``signoff run signoff/chol.toml --only rebuilt`` passes on them (run rebuilt_2db17d8).
+The LEF, GDS, netlist and SPEF are unchanged.
+
 The checksums of the views that are built and not committed, from
 build/chol/views/chol.sha256::
 
