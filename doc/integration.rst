@@ -301,11 +301,11 @@ You should know three properties of the models before you rely on them.
   SS), where two registers of a skid buffer reach one port, so a hold check at chip
   level on a path from the block's outputs is that much optimistic.
 * The writer adds your load to an output through the output buffer's table as a lumped
-  capacitance. On the routed port nets with the most resistance, the clock-to-output
-  arcs of some ``m_axis_tdata`` bits are up to 6.8 ps slower than the block's own timing
-  at SS, 4.5 ps at TT and 3.3 ps at FF, at 33, 19 and 5 of the 1,056 arcs (run
-  full_2db17d8). Setup and hold at the inputs agreed within 0.01 ps in the 2 x 2 array's
-  models.
+  capacitance and leaves out the resistance of the port wire, so the views stage times
+  each output again at every load of its clock-to-output table on the extracted port net
+  and writes those delays into the table. The slew tables stay as the writer gave them.
+  On run full_2db17d8 the models agree with the block's own timing within 1.75 ps at SS,
+  1.78 ps at TT and 1.74 ps at FF over all 1,056 arcs (run views_88320e4).
 * The models read only the functional mode, with ``scan_en`` at 0.
 
 ``make check-views`` (and ``make check-views-eco``) compares every stream and status
@@ -404,9 +404,6 @@ full sign-off run       SIGNOFF FAIL, 21 checks pass                        sign
                                                                                                 after the run.
 views of revision B     the committed views of revision B are of the        full_cf5392d        no routed revision B exists
                         2 x 2 array, not for hand-off                       (2 x 2)
-model clock to output   up to 6.8 ps slower than the block's own timing     full_2db17d8        lumped load in the model writer
-                        at SS (4.5 at TT, 3.3 at FF), at 33, 19 and 5 of
-                        1,056 arcs of ``m_axis_tdata`` bits
 mutant proof            the proof that mutant 91 changes no output passed   commit abe9bee,     pdr timing out on its frames, so each
                         in 542 s, and was undecided after 2 h 34 min in     then                proof now stops at one hour, and a
                         a later run on a loaded machine                     tests/mutants/      time-out counts as a failure

@@ -97,6 +97,7 @@ Every figure names the commit and the run that made it; the runs are recorded in
 | SLVT share | at most 25% | 2 x 1: 2.9% (3,133 of 106,704) on the final database | 2db17d8, full_2db17d8 | met on a first-pass layout |
 | scan shift and four-state reset | all eight chains shift, no unknown control output | 8 chains of 1,783 flops, each inverting, SCAN SHIFT PASS; XCHECK PASS in 602 cycles, on the final netlist | 2db17d8, full_2db17d8; 0ffd6c0, full_0ffd6c0 | met on a first-pass layout |
 | static IR drop | at most 3% per rail | 2 x 1: 3.08% (21.6 mV) on VDD at clkbuf_macro_4 on the top edge, at 186.0 mW; 2.85% with BUFx4 macro clock buffers (run signoff_0ffd6c0); 2 x 2: 5.82% and 7.45% | 2db17d8, signoff_2db17d8; 0ffd6c0, signoff_0ffd6c0; cf5392d, full_cf5392d | open: VDD by 0.08 point |
+| timing models against the block | every port arc within 1 ps or 1%, each corner | 0 of 1,056 arcs beyond, worst +1.75 ps at SS, +1.78 ps at TT, +1.74 ps at FF (`scripts/check_views.tcl`); the rebuilt check passes on the committed LEF and Liberty | 88320e4, views_88320e4 and rebuilt_2db17d8 on the final database of run full_2db17d8 | met on a first-pass layout |
 | cell count | 95,682 planned, the 2 x 1 synthesis (about 50,000 estimated before any synthesis) | 95,682 synthesized at 2 x 1, 1.9 times the estimate, and 106,704 in the final block; 2 x 2: 121,525 synthesized, 137,256 in the final block | 5114408, synth_5114408; 2db17d8, full_2db17d8; cf5392d, full_cf5392d | set from synthesis |
 | revision B room | arbiter's neighbourhood below mean density | 2 x 1: 44.4% against a mean of 44.9% with the arbiter padded by 4 sites (`scripts/check_eco_room.tcl` on the final database, fill left out); 47.5% against 45.3% with 2 sites (run full_0ffd6c0) | 2db17d8, full_2db17d8; 0ffd6c0, full_0ffd6c0 | met on a first-pass layout |
 | DRC, LVS, antennas | clean | 2 x 1: DRC 0 markers in the judged rules of the windows drawn, LVS clean, on the detailed routes; after the post-route stage 27,364 DRC markers in 7 judged rules and 13 wires missing from the GDS (run signoff_bfe8aed); antennas: not applicable, the kit has no antenna rules; 2 x 2: 23 of 26 rules failed, 889 shorts | 2db17d8, signoff_2db17d8; 88320e4, signoff_bfe8aed; cf5392d, full_cf5392d | met on the detailed routes, open after the post-route stage |
