@@ -149,3 +149,9 @@ of run full_2db17d8, without post-route repair, stays revision A's best. The sta
 the untouched nets' own wires back after the route, for example kept as each net's global
 wire and restored where the router did not change the net, before it can serve; that is not
 written yet.
+
+CI
+--
+
+Run ``ci_4ef9d13``: ``.ci/run`` on a clean clone of commit 4ef9d13 with an empty HOME
+passed in 16 minutes 9 seconds, with the synthesis of commit a558dbf.

@@ -59,3 +59,23 @@ run from the new synthesis.
 
 Not checked: the bench and gatesim were not run on the new synth.v, and a bounded proof of
 the arbiter alone from reset timed out after 25 minutes without a result.
+
+Layout trial of the new synthesis
+---------------------------------
+
+Run ``rtlfix_a558dbf`` took commit a558dbf through global routing at 4 threads, while the
+full runs of the 2 x 1 block used 8, so placement differs from run full_2db17d8 by the
+thread count as well as by the netlist, and the two are not a controlled comparison.
+
+====================  ==================  ==================
+Stage                 full_2db17d8        rtlfix_a558dbf
+====================  ==================  ==================
+placement, setup      +1.8 ps             +0.7 ps
+clock tree, setup     -0.2 ps             -0.0 ps
+GR before repair      -236.2 ps, 0 ovf    -353.4 ps, 66 ovf
+GR after repair       -137.1 ps           -342.2 ps
+hold buffers at GR    894                 2,128
+====================  ==================  ==================
+
+This layout of the new netlist is far worse at global routing. Whether the netlist or the
+thread count causes that was not separated; the next full pass at 8 threads will tell.

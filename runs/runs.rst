@@ -83,4 +83,7 @@ rtlq_equiv             a558dbf   equiv check   --        --         --         -
 post_b053faa           b053faa   post-route    -174.7    -6,084     -22.1      --        0      14,809 um2   post_route_2db17d8.rst
 post_bfe8aed           bfe8aed   post-route    -71.0     -285       +3.6       --        0      14,809 um2   post_route_2db17d8.rst
 signoff_bfe8aed        88320e4   sign-off      -71.0     -285       +3.6       --        48188  14,809 um2   post_route_2db17d8.rst
+rtlfix_a558dbf         a558dbf   GR no repair  -353.4    -94,836    -64.3      66        --     14,649 um2   rtl_names.rst
+rtlfix_a558dbf         a558dbf   global route  -342.2    -22,350    -59.5      --        --     15,057 um2   rtl_names.rst
+ci_4ef9d13             4ef9d13   CI            --        --         --         --        --     --           post_route_2db17d8.rst
 =====================  ========  ============  ========  =========  =========  ========  =====  ===========  ==========================
