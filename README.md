@@ -63,8 +63,10 @@ What is closed and what is open, with the figures of the runs that each line nam
 - The rtl check failure is a naming fault, not a logic one: synthesis widened register
   arrays and renamed their flops. The synthesis at the head of main keeps the RTL's names,
   and its netlist passes the check on a database without layout (run rtlq_fix,
-  runs/rtl_names.rst). No layout has been built from it yet; on its global routes the
-  block had 66 overflowed cells before repair.
+  runs/rtl_names.rst). Its first layout trial, at 4 threads, reached only global routing and
+  read -342.2 ps there after repair against -137.1 ps in run full_2db17d8 at 8 threads
+  (run rtlfix_a558dbf), so the next full pass at 8 threads has to show which of the two
+  changes costs that.
 - Revision B passes the testbench as RTL. Its ECO stage has run as a trial on the 2 x 1
   clock-tree and global-route databases, and on the routed final database of run
   full_0ffd6c0 up to its incremental route, whose second attempt was killed for memory
