@@ -402,16 +402,14 @@ full sign-off run       SIGNOFF FAIL, 21 checks pass                        sign
                                                                                                 clocks failed only on pending rows that
                                                                                                 no longer applied, which were removed
                                                                                                 after the run.
-views of revision B     the committed views of revision B are of the        full_cf5392d        no routed revision B exists
+views of revision B     the committed views of revision B are of the        full_cf5392d        revision B has no sign-off run yet
                         2 x 2 array, not for hand-off                       (2 x 2)
 mutant proof            the proof that mutant 91 changes no output passed   commit abe9bee,     pdr timing out on its frames, so each
                         in 542 s, and was undecided after 2 h 34 min in     then                proof now stops at one hour, and a
                         a later run on a loaded machine                     tests/mutants/      time-out counts as a failure
                                                                             run.sh
-revision B not routed   no routed revision B                                eco_0ffd6c0         the ECO's route on run full_0ffd6c0's
-                                                                                                final database stopped at DRT-1231, and
-                                                                                                its second attempt was killed for
-                                                                                                memory (record of the revision B ECO
-                                                                                                trial, section On a routed final
-                                                                                                database)
+revision B sign-off     routed once (338 cells added, 141 removed, none     eco_a1c42ac         its router drops the patches of untouched
+                        moved, new logic -1.6 ps setup), frozen check                           nets, so routing, DRC and LVS were not
+                        passes, no sign-off run                                                 run on it (record of the revision B ECO
+                                                                                                trial)
 ======================  ==================================================  ==================  ==========================================

@@ -143,3 +143,36 @@ Its first pass had met 3,393 markers at 90%. The stage then routed that cell's n
 as it is written to, and the second attempt was killed by the kernel for memory (23.6 GB)
 while two other routed sessions ran. So the ECO has no routed result, and the proof,
 finish, frozen check and revision B sign-off have not run on a routed database.
+
+On the final database of run full_2db17d8
+-----------------------------------------
+
+The ECO stage now routes incrementally the changed nets and, as the post-route stage does,
+every net that reaches a scan enable pin (runs/post_route_2db17d8.rst). Run ``eco_a1c42ac``
+ran ``make eco`` at commit a1c42ac, with the synthesis script of commit 2db17d8 that made
+revision A's netlist, on the final database of run full_2db17d8 (detailed routes, no
+post-route repair). A first run on the post-route database of run post_bfe8aed met
+4,825,139 markers in the router's first pass and ended in a segmentation fault after
+``checkConnectivity break, net s_axis_tdata[104]``, on wires that the post-route stage had
+already damaged.
+
+The logic part is as before: 24 of 529 end points change, 338 cells added (3 pointer flops
+on leaf ``clknet_leaf_5_clk_regs``, now 23 sinks, stitched between
+``u_bank_arbiter.issued[2]`` and ``issued[3]``), 141 revision A cells removed, none moved,
+15,016 fill cells removed around the new cells, no new cell on a clock net, and all 529
+end points match revision B on 4,096 patterns. The new logic's setup slack was -82.4 ps
+after placement and -62.0 ps after repair on the extracted wires of the rest, hold +16.1 ps.
+591 nets had changed and 913 were routed again with the scan enables.
+
+The incremental route met no DRT-1231 and converged to 0 markers in seven passes and
+30 minutes at 12 threads (peak 25.4 GB): 6,410, 2,119, then 29, 6, 6 and 0. On the routed
+block, extracted in the stage::
+
+    eco: new logic on the routed block, setup slack -1.6 ps, hold slack 25.7 ps
+    9_route: setup WNS -122.3 ps, TNS -2163 ps, hold WNS -22.5 ps, 614738 cells, 29078 um2 of cells, slew 142, cap 2
+    eco_equiv: every end point of the arbiter's cones matches revision B
+
+The block's own misses are revision A's (-121.6 ps and -23.2 ps on the same database), and
+the new logic misses setup by 1.6 ps. This is the first routed revision B. Its router
+wrote the untouched nets back as the post-route stage's did, so it carries the same loss
+of patches, and its routing, DRC and LVS were not checked.

@@ -67,10 +67,13 @@ What is closed and what is open, with the figures of the runs that each line nam
   read -342.2 ps there after repair against -137.1 ps in run full_2db17d8 at 8 threads
   (run rtlfix_a558dbf), so the next full pass at 8 threads has to show which of the two
   changes costs that.
-- Revision B passes the testbench as RTL. Its ECO stage has run as a trial on the 2 x 1
-  clock-tree and global-route databases, and on the routed final database of run
-  full_0ffd6c0 up to its incremental route, whose second attempt was killed for memory
-  (runs/eco_trial.rst). No routed revision B exists.
+- Revision B passes the testbench as RTL. Its ECO stage has now routed it on the final
+  database of run full_2db17d8 (run eco_a1c42ac, runs/eco_trial.rst): 338 cells added,
+  141 removed, none moved, the arbiter's cones proved equal to revision B, 0 router
+  markers, and the new logic at -1.6 ps setup and +25.7 ps hold on the routed block. The
+  frozen check passes (run signoff_eco_a1c42ac). Its router drops the patches of the
+  untouched nets as the post-route stage's does, so its routing, DRC and LVS were not
+  run, and revision B has no sign-off run.
 
 ## Targets and measured results
 
@@ -103,7 +106,7 @@ Every figure names the commit and the run that made it; the runs are recorded in
 | cell count | 95,682 planned, the 2 x 1 synthesis (about 50,000 estimated before any synthesis) | 95,682 synthesized at 2 x 1, 1.9 times the estimate, and 106,704 in the final block; 2 x 2: 121,525 synthesized, 137,256 in the final block | 5114408, synth_5114408; 2db17d8, full_2db17d8; cf5392d, full_cf5392d | set from synthesis |
 | revision B room | arbiter's neighbourhood below mean density | 2 x 1: 44.4% against a mean of 44.9% with the arbiter padded by 4 sites (`scripts/check_eco_room.tcl` on the final database, fill left out); 47.5% against 45.3% with 2 sites (run full_0ffd6c0) | 2db17d8, full_2db17d8; 0ffd6c0, full_0ffd6c0 | met on a first-pass layout |
 | DRC, LVS, antennas | clean | 2 x 1: DRC 0 markers in the judged rules of the windows drawn, LVS clean, on the detailed routes; after the post-route stage 27,364 DRC markers in 7 judged rules and 13 wires missing from the GDS (run signoff_bfe8aed); antennas: not applicable, the kit has no antenna rules; 2 x 2: 23 of 26 rules failed, 889 shorts | 2db17d8, signoff_2db17d8; 88320e4, signoff_bfe8aed; cf5392d, full_cf5392d | met on the detailed routes, open after the post-route stage |
-| revision B (ECO) | same targets, 400 cells | on the final database of run full_0ffd6c0: 337 added, 141 removed, 0 moved, cones equal on 4,096 patterns, new logic -37.7 ps at SS after repair; the incremental route stopped at DRT-1231 and its second attempt was killed for memory | 0ffd6c0, eco_0ffd6c0; 8929114, eco_trial_e888711 | open: no routed revision B |
+| revision B (ECO) | same targets, 400 cells | on the final database of run full_2db17d8: 338 added, 141 removed, 0 moved, cones equal on 4,096 patterns and by proof, 0 router markers, new logic -1.6 ps setup and +25.7 ps hold on the routed block, frozen check PASS; routing, DRC and LVS not run (the router drops the untouched nets' patches) | a1c42ac, eco_a1c42ac and signoff_eco_a1c42ac; 0ffd6c0, eco_0ffd6c0 | open: no sign-off run |
 
 Open items, besides the misses in the table (each sign-off miss also stands in
 signoff/pending):
@@ -165,8 +168,8 @@ floorplan check.
 Each stage is rerun when the content of its scripts or settings changes, not their dates,
 so a build folder that matches the checkout is reused. The own checks fail on a missing
 database or report. `make eco` builds revision B on revision A's final database (patch,
-synthesis, cone copy, routing, proof and finish). It has run to the end of its placement
-and repair on a routed database, and not yet through its routing.
+synthesis, cone copy, routing, proof and finish). It has routed revision B once, on the final
+database of run full_2db17d8.
 
 ## Documents
 
