@@ -176,3 +176,24 @@ The block's own misses are revision A's (-121.6 ps and -23.2 ps on the same data
 the new logic misses setup by 1.6 ps. This is the first routed revision B. Its router
 wrote the untouched nets back as the post-route stage's did, so it carries the same loss
 of patches, and its routing, DRC and LVS were not checked.
+
+Run ``signoff_eco_a1c42ac`` is ``signoff run signoff/chol_eco.toml --only timing,frozen,goals``
+on that database, with the frozen start at run full_2db17d8's final database::
+
+    PASS  frozen       10 of 10 items passed, 156 s
+            note: logic: frozen.except allows 551 changes
+            note: clock_tree: frozen.except allows 3 changes
+            note: placement: frozen.except allows 141 changes
+    FAIL  slack        29 of 36 items passed, 505 s
+            fail setup/func/SS: -0.12228 ns (at least 0), u_bank_crossbar.return_bank_d[2][2]$_DFF_P_/QN to
+            u_scatter.g_lane[2].u_add.a[28]$_DFF_P_/D; 73 of 31693 endpoints miss, by 2.163 ns in all
+            fail hold/func/FF: -0.011759 ns (at least 0), s_axis_tdata[107] to u_stream_in.port_data[107]$_DFF_P_/D
+    FAIL  electrical   1 of 13 items passed, 503 s
+    ERROR goals        1 of 3 items passed, 0 s
+    figures: ... eco_cells_changed=338
+
+The frozen check passes with the module-named exceptions of signoff/chol_eco.toml, and the
+ECO's 338 cells added or moved meet the goal of 400. The setup, hold and electrical misses
+are revision A's, on the same paths and pins as in run signoff_2db17d8. The two other goals
+need figures of checks that ``--only`` left out, so they could not be judged. Timing, frozen
+and the ECO goal are the only checks run on revision B's layout.

@@ -86,4 +86,6 @@ signoff_bfe8aed        88320e4   sign-off      -71.0     -285       +3.6       -
 rtlfix_a558dbf         a558dbf   GR no repair  -353.4    -94,836    -64.3      66        --     14,649 um2   rtl_names.rst
 rtlfix_a558dbf         a558dbf   global route  -342.2    -22,350    -59.5      --        --     15,057 um2   rtl_names.rst
 ci_4ef9d13             4ef9d13   CI            --        --         --         --        --     --           post_route_2db17d8.rst
+eco_a1c42ac            a1c42ac   ECO route     -122.3    -2,163     -22.5      --        0      --           eco_trial.rst
+signoff_eco_a1c42ac    a1c42ac   ECO sign-off  -122.3    -2,163     -11.8      --        --     --           eco_trial.rst
 =====================  ========  ============  ========  =========  =========  ========  =====  ===========  ==========================
