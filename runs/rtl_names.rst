@@ -77,5 +77,6 @@ GR after repair       -137.1 ps           -342.2 ps
 hold buffers at GR    894                 2,128
 ====================  ==================  ==================
 
-This layout of the new netlist is far worse at global routing. Whether the netlist or the
+This layout of the new netlist is far worse at global routing, whose last pass after repair
+ended with congestion and took the clock nets' non-default rule off some gated clocks. Whether the netlist or the
 thread count causes that was not separated; the next full pass at 8 threads will tell.
