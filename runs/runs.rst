@@ -88,4 +88,5 @@ rtlfix_a558dbf         a558dbf   global route  -342.2    -22,350    -59.5      -
 ci_4ef9d13             4ef9d13   CI            --        --         --         --        --     --           post_route_2db17d8.rst
 eco_a1c42ac            a1c42ac   ECO route     -122.3    -2,163     -22.5      --        0      --           eco_trial.rst
 signoff_eco_a1c42ac    a1c42ac   ECO sign-off  -122.3    -2,163     -11.8      --        --     --           eco_trial.rst
+ci_eb0a4a7             eb0a4a7   CI            --        --         --         --        --     --           post_route_2db17d8.rst
 =====================  ========  ============  ========  =========  =========  ========  =====  ===========  ==========================

@@ -38,8 +38,8 @@ What is closed and what is open, with the figures of the runs that each line nam
   and the reference model, the workload takes 19,654 cycles x 2 PEs = 39,308 against
   48,000, coverage is 99.4% of lines and 99.0% of branches, and the mutant bars are met
   (30 of 30, 17 of 20 control) with every survivor settled by a test or a proof (run
-  signoff_0ffd6c0). CI passes on a clean checkout of commit 4ef9d13 in 16 minutes (run
-  ci_4ef9d13).
+  signoff_0ffd6c0). CI passes on a clean checkout of commit eb0a4a7 in 14 minutes (run
+  ci_eb0a4a7).
 - Closed on a routed 2 x 1 block: with the clock trunks' rule at the default width and
   double spacing, detailed routing converges (42,629 markers to 1 in run full_0ffd6c0,
   40,559 to 0 in run full_2db17d8). The full sign-off run on the final database of run
