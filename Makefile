@@ -1,7 +1,7 @@
 # Englewood-CHOL build
 
 BLOCK ?= chol
-THREADS ?= 4
+THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 export BLOCK THREADS FLOW_HOME RTL_FILES

@@ -165,6 +165,9 @@ floorplan check.
 | `make check-views`, `make check-views-eco` | the timing models' port arcs against the block's own timing, each corner |
 | `make bumps` | the bump feed points for the static drop, in signoff/chol_bumps.toml |
 
+The flow runs at 8 threads unless THREADS is given, the count of the full runs, since
+placement and routing results depend on it; detailed routing pins 12.
+
 Each stage is rerun when the content of its scripts or settings changes, not their dates,
 so a build folder that matches the checkout is reused. The own checks fail on a missing
 database or report. `make eco` builds revision B on revision A's final database (patch,
