@@ -7,6 +7,9 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 export BLOCK THREADS FLOW_HOME RTL_FILES
 export QT_QPA_PLATFORM := offscreen
 
+# A stage that fails leaves no database behind for the next to take.
+.DELETE_ON_ERROR:
+
 BUILD := build/$(BLOCK)
 OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
 

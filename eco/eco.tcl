@@ -502,6 +502,11 @@ if {[file exists $build_dir/reports/eco_drc.rpt]} {
 }
 puts "eco: $markers routing markers left"
 
+# The routed ECO takes the place of the repaired routed database that the fill stage reads.
+# It is written before extraction, which orders the wires again and drops the router's patch
+# rectangles.
+write_db $build_dir/9_post_route.odb
+
 # Time the routed block on its extracted wires.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -519,5 +524,3 @@ foreach corner {slow fast} {
     [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
     [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
 }
-# The routed ECO takes the place of the repaired routed database that the fill stage reads.
-write_db $build_dir/9_post_route.odb

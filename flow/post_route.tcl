@@ -215,6 +215,11 @@ if {[file exists $build_dir/reports/post_route_drc.rpt]} {
 }
 puts "9_post_route: $markers routing markers left"
 
+# Write the database before extraction, which orders the wires again and drops the router's
+# patch rectangles: written after it, the database of run post_bfe8aed had 179,692 patches on
+# 73,830 nets before the stage and none after, and failed routing, DRC and LVS.
+write_db $build_dir/9_post_route.odb
+
 # time the repaired block on its extracted wires
 extract_routes $build_dir/9_post_route.spef
 report_stage 9_post_route
@@ -225,4 +230,3 @@ foreach corner {slow fast} {
     [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
     [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
 }
-write_db $build_dir/9_post_route.odb
