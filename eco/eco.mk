@@ -7,9 +7,9 @@ ECO_START ?= $(BUILD)/final.odb
 ECO_START_TARGET := $(if $(filter $(BUILD)/final.odb,$(ECO_START)),$(BUILD)/final.gds,$(ECO_START))
 ECO_INPUTS_rtl := eco/apply.sh eco/chol_bank_arbiter.patch $(RTL_FILES) design.json
 ECO_INPUTS_synth := eco/synth.tcl flow/synth.tcl $(SETTINGS)
-ECO_INPUTS_netlist := eco/netlist_db.tcl $(SESSION)
+ECO_INPUTS_netlist := eco/netlist_db.tcl flow/register_names.tcl flow/array_widths.tcl $(SESSION)
 ECO_INPUTS_eco := eco/eco.tcl eco/cone.tcl eco/equiv.tcl flow/arbiter_names.tcl $(SESSION)
-ECO_INPUTS_finish := flow/finish.tcl flow/arbiter_names.tcl $(SESSION)
+ECO_INPUTS_finish := flow/finish.tcl flow/arbiter_names.tcl flow/register_names.tcl flow/array_widths.tcl $(SESSION)
 
 .PHONY: eco
 

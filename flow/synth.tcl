@@ -15,12 +15,6 @@ read_slang --top $design_top --keep-hierarchy --ignore-assertions {*}$::env(RTL_
 hierarchy -check -top $design_top
 setattr -unset init
 
-# Map register arrays to flops one word at a time, before synthesis can widen them, so that
-# each flop keeps the name that the RTL gives it (stage_bank[1][5], not stage_bank[0][21]).
-yosys proc
-memory_collect
-memory_map
-
 # Keep every unit instantiated by the top as its own module while mapping, so that the
 # report gives cells per unit. The netlist is flattened before it is written.
 tee -q -o $build_dir/synth_units.txt select -list-mod $design_top/* %M
