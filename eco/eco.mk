@@ -11,7 +11,7 @@ ECO_INPUTS_netlist := eco/netlist_db.tcl flow/register_names.tcl flow/array_widt
 ECO_INPUTS_eco := eco/eco.tcl eco/cone.tcl eco/equiv.tcl flow/arbiter_names.tcl $(SESSION)
 ECO_INPUTS_finish := flow/finish.tcl flow/arbiter_names.tcl flow/register_names.tcl flow/array_widths.tcl $(SESSION)
 
-.PHONY: eco
+.PHONY: eco signoff-scripts-eco
 
 eco: $(ECO_BUILD)/final.gds
 	@echo "eco: $(ECO_BUILD)/final.odb, $(ECO_BUILD)/final.def and $<"
@@ -56,3 +56,7 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/9_post_route.odb $(ECO_BUILD)/inputs/finish
 	@BUILD_DIR=$(ECO_BUILD) $(OPENROAD) flow/finish.tcl > $(ECO_BUILD)/finish.log 2>&1 \
 	  || { tail -40 $(ECO_BUILD)/finish.log; exit 1; }
 	@grep -E "^final:" $(ECO_BUILD)/finish.log
+
+# every own check of the sign-off on revision B's final layout
+signoff-scripts-eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/views/views.txt $(SIGNOFF_SCRIPTS)
+	$(call own_checks,$(ECO_BUILD),$(BLOCK)_eco,$(ECO_BUILD)/rtl)

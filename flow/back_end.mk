@@ -31,33 +31,39 @@ $(BUILD)/final.gds: $(BUILD)/9_post_route.odb $(BUILD)/inputs/finish.sha256
 	$(call stage,finish)
 	@grep -E "^final:" $(BUILD)/finish.log
 
-# Run every own check on the final layout, and fail afterwards if any of them failed.
 SIGNOFF_SCRIPTS := scripts/check_insertion_delay.tcl scripts/check_vt_mix.tcl scripts/check_port_registers.tcl \
   scripts/check_outline.tcl scripts/check_eco_room.tcl scripts/check_views.tcl $(wildcard scripts/scan_shift_sim/*) \
   $(wildcard tests/xcheck/*)
-signoff-scripts: $(BUILD)/final.gds $(BUILD)/views/views.txt $(SIGNOFF_SCRIPTS)
-	@echo "== signoff scripts"
+# Run every own check on a final layout, and fail afterwards if any of them failed. The
+# revision B room is judged on revision A only, and the four-state reset check reads the
+# RTL folder given as the third argument.
+define own_checks
+	@echo "== signoff scripts, $(1)"
 	@failed=""; \
+	export BUILD_DIR=$(1); \
 	for mode in func shift; do \
-	  MODE=$$mode $(OPENROAD) scripts/check_insertion_delay.tcl > $(BUILD)/check_insertion_delay_$$mode.log 2>&1 \
+	  MODE=$$mode $(OPENROAD) scripts/check_insertion_delay.tcl > $(1)/check_insertion_delay_$$mode.log 2>&1 \
 	    || failed="$$failed check_insertion_delay($$mode)"; \
-	  grep -E "^(PASS|FAIL|check_insertion_delay:)" $(BUILD)/check_insertion_delay_$$mode.log \
-	    || tail -20 $(BUILD)/check_insertion_delay_$$mode.log; \
+	  grep -E "^(PASS|FAIL|check_insertion_delay:)" $(1)/check_insertion_delay_$$mode.log \
+	    || tail -20 $(1)/check_insertion_delay_$$mode.log; \
 	done; \
-	$(OPENROAD) scripts/check_vt_mix.tcl > $(BUILD)/check_vt_mix.log 2>&1 || failed="$$failed check_vt_mix"; \
-	grep -E "^(PASS|FAIL|check_vt_mix:)" $(BUILD)/check_vt_mix.log || tail -20 $(BUILD)/check_vt_mix.log; \
-	$(OPENROAD) scripts/check_port_registers.tcl > $(BUILD)/check_port_registers.log 2>&1 || failed="$$failed check_port_registers"; \
-	grep -E "^(PASS|FAIL|check_port_registers:)" $(BUILD)/check_port_registers.log || tail -20 $(BUILD)/check_port_registers.log; \
-	$(OPENROAD) scripts/check_outline.tcl > $(BUILD)/check_outline.log 2>&1 || failed="$$failed check_outline"; \
-	grep -E "^(PASS|FAIL|check_outline:)" $(BUILD)/check_outline.log || tail -20 $(BUILD)/check_outline.log; \
-	$(OPENROAD) scripts/check_eco_room.tcl > $(BUILD)/check_eco_room.log 2>&1 || failed="$$failed check_eco_room"; \
-	grep -E "^(PASS|FAIL|check_eco_room:)" $(BUILD)/check_eco_room.log || tail -20 $(BUILD)/check_eco_room.log; \
-	for corner in $(VIEW_CORNERS); do \
-	  CORNER=$$corner VIEWS_DIR=$(BUILD)/views VIEWS_NAME=$(BLOCK) $(STA) scripts/check_views.tcl \
-	    > $(BUILD)/check_views_$$corner.log 2>&1 || failed="$$failed check_views($$corner)"; \
-	  grep -E "^(PASS|FAIL|check_views:)" $(BUILD)/check_views_$$corner.log || tail -20 $(BUILD)/check_views_$$corner.log; \
+	$(OPENROAD) scripts/check_vt_mix.tcl > $(1)/check_vt_mix.log 2>&1 || failed="$$failed check_vt_mix"; \
+	grep -E "^(PASS|FAIL|check_vt_mix:)" $(1)/check_vt_mix.log || tail -20 $(1)/check_vt_mix.log; \
+	$(OPENROAD) scripts/check_port_registers.tcl > $(1)/check_port_registers.log 2>&1 || failed="$$failed check_port_registers"; \
+	grep -E "^(PASS|FAIL|check_port_registers:)" $(1)/check_port_registers.log || tail -20 $(1)/check_port_registers.log; \
+	$(OPENROAD) scripts/check_outline.tcl > $(1)/check_outline.log 2>&1 || failed="$$failed check_outline"; \
+	grep -E "^(PASS|FAIL|check_outline:)" $(1)/check_outline.log || tail -20 $(1)/check_outline.log; \
+$(if $(3),,	$(OPENROAD) scripts/check_eco_room.tcl > $(1)/check_eco_room.log 2>&1 || failed="$$failed check_eco_room"; \
+	grep -E "^(PASS|FAIL|check_eco_room:)" $(1)/check_eco_room.log || tail -20 $(1)/check_eco_room.log; \
+)	for corner in $(VIEW_CORNERS); do \
+	  CORNER=$$corner VIEWS_DIR=$(1)/views VIEWS_NAME=$(2) $(STA) scripts/check_views.tcl \
+	    > $(1)/check_views_$$corner.log 2>&1 || failed="$$failed check_views($$corner)"; \
+	  grep -E "^(PASS|FAIL|check_views:)" $(1)/check_views_$$corner.log || tail -20 $(1)/check_views_$$corner.log; \
 	done; \
 	scripts/scan_shift_sim/run.sh || failed="$$failed scan_shift_sim"; \
-	tests/xcheck/run.sh || failed="$$failed xcheck"; \
+	tests/xcheck/run.sh $(3) || failed="$$failed xcheck"; \
 	if [ -n "$$failed" ]; then echo "signoff scripts failed:$$failed"; exit 1; fi; \
 	echo "signoff scripts passed"
+endef
+signoff-scripts: $(BUILD)/final.gds $(BUILD)/views/views.txt $(SIGNOFF_SCRIPTS)
+	$(call own_checks,$(BUILD),$(BLOCK),)

@@ -160,6 +160,7 @@ floorplan check.
 | `make image-final` | picture of the routed block, build/chol/chol_final.png |
 | `make signoff` | the block to GDS, then `signoff run signoff/chol.toml` and the own checks |
 | `make signoff-scripts` | the own checks alone: insertion delay in both modes, Vt share, port registers' clock, outline and layers, revision B room, the timing models' port arcs at each corner, scan shift simulation and the four-state reset simulation |
+| `make signoff-scripts-eco` | the same own checks on revision B's final layout, with the four-state reset check on its RTL; the revision B room is judged on revision A only |
 | `make views` | LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, GDS and SDC in build/chol/views/, with the checksums of GDS, netlist and SPEF in build/chol/views/chol.sha256 |
 | `make views-eco` | the same views of revision B in build/chol_eco/views/ |
 | `make check-views`, `make check-views-eco` | the timing models' port arcs against the block's own timing, each corner |
