@@ -25,17 +25,34 @@ is inferred from this pattern and was not traced inside the check.
 Fix
 ---
 
-``flow/synth.tcl`` maps every register array to flops one word at a time (``proc``,
-``memory_collect``, ``memory_map``) before generic synthesis, so that nothing is left to
-widen. The flop count stays at 14,266, and the area of the synthesized cells moves from
-22,939.9 to 22,932.7 um2 (macros included).
+The first fix, commit a558dbf, mapped every register array to flops one word at a time
+(``proc``, ``memory_collect``, ``memory_map``) before generic synthesis, so that nothing was
+left to widen. The flop count stayed at 14,266 and the cell area moved from 22,939.9 to
+22,932.7 um2, but the placement of the new netlist was another one, and its global route
+ended with congestion (run rtlfix_a558dbf below). Global placement read -921.2 ps before
+repair at 8 threads as at 4, so the thread count was not the cause.
+
+The fix in use, commit ca43a0a, keeps the synthesis of run full_2db17d8 and gives the flops
+their RTL names back at the finish stage. ``flow/register_names.tcl`` reads each widening
+from the synthesis log::
+
+    Widening base width of memory stage_bank in module chol_bank_arbiter$chol.u_bank_arbiter by factor 8.
+
+and each array's word width from the RTL, read again without widening by
+``flow/array_widths.tcl`` (stage_bank has 4 words of 16 bits). A flop of word w, bit b of
+the widened array then takes the name of word w x factor + b / width, bit b mod width, so
+that ``stage_bank[0][21]`` becomes ``stage_bank[1][5]``. The net that the flop drives is
+renamed the same way. On the final database 815 flops and nets of 17 arrays are renamed,
+and a block property keeps the names from being changed twice. Revision B's netlist gets
+the same names before the ECO copies its cones, so that the ECO pairs the arbiter's flops
+as before (337 cells added, 140 removed).
 
 Measurements
 ------------
 
-Each netlist was read into a database without layout (LEF, ``read_verilog``,
-``link_design``) and given to ``signoff run signoff/chol.toml --only`` with its own
-``--out``.
+The first three netlists were read into a database without layout (LEF, ``read_verilog``,
+``link_design``), and the last two runs read the routed final database itself. Each was
+given to ``signoff run signoff/chol.toml --only`` with its own ``--out``.
 
 =================  ===========================================  ======================================
 Run                Netlist                                      Result
@@ -44,7 +61,17 @@ rtlq_control       synth.v of run full_2db17d8                  rtl: 3,829 of 14
 rtlq_fix           synth.v with the arrays mapped first         rtl: 14,280 of 14,283 registers proved
 rtlq_equiv         final database of full_2db17d8 against the   equiv: pass, 6 of 6 items
                    synth.v with the arrays mapped first
+rtl_renamed        final database of full_2db17d8, renamed      rtl: 7 of 8 items pass, 46,037 compare
+                   as the finish stage of ca43a0a names it      points, 3 on 20,000 random cycles
+equiv_renamed      the same database against the synth.v of     equiv: pass, 6 of 6 items
+                   run full_2db17d8
 =================  ===========================================  ======================================
+
+In run rtl_renamed the one item that failed was the pending row of the rtl check, which
+no longer applies. That database was renamed by a first script with the widths set by hand;
+the finish stage's procedure gives the same name to every cell and net of it, compared name
+for name. The three registers left to random cycles are the ``u_array.cursor_group`` bits
+of run rtlq_fix.
 
 In run rtlq_fix the three registers left unproved (``u_array.cursor_group`` bits 4, 39 and
 74) showed no difference over 64 random runs of 20,000 cycles, and ports, outputs, clocks,
@@ -53,9 +80,8 @@ unchanged in the netlist (21 before). The rest are merged copies and the recoded
 machines ``tile_state`` and ``gen_state``, which the check pairs by itself.
 
 Run rtlq_equiv shows that the routed database of run full_2db17d8 equals the netlist with the
-RTL's names, so that layout's logic matches the RTL as well. That is not a sign-off of the
-rtl check on a final database: the check passes on a layout only once the back end has been
-run from the new synthesis.
+RTL's names, so that layout's logic matches the RTL as well. Runs rtl_renamed and
+equiv_renamed then judge that layout itself with the names restored.
 
 Not checked: the bench and gatesim were not run on the new synth.v, and a bounded proof of
 the arbiter alone from reset timed out after 25 minutes without a result.
@@ -78,5 +104,8 @@ hold buffers at GR    894                 2,128
 ====================  ==================  ==================
 
 This layout of the new netlist is far worse at global routing, whose last pass after repair
-ended with congestion and took the clock nets' non-default rule off some gated clocks. Whether the netlist or the
-thread count causes that was not separated; the next full pass at 8 threads will tell.
+ended with congestion and took the clock nets' non-default rule off some gated clocks. A
+second run of the same synthesis at 8 threads (commit c45588c) read -921.2 ps at global
+placement before repair, as the run at 4 threads did, and was stopped there. With global
+placement the same at both thread counts, the netlist moved the layout, and the
+synthesis went back to that of run full_2db17d8.
