@@ -9,7 +9,7 @@ ECO_INPUTS_rtl := eco/apply.sh eco/chol_bank_arbiter.patch $(RTL_FILES) design.j
 ECO_INPUTS_synth := eco/synth.tcl flow/synth.tcl $(SETTINGS)
 ECO_INPUTS_netlist := eco/netlist_db.tcl flow/register_names.tcl flow/array_widths.tcl $(SESSION)
 ECO_INPUTS_eco := eco/eco.tcl eco/cone.tcl eco/equiv.tcl flow/arbiter_names.tcl $(SESSION)
-ECO_INPUTS_finish := flow/finish.tcl flow/arbiter_names.tcl flow/register_names.tcl flow/array_widths.tcl $(SESSION)
+ECO_INPUTS_finish := flow/finish.tcl flow/arbiter_names.tcl flow/register_names.tcl flow/grid_band.tcl flow/array_widths.tcl $(SESSION)
 
 .PHONY: eco signoff-scripts-eco
 

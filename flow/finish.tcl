@@ -3,6 +3,7 @@
 source flow/open.tcl
 source flow/arbiter_names.tcl
 source flow/register_names.tcl
+source flow/grid_band.tcl
 if {[info exists ::env(BUILD_DIR)]} {
   set build_dir $::env(BUILD_DIR)
   file mkdir $build_dir/reports
@@ -13,6 +14,7 @@ set block [ord::get_db_block]
 set_wire_rc -clock -layer M5
 name_arbiter_repair_cells $block
 name_array_registers $block $build_dir/synth.log $build_dir/array_widths.txt
+add_upper_row_band $block
 
 # Remove the old drivers of the scan_out ports. Stitching moved each port onto its chain's
 # last net and left the port's output buffer and tie cell driving nets without loads. The
