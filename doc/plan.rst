@@ -705,6 +705,13 @@ keeps a halo of 0.3 um: the panel banks stand back to back, and a strap that fal
 a neighbour's halo is dropped. The macro grid assumes R0 or MY, as the floorplan places
 the macros, because the rail pattern counts from the macro's lower edge.
 
+Over the upper bank row the nearest VDD bumps lie about 25 um further away than the VSS
+bumps, which stand inside the row. There, every other VSS M9 strap between the VSS bump
+columns carries VDD from the VDD M8 strap below the row up to the top of the mesh, 20
+straps in all, with their V8 arrays, so VDD has 12 straps per 50 um over the row and VSS 4.
+The bump columns keep their nets. The finish stage makes this change on the routed
+database, since no signal uses M9 or V8.
+
 ============================  ======  ===========
 Macro                         Count   Power (mW)
 ============================  ======  ===========

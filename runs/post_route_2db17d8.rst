@@ -141,14 +141,77 @@ power               186.0 mW                      186.1 mW
 The markers lie at nets that the stage did not route again. Five nets beside the first
 DRC markers (``_026450_``, ``_026500_``, ``_035660_``, ``_025755_`` and ``_026823_``) keep
 the same vias in both databases, but their wires in the detailed routes hold 15, 1, 1, 1 and
-18 patch rectangles and after the post-route stage none. The incremental router wrote the
-old wires back without DRT's patches, and the corner-spacing violations of the routing
-check are taken to be of the same kind; only those five nets were decoded. So the
-post-route stage's final database is not a candidate for sign-off, and the final database
-of run full_2db17d8, without post-route repair, stays revision A's best. The stage needs
-the untouched nets' own wires back after the route, for example kept as each net's global
-wire and restored where the router did not change the net, before it can serve; that is not
-written yet.
+18 patch rectangles and after the post-route stage none.
+
+The lost patches
+----------------
+
+Decoding every wire of the two databases settled it. Before the router (the repaired
+database, ``9_post_route_repaired.odb``) 73,830 nets held 179,692 patch rectangles; after the
+stage no net held one, and every net's wire was encoded anew as a tree with its pins, the
+form in which extraction orders the wires. The stage wrote its database after extracting
+the new routes in the same session, and extraction drops the router's patches, as the finish
+stage's script already noted. Commit 0774d02 writes the database before extraction in the
+post-route and ECO stages. A failed stage now also leaves no target behind
+(``.DELETE_ON_ERROR``).
+
+Run post_0774d02
+----------------
+
+The stage ran again on the same routes with the script of commit 0774d02 (also padding the
+freed cells through ``sta::find_instance``, commit a1c42ac). The repair was the same (264
+cells added, 31 resized or moved, 45 swapped in Vt, 873 nets routed again), and the router
+converged in seven passes and 33 minutes at 12 threads (peak 24.1 GB)::
+
+    pass  0       1      2      3   4  5  6
+          12,905  2,819  2,471  53  8  8  0
+    9_post_route: setup WNS -72.0 ps, TNS -290 ps, hold WNS 3.6 ps, 106968 cells, 14809 um2 of cells, slew 0, cap 0
+
+The new database keeps 186,219 patches on 74,656 nets, against 186,281 on 74,508 in the
+detailed routes. The finish stage of commit ca43a0a made the final database from it, with
+the register names of runs/rtl_names.rst.
+
+Sign-off run signoff_ca43a0a
+----------------------------
+
+Run ``signoff_ca43a0a`` is ``make signoff`` at commit ca43a0a on that final database.
+Routing, DRC, LVS and rtl now pass in every judged item, and fail only on their pending rows,
+which no longer apply::
+
+    FAIL  routing      6 of 7 items passed, 1812 s
+            fail pending/*: nothing fails under the pending row chol:routing: remove the row
+    FAIL  drc          3 of 4 items passed, 1297 s
+            fail pending/*: nothing fails under the pending row chol:drc: remove the row
+    FAIL  lvs          7 of 8 items passed, 689 s
+            fail pending/*: nothing fails under the pending row chol:lvs: remove the row
+    FAIL  rtl          7 of 8 items passed, 1606 s
+            fail pending/*: nothing fails under the pending row chol:rtl: remove the row
+    OPEN  slack        35 of 36 items passed, 1171 s
+            fail setup/func/SS: -0.071955 ns (at least 0), u_bank_crossbar.return_bank_d[2][3]$_DFF_P_/QN to
+            u_scatter.g_lane[2].u_add.a[28]$_DFF_P_/D; 18 of 31687 endpoints miss, by 0.2899 ns in all
+    OPEN  ir           1 of 2 items passed, 1494 s
+            fail drop/VDD: 3.0836 % (at most 3), 21.6 mV at clkbuf_macro_4 (156.978, 171.99)
+    SIGNOFF FAIL chol (not signed off): 23 passed; failed: rtl, routing, drc, lvs, rebuilt; open: ir, slack
+
+Electrical passed (no slew or load miss), and hold passed at every corner. The rebuilt check
+compared the committed timing models, built from run full_2db17d8's final database, with the
+new ones, which differ by the post-route stage's port buffers (198 to 201 entries per
+corner). The pending rows of routing, DRC, LVS and rtl were removed, and the models of this
+database were committed.
+
+The worst path
+--------------
+
+Seventeen of the 18 missing endpoints are adder inputs ``u_scatter.g_lane[*].u_add.a``, and
+one is ``u_diag.fma_b[12]``. On the worst path the launch clock reaches the crossbar's return
+register at 338.1 ps through the ungated registers' trunk and its six delay buffers, and the
+capture clock reaches the adder input at 283.9 ps (early, with the 0.95 derate) through the
+scatter lanes' clock gate. The two branches part at the clock port, so no common path is
+credited back. The data path then spends 297 ps in a chain of six AO221 gates of the
+scatter's operand select, with the crossbar's read data (``lane_read_data``) entering at its
+head; synthesis treats that unit input as arriving at time zero. The capture registers'
+late clock is 333 ps, so clocking them later can gain at most 17 ps below the 350 ps
+insertion limit.
 
 CI
 --
