@@ -4,7 +4,7 @@ Runs
 Each row is one run that decided something. Timing is at SS unless noted; hold is the
 worst hold slack of the run's corners. A dash means that the stage did not produce the
 figure. runs/signoff.csv is generated: ``signoff run signoff/chol.toml --record`` writes it,
-and it holds the figures of the last full sign-off run, signoff_bfe8aed.
+and it holds the figures of the last full sign-off run, signoff_ff2c954.
 
 =====================  ========  ============  ========  =========  =========  ========  =====  ===========  ==========================
 Run                    Commit    Stage         WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC    Cell area    Record
@@ -89,4 +89,12 @@ ci_4ef9d13             4ef9d13   CI            --        --         --         -
 eco_a1c42ac            a1c42ac   ECO route     -122.3    -2,163     -22.5      --        0      --           eco_trial.rst
 signoff_eco_a1c42ac    a1c42ac   ECO sign-off  -122.3    -2,163     -11.8      --        --     --           eco_trial.rst
 ci_eb0a4a7             eb0a4a7   CI            --        --         --         --        --     --           post_route_2db17d8.rst
+full_c45588c           c45588c   global place  -921.2    -217,775   -13.2      --        --     13,034 um2   rtl_names.rst
+rtl_renamed            ca43a0a   rtl check     --        --         --         --        --     --           rtl_names.rst
+equiv_renamed          ca43a0a   equiv check   --        --         --         --        --     --           rtl_names.rst
+post_0774d02           0774d02   post-route    -72.0     -290       +3.6       --        0      14,809 um2   post_route_2db17d8.rst
+signoff_ca43a0a        ca43a0a   sign-off      -72.0     -290       +3.6       --        0      14,809 um2   post_route_2db17d8.rst
+irfix_out_0 to 6       0774d02   ir check      --        --         --         --        --     --           ir_band.rst
+signoff_ff2c954        ff2c954   sign-off      -72.0     -290       +3.6       --        0      14,809 um2   post_route_2db17d8.rst
+eco_6af0e63            6af0e63   ECO route     -73.0     -312       +3.6       --        0      --           eco_trial.rst
 =====================  ========  ============  ========  =========  =========  ========  =====  ===========  ==========================
