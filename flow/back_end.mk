@@ -35,8 +35,9 @@ SIGNOFF_SCRIPTS := scripts/check_insertion_delay.tcl scripts/check_vt_mix.tcl sc
   scripts/check_outline.tcl scripts/check_eco_room.tcl scripts/check_views.tcl $(wildcard scripts/scan_shift_sim/*) \
   $(wildcard tests/xcheck/*)
 # Run every own check on a final layout, and fail afterwards if any of them failed. The
-# revision B room is judged on revision A only, and the four-state reset check reads the
-# RTL folder given as the third argument.
+# revision B room is judged on revision A only, the outline check reads revision A's floorplan
+# report, which revision B keeps, and the four-state reset check reads the RTL folder given as
+# the third argument.
 define own_checks
 	@echo "== signoff scripts, $(1)"
 	@failed=""; \
@@ -51,7 +52,7 @@ define own_checks
 	grep -E "^(PASS|FAIL|check_vt_mix:)" $(1)/check_vt_mix.log || tail -20 $(1)/check_vt_mix.log; \
 	$(OPENROAD) scripts/check_port_registers.tcl > $(1)/check_port_registers.log 2>&1 || failed="$$failed check_port_registers"; \
 	grep -E "^(PASS|FAIL|check_port_registers:)" $(1)/check_port_registers.log || tail -20 $(1)/check_port_registers.log; \
-	$(OPENROAD) scripts/check_outline.tcl > $(1)/check_outline.log 2>&1 || failed="$$failed check_outline"; \
+	FLOORPLAN_REPORT=$(BUILD)/reports/floorplan.txt $(OPENROAD) scripts/check_outline.tcl > $(1)/check_outline.log 2>&1 || failed="$$failed check_outline"; \
 	grep -E "^(PASS|FAIL|check_outline:)" $(1)/check_outline.log || tail -20 $(1)/check_outline.log; \
 $(if $(3),,	$(OPENROAD) scripts/check_eco_room.tcl > $(1)/check_eco_room.log 2>&1 || failed="$$failed check_eco_room"; \
 	grep -E "^(PASS|FAIL|check_eco_room:)" $(1)/check_eco_room.log || tail -20 $(1)/check_eco_room.log; \

@@ -40,40 +40,22 @@ What is closed and what is open, with the figures of the runs that each line nam
   (30 of 30, 17 of 20 control) with every survivor settled by a test or a proof (run
   signoff_0ffd6c0). CI passes on a clean checkout of commit eb0a4a7 in 14 minutes (run
   ci_eb0a4a7).
-- Closed on a routed 2 x 1 block: with the clock trunks' rule at the default width and
-  double spacing, detailed routing converges (42,629 markers to 1 in run full_0ffd6c0,
-  40,559 to 0 in run full_2db17d8). The full sign-off run on the final database of run
-  full_2db17d8 (run signoff_2db17d8, runs/full_2db17d8.rst) found routing, the judged DRC
-  rules and LVS clean, clock slew at 36.6 ps and the revision B room below the mean
-  density. That database is revision A's best so far, and the hand-off views of revision
-  A under views/chol/ are built from it.
-- Open on that database: setup misses by 121.6 ps at SS on the path from the crossbar's
-  return register through the bank decode to the lanes' adders, hold by 11.6 ps at FF at
-  the s_axis_tdata port registers, 142 pins miss the slew limit and 2 the capacitance
-  limit, the static drop is 3.08% on VDD, the insertion delay is 352.7 ps (2.7 ps over),
-  24 of 265 port registers are clocked below 320 ps, and the rtl check fails (run
-  signoff_2db17d8).
-- The post-route stage now repairs on the extracted wires and routes the changed nets and
-  every scan enable net again (runs/post_route_2db17d8.rst). On the routes of run
-  full_2db17d8 it brought setup to -71.0 ps with 18 endpoints, hold to +3.6 ps at FF and
-  the slew and capacitance misses to none (run signoff_bfe8aed). Its incremental router,
-  though, wrote the wires of the nets it did not route back without their patches, and
-  that database fails routing (48,188 violations), DRC and LVS, so it is not a candidate.
-  Each miss of that run stands in signoff/pending with its figure.
-- The rtl check failure is a naming fault, not a logic one: synthesis widened register
-  arrays and renamed their flops. The synthesis at the head of main keeps the RTL's names,
-  and its netlist passes the check on a database without layout (run rtlq_fix,
-  runs/rtl_names.rst). Its first layout trial, at 4 threads, reached only global routing and
-  read -342.2 ps there after repair against -137.1 ps in run full_2db17d8 at 8 threads
-  (run rtlfix_a558dbf), so the next full pass at 8 threads has to show which of the two
-  changes costs that.
-- Revision B passes the testbench as RTL. Its ECO stage has now routed it on the final
-  database of run full_2db17d8 (run eco_a1c42ac, runs/eco_trial.rst): 338 cells added,
-  141 removed, none moved, the arbiter's cones proved equal to revision B, 0 router
-  markers, and the new logic at -1.6 ps setup and +25.7 ps hold on the routed block. The
-  frozen check passes (run signoff_eco_a1c42ac). Its router drops the patches of the
-  untouched nets as the post-route stage's does, so its routing, DRC and LVS were not
-  run, and revision B has no sign-off run.
+- Revision A's best database is now the final database of the flow at commit 6af0e63:
+  the detailed routes of run full_2db17d8, the post-route repair (run post_0774d02), and at
+  the finish stage the RTL names of the widened register arrays and the VDD band over the
+  upper bank row. Its sign-off run (run signoff_ff2c954, runs/post_route_2db17d8.rst) passes
+  27 checks, routing, DRC, LVS, rtl, ir (2.82% on VDD), electrical and hold among them.
+- Open on that database: setup misses by 72.0 ps at SS at 18 endpoints, 17 of them the
+  scatter lanes' adder inputs behind the crossbar's read data and a chain of six AO221
+  gates; the insertion delay is 353.4 ps (3.4 ps over), and 12 of 265 port registers are
+  clocked at 317.4 to 318.1 ps, below 320 ps (own checks of run signoff_ca43a0a, on the
+  same layout before the band, which touches M9 and V8 only).
+- Revision B has been routed by the ECO stage on that database (run eco_6af0e63): 338
+  cells added, 140 removed, none moved, the arbiter's cones proved equal to revision B, 0
+  router markers. Its new logic reads -21.5 ps setup on the routed block, on the path
+  through lane_read_enable to bank 7's read enable, and +25.6 ps hold. Its sign-off run is
+  recorded in runs/eco_trial.rst.
+- The block is therefore not signed off in either revision, and no view is for hand-off.
 
 ## Targets and measured results
 
@@ -85,27 +67,27 @@ Every figure names the commit and the run that made it; the runs are recorded in
 | top-level testbench, 12 runs | all pass | 12 of 12 at 2 x 1, and at 2 x 2 with `CHOL_ARRAY_COLS=2` | 5114408, signoff_rtl; 67b9abf | met at RTL |
 | coverage, lines and branches | 90% | 99.4% and 99.0% | 0ffd6c0, signoff_0ffd6c0; 5114408, signoff_rtl | met at RTL |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30 and 17 of 20 at 2 x 1. Survivors 103 and 110 are caught by unit cases, and 105 is proved to change no output | 0ffd6c0, signoff_0ffd6c0; 5114408, signoff_rtl | met at RTL |
-| setup at SS, 900 MHz, OCV | WNS >= 0 signed off | 2 x 1: -121.6 ps, TNS -2.14 ns, 69 endpoints, by the sign-off run, from the crossbar's return register to a lane's adder; -71.0 ps, TNS -0.29 ns, 18 endpoints after the post-route repair, on a database that fails routing (run signoff_bfe8aed); 2 x 2: -91.0 ps | 2db17d8, signoff_2db17d8; 88320e4, signoff_bfe8aed; cf5392d, full_cf5392d | open |
-| hold at SS and FF | >= 0 signed off | 2 x 1: -11.6 ps at FF (27 endpoints), -8.4 ps at TT, -3.9 ps at SS, from s_axis_tdata to its port registers, by the sign-off run; +3.6 ps at FF, +11.9 ps at TT and +21.3 ps at SS after the post-route repair (run signoff_bfe8aed); 2 x 2: -14.9 ps at FF | 2db17d8, signoff_2db17d8; 88320e4, signoff_bfe8aed | open: met only on the post-route database |
+| setup at SS, 900 MHz, OCV | WNS >= 0 signed off | 2 x 1: -72.0 ps, TNS -0.29 ns, 18 endpoints, by the sign-off run after the post-route repair, from the crossbar's return register through the bank decode and six AO221 gates of the scatter's operand select to a lane's adder input; -121.6 ps on the detailed routes without that repair; 2 x 2: -91.0 ps | 534b8a2, signoff_ff2c954; 2db17d8, signoff_2db17d8; cf5392d, full_cf5392d | open |
+| hold at SS and FF | >= 0 signed off | 2 x 1: +3.6 ps at FF, +21.3 ps at SS after the post-route repair, by the sign-off run; -11.6 ps at FF without that repair; 2 x 2: -14.9 ps at FF | 534b8a2, signoff_ff2c954; 2db17d8, signoff_2db17d8 | met |
 | hold buffers (review finding R9) | 3,000 to 15,000 | 2 x 1: 5,414 in the final block (4,541 after the tree, 894 at global route), 5,515 after the post-route repair; 2 x 2: 9,418 | 2db17d8, full_2db17d8; bfe8aed, post_bfe8aed; cf5392d, full_cf5392d | met |
 | port budgets and constraints, both modes | sdc, constrained, exceptions | pass on the routed 2 x 1 block in both modes | 2db17d8, signoff_2db17d8 | met on a first-pass layout |
-| netlist against RTL and synthesis | equiv, rtl, gatesim | 2 x 1: equiv and gatesim pass; rtl fails at 3,085 of 14,084 registers, because synthesis renamed the flops of widened register arrays; the synthesis of commit a558dbf keeps the names, and its netlist passes rtl without layout (14,280 of 14,283 proved, 3 by random runs); 2 x 2: all three pass | 2db17d8, signoff_2db17d8; a558dbf, rtlq_fix; cf5392d, full_cf5392d | open: rtl, until a layout is built from commit a558dbf |
-| clock insertion delay | at most 350 ps at SS | 2 x 1: 352.7 ps at bank 10's write data registers, extracted wires, both modes (`scripts/check_insertion_delay.tcl`); 332.4 ps in run full_0ffd6c0 | 2db17d8, full_2db17d8; 0ffd6c0, full_0ffd6c0 | open: 2.7 ps over |
-| clock slew | at most 60 ps | 2 x 1: 36.6 ps at most, by the sign-off run (132.7 ps in run signoff_0ffd6c0); 2 x 2: 77.0 ps | 2db17d8, signoff_2db17d8; 0ffd6c0, signoff_0ffd6c0; cf5392d, full_cf5392d | met on a first-pass layout |
-| slew and capacitance | Liberty and SDC limits | 2 x 1: 142 slew misses at SS (worst 706 ps against 320 ps) and 2 capacitance misses without post-route repair; none after it (run signoff_bfe8aed); 2 x 2: 328 and 7 | 2db17d8, signoff_2db17d8; 88320e4, signoff_bfe8aed; cf5392d, full_cf5392d | open: met only on the post-route database |
-| full sign-off run, both modes | SIGNOFF PASS | 2 x 1: SIGNOFF FAIL on the detailed routes, 21 checks pass, rtl fails, ir, slack and electrical open (run signoff_2db17d8); SIGNOFF FAIL after the post-route stage, 21 pass, routing, drc and lvs fail from the lost patches, rtl, ir and slack open (run signoff_bfe8aed); 2 x 2: SIGNOFF OPEN | 2db17d8, signoff_2db17d8; 88320e4, signoff_bfe8aed; cf5392d, full_cf5392d | open |
-| port registers' clock | 320 to 350 ps at SS | 2 x 1: 24 of 265 outside, 313.8 to 342.7 ps on extracted wires; 12 of 265 outside, 317.4 to 342.8 ps, after the post-route stage; 2 x 2: 17 of 266 outside | 2db17d8, full_2db17d8; bfe8aed, post_bfe8aed; cf5392d, full_cf5392d | open |
+| netlist against RTL and synthesis | equiv, rtl, gatesim | 2 x 1: all three pass on the final database, whose finish stage gives the widened arrays' flops their RTL names (rtl: 46,037 compare points, 3 of them on 20,000 random cycles); 2 x 2: all three pass | 534b8a2, signoff_ff2c954; ca43a0a, rtl_renamed; cf5392d, full_cf5392d | met |
+| clock insertion delay | at most 350 ps at SS | 2 x 1: 353.4 ps at bank 10's write data register wr_data[43], extracted wires, both modes (`scripts/check_insertion_delay.tcl`); 352.7 ps before the post-route stage, 332.4 ps in run full_0ffd6c0 | ca43a0a, signoff_ca43a0a; 2db17d8, full_2db17d8; 0ffd6c0, full_0ffd6c0 | open: 3.4 ps over |
+| clock slew | at most 60 ps | 2 x 1: within the limit by the sign-off run's clocks check (36.6 ps in run signoff_2db17d8); 2 x 2: 77.0 ps | 534b8a2, signoff_ff2c954; 2db17d8, signoff_2db17d8; cf5392d, full_cf5392d | met |
+| slew and capacitance | Liberty and SDC limits | 2 x 1: no miss after the post-route repair, by the sign-off run's electrical check; 142 slew and 2 capacitance misses without it; 2 x 2: 328 and 7 | 534b8a2, signoff_ff2c954; 2db17d8, signoff_2db17d8; cf5392d, full_cf5392d | met |
+| full sign-off run, both modes | SIGNOFF PASS | revision A: SIGNOFF FAIL with 27 checks passed, slack open and ir failing only on its pending row, which was then removed, so slack alone stays open (run signoff_ff2c954); revision B: see the revision B row; 2 x 2: SIGNOFF OPEN | 534b8a2, signoff_ff2c954; cf5392d, full_cf5392d | open |
+| port registers' clock | 320 to 350 ps at SS | 2 x 1: 12 of 265 outside, 317.4 to 318.1 ps, all m_axis_tdata registers, after the post-route stage; 24 of 265 before it; 2 x 2: 17 of 266 outside | ca43a0a, signoff_ca43a0a; 2db17d8, full_2db17d8; cf5392d, full_cf5392d | open |
 | outline and utilization | 1.5:1 at 52% | 258.390 x 172.260 um, 1.500 at 52.0% with the 12,001 um2 of synthesized cells; die 46,389 um2 against the 53,200 um2 goal | 8891fe1, ci_8891fe1 (floorplan stage) | met at floorplan |
-| signal layers | M1 to M7 | signals on M2 to M7 only, on the final database (`scripts/check_outline.tcl`) | 2db17d8, full_2db17d8 | met on a first-pass layout |
+| signal layers | M1 to M7 | signals on M2 to M7 only, on the final database (`scripts/check_outline.tcl`) | ca43a0a, signoff_ca43a0a | met |
 | global-route overflow | 0 | 2 x 1: 0 before and after repair; 2 x 2: 0 | 2db17d8, full_2db17d8; 0ffd6c0, full_0ffd6c0 | met on a first-pass layout |
-| detailed-route violations | 0 | 2 x 1: 0 after pass 7 (40,559 after pass 0), and 0 in the sign-off routing check; the post-route stage's router ended at 0 markers, but the sign-off routing check found 48,188 violations on the nets it wrote back (run signoff_bfe8aed); 2 x 2: 28,222 | 2db17d8, full_2db17d8 and signoff_2db17d8; 88320e4, signoff_bfe8aed | met on the detailed routes, open after the post-route stage |
-| SLVT share | at most 25% | 2 x 1: 2.9% (3,133 of 106,704) on the final database | 2db17d8, full_2db17d8 | met on a first-pass layout |
-| scan shift and four-state reset | all eight chains shift, no unknown control output | 8 chains of 1,783 flops, each inverting, SCAN SHIFT PASS; XCHECK PASS in 602 cycles, on the final netlist | 2db17d8, full_2db17d8; 0ffd6c0, full_0ffd6c0 | met on a first-pass layout |
-| static IR drop | at most 3% per rail | 2 x 1: 3.08% (21.6 mV) on VDD at clkbuf_macro_4 on the top edge, at 186.0 mW; 2.85% with BUFx4 macro clock buffers (run signoff_0ffd6c0); 2 x 2: 5.82% and 7.45% | 2db17d8, signoff_2db17d8; 0ffd6c0, signoff_0ffd6c0; cf5392d, full_cf5392d | open: VDD by 0.08 point |
-| timing models against the block | every port arc within 1 ps or 1%, each corner | 0 of 1,056 arcs beyond, worst +1.75 ps at SS, +1.78 ps at TT, +1.74 ps at FF (`scripts/check_views.tcl`); the rebuilt check passes on the committed LEF and Liberty | 88320e4, views_88320e4 and rebuilt_2db17d8 on the final database of run full_2db17d8 | met on a first-pass layout |
+| detailed-route violations | 0 | 2 x 1: 0 after the post-route stage's incremental route and 0 in the sign-off routing check; 0 after pass 7 of the first route (40,559 after pass 0); 2 x 2: 28,222 | 534b8a2, signoff_ff2c954; 0774d02, post_0774d02; 2db17d8, full_2db17d8 | met |
+| SLVT share | at most 25% | 2 x 1: 3.0% (3,165 of 106,968) on the final database | ca43a0a, signoff_ca43a0a | met |
+| scan shift and four-state reset | all eight chains shift, no unknown control output | 8 chains of 1,783 flops, each inverting, SCAN SHIFT PASS; XCHECK PASS in 602 cycles, on the final netlist | ca43a0a, signoff_ca43a0a; 2db17d8, full_2db17d8 | met |
+| static IR drop | at most 3% per rail | 2 x 1: 2.82% (19.7 mV) on VDD and 1.83% on VSS with the VDD band over the upper bank row, at 186.1 mW; 3.08% on VDD without it; 2 x 2: 5.82% and 7.45% | 534b8a2, signoff_ff2c954; 2db17d8, signoff_2db17d8; cf5392d, full_cf5392d | met |
+| timing models against the block | every port arc within 1 ps or 1%, each corner | revision A: 0 of 1,056 arcs beyond at SS, TT and FF (`scripts/check_views.tcl`), and the rebuilt check passes on the committed LEF and Liberty | ca43a0a, signoff_ca43a0a; 534b8a2, signoff_ff2c954 | met |
 | cell count | 95,682 planned, the 2 x 1 synthesis (about 50,000 estimated before any synthesis) | 95,682 synthesized at 2 x 1, 1.9 times the estimate, and 106,704 in the final block; 2 x 2: 121,525 synthesized, 137,256 in the final block | 5114408, synth_5114408; 2db17d8, full_2db17d8; cf5392d, full_cf5392d | set from synthesis |
-| revision B room | arbiter's neighbourhood below mean density | 2 x 1: 44.4% against a mean of 44.9% with the arbiter padded by 4 sites (`scripts/check_eco_room.tcl` on the final database, fill left out); 47.5% against 45.3% with 2 sites (run full_0ffd6c0) | 2db17d8, full_2db17d8; 0ffd6c0, full_0ffd6c0 | met on a first-pass layout |
-| DRC, LVS, antennas | clean | 2 x 1: DRC 0 markers in the judged rules of the windows drawn, LVS clean, on the detailed routes; after the post-route stage 27,364 DRC markers in 7 judged rules and 13 wires missing from the GDS (run signoff_bfe8aed); antennas: not applicable, the kit has no antenna rules; 2 x 2: 23 of 26 rules failed, 889 shorts | 2db17d8, signoff_2db17d8; 88320e4, signoff_bfe8aed; cf5392d, full_cf5392d | met on the detailed routes, open after the post-route stage |
+| revision B room | arbiter's neighbourhood below mean density | 2 x 1: 44.4% against a mean of 45.0% (`scripts/check_eco_room.tcl` on the final database, fill left out) | ca43a0a, signoff_ca43a0a | met |
+| DRC, LVS, antennas | clean | 2 x 1: DRC clean in the judged rules of the windows drawn and LVS clean on the final database after the post-route stage and the band; antennas: not applicable, the kit has no antenna rules; 2 x 2: 23 of 26 rules failed, 889 shorts | 534b8a2, signoff_ff2c954; cf5392d, full_cf5392d | met |
 | revision B (ECO) | same targets, 400 cells | on the final database of run full_2db17d8: 338 added, 141 removed, 0 moved, cones equal on 4,096 patterns and by proof, 0 router markers, new logic -1.6 ps setup and +25.7 ps hold on the routed block, frozen check PASS; routing, DRC and LVS not run (the router drops the untouched nets' patches) | a1c42ac, eco_a1c42ac and signoff_eco_a1c42ac; 0ffd6c0, eco_0ffd6c0 | open: no sign-off run |
 
 Open items, besides the misses in the table (each sign-off miss also stands in
