@@ -197,3 +197,56 @@ ECO's 338 cells added or moved meet the goal of 400. The setup, hold and electri
 are revision A's, on the same paths and pins as in run signoff_2db17d8. The two other goals
 need figures of checks that ``--only`` left out, so they could not be judged. Timing, frozen
 and the ECO goal are the only checks run on revision B's layout.
+
+Run eco_6af0e63 on the post-route database
+------------------------------------------
+
+Run ``eco_6af0e63`` is ``make eco`` at commit 6af0e63 on revision A's final database after
+the post-route stage (run post_0774d02) and the finish stage with the RTL names and the VDD
+band. With the database written before extraction (commit 0774d02), the untouched nets keep
+their patches. A first attempt, started beside a full sign-off run, was killed for memory
+by the kernel in its detailed route.
+
+The logic part matches the earlier runs: 24 of 529 end points change, 338 cells added (the
+3 pointer flops on ``clknet_leaf_5_clk_regs``, stitched between ``u_bank_arbiter.issued[2]``
+and ``issued[3]``), 140 revision A cells removed, none moved, 15,131 fill cells removed
+around the new cells, and all 529 end points match revision B on 4,096 patterns. Revision
+B's netlist gets the finish stage's register names before its cones are copied, so the
+arbiter's renamed stage flops pair as before. 590 nets had changed and 912 were routed again
+with the scan enables. The router converged in six passes (8,970, 2,053, 1,749, 2, 2 and
+0)::
+
+    eco: new logic on the routed block, setup slack -21.5 ps, hold slack 25.6 ps
+    9_route: setup WNS -73.0 ps, TNS -312 ps, hold WNS 3.6 ps, 613838 cells, 29074 um2 of cells, slew 0, cap 0
+    eco_equiv: every end point of the arbiter's cones matches revision B
+
+The new logic's worst path runs through ``lane_read_enable`` to
+``u_bank_crossbar.g_bank[7].u_sram.rd_en`` at -21.5 ps. On the database without post-route
+repair the same ECO read -1.6 ps there (run eco_a1c42ac); which of the post-route stage's
+cells costs the 20 ps was not traced.
+
+Sign-off run signoff_eco_534b8a2
+--------------------------------
+
+Run ``signoff_eco_534b8a2`` is ``signoff run signoff/chol_eco.toml --record`` at commit
+534b8a2 on revision B's final database, with the views of ``make views-eco``::
+
+    PASS  frozen       10 of 10 items passed, 330 s
+    PASS  rtl          7 of 7 items passed, 1168 s
+    PASS  routing      6 of 6 items passed, 1365 s
+    FAIL  slack        35 of 36 items passed, 776 s
+            fail setup/func/SS: -0.073013 ns (at least 0), u_bank_crossbar.return_bank_d[2][3]$_DFF_P_/QN to
+            u_scatter.g_lane[2].u_add.a[28]$_DFF_P_/D; 20 of 31693 endpoints miss, by 0.3116 ns in all
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF FAIL chol_eco (not signed off): 29 passed; failed: slack; not applicable: antenna, levels, faults, record
+
+Every check but slack passes on revision B, routing, DRC, LVS, ir, rtl, equiv and gatesim
+among them, and the ECO goal of 400 cells reads 338. The two misses beyond revision A's 18
+endpoints are the new logic's.
+
+``make signoff-scripts-eco`` at commit a9fa694 ran the own checks on revision B: insertion
+delay 353.5 ps (fail, as revision A), 12 of 265 port registers below 320 ps (fail, as
+revision A), SLVT 3.0% (3,196 of 107,166), the timing models within 1 ps or 1% at SS, TT and
+FF, scan shift through all eight chains (chain 5 now 1,786 flops) and the four-state reset
+on revision B's RTL passed. The outline check failed for want of a floorplan report in
+revision B's folder; commit a4bad0f points it at revision A's, which revision B keeps.
