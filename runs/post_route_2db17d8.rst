@@ -199,6 +199,48 @@ new ones, which differ by the post-route stage's port buffers (198 to 201 entrie
 corner). The pending rows of routing, DRC, LVS and rtl were removed, and the models of this
 database were committed.
 
+Sign-off run signoff_ff2c954
+----------------------------
+
+Run ``signoff_ff2c954`` is ``signoff run signoff/chol.toml --record`` at commit 534b8a2 on the
+final database of the finish stage of commit 6af0e63, which adds the VDD band over the upper
+bank row (runs/ir_band.rst), with the timing models of that database committed::
+
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  lvs          7 of 7 items passed, 445 s
+    PASS  drc          3 of 3 items passed, 778 s
+    PASS  electrical   13 of 13 items passed, 788 s
+    OPEN  slack        35 of 36 items passed, 791 s
+    FAIL  ir           2 of 3 items passed, 870 s
+            fail pending/*: nothing fails under the pending row chol:ir: remove the row
+    PASS  rtl          7 of 7 items passed, 1040 s
+    PASS  routing      6 of 6 items passed, 1363 s
+    SIGNOFF FAIL chol (not signed off): 27 passed; failed: ir; open: slack
+
+The static drop read 2.82% (19.7 mV) on VDD and 1.83% on VSS, so the ir check failed only on
+its pending row, which was removed after the run. Setup at SS is the one miss left to the
+sign-off command on revision A.
+
+=========================  ========================  ========================  ========================
+Figure                     signoff_2db17d8           signoff_bfe8aed           signoff_ff2c954
+=========================  ========================  ========================  ========================
+routing                    0 violations              48,188 violations         0 violations
+drc, judged rules          clean                     27,364 markers            clean
+lvs                        clean                     13 wires missing          clean
+rtl                        3,085 registers differ    3,085 registers differ    pass
+setup at SS                -121.6 ps, 69 endpoints   -71.0 ps, 18 endpoints    -72.0 ps, 18 endpoints
+hold, worst corner         -11.6 ps at FF            +3.6 ps at FF             +3.6 ps at FF
+slew and load misses       142 and 2                 none                      none
+static drop, VDD and VSS   3.08% and 1.74%           3.08%                     2.82% and 1.83%
+=========================  ========================  ========================  ========================
+
+The own checks of ``make signoff`` at commit ca43a0a (run signoff_ca43a0a, the same layout
+before the band) read the insertion delay at 353.4 ps at
+``u_bank_crossbar.g_bank[10].u_sram.wr_data[43]`` in both modes and 12 of 265 port
+registers at 317.4 to 318.1 ps, all ``m_axis_tdata``, and both fail. The SLVT share (3.0%),
+the outline and layers, the revision B room (44.4% against 45.0%), the timing models at SS,
+TT and FF, the scan shift and the four-state reset pass.
+
 The worst path
 --------------
 
