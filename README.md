@@ -50,11 +50,12 @@ What is closed and what is open, with the figures of the runs that each line nam
   gates; the insertion delay is 353.4 ps (3.4 ps over), and 12 of 265 port registers are
   clocked at 317.4 to 318.1 ps, below 320 ps (own checks of run signoff_ca43a0a, on the
   same layout before the band, which touches M9 and V8 only).
-- Revision B has been routed by the ECO stage on that database (run eco_6af0e63): 338
-  cells added, 140 removed, none moved, the arbiter's cones proved equal to revision B, 0
-  router markers. Its new logic reads -21.5 ps setup on the routed block, on the path
-  through lane_read_enable to bank 7's read enable, and +25.6 ps hold. Its sign-off run is
-  recorded in runs/eco_trial.rst.
+- Revision B has been routed by the ECO stage on that database (run eco_6af0e63,
+  runs/eco_trial.rst): 338 cells added, 140 removed, none moved, the arbiter's cones proved
+  equal to revision B, 0 router markers. Its sign-off run (run signoff_eco_534b8a2) passes
+  29 checks, frozen, routing, DRC, LVS, ir and rtl among them, and fails on setup alone,
+  -73.0 ps at 20 endpoints: revision A's 18, and the new logic at -21.5 ps from
+  lane_read_enable to bank 7's read enable. Its own checks read as revision A's.
 - The block is therefore not signed off in either revision, and no view is for hand-off.
 
 ## Targets and measured results
@@ -88,32 +89,37 @@ Every figure names the commit and the run that made it; the runs are recorded in
 | cell count | 95,682 planned, the 2 x 1 synthesis (about 50,000 estimated before any synthesis) | 95,682 synthesized at 2 x 1, 1.9 times the estimate, and 106,704 in the final block; 2 x 2: 121,525 synthesized, 137,256 in the final block | 5114408, synth_5114408; 2db17d8, full_2db17d8; cf5392d, full_cf5392d | set from synthesis |
 | revision B room | arbiter's neighbourhood below mean density | 2 x 1: 44.4% against a mean of 45.0% (`scripts/check_eco_room.tcl` on the final database, fill left out) | ca43a0a, signoff_ca43a0a | met |
 | DRC, LVS, antennas | clean | 2 x 1: DRC clean in the judged rules of the windows drawn and LVS clean on the final database after the post-route stage and the band; antennas: not applicable, the kit has no antenna rules; 2 x 2: 23 of 26 rules failed, 889 shorts | 534b8a2, signoff_ff2c954; cf5392d, full_cf5392d | met |
-| revision B (ECO) | same targets, 400 cells | on the final database of run full_2db17d8: 338 added, 141 removed, 0 moved, cones equal on 4,096 patterns and by proof, 0 router markers, new logic -1.6 ps setup and +25.7 ps hold on the routed block, frozen check PASS; routing, DRC and LVS not run (the router drops the untouched nets' patches) | a1c42ac, eco_a1c42ac and signoff_eco_a1c42ac; 0ffd6c0, eco_0ffd6c0 | open: no sign-off run |
+| revision B (ECO) | same targets, 400 cells | on revision A's final database: 338 added, 140 removed, 0 moved, cones equal on 4,096 patterns and by proof, 0 router markers; sign-off: 29 checks pass, frozen, routing, DRC, LVS, ir, rtl, equiv and gatesim among them, setup fails at -73.0 ps (20 endpoints), the new logic at -21.5 ps setup and +25.6 ps hold; own checks as revision A's | 6af0e63, eco_6af0e63; 534b8a2, signoff_eco_534b8a2; a9fa694, own checks | open: setup |
 
 Open items, besides the misses in the table (each sign-off miss also stands in
 signoff/pending):
 
 - The worst setup path runs from the crossbar's return register through the bank decode
-  to the lanes' adders (-121.6 ps in run signoff_2db17d8, -71.0 ps after the post-route
-  repair). After that repair its launch clock arrives at 338.1 ps and its capture clock at
-  283.9 ps, so 54 ps of the miss is skew between the two registers. Registering the
-  decoded select made global routing fail and was taken out (runs/return_select.rst).
-- The post-route stage's incremental router writes back the wires of nets that it does not
-  route without their patches (runs/post_route_2db17d8.rst). Until the stage keeps those
-  wires, its database fails routing, DRC and LVS. Routing the whole block again cleared
-  that but read 53 ps worse on setup (run post_b053faa).
-- The tree's latest leaf lies in a gated branch of the panel banks' write registers,
-  and the extracted insertion delay follows the placement: 332.4 ps in run full_0ffd6c0,
-  352.7 ps in run full_2db17d8. A step that raised late clock gates made the tree later
-  on one placement and was taken out (runs/return_select.rst).
-- The synthesis at the head of main (commit a558dbf) keeps register names for the rtl
-  check, and no layout has been built from it.
+  and the crossbar's read data into a chain of six AO221 gates of the scatter's operand
+  select, 297 ps, to the lanes' adder inputs (-72.0 ps in run signoff_ff2c954). Synthesis
+  takes the unit's inputs as arriving at time zero and put the late read data at the head
+  of the chain. The launch clock arrives at 338.1 ps on the ungated trunk and the capture
+  clock at 283.9 ps early through the lanes' clock gate, with no common path but the pin.
+  Registering the decoded select made global routing fail and was taken out
+  (runs/return_select.rst). The next change is in the scatter's RTL: the forwarded sums are
+  joined apart from the bank word and kept as a net of their own (branch operand-select,
+  commit c83ed1e), which the top-level testbench passes and no layout has judged yet.
+- Revision B's new logic misses setup by 21.5 ps from lane_read_enable to bank 7's read
+  enable on the post-route database, against -1.6 ps without the post-route repair (runs
+  eco_6af0e63 and eco_a1c42ac), so revision A does not yet leave the 50 ps that the ECO
+  needs on the arbiter's issue paths.
+- The tree's latest leaf lies in a gated branch of the panel banks' write registers, and
+  the extracted insertion delay follows the placement: 332.4 ps in run full_0ffd6c0,
+  352.7 ps in run full_2db17d8 and 353.4 ps after the post-route stage. The 12 port
+  registers below 320 ps miss by at most 2.6 ps. A step that raised late clock gates made
+  the tree later on one placement and was taken out (runs/return_select.rst).
+- Centring each macro clock buffer on a VDD via stack took the static drop to 2.50% with
+  the band on moved buffers without new routes (runs/ir_band.rst). It changes the tree's
+  placement, so it waits on branch macro-buffer-stacks for a full run.
 - The proof that mutant 91 of the stream input changes no output passed in 542 s at
   commit abe9bee and was undecided after 2 h 34 min in a later run on a loaded machine.
   `tests/mutants/run.sh` stops each proof at one hour and counts that as a failure.
-- The views of revision B under views/chol_eco/ are still from the 2 x 2 run
-  full_cf5392d, and no routed revision B exists. No view is for hand-off until the block
-  is signed off.
+- No view is for hand-off until the block is signed off.
 
 ## Using the repository
 
@@ -149,13 +155,12 @@ floorplan check.
 | `make bumps` | the bump feed points for the static drop, in signoff/chol_bumps.toml |
 
 The flow runs at 8 threads unless THREADS is given, the count of the full runs, since
-placement and routing results depend on it; detailed routing pins 12.
+some stages' results depend on it; detailed routing pins 12.
 
 Each stage is rerun when the content of its scripts or settings changes, not their dates,
 so a build folder that matches the checkout is reused. The own checks fail on a missing
 database or report. `make eco` builds revision B on revision A's final database (patch,
-synthesis, cone copy, routing, proof and finish). It has routed revision B once, on the final
-database of run full_2db17d8.
+synthesis, cone copy, routing, proof and finish).
 
 ## Documents
 
