@@ -13,14 +13,19 @@ chip.
 
 The block is not signed off, and the misses are listed at the end. Every figure that
 comes from the layout names its run. Run full_2db17d8 is the latest full pass of the
-2 x 1 block, with the leaf buffer at the macro clock pins. Its detailed routing
-converged to zero markers. The post-route stage stopped twice on DRT-1231, so the final
-database was made from the detailed routes without a post-route repair. The full
-sign-off run on that database, run signoff_2db17d8, ended in SIGNOFF FAIL with 21 checks
-passing. Run full_0ffd6c0 is the pass before it, whose macro clock buffers were BUFx4.
-Where no 2 x 1 run has measured a figure, the
-figure of the 2 x 2 array's last full pass (run full_cf5392d, die 281.34 x 189.00 um) is
-given and marked as such. All of these figures will change with the next pass.
+2 x 1 block, with the leaf buffer at the macro clock pins, and its detailed routing
+converged to zero markers. Revision A's final database is made by the flow at commit
+6af0e63 from those detailed routes. The post-route repair (run post_0774d02) adds 264
+cells, resizes or moves 31 and swaps the Vt of 45, and its incremental route ends at
+zero markers. The finish stage then gives the flops of the widened register arrays their
+RTL names again and puts a VDD band on M9 over the upper bank row. The sign-off run on
+that database, run signoff_ff2c954, ended in SIGNOFF FAIL with 27 checks passing. Its ir
+check failed only on a pending row that no longer applied, which was removed after the
+run, so the setup slack is the one check left open. Run full_0ffd6c0 is the full pass
+before run full_2db17d8, whose macro clock buffers were BUFx4. Where no 2 x 1 run has
+measured a figure, the figure of the 2 x 2 array's last full pass (run full_cf5392d, die
+281.34 x 189.00 um) is given and marked as such. All of these figures will change with
+the next pass.
 
 
 Views
@@ -50,12 +55,29 @@ GDS merge              chol.gds                      the final layout with fill
 LVS                    chol.v, chol.gds              the netlist and layout of one database
 =====================  ============================  ===============================================
 
-The LEF and Liberty models committed under views/chol/ were built from the final
-database of run full_2db17d8, and the record of that run gives the checksums of its GDS,
-netlist and SPEF in its Views section. The views of revision B under views/chol_eco/ are
-still those of the 2 x 2 array's run full_cf5392d, with its outline, pins and power
-grid, so they do not fit the 2 x 1 block. No view is for hand-off until the block is
-signed off.
+The LEF and Liberty models committed under views/chol/ were built by ``make views`` from
+revision A's final database of commit 6af0e63 (commit ff2c954), so the Liberty models
+hold the port buffers of the post-route repair and the LEF holds the M9 pins of the VDD
+band. Those under views/chol_eco/ were built by ``make views-eco`` from revision B's
+routed ECO of run eco_6af0e63 (commit 534b8a2). The same two builds wrote these
+checksums of the files that are not committed.
+
+==================  ================================================================
+File                sha256
+==================  ================================================================
+chol.gds            135966778414d1fe1e1452c24b5c911829f21c18908b76671c7fedb6ab3cbd40
+chol.v              27715b8f0121aaf446591e7d6ab17f53a02d9ff5e284bfbbdf8e9e44c0897789
+chol_SS.spef        8c35993836db9fb1ae3154fffe74f61a650469e6cb1c68d85eb21a8293315fa4
+chol_TT.spef        8c35993836db9fb1ae3154fffe74f61a650469e6cb1c68d85eb21a8293315fa4
+chol_FF.spef        8c35993836db9fb1ae3154fffe74f61a650469e6cb1c68d85eb21a8293315fa4
+chol_eco.gds        b3a50e39e9c2c2aeb15876541651e84d2dc1e7f007439bfaaa95468d798d9279
+chol_eco.v          b988fd4cdda25d470c1fb66343cdadecfcd8df7e1dfbff3eb0f2739c31f8aa82
+chol_eco_SS.spef    5db4a7c0005b708746a4c94bc986c487f2078e50602243b9c3d5e3412b0d3791
+chol_eco_TT.spef    5db4a7c0005b708746a4c94bc986c487f2078e50602243b9c3d5e3412b0d3791
+chol_eco_FF.spef    5db4a7c0005b708746a4c94bc986c487f2078e50602243b9c3d5e3412b0d3791
+==================  ================================================================
+
+No view is for hand-off until the block is signed off.
 
 Use the SS model for setup, and the FF model for hold. The kit has one set of
 extraction rules, so the three parasitics files hold one extraction and are identical.
@@ -136,8 +158,8 @@ done, error                                                           500.9 ps S
 
 A hold figure of 160 ps means that you must keep the input stable for 160 ps after the
 clock edge at the block's clock pin. The neighbours' stream registers are clocked at
-about the same time as the block's port registers, 222.8 ps on average after that edge
-at FF (run full_2db17d8), so the data that they launch changes later than that.
+about the same time as the block's port registers, 223.5 ps on average after that edge
+at FF (run signoff_ca43a0a), so the data that they launch changes later than that.
 
 
 Clock
@@ -161,23 +183,28 @@ to 428 ps, and on an output it would take 150 ps from the neighbour's hold margi
 =============================  ==================  ==================  ==================
 Sinks                          SS                  TT                  FF
 =============================  ==================  ==================  ==================
-flops                          268.7 to 352.7 ps,  212.5 to 277.1 ps,  181.1 to 243.9 ps,
-                               307.0 ps mean       240.0 ps mean       206.3 ps mean
-39 macro clock pins            228.6 to 320.7 ps   179.0 to 251.0 ps   153.7 to 215.6 ps
-port registers                 313.8 to 342.7 ps,  259.1 ps mean       222.8 ps mean
-                               330.5 ps mean
+flops                          268.9 to 353.4 ps,  212.7 to 276.5 ps,  181.1 to 243.4 ps,
+                               307.3 ps mean       240.3 ps mean       206.5 ps mean
+39 macro clock pins            228.8 to 321.1 ps   179.2 to 251.2 ps   153.8 to 215.9 ps
+port registers                 317.4 to 342.8 ps,  259.9 ps mean       223.5 ps mean
+                               331.6 ps mean
 =============================  ==================  ==================  ==================
 
-The figures are from the extracted wires of run full_2db17d8 in the functional mode
-(scripts/check_insertion_delay.tcl). The insertion delay reaches 352.7 ps at SS at bank
-10's write data registers, 2.7 ps over the 350 ps cap, in both modes. It was 332.4 ps in
-run full_0ffd6c0. The clock slew is at most 36.6 ps against the 60 ps limit (run
-signoff_2db17d8).
+The figures are from the extracted wires of revision A's final database in the
+functional mode, measured by scripts/check_insertion_delay.tcl and
+scripts/check_port_registers.tcl in run signoff_ca43a0a. That run saw the layout before
+the VDD band, which changes only M9 and V8, where no clock net runs. The insertion delay
+reaches 353.4 ps at SS at bank 10's write data registers
+(``u_bank_crossbar.g_bank[10].u_sram.wr_data[43]``), 3.4 ps over the 350 ps cap, in both
+modes. It was 352.7 ps on the detailed routes before the post-route repair (run
+full_2db17d8) and 332.4 ps in run full_0ffd6c0. The clock slew is within the 60 ps limit
+by the clocks check of run signoff_ff2c954, and it was at most 36.6 ps in run
+signoff_2db17d8.
 
-In the same run 24 of the 265 port registers are clocked below the 320 ps window, and
-the port registers span 313.8 to 342.7 ps. The global routes read the clock about 35 ps
-later than extraction, so the route stage judged the window on the global routes less
-35 ps (commit ec53711).
+In run signoff_ca43a0a 12 of the 265 port registers are clocked below the 320 ps window,
+at 317.4 to 318.1 ps, and all of them are ``m_axis_tdata`` registers. The global routes
+read the clock about 35 ps later than extraction, so the route stage judged the window
+on the global routes less 35 ps (commit ec53711).
 
 Each model gives the insertion delay as clock tree path arcs on ``clk``, 209.2 to
 357.5 ps at SS in the 2 x 2 array (run full_cf5392d), for your tree builder to balance
@@ -235,15 +262,15 @@ in the northernmost, and reordered after the clock tree to visit the flops leaf 
 The order of the flops is therefore that of the final netlist, and
 scripts/scan_shift_sim/chains.tcl traces it there.
 
-Every chain holds 1,783 flops (run full_2db17d8). The scan flops have an inverting
+Every chain holds 1,783 flops (run signoff_ca43a0a). The scan flops have an inverting
 output only, and each QN drives the next SI pin, so every flop inverts. A chain of odd
 length returns the complement of what you shifted in, and all eight chains of revision
 A do. In revision B the ECO stitches its three new flops into one chain, which is then
 three flops longer and does not invert.
 
 The scan shift simulation (scripts/scan_shift_sim) shifts random bits through all eight
-chains of the final netlist with ``rst_n`` held low, and passes on the final netlist of
-run full_2db17d8 (SCAN SHIFT PASS). The four-state reset simulation passes on the same
+chains of the final netlist with ``rst_n`` held low, and passes on revision A's final
+netlist (run signoff_ca43a0a) and revision B's (SCAN SHIFT PASS). The four-state reset simulation passes on the same
 netlist, with no unknown control output in 602 cycles (XCHECK PASS). The capture cycle
 is timed only as the functional mode, and no ATPG patterns or test protocol file come
 with the block.
@@ -253,20 +280,26 @@ Power
 =====
 
 VDD and VSS are the only supplies. In the LEF they are the M9 straps of the block's
-mesh, which run north to south, 2.0 um wide with a strap of each rail every 6.25 um,
-VDD and VSS interleaved (41 VDD and 42 VSS straps, run full_0ffd6c0). The M8 straps
-under them run east to west at the same width and pitch. M8 and M9 carry only power,
-and every signal of the block is routed on M1 to M7, as the outline check found in run
-full_2db17d8. Thin M5, M6 and M7 straps bring the supply down to the cells, and every
-macro has M5, M6 and M7 straps of its own with via stacks to its M4 rails. The Liberty
-models give VDD and VSS as supply pins, VDD at 0.63 V (SS), 0.70 V (TT) and 0.77 V (FF).
+mesh, which run north to south, 2.0 um wide with a strap of each rail every 6.25 um, VDD
+and VSS interleaved (41 VDD and 42 VSS straps, run full_0ffd6c0). Over the upper bank
+row, from y 137.535 um to the top of the mesh, 20 of the VSS straps carry VDD instead
+(flow/grid_band.tcl at the finish stage), so that VDD has 12 straps and VSS 4 in every
+50 um there. This VDD band is there because the nearest VDD bumps lie about 25 um
+further from that row than the VSS bumps. The M8 straps under the M9 straps run east to
+west at the same width and pitch. M8 and M9 carry only power, and every signal of the
+block is routed on M1 to M7, as the outline check found in run full_2db17d8. Thin M5, M6
+and M7 straps bring the supply down to the cells, and every macro has M5, M6 and M7
+straps of its own with via stacks to its M4 rails. The Liberty models give VDD and VSS
+as supply pins, VDD at 0.63 V (SS), 0.70 V (TT) and 0.77 V (FF).
 
 The block's grid assumes that the chip feeds each rail from bumps 50 um apart, VDD and
 VSS interleaved, each bump reaching the M9 straps under its 16 um pad. Every bump lands
-on a strap of its own rail, since eight strap pairs span the 50 um pitch. The sign-off
-configuration takes those points as the power sources (signoff/chol_bumps.toml, written
-by ``make bumps``). A bump pitch above about 60 um would break the limit over the panel
-banks, an estimate that rests on the stated macro powers.
+on a strap of its own rail, since eight strap pairs span the 50 um pitch. The VDD band
+leaves the straps under the bump columns on their own rails, so the bump points are the
+same with and without it. The sign-off configuration takes those points as the power
+sources (signoff/chol_bumps.toml, written by ``make bumps``). A bump pitch above about
+60 um would break the limit over the panel banks, an estimate that rests on the stated
+macro powers.
 
 The block's own static drop must be at most 3% of the supply per rail at the typical
 corner, counted from those feed points. The drop in the package, the bumps and the
@@ -276,13 +309,12 @@ chip must budget it out of whatever its supply tolerance leaves after the block'
 =================================  ======================================================
 Figure                             Value
 =================================  ======================================================
-block power                        186.0 mW on the workload at TT (run signoff_2db17d8)
+block power                        186.1 mW on the workload at TT (run signoff_ff2c954)
 macro power, as the drop assumes   3 mW per panel bank, 4 mW per update buffer, 1 mW for
                                    each other macro, 67 mW in all
-static drop                        3.08% (21.6 mV) on VDD at clkbuf_macro_4 on the top
-                                   edge, over the 3% limit (run signoff_2db17d8), and
-                                   2.85% with BUFx4 macro clock buffers (run
-                                   signoff_0ffd6c0)
+static drop                        2.82% (19.7 mV) on VDD and 1.83% on VSS with the VDD
+                                   band (run signoff_ff2c954), and 3.08% on VDD without
+                                   the band (run signoff_ca43a0a and earlier)
 =================================  ======================================================
 
 
@@ -304,8 +336,9 @@ You should know three properties of the models before you rely on them.
   capacitance and leaves out the resistance of the port wire, so the views stage times
   each output again at every load of its clock-to-output table on the extracted port net
   and writes those delays into the table. The slew tables stay as the writer gave them.
-  On run full_2db17d8 the models agree with the block's own timing within 1.75 ps at SS,
-  1.78 ps at TT and 1.74 ps at FF over all 1,056 arcs (run views_88320e4).
+  On the post-route database the models agree with the block's own timing within 2.14 ps
+  at SS, 2.00 ps at TT and 1.94 ps at FF over all 1,056 arcs, each within 1% (run
+  signoff_ca43a0a, before the VDD band, which changes no timing).
 * The models read only the functional mode, with ``scan_en`` at 0.
 
 ``make check-views`` (and ``make check-views-eco``) compares every stream and status
@@ -318,98 +351,110 @@ chol.v and the parasitics.
 Revision B
 ==========
 
-Revision B (``chol_eco``) differs from revision A only in the bank arbiter, where a
-lane that loses a bank conflict stalls alone and takes priority in the next cycle. The
-ECO is made on revision A's routed database, and the outline, pins, macros, power grid
-and clock tree are frozen, so the LEF, the pins, the clock and the power figures above
-hold for both. The ports behave the same and return the same words. Only the number of
-cycles that a bank conflict costs changes. The netlist's top module and the models' cell
-are named ``chol`` in both revisions, so you swap the files, not the instance.
+Revision B (``chol_eco``) differs from revision A only in the bank arbiter, where a lane
+that loses a bank conflict stalls alone and takes priority in the next cycle. The ECO is
+made on revision A's routed database, and the outline, pins, macros, power grid and
+clock tree are frozen, so the LEF, the pins and the power grid above hold for both.
+Revision B's clock figures lie within 0.3 ps of revision A's by its own checks below,
+and its static drop passes the 3% limit (run signoff_eco_534b8a2). The ports behave the
+same and return the same words. Only the number of cycles that a bank conflict costs
+changes. The netlist's top module and the models' cell are named ``chol`` in both
+revisions, so you swap the files, not the instance.
 
-Revision B's views are built by ``make views-eco`` from the ECO's final database, which
-does not exist yet. The ECO stage has run as trials, which stop before detailed
-routing, on copies of two 2 x 1 databases of revision A, the clock-tree database of the
-earlier 52.6% outline (run eco_trial_cts) and the repaired global routes of run
-full_e888711 (run eco_trial_e888711). In both, the cells added and moved stay within
-the 400 allowed, the arbiter's cones were proved equal to revision B's RTL, and the
-frozen check passed 10 of 10 items.
+Revision B's views are built by ``make views-eco`` from the ECO's final database, and
+the LEF and Liberty under views/chol_eco/ are now those of run eco_6af0e63. That run is
+``make eco`` at commit 6af0e63 on revision A's final database. Its three new pointer
+flops join the clock leaf ``clknet_leaf_5_clk_regs``, so no clock cell is added, and
+they are stitched into chain 5 between ``u_bank_arbiter.issued[2]`` and ``issued[3]``,
+which then holds 1,786 flops. The arbiter's cones match revision B's RTL on 4,096
+patterns at 529 end points and in the Yosys proof. The ECO removes 15,131 fill cells
+around the new cells, and its incremental route takes 912 nets, the 590 that changed and
+every scan enable net, to zero markers in six passes.
 
-===============================  =============================  =============================
-Figure                           eco_trial_cts                  eco_trial_e888711
-===============================  =============================  =============================
-cells added                      338 (3 flops, 1 hold buffer)   337 (3 flops)
-revision A cells removed         141, all in the arbiter        141, all in the arbiter
-cells moved                      0                              0
-new logic, setup and hold        +47.6 and +22.6 ps             -0.1 and +25.0 ps
-===============================  =============================  =============================
+=================================  ======================================================
+Figure                             Run eco_6af0e63
+=================================  ======================================================
+cells added                        338, three of them pointer flops
+revision A cells removed           140
+cells moved                        0
+new logic, setup and hold          -21.5 and +25.6 ps on the routed block
+block, setup at SS and hold at FF  -73.0 and +3.6 ps
+=================================  ======================================================
 
-The timing of the new logic in those trials is a placement estimate. On the routed
-final database of run full_0ffd6c0 (run eco_0ffd6c0), the ECO added 337 cells, removed
-141 and moved none, its cones were equal to revision B's RTL on 4,096 patterns and its
-new logic was at -37.7 ps at SS after repair, but its route stopped at DRT-1231 and
-its second attempt was killed for memory, so no routed revision B exists. The files committed under
-views/chol_eco/ were built by the same rules from revision A's final database of the
-2 x 2 array (run full_cf5392d) under revision B's name, and are not for hand-off.
+The new logic's worst setup path runs from ``lane_read_enable`` to bank 7's read enable
+(``u_bank_crossbar.g_bank[7].u_sram.rd_en``). The block's worst path is revision A's,
+from the crossbar's return register to a scatter lane's adder input.
+
+Revision B's sign-off run, run signoff_eco_534b8a2 on signoff/chol_eco.toml at commit
+534b8a2, ended in SIGNOFF FAIL with 29 checks passing and slack failing. The frozen
+check passes 10 of 10 items, and routing, DRC, LVS, ir, electrical, equiv, gatesim and
+rebuilt pass among the others. Slack fails on setup at -73.0 ps at SS, with 20 of 31,693
+endpoints missing and a TNS of -0.31 ns.
+
+The project's own checks on revision B (``make signoff-scripts-eco`` at commit a9fa694)
+pass the SLVT share (3,196 of 107,166 cells, 3.0%), the timing models at SS, TT and FF,
+the scan shift, in which chain 5 holds 1,786 flops, and the four-state reset on revision
+B's RTL. The insertion delay (353.5 ps at SS) and the port registers (12 of 265 below
+320 ps) fail as in revision A. The outline check failed, because it looked for a
+floorplan report in revision B's build, and revision B has none since it keeps revision
+A's floorplan. Commit a4bad0f makes the check read revision A's report, and the check
+has not been run again.
 
 
 Misses
 ======
 
-Every miss below stands in the sign-off configuration's pending list or in the README's
-open items. The bank unit testbench now checks each revision against its own issue
-order, the same-word holds at distances 1 and 2 are reached from the ports in both
-revisions, and each surviving mutant is settled by a unit case or a proof, so those are
-no longer misses. Routing, DRC, LVS, clock slew and the revision B room passed on run
-full_2db17d8 and its sign-off run signoff_2db17d8, with zero routing markers, a clean
-DRC in the judged rules and a clean LVS, a clock slew of at most 36.6 ps and the
-arbiter's region at 44.4% against a mean of 44.9%.
+Revision A's layout misses below stand in the sign-off configuration's pending list, and
+the mutant proof stands in the README's open items. The pending list holds no row for
+revision B, so its sign-off run reports its misses as failures, and that run, run
+signoff_eco_534b8a2, fails on slack alone. The bank unit testbench now checks each
+revision against its own issue order, the same-word holds at distances 1 and 2 are
+reached from the ports in both revisions, and each surviving mutant is settled by a unit
+case or a proof, so those are no longer misses.
 
-======================  ==================================================  ==================  ==========================================
-Item                    Miss                                                Run                 Reason
-======================  ==================================================  ==================  ==========================================
-setup                   -121.6 ps at SS, 69 endpoints, TNS -2.14 ns, from   signoff_2db17d8     the final database has no post-route
-                        the crossbar's return register                                          repair, and registering the decoded
-                        ``u_bank_crossbar.return_bank_d`` through the bank                      select made global routing fail and was
-                        decode to a scatter lane's adder                                        taken out (commit 97fd0b3)
-hold                    -11.6 ps at FF (27 endpoints), -8.4 ps at TT (3),   signoff_2db17d8     the route stage clocked those port
-                        -3.9 ps at SS (1), in both modes, from                                  registers later, and the final database
-                        ``s_axis_tdata`` to its port registers                                  has no post-route repair
-slew and capacitance    142 pins over the slew limit at SS, 37 at TT and    signoff_2db17d8     no post-route repair
-                        21 at FF, worst 706 ps against 320 ps, and 2 over
-                        the capacitance limit, 24.9 fF against 23.0 fF,
-                        in both modes
-static drop             3.08% (21.6 mV) on VDD against 3%, at               signoff_2db17d8     the nearest VDD bump points lie about
-                        clkbuf_macro_4 on the top edge over the upper                           25 um further than the VSS ones there.
-                        bank row                                                                It was 2.85% with BUFx4 macro clock
-                                                                                                buffers (run signoff_0ffd6c0).
-insertion delay         352.7 ps at SS at bank 10's write data registers,   full_2db17d8        the latest leaf lies in a gated branch
-                        against at most 350 ps, in both modes                                   of the panel banks' write registers and
-                                                                                                follows the placement (419.0 ps on
-                                                                                                placement estimates)
-port registers' clock   24 of 265 below 320 ps at SS, from 313.8 ps         full_2db17d8        the route stage's window, judged on the
-                                                                                                global routes less 35 ps (commit
-                                                                                                ec53711), brought the other 241 in
-rtl check               the next state of 3,085 of 14,084 registers         signoff_2db17d8     synthesis widened register arrays and
-                        differs from the RTL                                                    renamed their flops; the synthesis of
-                                                                                                commit a558dbf keeps the names and
-                                                                                                passes without layout (run rtlq_fix)
-post-route repair       none on the final database                          signoff_bfe8aed     with it, setup is -71.0 ps and hold and
-                                                                                                the electrical rules are met, but its
-                                                                                                incremental router drops the patches of
-                                                                                                untouched nets, and routing, DRC and
-                                                                                                LVS fail
-full sign-off run       SIGNOFF FAIL, 21 checks pass                        signoff_2db17d8     the misses above. Routing, drc, lvs and
-                                                                                                clocks failed only on pending rows that
-                                                                                                no longer applied, which were removed
-                                                                                                after the run.
-views of revision B     the committed views of revision B are of the        full_cf5392d        revision B has no sign-off run yet
-                        2 x 2 array, not for hand-off                       (2 x 2)
-mutant proof            the proof that mutant 91 changes no output passed   commit abe9bee,     pdr timing out on its frames, so each
-                        in 542 s, and was undecided after 2 h 34 min in     then                proof now stops at one hour, and a
-                        a later run on a loaded machine                     tests/mutants/      time-out counts as a failure
+Hold, slew and capacitance, the static drop, the rtl check, routing, DRC and LVS pass
+now on revision A's final database with its post-route repair, by the sign-off run
+signoff_ff2c954, and are no longer misses. In that run hold is met at every corner, by
+3.6 ps at FF, 11.9 ps at TT and 21.3 ps at SS, no pin misses a slew or capacitance
+limit, the static drop is 2.82% on VDD, routing has zero violations, DRC is clean in the
+judged rules and LVS is clean. Its rtl check passes on 46,037 compare points, three of
+which rest on 20,000 random cycles (bits 4, 39 and 74 of ``u_array.cursor_group``). The
+clock slew passes within 60 ps in the same run, and the revision B room passes with the
+arbiter's region at 44.4% against a mean of 45.0% (run signoff_ca43a0a).
+
+======================  ==================================================  ====================  ==========================================
+Item                    Miss                                                Run                   Reason
+======================  ==================================================  ====================  ==========================================
+setup, revision A       -72.0 ps at SS, 18 of 31,687 endpoints, TNS         signoff_ff2c954       the read data pass a chain of six AO221
+                        -0.29 ns, from the crossbar's return register                             gates (297 ps) in the scatter's operand
+                        ``u_bank_crossbar.return_bank_d`` to 17 adder                             select. The launch clock arrives at
+                        inputs of the scatter lanes and to                                        338.1 ps through the ungated trunk and its
+                        ``u_diag.fma_b[12]``                                                      six delay buffers, the capture clock at
+                                                                                                  283.9 ps through the lane's clock gate,
+                                                                                                  and the two part at the clock port, so no
+                                                                                                  common path is credited.
+setup, revision B       -73.0 ps at SS, 20 of 31,693 endpoints, TNS         signoff_eco_534b8a2,  the ECO leaves the crossbar and the
+                        -0.31 ns, on revision A's worst path. The new       eco_6af0e63           scatter as they are, and revision B
+                        logic reaches -21.5 ps from ``lane_read_enable``                          lengthens the issue path through the
+                        to bank 7's read enable                                                   arbiter to the bank read enables
+                        ``u_bank_crossbar.g_bank[7].u_sram.rd_en``
+insertion delay         353.4 ps at SS at bank 10's write data registers,   signoff_ca43a0a,      the latest leaf lies in a gated branch of
+                        against at most 350 ps, in both modes. Revision B   commit a9fa694,       the panel banks' write registers and
+                        reaches 353.5 ps at the same registers.             make                  follows the placement (419.0 ps on
+                                                                            signoff-scripts-eco   placement estimates). It was 352.7 ps
+                                                                                                  before the post-route repair (run
+                                                                                                  full_2db17d8).
+port registers' clock   12 of 265 below 320 ps at SS, 317.4 to 318.1 ps,    signoff_ca43a0a,      the route stage's window, judged on the
+                        all ``m_axis_tdata`` registers. Revision B has      commit a9fa694,       global routes less 35 ps (commit ec53711),
+                        12 of 265 at 317.3 to 318.0 ps.                     make                  left 24 below 320 ps (run full_2db17d8),
+                                                                            signoff-scripts-eco   and 12 remain after the post-route repair
+mutant proof            the proof that mutant 91 changes no output passed   commit abe9bee,       pdr timing out on its frames, so each
+                        in 542 s, and was undecided after 2 h 34 min in     then                  proof now stops at one hour, and a
+                        a later run on a loaded machine                     tests/mutants/        time-out counts as a failure
                                                                             run.sh
-revision B sign-off     routed once (338 cells added, 141 removed, none     eco_a1c42ac         its router drops the patches of untouched
-                        moved, new logic -1.6 ps setup), frozen check                           nets, so routing, DRC and LVS were not
-                        passes, no sign-off run                                                 run on it (record of the revision B ECO
-                                                                                                trial)
-======================  ==================================================  ==================  ==========================================
+outline, revision B     the outline, utilization and layers check failed    commit a9fa694,       revision B keeps revision A's floorplan
+                        for want of revision A's floorplan report           make                  and has no report of its own. Commit
+                                                                            signoff-scripts-eco   a4bad0f makes the check read revision A's
+                                                                                                  report, and the check has not been run
+                                                                                                  again.
+======================  ==================================================  ====================  ==========================================
