@@ -259,8 +259,10 @@ exist yet.
        until the extraction moved to a session of its own (commit 285561c,
        runs/full_0ffd6c0.rst). On the routes of run full_2db17d8 it took setup from
        -121.6 ps to -71.0 ps and met hold and the electrical rules (run signoff_bfe8aed),
-       but its incremental router wrote the untouched nets back without their patches,
-       so routing, DRC and LVS failed there (runs/post_route_2db17d8.rst)
+       but it wrote its database after extracting, which dropped the router's patches,
+       so routing, DRC and LVS failed there. Written before extraction (commit 0774d02),
+       its database passes routing, DRC and LVS with setup at -72.0 ps (run
+       signoff_ff2c954, runs/post_route_2db17d8.rst)
    * - V1
      - medium
      - A 2 x 3 tile fills one update-buffer entry and half of the next, and the buffers
