@@ -261,3 +261,6 @@ CI
 Run ``ci_4ef9d13``: ``.ci/run`` on a clean clone of commit 4ef9d13 with an empty HOME
 passed in 16 minutes 9 seconds, with the synthesis of commit a558dbf, and run ``ci_eb0a4a7``
 on commit eb0a4a7 in 13 minutes 53 seconds.
+
+Run ``ci_d39ad42``: ``.ci/run`` on a clean clone of commit d39ad42 with an empty HOME passed
+in 14 minutes 50 seconds, with the synthesis of run full_2db17d8 again.

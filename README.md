@@ -38,8 +38,8 @@ What is closed and what is open, with the figures of the runs that each line nam
   and the reference model, the workload takes 19,654 cycles x 2 PEs = 39,308 against
   48,000, coverage is 99.4% of lines and 99.0% of branches, and the mutant bars are met
   (30 of 30, 17 of 20 control) with every survivor settled by a test or a proof (run
-  signoff_0ffd6c0). CI passes on a clean checkout of commit eb0a4a7 in 14 minutes (run
-  ci_eb0a4a7).
+  signoff_0ffd6c0). CI passes on a clean checkout of commit d39ad42 in 14 minutes 50 seconds
+  (run ci_d39ad42).
 - Revision A's best database is now the final database of the flow at commit 6af0e63:
   the detailed routes of run full_2db17d8, the post-route repair (run post_0774d02), and at
   the finish stage the RTL names of the widened register arrays and the VDD band over the
