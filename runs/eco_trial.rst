@@ -249,4 +249,5 @@ delay 353.5 ps (fail, as revision A), 12 of 265 port registers below 320 ps (fai
 revision A), SLVT 3.0% (3,196 of 107,166), the timing models within 1 ps or 1% at SS, TT and
 FF, scan shift through all eight chains (chain 5 now 1,786 flops) and the four-state reset
 on revision B's RTL passed. The outline check failed for want of a floorplan report in
-revision B's folder; commit a4bad0f points it at revision A's, which revision B keeps.
+revision B's folder; commit a4bad0f points it at revision A's, which revision B keeps, and
+the own checks at that commit pass it, with the same two failures as before.
