@@ -255,6 +255,15 @@ head; synthesis treats that unit input as arriving at time zero. The capture reg
 late clock is 333 ps, so clocking them later can gain at most 17 ps below the 350 ps
 insertion limit.
 
+Commit c83ed1e on branch operand-select joins the forwarded sums apart from the bank word
+in the scatter's RTL and keeps them as a net of their own, so that the bank word enters the
+select last. The top-level testbench passes on it (12 runs). Run opsel_c83ed1e took it
+through synthesis, placement, the tree and global routing at 8 threads. There the same
+path ends in two AO21 gates (101 ps) after the crossbar's read data, against eight gates
+before, but the new netlist placed differently: before repair the global routes read
+-279.8 ps with 6 overflowed cells (-236.2 ps and none in run full_2db17d8), with unbuffered
+crossbar nets of 35 fF on the worst path. Its repair had not ended when this was written.
+
 CI
 --
 

@@ -98,5 +98,6 @@ irfix_out_0 to 6       0774d02   ir check      --        --         --         -
 signoff_ff2c954        ff2c954   sign-off      -72.0     -290       +3.6       --        0      14,809 um2   post_route_2db17d8.rst
 eco_6af0e63            6af0e63   ECO route     -73.0     -312       +3.6       --        0      --           eco_trial.rst
 signoff_eco_534b8a2    534b8a2   ECO sign-off  -73.0     -312       +3.6       --        0      14,831 um2   eco_trial.rst
+opsel_c83ed1e          c83ed1e   GR no repair  -279.8    -138,630   -69.7      6         --     14,653 um2   post_route_2db17d8.rst
 ci_d39ad42             d39ad42   CI            --        --         --         --        --     --           post_route_2db17d8.rst
 =====================  ========  ============  ========  =========  =========  ========  =====  ===========  ==========================

@@ -103,7 +103,9 @@ signoff/pending):
   Registering the decoded select made global routing fail and was taken out
   (runs/return_select.rst). The next change is in the scatter's RTL: the forwarded sums are
   joined apart from the bank word and kept as a net of their own (branch operand-select,
-  commit c83ed1e), which the top-level testbench passes and no layout has judged yet.
+  commit c83ed1e), which the top-level testbench passes. At global routing the path then
+  ends in two AO21 gates after the read data, but that netlist placed differently and read
+  -279.8 ps before repair with 6 overflowed cells (run opsel_c83ed1e).
 - Revision B's new logic misses setup by 21.5 ps from lane_read_enable to bank 7's read
   enable on the post-route database, against -1.6 ps without the post-route repair (runs
   eco_6af0e63 and eco_a1c42ac), so revision A does not yet leave the 50 ps that the ECO
