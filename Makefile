@@ -47,7 +47,7 @@ INPUTS_place := flow/place.tcl $(SESSION)
 INPUTS_cts := flow/cts.tcl flow/scan_reorder.tcl $(SESSION)
 INPUTS_route := flow/route.tcl flow/port_registers.tcl $(SESSION)
 INPUTS_detail_route := flow/detail_route.tcl $(SESSION)
-INPUTS_post_route := flow/post_route.tcl flow/extract.tcl flow/port_registers.tcl flow/clock_adjust.tcl $(SESSION)
+INPUTS_post_route := flow/post_route.tcl flow/post_route_lib.tcl flow/extract.tcl flow/port_registers.tcl flow/clock_adjust.tcl $(SESSION)
 INPUTS_post_route_fix := flow/post_route_fix.tcl flow/post_route_lib.tcl $(SESSION)
 INPUTS_finish := flow/finish.tcl flow/arbiter_names.tcl flow/register_names.tcl flow/grid_band.tcl flow/array_widths.tcl $(RTL_FILES) $(SESSION)
 

@@ -33,105 +33,87 @@ proc clock_mid_arrival {pin corner} {
   return [expr {($early + $late) / 2.0}]
 }
 
-# Return the names of the nets that a list of instance pins or nets touches, for routing again.
-proc net_of_pin {pin} {
-  return [get_full_name [get_nets -of_objects $pin]]
-}
-
-# Return the buffers that drive a clock pin, from its leaf up to the root, by name.
-proc clock_drivers {pin} {
-  set drivers {}
-  set net [get_nets -of_objects $pin]
-  while {1} {
-    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
-    if {[llength $driver] != 1} break
-    set cell [get_cells -of_objects $driver]
-    set input [get_pins -quiet [get_full_name $cell]/A]
-    if {[llength $input] != 1} break
-    lappend drivers [get_full_name $cell]
-    set net [get_nets -of_objects $input]
-  }
-  return $drivers
-}
-
-# Clock a group of launch registers from a tap higher in their tree, through a buffer of their
-# own placed at their centroid. The tap is the input net of the buffer `levels` above the
-# group's common ancestor in the tree. Return the nets that changed: the tap, the new net and
-# the old leaf nets that lost the registers.
-proc advance_launch_clock {block pattern levels buffer_cell name} {
-  set cells [get_cells -hierarchical $pattern]
-  if {[llength $cells] == 0} {
-    error "advance_launch_clock: no register matches $pattern"
-  }
-  set pins [lmap cell $cells {get_pins [get_full_name $cell]/CLK}]
-  set chains [lmap pin $pins {clock_drivers $pin}]
-  set common ""
-  foreach candidate [lindex $chains 0] {
-    set everywhere 1
-    foreach chain $chains {
-      if {[lsearch -exact $chain $candidate] < 0} {
-        set everywhere 0
-        break
+# Return the clock pins that a clock gate's output reaches through buffers and inverters: the
+# flops and macros of its subtree.
+proc gated_sinks {gate} {
+  set sinks {}
+  set nets [list [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      set cell [get_cells -of_objects $pin]
+      set lib_cell [get_lib_cells -of_objects $cell]
+      if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
+        set output [get_pins -quiet -of_objects $cell -filter "direction==output"]
+        if {[llength $output] == 1 && [llength [get_nets -quiet -of_objects $output]] == 1} {
+          lappend nets [get_nets -of_objects $output]
+        }
+      } else {
+        lappend sinks $pin
       }
     }
-    if {$everywhere} {
-      set common $candidate
-      break
-    }
   }
-  if {$common eq ""} {
-    error "advance_launch_clock: the registers of $pattern share no clock buffer"
+  return $sinks
+}
+
+# Return the latest midpoint arrival among a clock gate's sinks at one corner, in ps.
+proc gated_latest_sink {gate corner} {
+  set latest 0.0
+  foreach pin [gated_sinks $gate] {
+    set latest [expr {max($latest, [clock_mid_arrival $pin $corner])}]
   }
-  set chain [lindex $chains 0]
-  set tap_buffer [lindex $chain [expr {[lsearch -exact $chain $common] + $levels}]]
-  if {$tap_buffer eq ""} {
-    error "advance_launch_clock: no buffer $levels levels above $common"
+  return $latest
+}
+
+# Swap every clock gate of the low or regular threshold voltage whose latest sink arrives later
+# than limit_ps to the super-low threshold variant of the same cell. The variants share size,
+# pins and obstructions, so the cell keeps its place and its wires. Return the gates swapped.
+proc swap_late_gates {limit_ps corner} {
+  set swapped 0
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    set master [get_property $cell ref_name]
+    if {![regsub {_75t_(L|R)$} $master {_75t_SL} fast_master]} continue
+    set latest [gated_latest_sink $cell $corner]
+    if {$latest <= $limit_ps} continue
+    replace_cell $cell $fast_master
+    incr swapped
+    puts [format "clock_adjust: %s, latest sink %.1f ps, swapped from %s to %s" \
+      [get_full_name $cell] $latest $master $fast_master]
   }
-  set tap_net [net_of_pin [get_pins $tap_buffer/A]]
-  set changed [list $tap_net]
-  set sum_x 0
-  set sum_y 0
-  foreach cell $cells {
-    set box [[sta::sta_to_db_inst $cell] getBBox]
-    incr sum_x [$box xMin]
-    incr sum_y [$box yMin]
+  return $swapped
+}
+
+# Delay a clock gate's whole subtree by buffers between the gate and its loads, as many steps
+# as keep its latest sink at or below limit_ps, at most max_steps. Return the buffers added.
+proc delay_gate_output {gate buffer_cell step_ps max_steps limit_ps corner prefix} {
+  set latest [gated_latest_sink $gate $corner]
+  set steps [expr {max(0, min($max_steps, int(floor(($limit_ps - $latest) / $step_ps))))}]
+  set loads [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]] \
+    -filter "direction==input"]
+  for {set step 0} {$step < $steps} {incr step} {
+    insert_buffer -buffer_cell $buffer_cell -load_pins $loads -buffer_name $prefix
   }
-  set master [[ord::get_db] findMaster $buffer_cell]
-  set inst [odb::dbInst_create $block $master $name]
-  set new_net [odb::dbNet_create $block ${name}_clk]
-  $new_net setSigType CLOCK
-  [$inst findITerm A] connect [$block findNet $tap_net]
-  [$inst findITerm Y] connect $new_net
-  foreach pin $pins {
-    set old_net [net_of_pin $pin]
-    if {$old_net ni $changed} {
-      lappend changed $old_net
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    $iterm disconnect
-    $iterm connect $new_net
-  }
-  lappend changed ${name}_clk
-  $inst setLocation [expr {$sum_x / [llength $cells]}] [expr {$sum_y / [llength $cells]}]
-  $inst setPlacementStatus PLACED
-  puts [format "clock_adjust: %d registers of %s clocked through %s from the input net of %s (%s)" \
-    [llength $cells] $pattern $name $tap_buffer $tap_net]
-  return $changed
+  puts [format "clock_adjust: %s, latest sink %.1f ps, %d buffers after it" [get_full_name $gate] $latest $steps]
+  return $steps
 }
 
 # Delay the clock of capture registers by buffers in front of each clock pin, as many steps as
-# keep its midpoint arrival at or below limit_ps, at most max_steps. Return the buffers added.
-proc delay_capture_clock {pattern buffer_cell step_ps max_steps limit_ps corner prefix} {
+# bring the setup slack at its data pin up to need_ps, while its midpoint arrival stays at or
+# below limit_ps, at most max_steps. Return the buffers added.
+proc delay_capture_clock {pattern buffer_cell step_ps max_steps limit_ps need_ps corner prefix} {
   set added 0
   foreach cell [get_cells -hierarchical $pattern] {
     set pin [get_pins [get_full_name $cell]/CLK]
     set arrival [clock_mid_arrival $pin $corner]
-    set steps [expr {min($max_steps, int(floor(($limit_ps - $arrival) / $step_ps)))}]
+    set slack [get_property [get_pins [get_full_name $cell]/D] slack_max]
+    set steps [expr {max(0, min($max_steps, int(floor(($limit_ps - $arrival) / $step_ps)),
+      int(ceil(($need_ps - $slack) / $step_ps))))}]
     for {set step 0} {$step < $steps} {incr step} {
       insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] -buffer_name $prefix
       incr added
     }
-    puts [format "clock_adjust: %s clocked at %.1f ps, %d buffers in front" [get_full_name $cell] $arrival [expr {max(0, $steps)}]]
+    puts [format "clock_adjust: %s clocked at %.1f ps, setup slack %.1f ps, %d buffers in front" \
+      [get_full_name $cell] $arrival $slack $steps]
   }
   return $added
 }

@@ -9,7 +9,7 @@ set ::clock_tree_built 1
 open_stage $build_dir/9_route.odb
 set block [ord::get_db_block]
 set_wire_rc -clock -layer M5
-file delete -force $build_dir/reports/post_route_drc.rpt
+source flow/post_route_lib.tcl
 
 # The stage's own settings. They stay here rather than in the block settings, which every
 # stage reads, so that a change of them runs this stage and the later ones only.
@@ -21,18 +21,28 @@ set post_route_repair_passes 3
 set post_route_pass_setup_margin_ps [expr {$post_route_setup_margin_ps + 30}]
 
 # clock adjustments on the routed tree (flow/clock_adjust.tcl, called by flow/post_route.tcl)
-# - the crossbar's return registers are clocked through a buffer of their own from the input net
-#   of the tree buffer one level above their common ancestor (248.5 ps there against 331 to
-#   342 ps at the registers, SS, run signoff_ff2c954)
-set early_launch_pattern {u_bank_crossbar.return_bank_d*}
-set early_launch_levels 1
-set early_launch_buffer BUFx8_ASAP7_75t_SL
-# - the panel banks' read enable registers get up to two buffer steps of clock delay while their
-#   clock stays at or below the limit (midpoint arrival at SS)
+# - clock gates of low or regular threshold voltage whose latest sink arrives later than this
+#   (midpoint at SS) are swapped to the super-low variant: the write gates of banks 0, 1, 2 and
+#   10 and the diagonal unit's strip gates, whose sinks arrive at up to 352.7 ps on the routes
+#   of run full_2db17d8 (5.3 ps earlier with the swap, in a session on the final database of
+#   run fix_d0e8636)
+set late_gate_limit_ps 340.0
+# - the scatter lanes' adders capture the paths from the crossbar's return registers; their
+#   clock gate's subtree gets up to two BUFx16f steps of delay while its latest sink stays at
+#   or below the limit
+set lane_gate_pattern {u_scatter.u_lane_gate.u_cell}
+set lane_gate_buffer BUFx16f_ASAP7_75t_SL
+set lane_gate_step_ps 18.0
+set lane_gate_max_steps 2
+set lane_gate_limit_ps 340.0
+# - the panel banks' read enable registers whose setup slack is under the need get up to two
+#   BUFx8 steps of clock delay while their clock stays at or below the limit (midpoint at SS);
+#   a step read 18.3 to 20.7 ps on the extracted wires of run fix_d0e8636
 set late_capture_pattern {u_bank_crossbar.g_bank*.u_sram.rd_en*}
-set late_capture_step_ps 17.0
+set late_capture_step_ps 21.0
 set late_capture_max_steps 2
-set late_capture_limit_ps 335.0
+set late_capture_limit_ps 340.0
+set late_capture_need_ps 140.0
 # - while setup is repaired, the read enable registers' capture clocks take the constraints'
 #   33 ps of setup uncertainty plus the 85 ps that revision B's arbiter needs on the issue paths
 #   (53 to 69 ps measured at the read enables in run eco_6af0e63, and room for its repair)
@@ -43,16 +53,6 @@ set port_window_low_ps 324.0
 set port_window_high_ps 346.0
 set port_step_ps 20.0
 
-# Extract the routed wires, the way the sign-off run does, and read them into each corner.
-proc extract_routes {spef} {
-  global platform_dir
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-}
 # Extract the routes in a session of their own. Extracted in this session, they left the
 # incremental route about 1.9 million markers a third of the way through its first pass in
 # three trials on the routes of run full_0ffd6c0, and 4,100 at that point when read from a
@@ -70,55 +70,13 @@ foreach corner {slow fast} {
 }
 report_stage 9_post_route_before
 
-# note each cell's master and place, to find the nets that the repair touches
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-# Read the extracted wires over the placement estimates again, except on the nets in skip,
-# which keep their estimates: nets that the clock adjustments below changed, whose old routes
-# no longer fit them. Each repair pass re-times the nets that it touches on placement
-# estimates: the repair of run post_0774d02 ended at +10.1 ps on them, while its netlist read
-# -93.6 ps on the extracted wires of the same routes (a Vt swap of an AND3 gate left its
-# 18.9 fF net timed as a short estimate). So the extracted wires are read again after each pass.
-proc read_routes_except {spef skip} {
-  global build_dir
-  set filtered $build_dir/9_route_kept.spef
-  set names [open $build_dir/9_route_skipped_nets.txt w]
-  foreach net $skip {
-    puts $names [string map {[ \\[ ] \\]} $net]
-  }
-  close $names
-  exec awk -v skipfile=$build_dir/9_route_skipped_nets.txt {
-    BEGIN { while ((getline line < skipfile) > 0) skipped[line] = 1 }
-    /^\*NAME_MAP/ { in_map = 1 }
-    /^\*(PORTS|D_NET)/ { in_map = 0 }
-    in_map && /^\*[0-9]+ / { if ($2 in skipped) skipped_index[$1] = 1 }
-    /^\*D_NET / { skip = ($2 in skipped_index) || ($2 in skipped) }
-    { if (!skip) print }
-    /^\*END/ { skip = 0 }
-  } $spef > $filtered
-  foreach corner {slow fast} {
-    read_spef -corner $corner $filtered
-  }
-}
-
-# Return the nets of every cell that is new or moved since the snapshot in before.
-proc nets_of_changed_cells {block before} {
-  set nets {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [$inst getLocation]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set nets [$net getName] 1
-      }
-    }
-  }
-  return [dict keys $nets]
-}
+# Note each cell's master and place, to find the nets that the repair touches. The extracted
+# wires are read again after each repair pass (read_routes_except in flow/post_route_lib.tcl):
+# each pass re-times the nets that it touches on placement estimates, and the repair of run
+# post_0774d02 ended at +10.1 ps on them, while its netlist read -93.6 ps on the extracted
+# wires of the same routes (a Vt swap of an AND3 gate left its 18.9 fF net timed as a short
+# estimate).
+set before [snapshot_cells $block]
 
 global_route -start_incremental
 source flow/port_registers.tcl
@@ -126,19 +84,36 @@ source flow/clock_adjust.tcl
 
 # Clock adjustments, each from a measured cause:
 #
+# - The write registers of banks 0, 1, 2 and 10 and the diagonal unit's strip registers are
+#   the latest sinks of the tree (up to 352.7 ps on the routes of run full_2db17d8, against
+#   the insertion delay limit of 350 ps), behind clock gates of low threshold voltage. Resizing
+#   the delay buffers in front of the gates did not lower them (352.9 ps at best), so the late
+#   gates take the super-low variant of the same cell, which keeps their place and wires.
 # - The crossbar's return registers launch the worst paths (from return_bank_d through the bank
-#   decode into the scatter's operand select, -72.0 ps) at 331 to 342 ps on the ungated trunk,
-#   while the lanes' adders capture at 284 ps through their clock gate; the registers' own
-#   inputs have 890 ps of setup slack and their outputs no functional hold path within 80 ps
-#   (only the scan path to the next flop of the chain, 17.3 ps at FF). They are clocked through
-#   a buffer of their own from higher in their tree.
+#   decode into the scatter's operand select, -121.6 ps on the routes of run full_2db17d8) on
+#   the ungated trunk at 310 to 319 ps, while the lanes' adders capture through their clock
+#   gate at 284 ps. No path from the adders' subtree to a register outside it has less than
+#   80 ps of setup slack, and the worst hold path into it has 5.8 ps at FF, a scan input. The
+#   subtree is delayed after its gate. The stage of commit 9b63453 clocked the return registers
+#   early instead, through a buffer that tapped a trunk net; the trunk net's new route made
+#   the rest of its subtree up to 21 ps later (clkbuf_4_2_0_clk_regs and clkbuf_4_3_0_clk_regs),
+#   and 270 sinks passed the insertion delay limit (run fix_d0e8636).
 # - The panel banks' read enable registers capture the arbiter's issue paths, which revision B
-#   lengthens by 53 to 69 ps (eco_6af0e63), with 40.8 ps left at bank 7; their outputs have
-#   718 ps of setup slack and their inputs 98 ps of hold slack. Their clocks are delayed by a
-#   buffer step where the insertion delay leaves room.
-set clock_extra_nets [advance_launch_clock $block $early_launch_pattern $early_launch_levels \
-  $early_launch_buffer clkearly_return]
-set clock_changed [lsort -unique [concat $clock_extra_nets [nets_of_changed_cells $block $before]]]
+#   lengthens by 53 to 69 ps (eco_6af0e63), with 24.4 ps left at bank 15 on the routes of run
+#   full_2db17d8; their outputs have 718 ps of setup slack and their inputs 98 ps of hold
+#   slack. Where the setup slack is under the need, their clocks are delayed by a buffer step
+#   while the insertion delay leaves room. Banks 0 to 4 have 146 ps or more and need none;
+#   the stage of commit 9b63453 gave them two steps by room alone, which put them at up to
+#   377.3 ps.
+set swapped_gates [swap_late_gates $late_gate_limit_ps slow]
+puts "9_post_route: $swapped_gates clock gates swapped to the super-low threshold voltage"
+set lane_buffers 0
+foreach gate [get_cells -hierarchical $lane_gate_pattern] {
+  incr lane_buffers [delay_gate_output $gate $lane_gate_buffer $lane_gate_step_ps $lane_gate_max_steps \
+    $lane_gate_limit_ps slow clklane_]
+}
+puts "9_post_route: $lane_buffers buffers after the lanes' clock gate"
+set clock_changed [nets_of_changed_cells $block $before]
 estimate_parasitics -placement
 read_routes_except $build_dir/9_route.spef $clock_changed
 
@@ -177,7 +152,7 @@ dict for {net pins} $port_groups_by_leaf {
 }
 puts "9_post_route: $port_buffers port register buffers on [dict size $port_groups_by_leaf] leaves"
 set capture_buffers [delay_capture_clock $late_capture_pattern BUFx8_ASAP7_75t_SL $late_capture_step_ps \
-  $late_capture_max_steps $late_capture_limit_ps slow clkcapture_]
+  $late_capture_max_steps $late_capture_limit_ps $late_capture_need_ps slow clkcapture_]
 puts "9_post_route: $capture_buffers read enable clock buffers"
 set clock_changed [lsort -unique [concat $clock_changed [nets_of_changed_cells $block $before]]]
 estimate_parasitics -placement
@@ -209,13 +184,6 @@ read_routes_except $build_dir/9_route.spef [lsort -unique [concat $clock_changed
 report_stage 9_post_route_hold_view
 repair_timing -hold -hold_margin $post_route_hold_margin_ps -setup_margin $post_route_setup_margin_ps
 
-# Cells that only changed threshold voltage keep their place and wires: the ASAP7 R, L and SL
-# variants of a cell differ only in their implant layers, not in size, pins or obstructions.
-proc footprint {master} {
-  regsub {_75t_(R|L|SL)$} $master {} name
-  return $name
-}
-
 # Legalize with only the new and resized cells free, so that no routed cell moves under the
 # wires of the nets that keep them. With every cell free, 1,046 routed cells were resized or
 # moved, and the router then met 1.8 million markers in its first pass (run full_0ffd6c0).
@@ -223,126 +191,25 @@ proc footprint {master} {
 # and three sites beside two routed scan flops of run full_2db17d8, whose SE pins then had no
 # access point (DRT-1231) and stopped the router.
 set post_route_padding 1
-set locked {}
-set free {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [$inst getLocation] &&
-      [footprint [lindex [dict get $before $name] 0]] eq [footprint [[$inst getMaster] getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  } else {
-    lappend free $inst
-  }
-}
-set free_cells [lmap inst $free {sta::find_instance [$inst getName]}]
-set_placement_padding -instances $free_cells -left $post_route_padding -right $post_route_padding
-detailed_placement
-set_placement_padding -instances $free_cells -left 0 -right 0
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_changed $block $before $post_route_padding
 
-# Route again every net of a cell that is new, resized to another footprint or moved. The
-# other nets keep their wires.
-set touched {}
-set added 0
-set changed 0
-set vt_swapped 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    lassign [dict get $before $name] master location
-    if {$location eq [$inst getLocation] &&
-        [footprint $master] eq [footprint [[$inst getMaster] getName]]} {
-      if {$master ne [[$inst getMaster] getName]} {
-        incr vt_swapped
-      }
-      continue
-    }
-    incr changed
-  } else {
-    incr added
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getId] $net
-    }
-  }
-}
-
-# The old leaf nets of the registers that the clock adjustment moved to a buffer of their own
-# lost pins without a cell of theirs changing, so they are routed again too.
-foreach name $clock_extra_nets {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} {
-    dict set touched [$net getId] $net
-  }
-}
-
-# Route every net that reaches a scan enable pin again too. The incremental route of the
-# changed nets alone stopped on DRT-1231 at the SE pins of three scan flops that had neither
-# moved nor changed nets (u_diag.g_strip[13].strip_register[6], u_array.g_port[0].spare_entry[5]
-# and u_scatter.head_row[11], run full_2db17d8), though pin access found a point for every
-# pin. The router stops so when a net's old wire meets a pin inside a routing window while
-# none of the pin's access points lies in it. A whole new route of the block cleared it, but
-# read 53 ps worse at SS than the first route (run post_b053faa).
-set changed_nets [dict size $touched]
-foreach inst [$block getInsts] {
-  set iterm [$inst findITerm SE]
-  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-    dict set touched [[$iterm getNet] getId] [$iterm getNet]
-  }
-}
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "9_post_route: $added cells added, $changed resized or moved, $vt_swapped swapped in place to another Vt, $changed_nets nets changed, [dict size $touched] nets to route again with the scan enables"
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_post_route.rpt
-global_connect
+# Route again every net of a cell that is new, resized to another footprint or moved, and
+# every net that reaches a scan enable pin; the other nets keep their wires. Cells that only
+# changed threshold voltage keep their place and wires. The scan enables are routed again
+# because the incremental route of the changed nets alone stopped on DRT-1231 at the SE pins
+# of three scan flops that had neither moved nor changed nets
+# (u_diag.g_strip[13].strip_register[6], u_array.g_port[0].spare_entry[5] and
+# u_scatter.head_row[11], run full_2db17d8), though pin access found a point for every pin.
+# The router stops so when a net's old wire meets a pin inside a routing window while none of
+# the pin's access points lies in it. A whole new route of the block cleared it, but read
+# 53 ps worse at SS than the first route (run post_b053faa).
+lassign [unroute_changed $block $before $build_dir/reports/congestion_post_route.rpt] \
+  added changed vt_swapped changed_nets routed_nets
+puts "9_post_route: $added cells added, $changed resized or moved, $vt_swapped swapped in place to another Vt, $changed_nets nets changed, $routed_nets nets to route again with the scan enables"
 write_db $build_dir/9_post_route_repaired.odb
 
-# Route at the thread count of the first detailed route, whose result depends on it. Should a
-# pin still have no access point, the wires of its cell are routed again too, and the router
-# runs once more.
-set_thread_count 12
-for {set attempt 1} {1} {incr attempt} {
-  set router_log ""
-  set router [list detailed_route -output_drc $build_dir/reports/post_route_drc.rpt \
-    -drc_report_iter_step 5 -verbose 1 {*}$route_pass_options]
-  if {![catch {tee -variable router_log $router} message]} {
-    break
-  }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $router_log]
-  if {![string match *DRT-1231* $message] || [llength $pins] == 0 || $attempt == 5} {
-    error $message
-  }
-  foreach {- pin} $pins {
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  puts "9_post_route: [expr {[llength $pins] / 2}] pins without access after attempt $attempt, routing again"
-}
-set_thread_count $::env(THREADS)
-
-# count the router's remaining markers
-set markers 0
-if {[file exists $build_dir/reports/post_route_drc.rpt]} {
-  set report [open $build_dir/reports/post_route_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read $report]]
-  close $report
-}
+# Route at the thread count of the first detailed route, whose result depends on it.
+set markers [route_changed $block $build_dir/reports/post_route_drc.rpt 9_post_route]
 puts "9_post_route: $markers routing markers left"
 
 # Write the database before extraction, which orders the wires again and drops the router's

@@ -11,13 +11,13 @@ set block [ord::get_db_block]
 set_wire_rc -clock -layer M5
 source flow/post_route_lib.tcl
 
-# The post-route stage's clock adjustment routes a trunk net again (the return registers' tap
-# on clknet_2_0_0_clk_regs), and its new route put clkbuf_4_0_0_clk_regs 17.7 ps later at FF,
-# with the update buffers' macro clocks under it, which the stage had timed on an estimate:
-# its routes read -30.2 ps of hold at FF and -14.8 ps of setup at SS (run post_9b63453 with
-# the commit after it). This stage repairs those on the routes as they are, with no change of
-# the tree: setup in passes that read the extracted wires again after each, and hold with the
-# nets that new cells split on placement estimates.
+# The post-route stage times the nets that it changes on placement estimates until they are
+# routed, and its routes can read worse than its last repair pass: the stage of commit
+# 9799853 tapped a trunk net of the tree, whose new route put clkbuf_4_0_0_clk_regs 17.7 ps
+# later at FF, and its routes read -30.2 ps of hold at FF and -14.8 ps of setup at SS (run
+# post_9799853). This stage repairs on the routes as they are, with no change of the tree:
+# setup in passes that read the extracted wires again after each, and hold with the nets
+# that new cells split on placement estimates.
 set fix_setup_passes 2
 set fix_setup_margin_ps [expr {$post_route_setup_margin_ps + 20}]
 

@@ -1,8 +1,6 @@
 # Procedures of a repair on the routed block: extraction, reading the extracted wires over
 # placement estimates, legalizing the changed cells with the rest locked, and routing what
-# changed. Sourced by flow/post_route_fix.tcl. flow/post_route.tcl holds the same steps
-# inline; it moves to these procedures at its next change, since a change of it runs the
-# post-route stage and every later one again.
+# changed. Sourced by flow/post_route.tcl and flow/post_route_fix.tcl.
 
 # Extract the routed wires, the way the sign-off run does, and read them into each corner.
 proc extract_routes {spef} {
