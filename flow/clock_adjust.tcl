@@ -44,8 +44,9 @@ proc gated_sinks {gate} {
       set cell [get_cells -of_objects $pin]
       set lib_cell [get_lib_cells -of_objects $cell]
       if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
+        # the tree's dummy loads are inverters whose output has no net
         set output [get_pins -quiet -of_objects $cell -filter "direction==output"]
-        if {[llength $output] == 1 && [llength [get_nets -quiet -of_objects $output]] == 1} {
+        if {[llength $output] == 1 && [[sta::sta_to_db_pin $output] getNet] ne "NULL"} {
           lappend nets [get_nets -of_objects $output]
         }
       } else {
@@ -83,18 +84,52 @@ proc swap_late_gates {limit_ps corner} {
   return $swapped
 }
 
-# Delay a clock gate's whole subtree by buffers between the gate and its loads, as many steps
-# as keep its latest sink at or below limit_ps, at most max_steps. Return the buffers added.
-proc delay_gate_output {gate buffer_cell step_ps max_steps limit_ps corner prefix} {
-  set latest [gated_latest_sink $gate $corner]
-  set steps [expr {max(0, min($max_steps, int(floor(($limit_ps - $latest) / $step_ps))))}]
-  set loads [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]] \
-    -filter "direction==input"]
-  for {set step 0} {$step < $steps} {incr step} {
-    insert_buffer -buffer_cell $buffer_cell -load_pins $loads -buffer_name $prefix
+# Delay the leaves of a clock gate's subtree whose registers capture failing paths, by buffers
+# between each leaf's driver and its registers, as many steps as bring the leaf's worst setup
+# slack at its registers' inputs up to need_ps, while its latest sink stays at or below
+# limit_ps and the paths that its registers launch keep out_margin_ps of setup slack, at most
+# max_steps. Return the buffers added.
+proc delay_capture_leaves {gate buffer_cell step_ps max_steps limit_ps need_ps out_margin_ps corner prefix} {
+  set leaves {}
+  foreach pin [gated_sinks $gate] {
+    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
   }
-  puts [format "clock_adjust: %s, latest sink %.1f ps, %d buffers after it" [get_full_name $gate] $latest $steps]
-  return $steps
+  set added 0
+  dict for {net pins} $leaves {
+    set capture ""
+    set launch ""
+    set latest 0.0
+    foreach pin $pins {
+      set cell [get_cells -of_objects $pin]
+      set latest [expr {max($latest, [clock_mid_arrival $pin $corner])}]
+      foreach data [get_pins -of_objects $cell -filter "direction==input"] {
+        if {[get_property $data is_clock]} continue
+        set slack [get_property $data slack_max]
+        if {$slack ne "" && ($capture eq "" || $slack < $capture)} {
+          set capture $slack
+        }
+      }
+      foreach output [get_pins -of_objects $cell -filter "direction==output"] {
+        set slack [get_property $output slack_max]
+        if {$slack ne "" && ($launch eq "" || $slack < $launch)} {
+          set launch $slack
+        }
+      }
+    }
+    if {$capture eq "" || $capture >= $need_ps} continue
+    if {$launch eq ""} {
+      set launch $out_margin_ps
+    }
+    set steps [expr {max(0, min($max_steps, int(floor(($limit_ps - $latest) / $step_ps)),
+      int(ceil(($need_ps - $capture) / $step_ps)), int(floor(($launch - $out_margin_ps) / $step_ps))))}]
+    for {set step 0} {$step < $steps} {incr step} {
+      insert_buffer -buffer_cell $buffer_cell -load_pins $pins -buffer_name $prefix
+      incr added
+    }
+    puts [format "clock_adjust: %s, %d sinks, latest %.1f ps, setup slack %.1f ps in, %.1f ps out, %d buffers" \
+      $net [llength $pins] $latest $capture $launch $steps]
+  }
+  return $added
 }
 
 # Delay the clock of capture registers by buffers in front of each clock pin, as many steps as

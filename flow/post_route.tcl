@@ -27,14 +27,17 @@ set post_route_pass_setup_margin_ps [expr {$post_route_setup_margin_ps + 30}]
 #   of run full_2db17d8 (5.3 ps earlier with the swap, in a session on the final database of
 #   run fix_d0e8636)
 set late_gate_limit_ps 340.0
-# - the scatter lanes' adders capture the paths from the crossbar's return registers; their
-#   clock gate's subtree gets up to two BUFx16f steps of delay while its latest sink stays at
-#   or below the limit
+# - the scatter lanes' adders capture the paths from the crossbar's return registers; each leaf
+#   of their clock gate's subtree whose registers miss setup gets up to three BUFx8 steps
+#   between its driver and its registers, while its latest sink stays at or below the limit
+#   and the paths that its registers launch keep the margin
 set lane_gate_pattern {u_scatter.u_lane_gate.u_cell}
-set lane_gate_buffer BUFx16f_ASAP7_75t_SL
-set lane_gate_step_ps 18.0
-set lane_gate_max_steps 2
-set lane_gate_limit_ps 340.0
+set lane_leaf_buffer BUFx8_ASAP7_75t_SL
+set lane_leaf_step_ps 22.0
+set lane_leaf_max_steps 3
+set lane_leaf_limit_ps 340.0
+set lane_leaf_need_ps 20.0
+set lane_leaf_out_margin_ps 10.0
 # - the panel banks' read enable registers whose setup slack is under the need get up to two
 #   BUFx8 steps of clock delay while their clock stays at or below the limit (midpoint at SS);
 #   a step read 18.3 to 20.7 ps on the extracted wires of run fix_d0e8636
@@ -92,9 +95,10 @@ source flow/clock_adjust.tcl
 # - The crossbar's return registers launch the worst paths (from return_bank_d through the bank
 #   decode into the scatter's operand select, -121.6 ps on the routes of run full_2db17d8) on
 #   the ungated trunk at 310 to 319 ps, while the lanes' adders capture through their clock
-#   gate at 284 ps. No path from the adders' subtree to a register outside it has less than
-#   80 ps of setup slack, and the worst hold path into it has 5.8 ps at FF, a scan input. The
-#   subtree is delayed after its gate. The stage of commit 9b63453 clocked the return registers
+#   gate at 284 to 333 ps. No path from the adders' subtree to a register outside it has less
+#   than 80 ps of setup slack, the paths inside it 50.7 ps or more, and the worst hold path into
+#   it has 5.8 ps at FF, a scan input. The leaves of the subtree whose registers capture
+#   failing paths are delayed. The stage of commit 9b63453 clocked the return registers
 #   early instead, through a buffer that tapped a trunk net; the trunk net's new route made
 #   the rest of its subtree up to 21 ps later (clkbuf_4_2_0_clk_regs and clkbuf_4_3_0_clk_regs),
 #   and 270 sinks passed the insertion delay limit (run fix_d0e8636).
@@ -109,10 +113,10 @@ set swapped_gates [swap_late_gates $late_gate_limit_ps slow]
 puts "9_post_route: $swapped_gates clock gates swapped to the super-low threshold voltage"
 set lane_buffers 0
 foreach gate [get_cells -hierarchical $lane_gate_pattern] {
-  incr lane_buffers [delay_gate_output $gate $lane_gate_buffer $lane_gate_step_ps $lane_gate_max_steps \
-    $lane_gate_limit_ps slow clklane_]
+  incr lane_buffers [delay_capture_leaves $gate $lane_leaf_buffer $lane_leaf_step_ps $lane_leaf_max_steps \
+    $lane_leaf_limit_ps $lane_leaf_need_ps $lane_leaf_out_margin_ps slow clklane_]
 }
-puts "9_post_route: $lane_buffers buffers after the lanes' clock gate"
+puts "9_post_route: $lane_buffers buffers in front of the lanes' late capture leaves"
 set clock_changed [nets_of_changed_cells $block $before]
 estimate_parasitics -placement
 read_routes_except $build_dir/9_route.spef $clock_changed
