@@ -111,6 +111,10 @@ source flow/clock_adjust.tcl
 #   377.3 ps.
 set swapped_gates [swap_late_gates $late_gate_limit_ps slow]
 puts "9_post_route: $swapped_gates clock gates swapped to the super-low threshold voltage"
+# The swap leaves the parasitics in a state that the buffer insertion refuses (EST-0104), so
+# they are set up again first; no net has changed yet.
+estimate_parasitics -placement
+read_routes_except $build_dir/9_route.spef {}
 set lane_buffers 0
 foreach gate [get_cells -hierarchical $lane_gate_pattern] {
   incr lane_buffers [delay_capture_leaves $gate $lane_leaf_buffer $lane_leaf_step_ps $lane_leaf_max_steps \
