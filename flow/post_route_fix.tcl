@@ -18,7 +18,10 @@ source flow/post_route_lib.tcl
 # post_9799853). This stage repairs on the routes as they are, with no change of the tree:
 # setup in passes that read the extracted wires again after each, and hold with the nets
 # that new cells split on placement estimates.
-set fix_setup_passes 2
+# The post-route stage of commit cf27e07 left its third pass at -20.9 ps on the extracted wires
+# read again (run post_cf27e07), its passes gaining 34.7, 30.1 and 12.9 ps, so this stage
+# takes four passes.
+set fix_setup_passes 4
 set fix_setup_margin_ps [expr {$post_route_setup_margin_ps + 20}]
 
 # The nets that the repair makes are timed on placement estimates until they are routed, so
