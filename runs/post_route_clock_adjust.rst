@@ -201,3 +201,103 @@ tap off that branch or drops the second step under ``clkbuf_4_0_0_clk_regs``.
 
 CI (``.ci/run`` on a clean clone of commit 1ad2dc9, empty HOME) passed in 14 minutes 41 seconds
 (run ci_1ad2dc9); it runs no stage after global placement, so these stages are not in it.
+
+The insertion delay miss, read on the final database of run fix_d0e8636
+------------------------------------------------------------------------
+
+Sessions on ``final.odb`` and ``final.spef`` of run fix_d0e8636 and on ``9_route.odb`` with
+its extraction, function mode, midpoint arrivals at SS:
+
+- The tap net's new route is about 2.5 times as long as before and runs on M5 to M7, where
+  the route before it was mostly M3 and M4. It put ``clkbuf_4_0_0_clk_regs`` at 245.8 ps
+  (233.0 ps before) and ``clkbuf_4_2_0_clk_regs`` and ``clkbuf_4_3_0_clk_regs`` at 261.7 and
+  262.9 ps (240.9 and 240.8 ps before): the array's leaves under them, below 345 ps before,
+  reached 353.9 ps.
+- The read enable registers of banks 0 to 4 had 146.8 to 210.9 ps of setup slack on the
+  routes before the stage (238.9 to 294.8 ps on the final database), so their two steps were
+  not needed. The stage gave them steps by room alone, on an arrival that the tap net's
+  estimate put 23 ps early (294.3 ps for bank 0 in the stage against 317.6 ps extracted).
+- Bank 10's write registers were already at 352.7 ps on the routes before the stage, and
+  those of banks 0, 1 and 2 and the strip registers of the diagonal unit at 347 to 350.3 ps,
+  behind clock gates of low threshold voltage (``ICGx2_ASAP7_75t_L``). With the 48 write and
+  strip gates swapped to the super-low variant in a session on the final database, the
+  latest write register read 347.5 ps against 352.8 ps.
+- The lanes' adders, which capture the return registers' paths, hang under
+  ``u_scatter.u_lane_gate`` with 1,084 sinks at up to 333.0 ps; no path from them to a
+  register outside their subtree has less than 80 ps of setup slack, and the worst hold path
+  into them has 5.8 ps at FF (a scan input), on the routes before the stage.
+
+The changes (commits e788a0e, c560d5b and cf27e07)
+--------------------------------------------------
+
+``flow/clock_adjust.tcl`` and ``flow/post_route.tcl``, which now uses the procedures of
+``flow/post_route_lib.tcl``:
+
+- No tap on the tree's trunk: the return registers stay on their leaves.
+- Each clock gate of low or regular threshold voltage whose latest sink is later than
+  340 ps takes the super-low variant of the same cell, which keeps its place and wires.
+- Each leaf of the lanes' gate subtree whose registers capture a path with less than 20 ps of
+  setup slack gets BUFx8 steps between its driver and its registers, at most three, taken as
+  22 ps each, while its latest sink stays at or below 340 ps and the paths that its registers
+  launch keep 10 ps. A whole-subtree delay after the gate (commit e788a0e) found no room
+  (latest sink 333.0 ps): its run, post_e788a0e, read -121.6 ps after the clock
+  adjustments and was stopped before its repair. The run at commit c560d5b stopped on
+  EST-0104 at the first buffer after the gate swap, which commit cf27e07 mends by setting
+  the parasitics up again after the swap.
+- Each read enable register gets delay steps only while its setup slack is under 140 ps, at
+  most two, taken as 21 ps each, while its clock stays at or below 340 ps.
+
+Run post_cf27e07
+----------------
+
+::
+
+    9_post_route_before: setup WNS -121.6 ps, TNS -2137 ps, hold WNS -23.2 ps
+    9_post_route: 22 clock gates swapped to the super-low threshold voltage
+    9_post_route: 22 buffers in front of the lanes' late capture leaves
+    9_post_route: 13 port register buffers on 39 leaves
+    9_post_route: 11 read enable clock buffers
+    9_post_route_clock: setup WNS -98.6 ps, TNS -1224 ps, hold WNS -32.2 ps
+    9_post_route_pass_1: setup WNS -63.9 ps, TNS -269 ps, hold WNS -32.2 ps
+    9_post_route_pass_2: setup WNS -33.8 ps, TNS -149 ps, hold WNS -32.2 ps
+    9_post_route_pass_3: setup WNS -20.9 ps, TNS -56 ps, hold WNS -32.2 ps
+    9_post_route: arbiter issue paths to the read enable registers, worst setup slack 125.8 ps
+    [INFO RSZ-0032] Inserted 128 hold buffers.
+    9_post_route: 405 cells added, 114 resized or moved, 200 swapped in place to another Vt, 1033 nets changed, 1353 nets to route again with the scan enables
+    [INFO DRT-0199]   Number of violations = 17389.   (pass 0; 0 after pass 7)
+    9_post_route: slow corner, setup WNS 19.4 ps, TNS 0 ps, hold WNS 13.0 ps
+    9_post_route: fast corner, setup WNS 262.9 ps, TNS 0 ps, hold WNS -0.7 ps
+
+The 22 swapped gates are the write gates of banks 0, 1, 2 and 10, the read gates of banks 8,
+10, 11 and 14, 13 strip gates of the diagonal unit and the stream input's port gate. Leaves
+17 and 51 of the lanes' subtree took two steps, 18 others one. The read enable registers of
+banks 0 to 4 took none, the others one each.
+
+Setup on the extracted wires after routing (+19.4 ps) is better than the last pass read on
+the old wires with the split nets as estimates (-20.9 ps); the difference was not traced.
+The own checks on ``9_post_route.odb`` and its extraction (function mode, SS): insertion
+delay PASS, 347.6 ps at ``u_bank_crossbar.g_bank[10].u_sram.wr_data[43]`` (flops from 268.6
+ps); port registers PASS, 0 of 265 outside 320 to 350 ps (324.2 to 345.3 ps).
+
+Run fix_df0ad60: the second repair and the finish stage
+-------------------------------------------------------
+
+``make post_route_fix`` and ``make finish`` at commit df0ad60 on the routes of run
+post_cf27e07. The second repair now takes four setup passes (two before)::
+
+    9_post_route_fix_before: setup WNS 19.4 ps, TNS 0 ps, hold WNS -0.7 ps, 107109 cells
+    9_post_route_fix_pass_1: setup WNS 17.7 ps, TNS 0 ps, hold WNS -0.7 ps
+    9_post_route_fix_pass_2: setup WNS 23.6 ps, TNS 0 ps, hold WNS -0.7 ps
+    9_post_route_fix_pass_3: setup WNS 30.7 ps, TNS 0 ps, hold WNS -0.7 ps
+    9_post_route_fix_pass_4: setup WNS 30.7 ps, TNS 0 ps, hold WNS -0.7 ps
+    [INFO RSZ-0032] Inserted 34 hold buffers.
+    9_post_route_fix: 36 cells added, 2 resized or moved, 2 swapped in place to another Vt, 77 nets changed, 400 nets to route again with the scan enables
+    [INFO DRT-0199]   Number of violations = 7530.   (pass 0; 0 after pass 4)
+    9_post_route_fix: slow corner, setup WNS 31.2 ps, TNS 0 ps, hold WNS 21.5 ps
+    9_post_route_fix: fast corner, setup WNS 263.6 ps, TNS 0 ps, hold WNS 4.2 ps
+    final: setup WNS 31.1 ps, TNS 0 ps, hold WNS 4.2 ps, 628366 cells, 29478 um2 of cells
+    final: 5643 hold buffers in the block
+
+The final database holds 107,145 cells on 14,828 um2 without fill (628,366 cells and
+29,478 um2 with it), 5,643 of them hold buffers, against 107,670 cells and 6,180 hold
+buffers in run fix_d0e8636. The fourth pass found no setup violation at its margin.

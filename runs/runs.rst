@@ -109,4 +109,7 @@ eco_1a00feb            1a00feb   ECO route     +9.0      0          +1.9       -
 signoff_eco_4ed63d7    4ed63d7   ECO sign-off  +9.0      0          +1.9       --        0      14,887 um2   eco_trial.rst
 signoff_4ed63d7        4ed63d7   sign-off      +20.5     0          +2.1       --        0      14,865 um2   post_route_clock_adjust.rst
 ci_1ad2dc9             1ad2dc9   CI            --        --         --         --        --     --           post_route_clock_adjust.rst
+post_e788a0e           e788a0e   clock adjust  -121.6    -2,137     -32.2      --        --     14,779 um2   post_route_clock_adjust.rst
+post_cf27e07           cf27e07   post-route    +19.4     0          -0.7       --        0      14,826 um2   post_route_clock_adjust.rst
+fix_df0ad60            df0ad60   2nd repair    +31.2     0          +4.2       --        0      14,828 um2   post_route_clock_adjust.rst
 =====================  ========  ============  ========  =========  =========  ========  =====  ===========  ==========================
