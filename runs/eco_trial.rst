@@ -306,3 +306,29 @@ fails as revision A's (377.5 ps at bank 0's read enable register, both modes); p
 (0 of 265 outside 320 to 350 ps), SLVT 3.1% (3,311 of 107,868), the outline, the timing models
 at SS, TT and FF within 1 ps or 1%, scan shift through all eight chains (chain 5 holds 1,786
 flops) and the four-state reset on revision B's RTL pass.
+
+Run eco_df0ad60: on the database without the trunk tap
+------------------------------------------------------
+
+Run ``eco_df0ad60`` is ``make eco`` at commit df0ad60 on revision A's final database of the
+flow at that commit (runs post_cf27e07 and fix_df0ad60 in runs/post_route_clock_adjust.rst),
+where the read enable registers of banks 5 to 15 have one clock delay step each and those of
+banks 0 to 4 none::
+
+    eco: new logic after placement, setup slack 23.1 ps, hold slack 5.0 ps
+    eco: new logic after repair, 1 cells added by it, setup slack 23.1 ps, hold slack 16.8 ps
+    eco: no new cell on a clock net
+    eco: all 529 end points of the arbiter match revision B on 4096 patterns
+    eco: 338 cells added, 140 removed, 0 moved, 15134 fill cells removed
+    eco: 591 nets changed, 913 nets to route again with the scan enables
+    eco: 0 routing markers left
+    eco: new logic on the routed block, setup slack 46.6 ps, hold slack 25.9 ps
+    9_route: slow corner, setup WNS 31.0 ps, TNS 0 ps, hold WNS 21.3 ps
+    9_route: fast corner, setup WNS 263.4 ps, TNS 0 ps, hold WNS 4.2 ps
+    eco_equiv: every end point of the arbiter's cones matches revision B
+
+The router converged in seven passes (8,757, 1,803, 1,510, 3, 1, 1 and 0). The new logic
+gains 37.6 ps against run eco_1a00feb: revision A's issue paths to the read enable registers
+keep 132.0 ps at least on this database (96.0 ps on the one before). The three new pointer
+flops join ``clknet_leaf_5_clk_regs`` and chain 5 between ``u_bank_arbiter.issued[2]`` and
+``issued[3]``, as before.

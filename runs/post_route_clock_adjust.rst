@@ -301,3 +301,30 @@ post_cf27e07. The second repair now takes four setup passes (two before)::
 The final database holds 107,145 cells on 14,828 um2 without fill (628,366 cells and
 29,478 um2 with it), 5,643 of them hold buffers, against 107,670 cells and 6,180 hold
 buffers in run fix_d0e8636. The fourth pass found no setup violation at its margin.
+
+Sign-off run signoff_c90ff85
+----------------------------
+
+Run ``signoff_c90ff85`` is ``signoff run signoff/chol.toml --record`` at commit c90ff85 on
+the final database of the flow at commit df0ad60, with the views committed at commit
+b26ed66::
+
+    PASS  slack        36 of 36 items passed, 643 s
+    PASS  clocks       10 of 10 items passed, 977 s
+    PASS  ir           2 of 2 items passed, 1061 s
+    PASS  routing      6 of 6 items passed, 1275 s
+    SIGNOFF PASS chol: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Setup is +31.1 ps at SS, from ``u_diag.operand_slot[1]`` to ``u_diag.fma_a[6]``: the
+return registers' paths into the lanes' adders are no longer the worst. Hold is +4.5 ps at
+FF and +21.5 ps at SS, no slew or capacitance miss, clock slew 35.1 ps at TT, port skew
+38.2 ps at SS with none of 281 port registers over, the static drop 2.83% (19.8 mV) on VDD
+and 1.86% on VSS at 186.2 mW, 0 routing violations.
+
+``make signoff-scripts`` at commit b26ed66 on the same database passes every own check:
+insertion delay 348.1 ps at SS at ``u_bank_crossbar.g_bank[10].u_sram.wr_data[43]`` in
+both modes (flops 268.6 to 348.1 ps, 39 macro clock pins 228.8 to 320.6 ps), port registers
+0 of 265 outside 320 to 350 ps (324.1 to 345.9 ps), SLVT 3.1% (3,340 of 107,145), outline
+and layers, revision B room (44.5% against a mean of 45.1%), the timing models at SS, TT
+and FF within 1 ps or 1% (worst +2.13 ps at 40 fF), scan shift through all eight chains of
+1,783 flops and the four-state reset.

@@ -1,20 +1,20 @@
 name,figure,value
 chol,bench_array_pes,2
 chol,bench_supernode_cycles,19654
-chol,cell_area_um2,14864.6
+chol,cell_area_um2,14828.5
 chol,core_area_um2,44510.3
 chol,die_area_um2,46389.3
 chol,excepted_endpoints,4
 chol,exceptions,6
-chol,hold_slack_ns,0.002055
+chol,hold_slack_ns,0.004453
 chol,max_delays_ns,1.111
 chol,period_ns,1.111
-chol,power_mw,186.258
-chol,setup_slack_ns,0.020487
+chol,power_mw,186.155
+chol,setup_slack_ns,0.031113
 chol,supernode_cycles_x_pes,39308
 chol,synth_cells,95659
 chol,timed_endpoints,63656
-chol,wire_length_um,999356
+chol,wire_length_um,998464
 chol_eco,bench_array_pes,2
 chol_eco,bench_supernode_cycles,19632
 chol_eco,cell_area_um2,14887
