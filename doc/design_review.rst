@@ -268,7 +268,9 @@ exist yet.
        after each repair pass, with the post-route stage's clock adjustments and a
        second repair on its routes, takes setup to +20.5 ps and hold to +2.1 ps at FF
        (run fix_d0e8636, sign-off run signoff_1a00feb,
-       runs/post_route_clock_adjust.rst). Closed on that database
+       runs/post_route_clock_adjust.rst). Closed on that database, and still met on the
+       database of the flow at commit df0ad60, whose post-route stage changes the clock
+       adjustments: setup +31.1 ps at SS, hold +4.5 ps at FF (run signoff_c90ff85)
    * - V1
      - medium
      - A 2 x 3 tile fills one update-buffer entry and half of the next, and the buffers

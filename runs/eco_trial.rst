@@ -332,3 +332,31 @@ gains 37.6 ps against run eco_1a00feb: revision A's issue paths to the read enab
 keep 132.0 ps at least on this database (96.0 ps on the one before). The three new pointer
 flops join ``clknet_leaf_5_clk_regs`` and chain 5 between ``u_bank_arbiter.issued[2]`` and
 ``issued[3]``, as before.
+
+Sign-off run signoff_eco_ca3e350
+--------------------------------
+
+Run ``signoff_eco_ca3e350`` is ``signoff run signoff/chol_eco.toml --record`` at commit
+ca3e350 on revision B's final database of run eco_df0ad60, with the views of ``make
+views-eco`` committed at that commit::
+
+    PASS  frozen       10 of 10 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  goals        3 of 3 items passed
+    SIGNOFF PASS chol_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+Setup is +31.0 ps at SS (``u_diag.operand_slot[1]`` to ``u_diag.fma_a[6]``, as in revision
+A), hold +5.0 ps at FF and +21.3 ps at SS, clock slew 35.1 ps at TT, port skew 38.5 ps at SS
+with none of 281 port registers over, the static drop 2.83% on VDD and 1.86% on VSS at
+186.2 mW, and the ECO goal reads 338 cells against 400. The frozen check finds no change of
+ports, logic outside its exceptions, clock tree, placement, pins, pin order, outline, M8 or
+M9.
+
+``make signoff-scripts-eco`` at commit c90ff85 on the same database passes every own check:
+insertion delay 348.0 ps at SS at bank 10's write data register in both modes, port
+registers (0 of 265 outside 320 to 350 ps), SLVT 3.1% (3,339 of 107,343), the outline, the
+timing models at SS, TT and FF within 1 ps or 1% (worst +2.13 ps at 40 fF), scan shift
+through all eight chains (chain 5 holds 1,786 flops and does not invert) and the four-state
+reset on revision B's RTL.

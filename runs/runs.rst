@@ -4,8 +4,8 @@ Runs
 Each row is one run that decided something. Timing is at SS unless noted; hold is the
 worst hold slack of the run's corners. A dash means that the stage did not produce the
 figure. runs/signoff.csv is generated: ``signoff run signoff/chol.toml --record`` writes it,
-and it holds the figures of the last recorded sign-off runs, signoff_1a00feb for revision A
-and signoff_eco_4ed63d7 for revision B.
+and it holds the figures of the last recorded sign-off runs, signoff_c90ff85 for revision A
+and signoff_eco_ca3e350 for revision B.
 
 =====================  ========  ============  ========  =========  =========  ========  =====  ===========  ==========================
 Run                    Commit    Stage         WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC    Cell area    Record
@@ -112,4 +112,7 @@ ci_1ad2dc9             1ad2dc9   CI            --        --         --         -
 post_e788a0e           e788a0e   clock adjust  -121.6    -2,137     -32.2      --        --     14,779 um2   post_route_clock_adjust.rst
 post_cf27e07           cf27e07   post-route    +19.4     0          -0.7       --        0      14,826 um2   post_route_clock_adjust.rst
 fix_df0ad60            df0ad60   2nd repair    +31.2     0          +4.2       --        0      14,828 um2   post_route_clock_adjust.rst
+signoff_c90ff85        c90ff85   sign-off      +31.1     0          +4.5       --        0      14,828 um2   post_route_clock_adjust.rst
+eco_df0ad60            df0ad60   ECO route     +31.0     0          +4.2       --        0      --           eco_trial.rst
+signoff_eco_ca3e350    ca3e350   ECO sign-off  +31.0     0          +5.0       --        0      14,851 um2   eco_trial.rst
 =====================  ========  ============  ========  =========  =========  ========  =====  ===========  ==========================

@@ -17,18 +17,18 @@ chol,timed_endpoints,63656
 chol,wire_length_um,998464
 chol_eco,bench_array_pes,2
 chol_eco,bench_supernode_cycles,19632
-chol_eco,cell_area_um2,14887
+chol_eco,cell_area_um2,14850.8
 chol_eco,core_area_um2,44510.3
 chol_eco,die_area_um2,46389.3
 chol_eco,eco_cells_changed,338
 chol_eco,excepted_endpoints,4
 chol_eco,exceptions,6
-chol_eco,hold_slack_ns,0.001869
+chol_eco,hold_slack_ns,0.005026
 chol_eco,max_delays_ns,1.111
 chol_eco,period_ns,1.111
-chol_eco,power_mw,186.275
-chol_eco,setup_slack_ns,0.008978
+chol_eco,power_mw,186.172
+chol_eco,setup_slack_ns,0.030954
 chol_eco,supernode_cycles_x_pes,39264
 chol_eco,synth_cells,95793
 chol_eco,timed_endpoints,63668
-chol_eco,wire_length_um,1.00199e+06
+chol_eco,wire_length_um,1.00106e+06
