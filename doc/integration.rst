@@ -11,26 +11,24 @@ what the ports do cycle by cycle, and the specification gives the design behind 
 These notes give what you need to place, power, clock, time and test the block in the
 chip.
 
-Both revisions end in SIGNOFF PASS, but not every target is met, so the block is not
-released, and the misses are listed at the end. Every figure that comes from the layout names its run. Run full_2db17d8 is
-the latest full pass of the 2 x 1 block, with the leaf buffer at the macro clock pins,
-and its detailed routing converged to zero markers. Revision A's final database is made
-by the flow at commit d0e8636 from those detailed routes. The post-route stage (run
-post_9799853) makes two clock adjustments inside the block, which the clock section
-describes, and repairs setup in three passes with the extracted wires read again after
-each. A second repair on its routes (run fix_d0e8636) mends setup and hold without
-changing the tree, and its incremental route ends at zero markers. The finish stage then
-gives the flops of the widened register arrays their RTL names again and puts a VDD band
-on M9 over the upper bank row. The final block holds 107,670 cells on 14,865 um2, 6,180
-of them hold buffers.
+Revision A ends in SIGNOFF PASS and passes every own check, the clock insertion delay
+among them. Revision B's sign-off on the same database is listed at the end with the
+misses. The block is not released yet, so no view is for hand-off. Every figure that
+comes from the layout names its run. Run full_2db17d8 is the latest full pass of the
+2 x 1 block, with the leaf buffer at the macro clock pins, and its detailed routing
+converged to zero markers. Revision A's final database is made by the flow at commit
+df0ad60 from those detailed routes. The post-route stage (run post_cf27e07) makes three
+clock adjustments inside the block, which the clock section describes, and repairs setup
+in three passes with the extracted wires read again after each. A second repair on its
+routes (run fix_df0ad60) mends setup and hold without changing the tree, and its
+incremental route ends at zero markers. The finish stage then gives the flops of the
+widened register arrays their RTL names again and puts a VDD band on M9 over the upper
+bank row. The final block holds 107,145 cells on 14,828 um2, 5,643 of them hold buffers.
 
-Revision A's sign-off figures are from run signoff_1a00feb at commit 1a00feb, which
-ended in SIGNOFF FAIL with 28 checks passing. Its slack check failed only on its pending
-row, with nothing failing under it, and the row was removed at commit 2639b5a. The plain
-re-run at commit 4ed63d7, run signoff_4ed63d7, ends in SIGNOFF PASS with 30 checks passing. Revision B's
-sign-off run, run signoff_eco_4ed63d7, ends in SIGNOFF PASS. Both revisions miss the
-clock insertion delay, which the project's own checks judge. Run full_0ffd6c0 is the
-full pass before run full_2db17d8, whose macro clock buffers were BUFx4. Where no 2 x 1
+Revision A's sign-off figures are from run signoff_c90ff85, ``signoff run
+signoff/chol.toml --record`` at commit c90ff85, which ends in SIGNOFF PASS with 29 checks
+passing. Run full_0ffd6c0 is the full pass before run full_2db17d8, whose macro clock
+buffers were BUFx4. Where no 2 x 1
 run has measured a figure, the figure of the 2 x 2 array's last full pass (run
 full_cf5392d, die 281.34 x 189.00 um) is given and marked as such. All of these figures
 will change with the next pass.
@@ -64,25 +62,26 @@ LVS                    chol.v, chol.gds              the netlist and layout of o
 =====================  ============================  ===============================================
 
 The LEF and Liberty models committed under views/chol/ were built by ``make views`` at
-commit 1a00feb from revision A's final database of commit d0e8636. The Liberty models
-changed with that database and the LEF did not, so it still holds the M9 pins of the VDD
-band. Those under views/chol_eco/ were built by ``make views-eco`` at commit 2639b5a from
-revision B's routed ECO of run eco_1a00feb, and their LEF is unchanged as well. The same
-two builds wrote these checksums of the files that are not committed.
+commit df0ad60 from revision A's final database of that commit (committed at b26ed66).
+The Liberty models changed with that database and the LEF did not, so it still holds the
+M9 pins of the VDD band. Those under views/chol_eco/ were built by ``make views-eco`` at
+commit c90ff85 from revision B's routed ECO of run eco_df0ad60 (committed at ca3e350), and
+their LEF is unchanged as well. The same two builds wrote these checksums of the files
+that are not committed.
 
 ==================  ================================================================
 File                sha256
 ==================  ================================================================
-chol.gds            4f396bec4af540276dc828a826fe41782c6c5af4e15263bd65a7ecf29c799941
-chol.v              d96ccffb551b11c45b081900d17af38c6f9ad322550ffa84ce1dee90d2625628
-chol_SS.spef        ec6cb62b7477d8ac9d6649650290cb3477604305709864ef4771822562d68e48
-chol_TT.spef        ec6cb62b7477d8ac9d6649650290cb3477604305709864ef4771822562d68e48
-chol_FF.spef        ec6cb62b7477d8ac9d6649650290cb3477604305709864ef4771822562d68e48
-chol_eco.gds        e3270633f2d8623c9106b820e07b3acbced0a79d564a5bc3544ef2dda323766e
-chol_eco.v          feead5775ee86c7cdc20b02d4bc85c2bc91b2df300de581e535b8a28b15421d6
-chol_eco_SS.spef    164710ac81d8cdb13b154278bc7e3756afe6c94ecd333e00bc73220927a4d80b
-chol_eco_TT.spef    164710ac81d8cdb13b154278bc7e3756afe6c94ecd333e00bc73220927a4d80b
-chol_eco_FF.spef    164710ac81d8cdb13b154278bc7e3756afe6c94ecd333e00bc73220927a4d80b
+chol.gds            ed90b5f32cc7ec437454767055c45a4cab926aa38b73bdbc84dc6c9c9753763a
+chol.v              4b5bb58d405d6d37fd3a3d95e8c2ad1296c37bbc3aa8b245ad8df8493ec3d109
+chol_SS.spef        f9ae4d0343e951cb311eb49a7351d08a21ccd6c9024582ae34392e399a23aed3
+chol_TT.spef        f9ae4d0343e951cb311eb49a7351d08a21ccd6c9024582ae34392e399a23aed3
+chol_FF.spef        f9ae4d0343e951cb311eb49a7351d08a21ccd6c9024582ae34392e399a23aed3
+chol_eco.gds        0b6bc5cbc2453d30c9ba0c2bafe3e386767734658d8e25776e8257b7a500d672
+chol_eco.v          7e15fdf844327882233160684826e259fc07dea95d1c6c6947c35d3fe8071f65
+chol_eco_SS.spef    38ca1b2f27d835cee08af805a9506321bda67f4a3e3e936926b406551861201d
+chol_eco_TT.spef    38ca1b2f27d835cee08af805a9506321bda67f4a3e3e936926b406551861201d
+chol_eco_FF.spef    38ca1b2f27d835cee08af805a9506321bda67f4a3e3e936926b406551861201d
 ==================  ================================================================
 
 No view is for hand-off until the block is signed off.
@@ -151,7 +150,7 @@ The models' arcs at SS and FF are these, counted from the clock pin with the clo
 propagated through the block's tree, at 10 fF of load on each output. The figures are
 those of the 2 x 2 array's models (run full_cf5392d), whose ``m_axis_tready`` still
 passed three logic levels, and have not been read again from the 2 x 1 models, whose
-committed Liberty files are those of commit 1a00feb.
+committed Liberty files are those of commit b26ed66.
 
 ============================  ==================  ==================  =====================
 Ports                         Setup (SS)          Hold (FF)           Clock to output
@@ -166,8 +165,8 @@ done, error                                                           500.9 ps S
 
 A hold figure of 160 ps means that you must keep the input stable for 160 ps after the
 clock edge at the block's clock pin. The neighbours' stream registers are clocked at
-about the same time as the block's port registers, 226.7 ps on average after that edge
-at FF (``make signoff-scripts`` at commit 1a00feb), so the data that they launch changes
+about the same time as the block's port registers, 227.1 ps on average after that edge
+at FF (``make signoff-scripts`` at commit b26ed66), so the data that they launch changes
 later than that.
 
 
@@ -192,67 +191,73 @@ to 428 ps, and on an output it would take 150 ps from the neighbour's hold margi
 =============================  ==================  ==================  ==================
 Sinks                          SS                  TT                  FF
 =============================  ==================  ==================  ==================
-flops                          268.8 to 377.3 ps,  212.6 to 300.5 ps   181.2 to 261.8 ps
-                               308.2 ps mean
-39 macro clock pins            228.8 to 321.0 ps   179.2 to 256.1 ps   153.9 to 224.1 ps
-port registers                 324.2 to 343.6 ps,  263.7 ps mean       226.7 ps mean
-                               336.3 ps mean
+flops                          268.6 to 348.1 ps,  212.5 to 276.2 ps,  181.1 to 243.0 ps,
+                               307.7 ps mean       240.6 ps mean       206.8 ps mean
+39 macro clock pins            228.8 to 320.6 ps   179.2 to 250.8 ps   153.9 to 215.4 ps
+port registers                 324.1 to 345.9 ps,  263.7 ps mean       227.1 ps mean
+                               335.8 ps mean
 =============================  ==================  ==================  ==================
 
 The figures are from the extracted wires of revision A's final database in the
 functional mode, measured by scripts/check_insertion_delay.tcl and
-scripts/check_port_registers.tcl (``make signoff-scripts`` at commit 1a00feb). No flop
-mean at TT or FF has been read on this database. The last ones, 240.3 ps at TT and
-206.5 ps at FF, are from run signoff_ca43a0a, before the clock adjustments.
+scripts/check_port_registers.tcl (``make signoff-scripts`` at commit b26ed66, on the
+final database of the flow at commit df0ad60).
 
-The insertion delay misses its cap. It reaches 377.3 ps at SS at bank 0's read enable
-register (``u_bank_crossbar.g_bank[0].u_sram.rd_en``), 27.3 ps over the 350 ps cap, in
-both modes, and 270 other sinks lie above 350 ps, at up to 353.9 ps. The read enable
-registers are clocked late on purpose, as described below. The post-route stage reckoned
-each of their delay steps at 17 ps on placement estimates, but at banks 0 to 4, which got
-two steps, the extracted wires read 368.6 to 377.3 ps. The other late sinks are the
-array's registers under ``clkbuf_2_0_0_clk_regs``, whose output net the return registers'
-buffer taps, and the write registers of banks 0, 1, 2 and 10. Before the clock
-adjustments the latest sink was 353.4 ps at bank 10's write data registers (run
-signoff_ca43a0a). It was 352.7 ps on the detailed routes (run full_2db17d8) and 332.4 ps
-in run full_0ffd6c0. The clock slew is at most 40.4 ps at TT, within the 60 ps limit, by
-the clocks check of run signoff_1a00feb.
+The insertion delay meets its cap: the latest sink is bank 10's write data register
+``u_bank_crossbar.g_bank[10].u_sram.wr_data[43]`` at 348.1 ps at SS, in both modes, 1.9 ps
+under the 350 ps cap. The write registers of banks 0, 1, 2 and 10 and the diagonal unit's
+strip registers are the latest sinks; their clock gates are the super-low threshold
+voltage variant of the tree's gate cell for that reason, as described below. On the
+database before this one (run fix_d0e8636) the latest sink was 377.3 ps, at bank 0's read
+enable register, and 270 other sinks lay above 350 ps. The clock slew was at most 40.4 ps
+at TT on that database; on this one the clocks check of run signoff_c90ff85 reads 35.1 ps
+at TT, within the 60 ps limit.
 
-All 265 port registers lie inside the 320 to 350 ps window, at 324.2 to 343.6 ps at SS
-with a mean of 336.3 ps, which is 13.7 ps earlier than the neighbours' 350 ps
-(``make signoff-scripts`` at commit 1a00feb). The sign-off run's port skew check passes
-as well, with none of its 281 port registers over (run signoff_1a00feb). The post-route
+All 265 port registers lie inside the 320 to 350 ps window, at 324.1 to 345.9 ps at SS
+with a mean of 335.8 ps, which is 14.2 ps earlier than the neighbours' 350 ps
+(``make signoff-scripts`` at commit b26ed66). The sign-off run's port skew check passes
+as well, with none of its 281 port registers over (run signoff_c90ff85). The post-route
 stage puts BUFx8 delay buffers (``clkport_``) in front of the port registers that arrive
-below its window, judged on the same midpoint arrival as the check, and added 10 of them
-in run post_9799853. Before that stage 12 ``m_axis_tdata`` registers lay at 317.4 to
+below its window, judged on the same midpoint arrival as the check, and added 13 of them
+in run post_cf27e07. Before that stage 12 ``m_axis_tdata`` registers lay at 317.4 to
 318.1 ps (run signoff_ca43a0a).
 
-Two groups of registers inside the block take their clock off the balanced tree on
-purpose, and you will see their buffers in the netlist. The post-route stage adds them
-(flow/clock_adjust.tcl, run post_9799853).
+Three groups of cells inside the block take their clock off the balanced tree on
+purpose, and you will see them in the netlist. The post-route stage makes them
+(flow/clock_adjust.tcl, run post_cf27e07).
 
 ==============================================  ============================================  ==========================
-Registers                                       Clock                                         Arrival at SS
+Cells                                           Clock                                         Arrival at SS
 ==============================================  ============================================  ==========================
-``u_bank_crossbar.return_bank_d[*][*]``         16 flops on a BUFx8 of their own,             318.8 ps late arrival,
-                                                ``clkearly_return``, driven from              against 331 to 342 ps
-                                                ``clknet_2_0_0_clk_regs``, the input net of   before
-                                                ``clkbuf_4_0_0_clk_regs``. The buffer takes
-                                                75.0 ps with 16 loads and 23.8 fF.
-``u_bank_crossbar.g_bank[*].u_sram.rd_en``      one or two BUFx8 delay steps                  368.6 to 377.3 ps at banks
-                                                (``clkcapture_``) in front of each panel      0 to 4, 322.4 to 341.3 ps
-                                                bank's read enable register, 22 buffers in    at the others, midpoint of
-                                                all                                           early and late
+22 clock gates: the write gates of banks 0, 1,  ``ICGx2_ASAP7_75t_SL`` in place of            latest sink 348.1 ps
+2 and 10, the read gates of banks 8, 10, 11     ``ICGx2_ASAP7_75t_L``, same place and wires   (bank 10's write data)
+and 14, 13 strip gates of the diagonal unit
+and the stream input's port gate
+the lanes' adders under                         22 BUFx8 steps (``clklane_``) between 20      400 delayed sinks at
+``u_scatter.u_lane_gate``                       leaf buffers and their registers, one or      320.3 to 339.6 ps, the
+                                                two a leaf                                    other 684 at 293.0 to
+                                                                                              333.0 ps
+``u_bank_crossbar.g_bank[*].u_sram.rd_en``      one BUFx8 delay step (``clkcapture_``) in     321.7 to 337.7 ps at banks
+                                                front of the read enable registers of         5 to 15, 310.0 to 318.7 ps
+                                                banks 5 to 15, 11 buffers in all              at banks 0 to 4
 ==============================================  ============================================  ==========================
 
-The crossbar's return registers launch the block's worst setup paths, through the bank
-decode and the scatter's operand select into the lanes' adders, so they are clocked
-early. The read enable registers capture revision B's longer issue paths from the bank
-arbiter, so they are clocked late. With both, revision A's issue paths to the read
-enable registers keep 96.0 ps of setup slack at least, where bank 7's had 40.8 ps, and
-revision B meets setup (run signoff_1a00feb, run eco_1a00feb). The block's slacks rest on
-this skew, so if you time the chip flat with chol.v, or repair clocks at chip level,
-leave these buffers as they are.
+The arrivals are midpoints of early and late arrival, read on the final database of the
+flow at commit df0ad60. The crossbar's return registers launch the block's worst setup
+paths, through the bank decode and the scatter's operand select into the lanes' adders;
+they stay on their leaves (311.0 to 318.7 ps), and the lanes' adder leaves that capture
+those paths are clocked late instead. The read enable registers capture revision B's
+longer issue paths from the bank arbiter, so those with less than 140 ps of setup slack
+are clocked late. With both, revision A's issue paths to the read enable registers keep
+132.0 ps of setup slack at least (bank 15), and revision B meets setup. The late write and
+strip gates are the super-low variant so that their registers stay under the insertion
+delay cap. The block's slacks rest on this skew, so if you time the chip flat with
+chol.v, or repair clocks at chip level, leave these cells as they are.
+
+The database before this one (run fix_d0e8636) clocked the return registers through a
+buffer of their own that tapped the tree's trunk net ``clknet_2_0_0_clk_regs``; the net's
+new route made the rest of its subtree up to 21 ps later and took the insertion delay to
+377.3 ps, so that adjustment is gone.
 
 Each model gives the insertion delay as clock tree path arcs on ``clk``, 209.2 to
 357.5 ps at SS in the 2 x 2 array (run full_cf5392d), for your tree builder to balance
@@ -310,7 +315,7 @@ in the northernmost, and reordered after the clock tree to visit the flops leaf 
 The order of the flops is therefore that of the final netlist, and
 scripts/scan_shift_sim/chains.tcl traces it there.
 
-Every chain holds 1,783 flops (``make signoff-scripts`` at commit 1a00feb). The scan
+Every chain holds 1,783 flops (``make signoff-scripts`` at commit b26ed66). The scan
 flops have an inverting output only, and each QN drives the next SI pin, so every flop
 inverts. A chain of odd length returns the complement of what you shifted in, and all
 eight chains of revision A do. In revision B the ECO stitches its three new flops into
@@ -318,8 +323,8 @@ one chain, which is then three flops longer and does not invert.
 
 The scan shift simulation (scripts/scan_shift_sim) shifts random bits through all eight
 chains of the final netlist with ``rst_n`` held low, and passes (SCAN SHIFT PASS) on
-revision A's final netlist (``make signoff-scripts`` at commit 1a00feb) and on revision
-B's, whose chain 5 holds 1,786 flops (``make signoff-scripts-eco`` at commit 4ed63d7).
+revision A's final netlist (``make signoff-scripts`` at commit b26ed66) and on revision
+B's, whose chain 5 holds 1,786 flops (``make signoff-scripts-eco`` at commit c90ff85).
 The four-state reset simulation passes on revision A's netlist with no unknown control
 output in 602 cycles (XCHECK PASS), and on revision B's RTL. The capture cycle
 is timed only as the functional mode, and no ATPG patterns or test protocol file come
@@ -338,7 +343,7 @@ row, from y 137.535 um to the top of the mesh, 20 of the VSS straps carry VDD in
 further from that row than the VSS bumps. The M8 straps under the M9 straps run east to
 west at the same width and pitch. M8 and M9 carry only power, and every signal of the
 block is routed on M1 to M7, as the outline check finds on the final database
-(``make signoff-scripts`` at commit 1a00feb). Thin M5, M6 and M7 straps bring the supply
+(``make signoff-scripts`` at commit b26ed66). Thin M5, M6 and M7 straps bring the supply
 down to the cells, and every macro has M5, M6 and M7 straps of its own with via stacks to
 its M4 rails. The Liberty models give VDD and VSS as supply pins, VDD at 0.63 V (SS),
 0.70 V (TT) and 0.77 V (FF).
@@ -360,11 +365,11 @@ chip must budget it out of whatever its supply tolerance leaves after the block'
 =================================  ======================================================
 Figure                             Value
 =================================  ======================================================
-block power                        186.3 mW on the workload at TT (run signoff_1a00feb)
+block power                        186.2 mW on the workload at TT (run signoff_c90ff85)
 macro power, as the drop assumes   3 mW per panel bank, 4 mW per update buffer, 1 mW for
                                    each other macro, 67 mW in all
 static drop                        2.83% (19.8 mV) on VDD and 1.86% on VSS with the VDD
-                                   band (run signoff_1a00feb), and 3.08% on VDD without
+                                   band (run signoff_c90ff85), and 3.08% on VDD without
                                    the band (run signoff_ca43a0a and earlier)
 =================================  ======================================================
 
@@ -390,7 +395,7 @@ You should know three properties of the models before you rely on them.
   On the final database all 1,056 arcs agree with the block's own timing within 1 ps or
   1% at SS, TT and FF. The largest difference is +2.13 ps, on the clock-to-output arc of
   ``m_axis_tdata[0]`` at 40 fF, which is within 1% (``make signoff-scripts`` at commit
-  1a00feb).
+  b26ed66).
 * The models read only the functional mode, with ``scan_en`` at 0.
 
 ``make check-views`` (and ``make check-views-eco``) compares every stream and status
@@ -407,102 +412,96 @@ Revision B (``chol_eco``) differs from revision A only in the bank arbiter, wher
 that loses a bank conflict stalls alone and takes priority in the next cycle. The ECO is
 made on revision A's routed database, and the outline, pins, macros, power grid and clock
 tree are frozen, so the LEF, the pins and the power grid above hold for both. Revision
-B's insertion delay reads 377.5 ps at SS against revision A's 377.3 ps, its port
+B's insertion delay reads 348.0 ps at SS against revision A's 348.1 ps, its port
 registers all lie inside their window, and its static drop is 2.83% on VDD and 1.86% on
-VSS at 186.3 mW, as revision A's (``make signoff-scripts-eco`` at commit 4ed63d7 and run
-signoff_eco_4ed63d7). The ports behave the same and return the same words. Only the
+VSS at 186.2 mW, as revision A's (``make signoff-scripts-eco`` at commit c90ff85 and run
+signoff_eco_ca3e350). The ports behave the same and return the same words. Only the
 number of cycles that a bank conflict costs changes, and the workload takes 19,632 cycles
-x 2 PEs = 39,264 in revision B (run signoff_eco_4ed63d7). The netlist's top module and
+x 2 PEs = 39,264 in revision B (run signoff_eco_ca3e350). The netlist's top module and
 the models' cell are named ``chol`` in both revisions, so you swap the files, not the
 instance.
 
 Revision B's views are built by ``make views-eco`` from the ECO's final database, and
-the LEF and Liberty under views/chol_eco/ are now those of run eco_1a00feb. That run is
-``make eco`` at commit 1a00feb on revision A's final database. Its three new pointer
+the LEF and Liberty under views/chol_eco/ are now those of run eco_df0ad60. That run is
+``make eco`` at commit df0ad60 on revision A's final database. Its three new pointer
 flops join the clock leaf ``clknet_leaf_5_clk_regs``, which then has 23 sinks, so no
 clock cell is added. They are stitched into chain 5 between ``u_bank_arbiter.issued[2]``
 and ``issued[3]``, which then holds 1,786 flops. The arbiter's cones match revision B's
-RTL on 4,096 patterns at 529 end points and in the Yosys proof. The ECO removes 15,102
+RTL on 4,096 patterns at 529 end points and in the Yosys proof. The ECO removes 15,134
 fill cells around the new cells, and its incremental route takes 913 nets, the 591 that
 changed and every scan enable net, to zero markers in seven passes.
 
 =================================  ======================================================
-Figure                             Run eco_1a00feb
+Figure                             Run eco_df0ad60
 =================================  ======================================================
 cells added                        338, three of them pointer flops
 revision A cells removed           140
 cells moved                        0
-new logic, setup and hold          +9.0 and +25.7 ps on the routed block
-block, setup at SS and hold at FF  +9.0 and +1.9 ps
+new logic, setup and hold          +46.6 and +25.9 ps on the routed block
+block, setup at SS and hold at FF  +31.0 and +4.2 ps
 =================================  ======================================================
 
-The block's worst setup path is the new logic's, from ``u_scatter.head_bank[6]`` to
-bank 7's read enable register (``u_bank_crossbar.g_bank[7].u_sram.rd_en``). It gains
-30.5 ps against the ECO on the earlier database (run eco_6af0e63), from the read enable
-registers' later clocks and the repair's margin on revision A's issue paths.
+The new logic gains 37.6 ps against the ECO on the database before (run eco_1a00feb),
+since revision A's issue paths to the read enable registers now keep 132.0 ps of setup
+slack at least.
 
-Revision B's sign-off run, run signoff_eco_4ed63d7 on signoff/chol_eco.toml at commit
-4ed63d7 with the views committed at commit 2639b5a, ends in SIGNOFF PASS with 30 checks
+Revision B's sign-off run, run signoff_eco_ca3e350 on signoff/chol_eco.toml at commit
+ca3e350 with the views committed at that commit, ends in SIGNOFF PASS with 30 checks
 passing. The frozen check passes 10 of 10 items and finds no change of ports, pins, pin
 order, outline, M8 and M9, the clock tree or the placement outside its exceptions. The
-ECO goal reads 338 changed cells against 400. Setup is +9.0 ps at SS and hold +1.9 ps,
-and routing, DRC, LVS, ir, rtl, equiv and gatesim pass among the others.
+ECO goal reads 338 changed cells against 400. Setup is +31.0 ps at SS and hold +5.0 ps at
+FF, and routing, DRC, LVS, ir, rtl, equiv and gatesim pass among the others.
 
-The project's own checks on revision B (``make signoff-scripts-eco`` at commit 4ed63d7)
-pass the port registers (0 of 265 outside 320 to 350 ps), the SLVT share (3,311 of
-107,868 cells, 3.1%), the outline, the timing models at SS, TT and FF, the scan shift, in
-which chain 5 holds 1,786 flops, and the four-state reset on revision B's RTL. The
-outline check reads revision A's floorplan report, since revision B keeps revision A's
-floorplan (commit a4bad0f). The insertion delay fails as in revision A, at 377.5 ps at
-bank 0's read enable register in both modes.
+The project's own checks on revision B (``make signoff-scripts-eco`` at commit c90ff85)
+pass the insertion delay (348.0 ps at SS in both modes), the port registers (0 of 265
+outside 320 to 350 ps), the SLVT share (3,339 of 107,343 cells, 3.1%), the outline, the
+timing models at SS, TT and FF, the scan shift, in which chain 5 holds 1,786 flops, and
+the four-state reset on revision B's RTL. The outline check reads revision A's floorplan
+report, since revision B keeps revision A's floorplan (commit a4bad0f).
 
 
 Misses
 ======
 
-Revision A's insertion delay miss stands in the sign-off configuration's pending list,
-and the mutant proof stands in the README's open items. The bank unit testbench checks
-each revision against its own issue order, the same-word holds at distances 1 and 2 are
-reached from the ports in both revisions, and each surviving mutant is settled by a unit
-case or a proof, so those are no longer misses.
+No sign-off item and no own check misses in either revision: the sign-off configuration's
+pending list is empty, and the mutant proof stands in the README's open items. The bank
+unit testbench checks each revision against its own issue order, the same-word holds at
+distances 1 and 2 are reached from the ports in both revisions, and each surviving mutant
+is settled by a unit case or a proof, so those are no longer misses.
 
-Setup, the port registers' clock and revision B's new logic are no longer misses.
-Revision A meets setup by 20.5 ps at SS and hold by 2.1 ps at FF and 21.5 ps at SS (run
-signoff_1a00feb). Its worst setup path runs from ``u_bank_crossbar.return_bank_d[1][0]``
-to ``u_scatter.g_lane[1].u_add.a[6]``. The post-route stage's clock adjustments (run
-post_9799853) and the second repair (run fix_d0e8636) took setup there from -72.0 ps
-after the first post-route repair alone (run signoff_ff2c954). The port registers' clock
-passes with 0 of 265 outside 320 to 350 ps (``make signoff-scripts`` at commit 1a00feb),
-where 12 lay below 320 ps in run signoff_ca43a0a. Revision B's new logic meets setup by
-9.0 ps and hold by 25.7 ps on the routed block (run eco_1a00feb), where it read -21.5 ps
-in run eco_6af0e63, and revision B's sign-off run ends in SIGNOFF PASS (run
-signoff_eco_4ed63d7).
+The insertion delay, setup, the port registers' clock and revision B's new logic are no
+longer misses. Revision A's latest sink reads 348.1 ps at SS (``make signoff-scripts`` at
+commit b26ed66), where the database before read 377.3 ps (run fix_d0e8636). Revision A
+meets setup by 31.1 ps at SS and hold by 4.5 ps at FF and 21.5 ps at SS (run
+signoff_c90ff85). Its worst setup path runs from ``u_diag.operand_slot[1]`` to
+``u_diag.fma_a[6]``; the return registers' paths into the lanes' adders, -121.6 ps on the
+detailed routes, meet setup through the lanes' delayed leaves (run post_cf27e07). The port
+registers' clock passes with 0 of 265 outside 320 to 350 ps. Revision B's new logic meets
+setup by 46.6 ps and hold by 25.9 ps on the routed block (run eco_df0ad60), and revision
+B's sign-off run ends in SIGNOFF PASS (run signoff_eco_ca3e350).
 
-In run signoff_1a00feb no pin misses a slew or capacitance limit, the clock slew is
-40.4 ps at TT, the static drop is 2.83% on VDD, routing has zero violations, DRC is clean
+In run signoff_c90ff85 no pin misses a slew or capacitance limit, the clock slew is
+35.1 ps at TT, the static drop is 2.83% on VDD, routing has zero violations, DRC is clean
 in the judged rules, LVS is clean, and the rtl, equiv and gatesim checks pass. The own
-checks at commit 1a00feb pass the SLVT share (3,312 of 107,670 cells, 3.1%), the outline,
+checks at commit b26ed66 pass the SLVT share (3,340 of 107,145 cells, 3.1%), the outline,
 the timing models, the scan shift, the four-state reset and the revision B room, with the
-arbiter's region at 44.5% against a mean of 45.2%.
+arbiter's region at 44.5% against a mean of 45.1%.
+
+What remains open:
 
 ============================  ==================================================  ====================  ==========================================
 Item                          Miss                                                Run                   Reason
 ============================  ==================================================  ====================  ==========================================
-insertion delay, revision A   377.3 ps at SS at bank 0's read enable register     commit 1a00feb,       the post-route stage clocks each read
-                              ``u_bank_crossbar.g_bank[0].u_sram.rd_en``,         make signoff-scripts  enable register one or two BUFx8 steps
-                              against at most 350 ps, in both modes. 270 other                          late for revision B's issue paths,
-                              sinks lie above 350 ps, at up to 353.9 ps, in the                         reckoned at 17 ps a step on placement
-                              array's registers under ``clkbuf_2_0_0_clk_regs``                         estimates, and at banks 0 to 4 the two
-                              and the write registers of banks 0, 1, 2 and 10                           steps read 368.6 to 377.3 ps on the
-                                                                                                        extracted wires
-insertion delay, revision B   377.5 ps at SS at bank 0's read enable register,    commit 4ed63d7,       the ECO keeps revision A's clock tree
-                              in both modes                                       make                  and its clock adjustments
-                                                                                  signoff-scripts-eco
-release 1.0                   not made                                            no run                not every target is met, since the
-                                                                                                        insertion delay misses in both revisions
-hand-off views                no view is for hand-off                             no run                a view is for hand-off only once the
-                                                                                                        block is signed off and release 1.0 is
+release 1.0                   not made                                            release_f82418b       ``signoff run signoff/chol.toml
+                                                                                                        --release`` passes (SIGNOFF PASS, 30
+                                                                                                        checks, release bars applied); revision
+                                                                                                        B's release run and ``make signoff``
+                                                                                                        from a clean checkout have not been
                                                                                                         made
+hand-off views                no view is for hand-off                             no run                a view is for hand-off only once
+                                                                                                        release 1.0 is made
+insertion delay margin        1.9 ps under the cap at bank 10's write data        commit b26ed66,       its clock gate is already the
+                              register (348.1 ps, 348.0 ps in revision B)         make signoff-scripts  super-low threshold voltage variant
 mutant proof                  the proof that mutant 91 changes no output passed   commit abe9bee,       pdr timing out on its frames, so each
                               in 542 s, and was undecided after 2 h 34 min in     then                  proof now stops at one hour, and a
                               a later run on a loaded machine                     tests/mutants/        time-out counts as a failure

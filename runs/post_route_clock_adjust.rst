@@ -328,3 +328,15 @@ both modes (flops 268.6 to 348.1 ps, 39 macro clock pins 228.8 to 320.6 ps), por
 and layers, revision B room (44.5% against a mean of 45.1%), the timing models at SS, TT
 and FF within 1 ps or 1% (worst +2.13 ps at 40 fF), scan shift through all eight chains of
 1,783 flops and the four-state reset.
+
+Release run release_f82418b
+---------------------------
+
+Run ``release_f82418b`` is ``signoff run signoff/chol.toml --release`` at commit f82418b (the
+pending list empty) on the same database and views as run signoff_c90ff85::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS chol: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its report gives ``release: true`` and nothing left unrun. Its figures equal those of run
+signoff_c90ff85 (setup +31.1 ps, hold +4.5 ps, 186.2 mW).
