@@ -11,9 +11,9 @@ what the ports do cycle by cycle, and the specification gives the design behind 
 These notes give what you need to place, power, clock, time and test the block in the
 chip.
 
-Revision A ends in SIGNOFF PASS and passes every own check, the clock insertion delay
-among them. Revision B's sign-off on the same database is listed at the end with the
-misses. The block is not released yet, so no view is for hand-off. Every figure that
+Both revisions end in SIGNOFF PASS and pass every own check, the clock insertion delay
+among them, and both pass their ``--release`` runs. The block is not released yet, since
+``make signoff`` from a clean checkout has not been run, so no view is for hand-off. Every figure that
 comes from the layout names its run. Run full_2db17d8 is the latest full pass of the
 2 x 1 block, with the leaf buffer at the macro clock pins, and its detailed routing
 converged to zero markers. Revision A's final database is made by the flow at commit
@@ -492,12 +492,10 @@ What remains open:
 ============================  ==================================================  ====================  ==========================================
 Item                          Miss                                                Run                   Reason
 ============================  ==================================================  ====================  ==========================================
-release 1.0                   not made                                            release_f82418b       ``signoff run signoff/chol.toml
-                                                                                                        --release`` passes (SIGNOFF PASS, 30
-                                                                                                        checks, release bars applied); revision
-                                                                                                        B's release run and ``make signoff``
-                                                                                                        from a clean checkout have not been
-                                                                                                        made
+release 1.0                   not made                                            release_f82418b,      both ``signoff run ... --release`` runs
+                                                                                  release_eco_0fe9078   pass (SIGNOFF PASS, release bars
+                                                                                                        applied); ``make signoff`` from a clean
+                                                                                                        checkout has not been made
 hand-off views                no view is for hand-off                             no run                a view is for hand-off only once
                                                                                                         release 1.0 is made
 insertion delay margin        1.9 ps under the cap at bank 10's write data        commit b26ed66,       its clock gate is already the

@@ -360,3 +360,17 @@ registers (0 of 265 outside 320 to 350 ps), SLVT 3.1% (3,339 of 107,343), the ou
 timing models at SS, TT and FF within 1 ps or 1% (worst +2.13 ps at 40 fF), scan shift
 through all eight chains (chain 5 holds 1,786 flops and does not invert) and the four-state
 reset on revision B's RTL.
+
+Release run release_eco_0fe9078
+-------------------------------
+
+Run ``release_eco_0fe9078`` is ``signoff run signoff/chol_eco.toml --release`` at commit
+0fe9078 on the same database and views as run signoff_eco_ca3e350::
+
+    PASS  frozen       10 of 10 items passed, 314 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS chol_eco: 31 passed; not applicable: antenna, levels, faults
+
+Its report gives ``release: true`` and nothing left unrun; its figures equal those of run
+signoff_eco_ca3e350.

@@ -340,3 +340,7 @@ pending list empty) on the same database and views as run signoff_c90ff85::
 
 Its report gives ``release: true`` and nothing left unrun. Its figures equal those of run
 signoff_c90ff85 (setup +31.1 ps, hold +4.5 ps, 186.2 mW).
+
+CI (``.ci/run`` on a clean clone of commit 0fe9078, empty HOME) passed in 19 minutes 55 seconds
+(run ci_0fe9078), on a machine that was running two sign-off runs beside it; it runs no
+stage after global placement, so these stages are not in it.

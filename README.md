@@ -25,9 +25,9 @@ over the cells, supply nets hidden. The incremental routes left no marker.
 Both revisions end in **SIGNOFF PASS** on the final databases of the flow at commit
 df0ad60 (runs signoff_c90ff85 and signoff_eco_ca3e350), and every own check passes on
 both, the clock insertion delay among them at 348.1 ps (348.0 ps in revision B) against at
-most 350 ps. Revision A's `--release` run passes too (run release_f82418b). Release 1.0
-has not been made: revision B's `--release` run and `make signoff` from a clean checkout
-are still to come, so no view is for hand-off yet.
+most 350 ps. Both `--release` runs pass too (runs release_f82418b and
+release_eco_0fe9078). Release 1.0 has not been made: `make signoff` from a clean checkout,
+compared with this README, is still to come, so no view is for hand-off yet.
 
 RTL freeze is declared at commit 5114408 for the 2 x 1 array (`ARRAY_COLS` = 1), whose
 synthesis measures 95,682 cells and 12,001 um2 of standard cells
@@ -45,8 +45,8 @@ What is closed and what is open, with the figures of the runs that each line nam
   and the reference model, the workload takes 19,654 cycles x 2 PEs = 39,308 against
   48,000, coverage is 99.4% of lines and 99.0% of branches, and the mutant bars are met
   (30 of 30, 17 of 20 control) with every survivor settled by a test or a proof (run
-  signoff_0ffd6c0). CI passes on a clean checkout of commit 1ad2dc9 in 14 minutes 41 seconds
-  (run ci_1ad2dc9).
+  signoff_0ffd6c0). CI passes on a clean checkout of commit 0fe9078 in 19 minutes 55 seconds
+  on a loaded machine (run ci_0fe9078).
 - Revision A's final database is made by the flow at commit df0ad60: the detailed routes
   of run full_2db17d8, the post-route stage with its clock adjustments and repeated reads
   of the extracted wires (run post_cf27e07), a second repair on those routes that leaves
@@ -67,9 +67,10 @@ What is closed and what is open, with the figures of the runs that each line nam
   (10 of 10) and the 400-cell goal (338) among them, and `make signoff-scripts-eco` at
   commit c90ff85 passes every own check.
 - Release: `signoff run signoff/chol.toml --release` at commit f82418b ends in SIGNOFF
-  PASS with 30 checks and the release bars applied (run release_f82418b). Open: the same
-  run of revision B, and `make signoff` from a clean checkout compared with this README, so
-  release 1.0 has not been made and no view is for hand-off yet.
+  PASS with 30 checks and the release bars applied (run release_f82418b), and `signoff run
+  signoff/chol_eco.toml --release` at commit 0fe9078 with 31 (run release_eco_0fe9078).
+  Open: `make signoff` from a clean checkout compared with this README, so release 1.0 has
+  not been made and no view is for hand-off yet.
 
 ## Targets and measured results
 
@@ -89,7 +90,7 @@ Every figure names the commit and the run that made it; the runs are recorded in
 | clock insertion delay | at most 350 ps at SS | 2 x 1: 348.1 ps at bank 10's write data register, both modes, extracted wires (`scripts/check_insertion_delay.tcl`), 348.0 ps in revision B; 377.3 ps on the database before, whose trunk tap for the return registers made 270 sinks late and whose read enable steps at banks 0 to 4 were not needed | b26ed66, own checks; c90ff85, own checks (revision B); 1a00feb, own checks | met |
 | clock slew | at most 60 ps | 2 x 1: 35.1 ps at TT by the sign-off run's clocks check; 2 x 2: 77.0 ps | c90ff85, signoff_c90ff85; cf5392d, full_cf5392d | met |
 | slew and capacitance | Liberty and SDC limits | 2 x 1: no miss on the final database, by the sign-off run's electrical check; 142 slew and 2 capacitance misses on the detailed routes; 2 x 2: 328 and 7 | c90ff85, signoff_c90ff85; 2db17d8, signoff_2db17d8; cf5392d, full_cf5392d | met |
-| full sign-off run, both modes | SIGNOFF PASS | revision A: SIGNOFF PASS, 29 checks (run signoff_c90ff85, `--record`), and 30 checks with the release bars (run release_f82418b); revision B: SIGNOFF PASS, 30 checks (run signoff_eco_ca3e350, `--record`); 2 x 2: SIGNOFF OPEN | c90ff85, signoff_c90ff85; f82418b, release_f82418b; ca3e350, signoff_eco_ca3e350; cf5392d, full_cf5392d | met |
+| full sign-off run, both modes | SIGNOFF PASS | revision A: SIGNOFF PASS, 29 checks (run signoff_c90ff85, `--record`), and 30 with the release bars (run release_f82418b); revision B: SIGNOFF PASS, 30 checks (run signoff_eco_ca3e350, `--record`), and 31 with the release bars (run release_eco_0fe9078); 2 x 2: SIGNOFF OPEN | c90ff85, signoff_c90ff85; f82418b, release_f82418b; ca3e350, signoff_eco_ca3e350; 0fe9078, release_eco_0fe9078; cf5392d, full_cf5392d | met |
 | port registers' clock | 320 to 350 ps at SS | 2 x 1: 0 of 265 outside, 324.1 to 345.9 ps; 12 of 265 outside before the post-route stage aimed at the own check's midpoint arrival; 2 x 2: 17 of 266 outside | b26ed66, own checks; ca43a0a, signoff_ca43a0a; cf5392d, full_cf5392d | met |
 | outline and utilization | 1.5:1 at 52% | 258.390 x 172.260 um, 1.500 at 52.0% with the 12,001 um2 of synthesized cells; die 46,389 um2 against the 53,200 um2 goal | 8891fe1, ci_8891fe1 (floorplan stage) | met at floorplan |
 | signal layers | M1 to M7 | signals on M2 to M7 only, on the final database (`scripts/check_outline.tcl`) | b26ed66, own checks | met |
@@ -107,9 +108,9 @@ Every figure names the commit and the run that made it; the runs are recorded in
 Open items, besides the misses in the table (a sign-off miss would also stand in
 signoff/pending, which is now empty):
 
-- Release 1.0: `signoff run signoff/chol_eco.toml --release`, then `make signoff` from a
-  clean checkout compared with this README; revision A's `--release` run has passed (run
-  release_f82418b). Until then no view is for hand-off.
+- Release 1.0: `make signoff` from a clean checkout compared with this README; both
+  `--release` runs have passed (runs release_f82418b and release_eco_0fe9078). Until then
+  no view is for hand-off.
 - Insertion delay margin: the latest sink, bank 10's write data register, reads 348.1 ps,
   1.9 ps under the cap (own check at commit b26ed66), behind a clock gate that the
   post-route stage already swapped to the super-low threshold voltage variant.
