@@ -344,3 +344,25 @@ signoff_c90ff85 (setup +31.1 ps, hold +4.5 ps, 186.2 mW).
 CI (``.ci/run`` on a clean clone of commit 0fe9078, empty HOME) passed in 19 minutes 55 seconds
 (run ci_0fe9078), on a machine that was running two sign-off runs beside it; it runs no
 stage after global placement, so these stages are not in it.
+
+make signoff at commit 06a4ca9
+------------------------------
+
+``make signoff`` at commit 06a4ca9 on the build folder of these runs, whose stages all
+matched the checkout by content, so none ran again: the sign-off run and then every own
+check::
+
+    finish: build/chol/final.odb, build/chol/final.def and build/chol/final.gds
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS chol: 30 passed; not applicable: frozen, antenna, levels, faults
+    PASS func slow: insertion delay 348.1 ps at u_bank_crossbar.g_bank[10].u_sram.wr_data[43]$_DFF_P_/CLK, at most 350 ps
+    PASS shift slow: insertion delay 348.1 ps at u_bank_crossbar.g_bank[10].u_sram.wr_data[43]$_DFF_P_/CLK, at most 350 ps
+    PASS 0 of 265 port registers outside 320 to 350 ps at the slow corner, 0 ports without a register
+    signoff scripts passed
+
+The make command ended with status 0. This is not the release's ``make signoff`` from a
+clean checkout, which rebuilds every stage from an empty build folder and has not been run.
+A clean clone of commit e788a0e rebuilt synthesis to global placement with the same bytes
+(synthesized netlist and databases up to ``6_global_place.odb``) and the clock tree stage
+with the same figures (setup -0.2 ps, hold 7.1 ps at FF, 105,293 cells); its placed
+database differs in bytes with the same figures.

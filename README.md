@@ -69,8 +69,10 @@ What is closed and what is open, with the figures of the runs that each line nam
 - Release: `signoff run signoff/chol.toml --release` at commit f82418b ends in SIGNOFF
   PASS with 30 checks and the release bars applied (run release_f82418b), and `signoff run
   signoff/chol_eco.toml --release` at commit 0fe9078 with 31 (run release_eco_0fe9078).
-  Open: `make signoff` from a clean checkout compared with this README, so release 1.0 has
-  not been made and no view is for hand-off yet.
+  `make signoff` at commit 06a4ca9 on the build folder that matches the checkout passes
+  (SIGNOFF PASS, 30 checks, every own check passing). Open: `make signoff` from a clean
+  checkout, which rebuilds every stage from an empty build folder, compared with this
+  README, so release 1.0 has not been made and no view is for hand-off yet.
 
 ## Targets and measured results
 
