@@ -366,3 +366,6 @@ A clean clone of commit e788a0e rebuilt synthesis to global placement with the s
 (synthesized netlist and databases up to ``6_global_place.odb``) and the clock tree stage
 with the same figures (setup -0.2 ps, hold 7.1 ps at FF, 105,293 cells); its placed
 database differs in bytes with the same figures.
+
+CI on a clean clone of commit c5d1554, with nothing else running, passed in 13 minutes
+53 seconds (run ci_c5d1554).

@@ -119,4 +119,5 @@ release_f82418b        f82418b   release       +31.1     0          +4.5       -
 release_eco_0fe9078    0fe9078   ECO release   +31.0     0          +5.0       --        0      14,851 um2   eco_trial.rst
 ci_0fe9078             0fe9078   CI            --        --         --         --        --     --           post_route_clock_adjust.rst
 make_signoff_06a4ca9   06a4ca9   make signoff  +31.1     0          +4.5       --        0      14,828 um2   post_route_clock_adjust.rst
+ci_c5d1554             c5d1554   CI            --        --         --         --        --     --           post_route_clock_adjust.rst
 =====================  ========  ============  ========  =========  =========  ========  =====  ===========  ==========================
