@@ -274,7 +274,45 @@ The 22 swapped gates are the write gates of banks 0, 1, 2 and 10, the read gates
 banks 0 to 4 took none, the others one each.
 
 Setup on the extracted wires after routing (+19.4 ps) is better than the last pass read on
-the old wires with the split nets as estimates (-20.9 ps); the difference was not traced.
+the old wires with the split nets as estimates (-20.9 ps). ``scripts/trace_pass_view.tcl``
+times the last view's worst path, ``u_bank_crossbar.return_bank_d[2][2]`` to
+``u_scatter.g_lane[2].u_add.a[5]``, on ``9_post_route_repaired.odb`` with the stage's
+filtered file of the first route's wires (``TRACE_VIEW=pass``), and on ``9_post_route.odb``
+with the stage's extraction (``TRACE_VIEW=routed``), both in the build folder of this run
+(reports trace_pass_view_pass.txt and trace_pass_view_routed.txt, the script as committed
+with this record)::
+
+    trace_pass_view pass: 9_post_route_repaired.odb with 9_route_kept.spef, setup WNS -20.9 ps at the slow corner
+    trace_pass_view routed: 9_post_route.odb with 9_post_route.spef, setup WNS 19.4 ps at the slow corner
+
+    net         driver after the repair                    pass view        routed
+    _025309_    return_bank_d[2][2]  SDFHx2 -> SDFHx3 SL   28.9 fF  433.1    22.1 fF  434.0 ps at QN
+    _035588_    _109475_  BUFx2 SL -> BUFx3 L              38.2 fF  711.8    24.5 fF  670.8 ps at Y
+    _035761_    _109666_  BUFx3 SL -> BUFx4f SL            29.1 fF  835.2    28.7 fF  742.8 ps at Y
+    data arrival at a[5]/D                                          1382.1           1287.1 ps
+    capture clock at a[5]/CLK                                       1414.5           1413.6 ps
+    slack                                                           -20.9            +74.9 ps
+
+The repair resized the three drivers to a larger footprint, so the stage legalized them
+(moved by up to 2.9 um) and routed their nets again. The pass view timed the new cells on
+the first route's wires of those nets: 22.0 and 32.6 fF of wire in 9_route.spef for
+``_025309_`` and ``_035588_``, against 15.3 and 19.0 fF in 9_post_route.spef after the
+incremental route. The shorter new wires and the slews that follow them take 95 ps off the
+data arrival, while the capture clock stays within 1 ps. The pass views cannot see a new
+route before it is made, so the passes' margin (30 ps above the hold repair's) stays.
+
+The same trace found a fault in ``read_routes_except`` (flow/post_route_lib.tcl): it wrote
+the listed names with the database's bracket escapes doubled, while the parasitics file
+escapes every character but letters, digits and underscores, so no listed net with a bracket
+or a dot in its name was left out of the filtered file. The lanes' 20 split clock leaves
+(``clknet_leaf_*_u_scatter.g_lane[0].u_add.clk``) kept their first routes' wires, with
+their moved sinks, in every repair pass: the pass view warns 1,001 times that a pin of the
+file is not on its net (STA-1651), and times leaf 19's buffer at 23.5 ps into 9.7 fF,
+against 21.0 ps into 1.0 fF routed. Of the 360 nets that the hold view listed, 87 matched
+and 63 more match with the file's escaping (the other 210 are new nets that the file does
+not hold). The mended procedure is on branch post-route-spef-names (commit f822506); it
+changes the post-route stage's inputs, so it waits for a full run, and the final databases
+of both revisions were made without it.
 The own checks on ``9_post_route.odb`` and its extraction (function mode, SS): insertion
 delay PASS, 347.6 ps at ``u_bank_crossbar.g_bank[10].u_sram.wr_data[43]`` (flops from 268.6
 ps); port registers PASS, 0 of 265 outside 320 to 350 ps (324.2 to 345.3 ps).

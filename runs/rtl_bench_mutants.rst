@@ -172,5 +172,30 @@ failed. Its mutated copy is byte for byte the one of abe9bee, and its log shows 
 out on its frames and starting new passes. Each proof now stops at one hour with TIMEOUT,
 which the script counts as a failure.
 
+The stream-in miter holds two copies of every register, and pdr had to learn their
+equalities one clause at a time. tests/mutants/stream_in.sby now runs ABC's signal
+correspondence (``abc scorr; pdr``) first, which merges the registers that the two copies
+provably share and leaves pdr an output that is constant. A run of the whole script on the
+tree of commit 256e463 with that change, on a machine that was also running the flow, gave the result
+expected in every case (``tests/mutants/run.sh``, THREADS=2, 14 min 0 s, status 0)::
+
+    == proof stream_in proof, expecting PASS
+      PASS, 4 s (log build/mutants/stream_in_proof.log)
+    == proof stream_in broken, expecting FAIL
+      FAIL at step 21, 70 s (log build/mutants/stream_in_broken.log)
+    == proof sequencer proof, expecting PASS
+      PASS, 248 s (log build/mutants/sequencer_proof.log)
+    == proof sequencer broken, expecting FAIL
+      FAIL at step 154, 19 s (log build/mutants/sequencer_broken.log)
+    == proof sequencer start, expecting PASS
+      PASS, 462 s (log build/mutants/sequencer_start.log)
+    == proof sequencer start_broken, expecting FAIL
+      FAIL at step 162, 31 s (log build/mutants/sequencer_start_broken.log)
+    every proof passed, every broken copy failed, and every unit case caught its mutant
+
+The broken copy, which clears ``hunt_start`` on every panel beat, still fails under the same
+engine, at step 21 where pdr alone found step 17, so the step that merges registers does not
+hide a difference that reaches an output. The sequencer proofs keep pdr alone.
+
 The command's mutant check runs only the top-level testbench, so a new run of this draw
 still lists 103, 105 and 110 as survivors. The bars (26 of 30 and 14 of 20) are met with them.

@@ -125,9 +125,14 @@ signoff/pending, which is now empty):
 - Centring each macro clock buffer on a VDD via stack took the static drop to 2.50% with
   the band on moved buffers without new routes (runs/ir_band.rst). It changes the tree's
   placement, so it waits on branch macro-buffer-stacks for a full run.
-- The proof that mutant 91 of the stream input changes no output passed in 542 s at
-  commit abe9bee and was undecided after 2 h 34 min in a later run on a loaded machine.
-  `tests/mutants/run.sh` stops each proof at one hour and counts that as a failure.
+- The post-route stage's repair views keep the first route's wires on every net that the
+  repair resizes, and the incremental route then makes some of them shorter: the last pass's
+  worst path read -20.9 ps and +74.9 ps routed, 95 ps of it from three resized drivers'
+  new wires (runs/post_route_clock_adjust.rst, `scripts/trace_pass_view.tcl`). The same
+  trace found that the views never left a net with a bracket or a dot in its name on
+  estimates, the lanes' 20 split clock leaves among them. The mended procedure is on branch
+  post-route-spef-names (commit f822506) and waits for a full run; both final databases were
+  made without it.
 
 ## Using the repository
 
