@@ -119,13 +119,16 @@ include flow/views.mk
 bumps: $(BUILD)/4_pdn.odb scripts/write_bump_sources.tcl
 	@BUILD_DIR=$(BUILD) $(OPENROAD) scripts/write_bump_sources.tcl | grep -E "^(FAIL|write_bump_sources:)"
 
-# Rebuild the block to GDS and its views, run the sign-off command and the own scripts, and
-# fail at the end if either failed, so that one run shows every miss. The sign-off command
-# compares the committed LEF and Liberty with the views just built.
-signoff: finish views
+# Rebuild both revisions to GDS and their views (revision B by the ECO on revision A's final
+# database), run the sign-off command and the own scripts on each, and fail at the end if any
+# of them failed, so that one run shows every miss. The sign-off command compares the
+# committed LEF and Liberty with the views just built.
+signoff: finish views eco views-eco
 	@status=0; \
 	signoff run signoff/$(BLOCK).toml || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	signoff run signoff/$(BLOCK)_eco.toml || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts-eco || status=1; \
 	exit $$status
 
 clean:

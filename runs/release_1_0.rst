@@ -1,0 +1,96 @@
+Release 1.0
+===========
+
+Release 1.0 has not been made. Both ``--release`` runs pass on the final databases of the
+build that the README's figures come from, but ``make signoff`` from a clean checkout did not
+rebuild those databases. Its placement came out different at the same thread count, and its
+post-route stage left 9,018 routing markers after the router had stopped four times on pins
+without access points. The run was then stopped by the kernel, out of memory, in the second
+repair's routing, and had not reached sign-off. The requirements count the design as signed
+off only when one clean ``make signoff`` gives SIGNOFF PASS at every level and the own scripts
+pass, so the block is not signed off by that measure, and no view is for hand-off.
+
+The release runs
+----------------
+
+=====================  ========  ==========================================================
+Run                    Commit    Result
+=====================  ========  ==========================================================
+release_f82418b        f82418b   ``signoff run signoff/chol.toml --release``: SIGNOFF PASS,
+                                 30 checks, release bars applied, nothing unrun
+release_eco_0fe9078    0fe9078   ``signoff run signoff/chol_eco.toml --release``: SIGNOFF
+                                 PASS, 31 checks, release bars applied
+make_signoff_06a4ca9   06a4ca9   ``make signoff`` on the build folder that matched the
+                                 checkout, so that no stage ran again: status 0, SIGNOFF
+                                 PASS with 30 checks, every own check passing
+=====================  ========  ==========================================================
+
+Run clean_256e463: make signoff from a clean checkout
+------------------------------------------------------
+
+A new clone of commit 256e463 with an empty build folder, ``make signoff`` at the default 8
+threads (12 in detailed routing), started at 22:06 and ended with status 2 after 4 h 50 min,
+because its second repair's process was stopped by the kernel. The flow's inputs are the
+same at commit 256e463 and at the commit of this record. Stage by stage against the build of
+runs post_cf27e07 and fix_df0ad60, whose final database the README's figures come from
+(setup and hold in ps, the hold figure at the stage's worst corner)::
+
+    stage                  earlier build                      clean build
+    synthesis to global    byte for byte the same databases   (synth.v, 2_floorplan.odb to
+      placement                                                6_global_place.odb)
+    placement              mirrored 36,558 cells              mirrored 36,557 cells; every
+                                                              other figure the same
+    clock tree             4,541 hold buffers                 4,542 hold buffers; slack and
+                                                              skew figures the same
+    global route           setup -236.2, hold -20.5           setup -243.3, hold -17.7
+    global-route repair    setup -137.1, hold -27.0,          setup -167.7, hold -75.9,
+                           894 hold buffers                   816 hold buffers
+    detailed route         0 markers                          0 markers
+    post-route, before     setup -121.6, hold -23.2           setup -140.8, hold -50.4
+    post-route, pass 3     setup -20.9                        setup -33.3
+    post-route routing     0 markers after pass 7             4 attempts, 9,018 markers
+    post-route, routed     setup +19.4, hold -0.7             setup -14.6, hold -28.5
+    second repair, pass 4  setup +30.7                        setup +7.9 (hold view)
+    second repair routing  0 markers after pass 4             stopped in pass 2 at 1,697
+                                                              markers (out of memory)
+
+Placement is not repeatable at 8 threads. From the clean build's 6_global_place.odb,
+``flow/place.tcl`` gave byte-identical databases in four runs at 1 thread (two of them with
+address randomization off), each mirroring 36,557 cells. At 8 threads it mirrored 36,556,
+36,558 and 36,558 cells in three more runs, besides the 36,557 and 36,558 of the two builds;
+one pair of 8-thread runs that wrote a database after each step was the same at every step.
+``optimize_mirroring`` alone, run six times at 8 threads on one of those databases, gave the
+same result each time, so the difference arises in the repair or legalization before it,
+and no printed figure of those steps showed it. The difference grows through the later
+stages: 31 ps of setup and 49 ps of hold after the global-route repair.
+
+The post-route stage routes the changed nets with ``route_changed``
+(flow/post_route_lib.tcl), which destroys the wires of a cell whose pin has no access point
+(DRT-1231) and calls the router again in the same session. In the clean build the router
+stopped so four times, mid-pass, on the SI pins of u_array.g_stream_queue[1].stored[56],
+u_diag.g_strip[15].strip_register[12] and u_diag.g_slot_data[3].buffer_register[27], and
+on the D pin of u_scatter.g_lane[1].u_add.stage1_exponent[4]. Each new attempt began with
+more markers (23,403, 26,735, 29,748 and 32,454 after pass 0), and the fourth stayed at
+9,018 from pass 5 to pass 64: 5,947 metal spacing, 1,117 shorts, 975 end-of-line keep-out,
+most of them between clock nets and the VDD and VSS rails on M1 and M2. The second repair,
+a new process, read that database and its router took the markers from 8,876 after pass 0
+to 1,697 in pass 2 before it was stopped, which points at router state kept in the session
+after a stopped call rather than at the layout. Not yet tried: routing each attempt in a
+process of its own.
+
+The process was stopped at 02:56 by the kernel (out of memory): a sign-off run started by
+mistake on another build folder took memory beside the router's 28 GB. That was not a fault
+of the flow. ``make signoff`` was started again in the same clone and folder at 03:21, from
+the second repair; its result is not in this record.
+
+What was not run: revision B's ECO, views and sign-off on the clean build, and the sign-off
+command and own scripts on it. ``make signoff`` now includes revision B (the ECO, its views,
+``signoff run signoff/chol_eco.toml`` and ``make signoff-scripts-eco``), as the requirements
+ask of it; at commit 256e463 it built and judged revision A only.
+
+View checksums
+--------------
+
+No view is released. The checksums of the views of the signed-off build (runs
+signoff_c90ff85 and signoff_eco_ca3e350) are in the integration notes; a rebuild from a clean
+checkout does not reproduce them, since its placement differs.

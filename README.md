@@ -26,8 +26,13 @@ Both revisions end in **SIGNOFF PASS** on the final databases of the flow at com
 df0ad60 (runs signoff_c90ff85 and signoff_eco_ca3e350), and every own check passes on
 both, the clock insertion delay among them at 348.1 ps (348.0 ps in revision B) against at
 most 350 ps. Both `--release` runs pass too (runs release_f82418b and
-release_eco_0fe9078). Release 1.0 has not been made: `make signoff` from a clean checkout,
-compared with this README, is still to come, so no view is for hand-off yet.
+release_eco_0fe9078). **Release 1.0 has not been made, and the block is not signed off by
+the requirements' measure**, which asks for SIGNOFF PASS from one `make signoff` on a clean
+checkout: that run (clean_256e463, runs/release_1_0.rst) did not rebuild those databases.
+Its placement came out different at the same thread count, and its post-route stage left
+9,018 routing markers after the router stopped four times on pins without access points;
+it was then stopped out of memory in the second repair and has not reached sign-off. No view
+is for hand-off.
 
 RTL freeze is declared at commit 5114408 for the 2 x 1 array (`ARRAY_COLS` = 1), whose
 synthesis measures 95,682 cells and 12,001 um2 of standard cells
@@ -72,8 +77,9 @@ What is closed and what is open, with the figures of the runs that each line nam
   signoff/chol_eco.toml --release` at commit 0fe9078 with 31 (run release_eco_0fe9078).
   `make signoff` at commit 06a4ca9 on the build folder that matches the checkout passes
   (SIGNOFF PASS, 30 checks, every own check passing). Open: `make signoff` from a clean
-  checkout, which rebuilds every stage from an empty build folder, compared with this
-  README, so release 1.0 has not been made and no view is for hand-off yet.
+  checkout (run clean_256e463) differed from the build behind these figures from placement
+  on and did not reach sign-off (runs/release_1_0.rst), so release 1.0 has not been made.
+  `make signoff` now builds and judges revision B as well.
 
 ## Targets and measured results
 
@@ -94,6 +100,7 @@ Every figure names the commit and the run that made it; the runs are recorded in
 | clock slew | at most 60 ps | 2 x 1: 35.1 ps at TT by the sign-off run's clocks check; 2 x 2: 77.0 ps | c90ff85, signoff_c90ff85; cf5392d, full_cf5392d | met |
 | slew and capacitance | Liberty and SDC limits | 2 x 1: no miss on the final database, by the sign-off run's electrical check; 142 slew and 2 capacitance misses on the detailed routes; 2 x 2: 328 and 7 | c90ff85, signoff_c90ff85; 2db17d8, signoff_2db17d8; cf5392d, full_cf5392d | met |
 | full sign-off run, both modes | SIGNOFF PASS | revision A: SIGNOFF PASS, 29 checks (run signoff_c90ff85, `--record`), and 30 with the release bars (run release_f82418b); revision B: SIGNOFF PASS, 30 checks (run signoff_eco_ca3e350, `--record`), and 31 with the release bars (run release_eco_0fe9078); 2 x 2: SIGNOFF OPEN | c90ff85, signoff_c90ff85; f82418b, release_f82418b; ca3e350, signoff_eco_ca3e350; 0fe9078, release_eco_0fe9078; cf5392d, full_cf5392d | met |
+| `make signoff` from a clean checkout | SIGNOFF PASS at every level, own scripts pass | not reached: placement differed from the build above (36,557 against 36,558 mirrored cells), the post-route stage left 9,018 routing markers after four router stops on pins without access points, and the second repair's router was stopped out of memory at 1,697 markers | 256e463, clean_256e463 | missed |
 | port registers' clock | 320 to 350 ps at SS | 2 x 1: 0 of 265 outside, 324.1 to 345.9 ps; 12 of 265 outside before the post-route stage aimed at the own check's midpoint arrival; 2 x 2: 17 of 266 outside | b26ed66, own checks; ca43a0a, signoff_ca43a0a; cf5392d, full_cf5392d | met |
 | outline and utilization | 1.5:1 at 52% | 258.390 x 172.260 um, 1.500 at 52.0% with the 12,001 um2 of synthesized cells; die 46,389 um2 against the 53,200 um2 goal | 8891fe1, ci_8891fe1 (floorplan stage) | met at floorplan |
 | signal layers | M1 to M7 | signals on M2 to M7 only, on the final database (`scripts/check_outline.tcl`) | b26ed66, own checks | met |
@@ -111,9 +118,19 @@ Every figure names the commit and the run that made it; the runs are recorded in
 Open items, besides the misses in the table (a sign-off miss would also stand in
 signoff/pending, which is now empty):
 
-- Release 1.0: `make signoff` from a clean checkout compared with this README; both
-  `--release` runs have passed (runs release_f82418b and release_eco_0fe9078). Until then
-  no view is for hand-off.
+- Release 1.0 and sign-off by the requirements' measure: `make signoff` from a clean
+  checkout must give SIGNOFF PASS for both revisions with every own script passing. Its
+  first run (clean_256e463, runs/release_1_0.rst) diverged at placement and left 9,018
+  markers in the post-route stage. Until a clean run passes, no view is for hand-off.
+- Placement is not repeatable at 8 threads: from one global placement, five runs mirrored
+  36,556 to 36,558 cells, while four runs at 1 thread gave byte-identical databases
+  (runs/release_1_0.rst). The later stages amplify the difference (setup 31 ps and hold
+  49 ps worse after the clean build's global-route repair). A run of placement at 1 thread
+  is the next step; it changes every later stage's result.
+- The post-route stage's router, called again in one session after it stopped on a pin
+  without access point (DRT-1231), began each attempt with more markers and stuck at 9,018,
+  while a new process on the same database took them to 1,697 in two passes. Routing each
+  attempt in a process of its own is the next step.
 - Insertion delay margin: the latest sink, bank 10's write data register, reads 348.1 ps,
   1.9 ps under the cap (own check at commit b26ed66), behind a clock gate that the
   post-route stage already swapped to the super-low threshold voltage variant.
@@ -160,7 +177,7 @@ floorplan check.
 | `make cts`, `make route`, `make finish` | clock tree, global and detailed routing, fill, GDS and parasitics |
 | `make post_route`, `make post_route_fix` | the post-route stage on the extracted routes (clock adjustments, repair passes, incremental route) and the second repair on its routes; `make finish` runs both |
 | `make image-final` | picture of the routed block, build/chol/chol_final.png |
-| `make signoff` | the block to GDS, then `signoff run signoff/chol.toml` and the own checks |
+| `make signoff` | both revisions to GDS and their views (revision B by `make eco`), then `signoff run` on `signoff/chol.toml` and `signoff/chol_eco.toml` and the own checks of each |
 | `make signoff-scripts` | the own checks alone: insertion delay in both modes, Vt share, port registers' clock, outline and layers, revision B room, the timing models' port arcs at each corner, scan shift simulation and the four-state reset simulation |
 | `make signoff-scripts-eco` | the same own checks on revision B's final layout, with the four-state reset check on its RTL; the revision B room is judged on revision A only |
 | `make views` | LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, GDS and SDC in build/chol/views/, with the checksums of GDS, netlist and SPEF in build/chol/views/chol.sha256 |
@@ -169,7 +186,9 @@ floorplan check.
 | `make bumps` | the bump feed points for the static drop, in signoff/chol_bumps.toml |
 
 The flow runs at 8 threads unless THREADS is given, the count of the full runs, since
-some stages' results depend on it; detailed routing pins 12.
+some stages' results depend on it; detailed routing pins 12. At 8 threads placement is not
+exactly repeatable (runs/release_1_0.rst), so a new build can differ from the one whose
+figures are given here.
 
 Each stage is rerun when the content of its scripts or settings changes, not their dates,
 so a build folder that matches the checkout is reused. The own checks fail on a missing
