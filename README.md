@@ -125,8 +125,9 @@ signoff/pending, which is now empty):
 - Placement is not repeatable at 8 threads: from one global placement, five runs mirrored
   36,556 to 36,558 cells, while four runs at 1 thread gave byte-identical databases
   (runs/release_1_0.rst). The later stages amplify the difference (setup 31 ps and hold
-  49 ps worse after the clean build's global-route repair). A run of placement at 1 thread
-  is the next step; it changes every later stage's result.
+  49 ps worse after the clean build's global-route repair). Placement at 1 thread is on
+  branch place-one-thread (commit 0785822) and waits for a full run, since it changes every
+  later stage's result.
 - The post-route stage's router, called again in one session after it stopped on a pin
   without access point (DRT-1231), began each attempt with more markers and stuck at 9,018,
   while a new process on the same database took them to 1,697 in two passes. Routing each
