@@ -14,8 +14,8 @@ chip.
 Both revisions end in SIGNOFF PASS and pass every own check, the clock insertion delay
 among them, and both pass their ``--release`` runs. The block is not released: ``make
 signoff`` from a clean checkout (run clean_256e463) did not rebuild those databases, since its
-placement came out different and its post-route routing left markers, so no view is for
-hand-off. Every figure that
+placement came out different and its sign-off run fails rebuilt, electrical and clocks, so
+no view is for hand-off. Every figure that
 comes from the layout names its run. Run full_2db17d8 is the latest full pass of the
 2 x 1 block, with the leaf buffer at the macro clock pins, and its detailed routing
 converged to zero markers. Revision A's final database is made by the flow at commit
@@ -499,8 +499,8 @@ release 1.0                   not made                                          
                                                                                   release_eco_0fe9078,  pass (SIGNOFF PASS, release bars
                                                                                   clean_256e463         applied); ``make signoff`` from a clean
                                                                                                         checkout differed from placement on
-                                                                                                        and left 9,018 routing markers after
-                                                                                                        the post-route stage, so it did not
+                                                                                                        and fails rebuilt, electrical and
+                                                                                                        clocks at sign-off, so it did not
                                                                                                         rebuild the signed-off databases
 hand-off views                no view is for hand-off                             no run                a view is for hand-off only once
                                                                                                         release 1.0 is made

@@ -3,12 +3,12 @@ Release 1.0
 
 Release 1.0 has not been made. Both ``--release`` runs pass on the final databases of the
 build that the README's figures come from, but ``make signoff`` from a clean checkout did not
-rebuild those databases. Its placement came out different at the same thread count, and its
+rebuild those databases. Its placement came out different at the same thread count, its
 post-route stage left 9,018 routing markers after the router had stopped four times on pins
-without access points. The run was then stopped by the kernel, out of memory, in the second
-repair's routing, and had not reached sign-off. The requirements count the design as signed
-off only when one clean ``make signoff`` gives SIGNOFF PASS at every level and the own scripts
-pass, so the block is not signed off by that measure, and no view is for hand-off.
+without access points, and the second repair, in a process of its own, took them to zero.
+Its sign-off run fails rebuilt, electrical and clocks. The requirements count the design as
+signed off only when one clean ``make signoff`` gives SIGNOFF PASS at every level and the own
+scripts pass, so the block is not signed off by that measure, and no view is for hand-off.
 
 The release runs
 ----------------
@@ -52,7 +52,11 @@ runs post_cf27e07 and fix_df0ad60, whose final database the README's figures com
     post-route, routed     setup +19.4, hold -0.7             setup -14.6, hold -28.5
     second repair, pass 4  setup +30.7                        setup +7.9 (hold view)
     second repair routing  0 markers after pass 4             stopped in pass 2 at 1,697
-                                                              markers (out of memory)
+                                                              markers (out of memory); run
+                                                              again, 0 markers after pass 6
+    final                  setup +31.1, hold +4.2,            setup +21.0, hold +4.2,
+                           5,643 hold buffers                 5,999 hold buffers, 3 slew
+                                                              misses
 
 Placement is not repeatable at 8 threads. From the clean build's 6_global_place.odb,
 ``flow/place.tcl`` gave byte-identical databases in four runs at 1 thread (two of them with
@@ -81,7 +85,49 @@ process of its own.
 The process was stopped at 02:56 by the kernel (out of memory): a sign-off run started by
 mistake on another build folder took memory beside the router's 28 GB. That was not a fault
 of the flow. ``make signoff`` was started again in the same clone and folder at 03:21, from
-the second repair; its result is not in this record.
+the second repair. The second repair gave the same figures through its hold view, and its
+router, in a process of its own, took the post-route stage's markers to zero::
+
+    9_post_route_fix_before: setup WNS -14.6 ps, TNS -30 ps, hold WNS -28.5 ps, 107510 cells, 14865 um2 of cells, slew 4, cap 0
+    9_post_route_fix_pass_4: setup WNS 7.9 ps, TNS 0 ps, hold WNS -28.5 ps, 107514 cells, 14866 um2 of cells, slew 4, cap 0
+    9_post_route_fix: 68 cells added, 19 resized or moved, 11 swapped in place to another Vt, 182 nets changed, 503 nets to route again with the scan enables
+    [INFO DRT-0199]   Number of violations = 8876.   (pass 0; 2062, 1770, 18, 1, 1, 0 after it)
+    9_post_route_fix: 0 routing markers left
+    9_post_route_fix: setup WNS 21.0 ps, TNS 0 ps, hold WNS 4.2 ps, 107578 cells, 14871 um2 of cells, slew 3, cap 0
+    9_post_route_fix: slow corner, setup WNS 21.0 ps, TNS 0 ps, hold WNS 22.2 ps
+    9_post_route_fix: fast corner, setup WNS 275.1 ps, TNS 0 ps, hold WNS 4.2 ps
+
+Against the build behind the README (+31.2 ps setup, +4.2 ps hold at FF, 107,145 cells, no
+slew miss), the clean build ends the second repair 10.2 ps worse in setup, with 433 more
+cells and three slew misses in the stage's own view. The finish stage, the views, the
+sign-off run and the own scripts followed::
+
+    final: setup WNS 21.0 ps, TNS 0 ps, hold WNS 4.2 ps, 627591 cells, 29478 um2 of cells, slew 3, cap 0
+    final: 5999 hold buffers in the block
+    FAIL  rebuilt      0 of 4 items passed
+            fail views/chol/chol.lef: differs from build/chol/views/chol.lef
+            fail views/chol/chol_SS.lib: 998 entries differ from build/chol/views/chol_SS.lib: chol/clk/timing/cell_rise/values (190.83153 against 203.02461), ...
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 3 pins over; worst wire1149/A 0.3534 ns (at most 0.32), hold5568/A 0.3321 ns (at most 0.32)
+    FAIL  clocks       5 of 10 items passed
+            fail port_skew/func/SS/core_clk: 0.067081 ns (at most 0.05555), u_stream_in.port_valid$_SDFF_PN0_/CLK at 0.3812, mean 0.3141; 5 of 281 port registers over
+            fail slew/func/TT: 180.78 ps (at most 60), u_array.wr_entry[5]$_DFFE_PP_/CLK; 4 of 14266 pins over
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+
+Every other check that had ended when this record was written passed: size, placement,
+structure, bench, design, crossings, equiv, grid, coverage, mutants, parasitics, slack
+(setup and hold at every corner), power, corners, lvs, drc, gatesim, ir, macros, exceptions,
+constrained, sdc and rtl. The routing check, the command's verdict and the own scripts had
+not ended. The lock check found no lock beside this clone, which the clone's place on the
+machine caused, not the repository.
+
+The misses follow the clean build's own layout. The committed LEF and Liberty are those of
+the earlier build, so its arcs from the clock port, 12 to 54 ps later here, fail the 1% of rebuilt.
+The 180.8 ps clock slew at ``u_array.wr_entry[5]``, where the clean build's hold misses
+were worst after the global-route repair (-75.9 ps on the write queue's paths), and the
+stream port register ``u_stream_in.port_valid`` at 381.2 ps, 67.1 ps from the port
+registers' mean, were not traced here. The clock nets of a cell whose pin had no access point
+lose their wires with the cell's other nets in each router attempt, which may be the cause.
 
 What was not run: revision B's ECO, views and sign-off on the clean build, and the sign-off
 command and own scripts on it. ``make signoff`` now includes revision B (the ECO, its views,

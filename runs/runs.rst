@@ -120,6 +120,8 @@ release_eco_0fe9078    0fe9078   ECO release   +31.0     0          +5.0       -
 ci_0fe9078             0fe9078   CI            --        --         --         --        --     --           post_route_clock_adjust.rst
 make_signoff_06a4ca9   06a4ca9   make signoff  +31.1     0          +4.5       --        0      14,828 um2   post_route_clock_adjust.rst
 ci_c5d1554             c5d1554   CI            --        --         --         --        --     --           post_route_clock_adjust.rst
+ci_54726ce             54726ce   CI            --        --         --         --        --     --           release_1_0.rst
 clean_256e463          256e463   global route  -167.7    -10,357    -75.9      0         --     14,769 um2   release_1_0.rst
 clean_256e463          256e463   post-route    -14.6     -30        -28.5      --        9018   14,865 um2   release_1_0.rst
+clean_256e463          256e463   2nd repair    +21.0     0          +4.2       --        0      14,871 um2   release_1_0.rst
 =====================  ========  ============  ========  =========  =========  ========  =====  ===========  ==========================

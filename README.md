@@ -29,10 +29,12 @@ most 350 ps. Both `--release` runs pass too (runs release_f82418b and
 release_eco_0fe9078). **Release 1.0 has not been made, and the block is not signed off by
 the requirements' measure**, which asks for SIGNOFF PASS from one `make signoff` on a clean
 checkout: that run (clean_256e463, runs/release_1_0.rst) did not rebuild those databases.
-Its placement came out different at the same thread count, and its post-route stage left
-9,018 routing markers after the router stopped four times on pins without access points;
-it was then stopped out of memory in the second repair and has not reached sign-off. No view
-is for hand-off.
+Its placement came out different at the same thread count, its post-route stage left 9,018
+routing markers after the router stopped four times on pins without access points, and the
+second repair, in a process of its own, took them to zero (setup +21.0 ps, hold +4.2 ps).
+Its sign-off run fails rebuilt (the committed views are the earlier build's), electrical
+(3 slew misses) and clocks (a 180.8 ps clock slew and 67.1 ps of port register skew). No
+view is for hand-off.
 
 RTL freeze is declared at commit 5114408 for the 2 x 1 array (`ARRAY_COLS` = 1), whose
 synthesis measures 95,682 cells and 12,001 um2 of standard cells
@@ -50,9 +52,8 @@ What is closed and what is open, with the figures of the runs that each line nam
   and the reference model, the workload takes 19,654 cycles x 2 PEs = 39,308 against
   48,000, coverage is 99.4% of lines and 99.0% of branches, and the mutant bars are met
   (30 of 30, 17 of 20 control) with every survivor settled by a test or a proof (run
-  signoff_0ffd6c0). CI passes on a clean checkout of commit c5d1554 in 13 minutes 53 seconds
-  (run ci_c5d1554), and of commit 0fe9078 in 19 minutes 55 seconds on a loaded machine (run
-  ci_0fe9078).
+  signoff_0ffd6c0). CI passes on a clean checkout of commit 54726ce in 17 minutes 58 seconds
+  (run ci_54726ce), and of commit c5d1554 in 13 minutes 53 seconds (run ci_c5d1554).
 - Revision A's final database is made by the flow at commit df0ad60: the detailed routes
   of run full_2db17d8, the post-route stage with its clock adjustments and repeated reads
   of the extracted wires (run post_cf27e07), a second repair on those routes that leaves
@@ -78,7 +79,8 @@ What is closed and what is open, with the figures of the runs that each line nam
   `make signoff` at commit 06a4ca9 on the build folder that matches the checkout passes
   (SIGNOFF PASS, 30 checks, every own check passing). Open: `make signoff` from a clean
   checkout (run clean_256e463) differed from the build behind these figures from placement
-  on and did not reach sign-off (runs/release_1_0.rst), so release 1.0 has not been made.
+  on and fails rebuilt, electrical and clocks at sign-off (runs/release_1_0.rst), so release
+  1.0 has not been made.
   `make signoff` now builds and judges revision B as well.
 
 ## Targets and measured results
@@ -100,7 +102,7 @@ Every figure names the commit and the run that made it; the runs are recorded in
 | clock slew | at most 60 ps | 2 x 1: 35.1 ps at TT by the sign-off run's clocks check; 2 x 2: 77.0 ps | c90ff85, signoff_c90ff85; cf5392d, full_cf5392d | met |
 | slew and capacitance | Liberty and SDC limits | 2 x 1: no miss on the final database, by the sign-off run's electrical check; 142 slew and 2 capacitance misses on the detailed routes; 2 x 2: 328 and 7 | c90ff85, signoff_c90ff85; 2db17d8, signoff_2db17d8; cf5392d, full_cf5392d | met |
 | full sign-off run, both modes | SIGNOFF PASS | revision A: SIGNOFF PASS, 29 checks (run signoff_c90ff85, `--record`), and 30 with the release bars (run release_f82418b); revision B: SIGNOFF PASS, 30 checks (run signoff_eco_ca3e350, `--record`), and 31 with the release bars (run release_eco_0fe9078); 2 x 2: SIGNOFF OPEN | c90ff85, signoff_c90ff85; f82418b, release_f82418b; ca3e350, signoff_eco_ca3e350; 0fe9078, release_eco_0fe9078; cf5392d, full_cf5392d | met |
-| `make signoff` from a clean checkout | SIGNOFF PASS at every level, own scripts pass | not reached: placement differed from the build above (36,557 against 36,558 mirrored cells), the post-route stage left 9,018 routing markers after four router stops on pins without access points, and the second repair's router was stopped out of memory at 1,697 markers | 256e463, clean_256e463 | missed |
+| `make signoff` from a clean checkout | SIGNOFF PASS at every level, own scripts pass | not met: placement differed from the build above (36,557 against 36,558 mirrored cells), the post-route stage left 9,018 routing markers after four router stops on pins without access points, the second repair took them to zero (setup +21.0 ps, hold +4.2 ps), and the sign-off run fails rebuilt, electrical (3 slew misses) and clocks (clock slew 180.8 ps, port register skew 67.1 ps) | 256e463, clean_256e463 | missed |
 | port registers' clock | 320 to 350 ps at SS | 2 x 1: 0 of 265 outside, 324.1 to 345.9 ps; 12 of 265 outside before the post-route stage aimed at the own check's midpoint arrival; 2 x 2: 17 of 266 outside | b26ed66, own checks; ca43a0a, signoff_ca43a0a; cf5392d, full_cf5392d | met |
 | outline and utilization | 1.5:1 at 52% | 258.390 x 172.260 um, 1.500 at 52.0% with the 12,001 um2 of synthesized cells; die 46,389 um2 against the 53,200 um2 goal | 8891fe1, ci_8891fe1 (floorplan stage) | met at floorplan |
 | signal layers | M1 to M7 | signals on M2 to M7 only, on the final database (`scripts/check_outline.tcl`) | b26ed66, own checks | met |
@@ -120,8 +122,9 @@ signoff/pending, which is now empty):
 
 - Release 1.0 and sign-off by the requirements' measure: `make signoff` from a clean
   checkout must give SIGNOFF PASS for both revisions with every own script passing. Its
-  first run (clean_256e463, runs/release_1_0.rst) diverged at placement and left 9,018
-  markers in the post-route stage. Until a clean run passes, no view is for hand-off.
+  first run (clean_256e463, runs/release_1_0.rst) diverged at placement, left 9,018
+  markers in the post-route stage, and fails rebuilt, electrical and clocks at sign-off.
+  Until a clean run passes, no view is for hand-off.
 - Placement is not repeatable at 8 threads: from one global placement, five runs mirrored
   36,556 to 36,558 cells, while four runs at 1 thread gave byte-identical databases
   (runs/release_1_0.rst). The later stages amplify the difference (setup 31 ps and hold
@@ -130,7 +133,7 @@ signoff/pending, which is now empty):
   later stage's result.
 - The post-route stage's router, called again in one session after it stopped on a pin
   without access point (DRT-1231), began each attempt with more markers and stuck at 9,018,
-  while a new process on the same database took them to 1,697 in two passes. Routing each
+  while a new process on the same database took them to zero in six passes. Routing each
   attempt in a process of its own is the next step.
 - Insertion delay margin: the latest sink, bank 10's write data register, reads 348.1 ps,
   1.9 ps under the cap (own check at commit b26ed66), behind a clock gate that the
