@@ -146,9 +146,10 @@ scan_out           out   8      west, M4, y 164.22 to 168.59        555 ps func,
 =================  ====  =====  ==================================  ========================  ======================
 
 ``scan_in[0]`` is the northernmost scan input and ``scan_out[0]`` the southernmost scan
-output. The constraints also hold ``scan_en`` at 0 in the functional mode and at 1 in the
-shift mode by case analysis. In the shift mode the stream and status ports keep their
-functional budgets.
+output. The functional constraints hold ``scan_en`` at 0 by case analysis. In the shift
+mode it is free, so setup and hold of its tree to every scan flop and clock gate are
+timed against its 5 ns budget at SS and FF. In the shift mode the stream and status ports
+keep their functional budgets.
 
 The models' arcs at SS and FF are these, counted from the clock pin with the clock
 propagated through the block's tree, at 10 fF of load on each output. The figures are

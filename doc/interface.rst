@@ -38,7 +38,7 @@ m_axis_tlast      out    1      north, east half   output delay 555 ps
 m_axis_tready     in     1      north, east half   input delay 555 ps
 done              out    1      east               output delay 445 ps
 error             out    1      east               output delay 445 ps
-scan_en           in     1      west               held 0 in func, 1 in shift
+scan_en           in     1      west               held 0 in func, input delay 5 ns in shift
 scan_in           in     8      west               against core_clk (func) and scan_clk (shift)
 scan_out          out    8      west               against core_clk (func) and scan_clk (shift)
 ================  =====  =====  =================  ==========================================
@@ -292,6 +292,8 @@ DESCRIPTORS and INDEX_MAP bodies                       throttled
 PANEL header of s, until every update into s is added  0
 PANEL body                                             1, low for a cycle at times
 last PANEL beat of s until the next header may pass    0
+the cycle after the last beat of any packet            0
+after DESCRIPTORS until every descriptor is checked    0
 clear after a fault                                    0
 =====================================================  ================================
 

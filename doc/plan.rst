@@ -531,7 +531,7 @@ Clocks and modes
 Clock      Period     Mode      Notes
 =========  =========  ========  =====================================================
 core_clk   1.111 ns   func      setup uncertainty 33 ps, hold uncertainty 8 ps
-scan_clk   10 ns      shift     ``scan_en`` held 1 by case analysis
+scan_clk   10 ns      shift     ``scan_en`` free, input delay 5 ns
 =========  =========  ========  =====================================================
 
 Both clocks are defined on port ``clk`` and are never active together, so the block

@@ -49,8 +49,9 @@ proc open_stage {odb} {
   # the settings keep it at zero.
   set_placement_padding -global -left $cell_padding -right 0
 
-  # Free scan_en, so that repair buffers its tree and repairs hold on the shift paths. Its setup
-  # counts only in the shift mode, at nine times the period, so it is left out here.
+  # Free scan_en, so that repair buffers its tree and repairs hold on the shift paths and on
+  # its own tree. Its setup is timed in the shift mode against a 5 ns budget of a 10 ns period,
+  # and the functional mode holds it at 0, so its setup at this period is left out.
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
   source $platform_dir/setRC.tcl

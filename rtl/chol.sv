@@ -45,6 +45,7 @@ module chol
   logic       in_hold;
   logic       abort;
   logic       panel_allow;
+  logic       desc_loading;
   logic [6:0] panel_index;
   logic [5:0] panel_pivots;
   logic [6:0] panel_rows;
@@ -140,6 +141,7 @@ module chol
     .in_hold        (in_hold),
     .abort          (abort),
     .panel_allow    (panel_allow),
+    .desc_loading   (desc_loading),
     .panel_index    (panel_index),
     .panel_pivots   (panel_pivots),
     .panel_rows     (panel_rows),
@@ -168,6 +170,7 @@ module chol
     .in_hold            (in_hold),
     .abort              (abort),
     .panel_allow        (panel_allow),
+    .desc_loading       (desc_loading),
     .panel_index        (panel_index),
     .panel_pivots       (panel_pivots),
     .panel_rows         (panel_rows),

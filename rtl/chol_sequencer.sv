@@ -9,6 +9,7 @@ module chol_sequencer
   output logic        in_hold,
   output logic        abort,
   output logic        panel_allow,
+  output logic        desc_loading,
   output logic [6:0]  panel_index,
   output logic [5:0]  panel_pivots,
   output logic [6:0]  panel_rows,
@@ -122,6 +123,10 @@ module chol_sequencer
   descriptor_t fetched;
 
   assign table_write = desc_valid && (state == STATE_LOAD);
+
+  // The stream holds its next packet until every descriptor has passed its check, because a
+  // descriptor fault is found only here, cycles after its beat was taken.
+  assign desc_loading = (state == STATE_LOAD);
   assign table_read = (state == STATE_READ);
   assign fetched = table_data;
 

@@ -15,6 +15,7 @@ module chol_stream_in
   input  logic         in_hold,
   input  logic         abort,
   input  logic         panel_allow,
+  input  logic         desc_loading,
   input  logic [6:0]   panel_index,
   input  logic [5:0]   panel_pivots,
   input  logic [6:0]   panel_rows,
@@ -447,11 +448,21 @@ module chol_stream_in
   assign gate_open = panel_allow && !allow_used_next;
   assign room = ({1'b0, count_next} + {2'd0, s_axis_tready}) <= 3'(QUEUE_DEPTH - 1);
 
+  // Take no beat at the edge after a packet's last beat, because that beat is classified only
+  // then, and no beat after the DESCRIPTORS packet until the sequencer has checked every
+  // descriptor. A fault found on either must stop the stream before the next packet is taken.
+  logic last_taken;
+  logic desc_wait;
+
+  assign last_taken = s_axis_tvalid && s_axis_tready && s_axis_tlast;
+  assign desc_wait = desc_loading && (state_next == STATE_MAP_HEADER);
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       s_axis_tready <= 1'b0;
     end else begin
-      s_axis_tready <= !in_hold && !abort && (state_next != STATE_FAULT) && room && (gate_open || !header_risk);
+      s_axis_tready <= !in_hold && !abort && (state_next != STATE_FAULT) && !last_taken && !desc_wait && room
+                    && (gate_open || !header_risk);
     end
   end
 

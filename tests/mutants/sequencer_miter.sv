@@ -28,6 +28,7 @@ module sequencer_miter
   logic        f_in_hold;
   logic        f_abort;
   logic        f_panel_allow;
+  logic        f_desc_loading;
   logic [6:0]  f_panel_index;
   logic [5:0]  f_panel_pivots;
   logic [6:0]  f_panel_rows;
@@ -56,6 +57,7 @@ module sequencer_miter
   logic        m_in_hold;
   logic        m_abort;
   logic        m_panel_allow;
+  logic        m_desc_loading;
   logic [6:0]  m_panel_index;
   logic [5:0]  m_panel_pivots;
   logic [6:0]  m_panel_rows;
@@ -84,7 +86,7 @@ module sequencer_miter
 
   chol_sequencer u_frozen (
     .clk, .rst_n,
-    .in_hold (f_in_hold), .abort (f_abort), .panel_allow (f_panel_allow),
+    .in_hold (f_in_hold), .abort (f_abort), .panel_allow (f_panel_allow), .desc_loading (f_desc_loading),
     .panel_index (f_panel_index), .panel_pivots (f_panel_pivots), .panel_rows (f_panel_rows),
     .cfg_valid, .cfg_count, .cfg_map_words, .desc_valid, .desc_index, .desc_data, .panel_done, .in_fault,
     .upd_start (f_upd_start), .upd_set (f_upd_set), .upd_rows_below (f_upd_rows_below),
@@ -103,7 +105,7 @@ module sequencer_miter
 
   chol_sequencer_mutant u_mutant (
     .clk, .rst_n,
-    .in_hold (m_in_hold), .abort (m_abort), .panel_allow (m_panel_allow),
+    .in_hold (m_in_hold), .abort (m_abort), .panel_allow (m_panel_allow), .desc_loading (m_desc_loading),
     .panel_index (m_panel_index), .panel_pivots (m_panel_pivots), .panel_rows (m_panel_rows),
     .cfg_valid, .cfg_count, .cfg_map_words, .desc_valid, .desc_index, .desc_data, .panel_done, .in_fault,
     .upd_start (m_upd_start), .upd_set (m_upd_set), .upd_rows_below (m_upd_rows_below),
@@ -176,12 +178,12 @@ module sequencer_miter
   // compare the copies in every cycle, valid or not
   always_comb begin
     if (start_cycles == 4'd8) begin
-      assert ({f_in_hold, f_abort, f_panel_allow, f_panel_index, f_panel_pivots, f_panel_rows,
+      assert ({f_in_hold, f_abort, f_panel_allow, f_desc_loading, f_panel_index, f_panel_pivots, f_panel_rows,
                f_upd_start, f_upd_set, f_upd_rows_below, f_upd_map_offset, f_upd_parent_pivots, f_upd_parent_rows,
                f_fac_start, f_array_start, f_fac_pivots, f_fac_rows_below, f_fac_set,
                f_out_start, f_out_index, f_out_pivots, f_out_rows_below, f_out_first_column,
                f_bank_mode, f_clear_start, f_done, f_error}
-              == {m_in_hold, m_abort, m_panel_allow, m_panel_index, m_panel_pivots, m_panel_rows,
+              == {m_in_hold, m_abort, m_panel_allow, m_desc_loading, m_panel_index, m_panel_pivots, m_panel_rows,
                   m_upd_start, m_upd_set, m_upd_rows_below, m_upd_map_offset, m_upd_parent_pivots, m_upd_parent_rows,
                   m_fac_start, m_array_start, m_fac_pivots, m_fac_rows_below, m_fac_set,
                   m_out_start, m_out_index, m_out_pivots, m_out_rows_below, m_out_first_column,

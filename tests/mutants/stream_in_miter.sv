@@ -12,6 +12,7 @@ module stream_in_miter
   input  logic         in_hold,
   input  logic         abort,
   input  logic         panel_allow,
+  input  logic         desc_loading,
   input  logic [6:0]   panel_index,
   input  logic [5:0]   panel_pivots,
   input  logic [6:0]   panel_rows,
@@ -26,7 +27,7 @@ module stream_in_miter
   chol_stream_in u_frozen (
     .clk, .rst_n, .test_enable, .s_axis_tdata, .s_axis_tvalid, .s_axis_tlast,
     .s_axis_tready (frozen_outputs[0]),
-    .in_hold, .abort, .panel_allow, .panel_index, .panel_pivots, .panel_rows,
+    .in_hold, .abort, .panel_allow, .desc_loading, .panel_index, .panel_pivots, .panel_rows,
     .cfg_valid     (frozen_outputs[1]),
     .cfg_count     (frozen_outputs[9:2]),
     .cfg_map_words (frozen_outputs[19:10]),
@@ -49,7 +50,7 @@ module stream_in_miter
   chol_stream_in_mutant u_mutant (
     .clk, .rst_n, .test_enable, .s_axis_tdata, .s_axis_tvalid, .s_axis_tlast,
     .s_axis_tready (mutant_outputs[0]),
-    .in_hold, .abort, .panel_allow, .panel_index, .panel_pivots, .panel_rows,
+    .in_hold, .abort, .panel_allow, .desc_loading, .panel_index, .panel_pivots, .panel_rows,
     .cfg_valid     (mutant_outputs[1]),
     .cfg_count     (mutant_outputs[9:2]),
     .cfg_map_words (mutant_outputs[19:10]),

@@ -25,6 +25,7 @@ module control_tb;
   logic        in_hold;
   logic        abort;
   logic        panel_allow;
+  logic        desc_loading;
   logic [6:0]  panel_index;
   logic [5:0]  panel_pivots;
   logic [6:0]  panel_rows;
@@ -90,6 +91,7 @@ module control_tb;
     .in_hold        (in_hold),
     .abort          (abort),
     .panel_allow    (panel_allow),
+    .desc_loading   (desc_loading),
     .panel_index    (panel_index),
     .panel_pivots   (panel_pivots),
     .panel_rows     (panel_rows),
@@ -118,6 +120,7 @@ module control_tb;
     .in_hold            (in_hold),
     .abort              (abort),
     .panel_allow        (panel_allow),
+    .desc_loading       (desc_loading),
     .panel_index        (panel_index),
     .panel_pivots       (panel_pivots),
     .panel_rows         (panel_rows),

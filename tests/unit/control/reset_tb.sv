@@ -36,6 +36,7 @@ module reset_tb;
   logic         in_hold;
   logic         abort;
   logic         panel_allow;
+  logic         desc_loading;
   logic [6:0]   panel_index;
   logic [5:0]   panel_pivots;
   logic [6:0]   panel_rows;
@@ -83,7 +84,7 @@ module reset_tb;
     .clk (clk), .rst_n (rst_n), .test_enable (1'b0),
     .s_axis_tdata (s_axis_tdata), .s_axis_tvalid (s_axis_tvalid), .s_axis_tlast (s_axis_tlast),
     .s_axis_tready (s_axis_tready),
-    .in_hold (in_hold), .abort (abort), .panel_allow (panel_allow), .panel_index (panel_index),
+    .in_hold (in_hold), .abort (abort), .panel_allow (panel_allow), .desc_loading (desc_loading), .panel_index (panel_index),
     .panel_pivots (panel_pivots), .panel_rows (panel_rows),
     .cfg_valid (cfg_valid), .cfg_count (cfg_count), .cfg_map_words (cfg_map_words),
     .desc_valid (desc_valid), .desc_index (desc_index), .desc_data (desc_data),
@@ -95,7 +96,7 @@ module reset_tb;
 
   chol_sequencer u_sequencer (
     .clk (clk), .rst_n (rst_n),
-    .in_hold (in_hold), .abort (abort), .panel_allow (panel_allow), .panel_index (panel_index),
+    .in_hold (in_hold), .abort (abort), .panel_allow (panel_allow), .desc_loading (desc_loading), .panel_index (panel_index),
     .panel_pivots (panel_pivots), .panel_rows (panel_rows),
     .cfg_valid (cfg_valid), .cfg_count (cfg_count), .cfg_map_words (cfg_map_words),
     .desc_valid (desc_valid), .desc_index (desc_index), .desc_data (desc_data),
