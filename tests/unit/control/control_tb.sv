@@ -869,13 +869,23 @@ module control_tb;
     in_beats[in_pointer + 2][128] = 1'b0;
     run_fault("descriptors without tlast", 1'b1, 1);
 
+    // Clear the type of the beat after a faulting last beat. That beat starts a packet of its
+    // own, and random data would read as a CONFIG header one time in sixteen.
     build_job(2, d, 1);
     in_beats[in_pointer + 3] = {1'b1, 96'd0, 6'd0, 10'd0, 8'd1, 4'd0, PACKET_CONFIG};
+    in_beats[in_pointer + 4][3:0] = 4'd0;
     run_fault("configuration in place of the index map", 1'b1, 1);
 
-    build_job(2, d, 0);
-    in_beats[in_pointer + 3][128] = 1'b0;
-    run_fault("empty index map without tlast", 1'b1, 1);
+    // Use roots only, because with an empty map a supernode with rows below is a descriptor fault
+    begin
+      descriptor_model_t roots [];
+      roots = new[2];
+      roots[0] = '{n: 2, r: 0, parent: 0, offset: 0, first_column: 0};
+      roots[1] = '{n: 4, r: 0, parent: 0, offset: 0, first_column: 2};
+      build_job(2, roots, 0);
+      in_beats[in_pointer + 3][128] = 1'b0;
+      run_fault("empty index map without tlast", 1'b1, 1);
+    end
 
     build_job(2, d, 1);
     in_beats[in_pointer + 5][14:8] = 7'd1;
@@ -883,6 +893,8 @@ module control_tb;
 
     build_job(2, d, 1);
     in_beats[in_pointer + 6][128] = 1'b1;
+    // clear the type of the beat after it
+    in_beats[in_pointer + 7][3:0] = 4'd0;
     run_fault("panel tlast early", 1'b1, 1);
 
     build_job(2, d, 1);
