@@ -330,8 +330,9 @@ The scan shift simulation (scripts/scan_shift_sim) shifts random bits through al
 chains of the final netlist with ``rst_n`` held low, and passes (SCAN SHIFT PASS) on
 revision A's final netlist (``make signoff-scripts`` at commit b26ed66) and on revision
 B's, whose chain 5 holds 1,786 flops (``make signoff-scripts-eco`` at commit c90ff85).
-The four-state reset simulation passes on revision A's netlist with no unknown control
-output in 602 cycles (XCHECK PASS), and on revision B's RTL. The capture cycle
+The four-state reset simulation converts each revision's RTL to plain Verilog and
+simulates it, and no netlist is read. It passes on both with no unknown control output
+in 602 cycles (XCHECK PASS, tests/xcheck/run.sh at commit 2c3579d). The capture cycle
 is timed only as the functional mode, and no ATPG patterns or test protocol file come
 with the block.
 

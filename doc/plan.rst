@@ -504,9 +504,11 @@ contention for the banks.
 Reset
 =====
 
-``rst_n`` enters ``chol_sync`` (two flops without reset), then one register in the
-top and one in each unit, and every control, valid and state register uses the result
-as a synchronous active-low reset. Wide datapath registers, the operand strips, the
+``rst_n`` enters ``chol_sync`` (two flops without reset) and then one register in the
+top. The stream input, the sequencer, the diagonal unit and the stream output each add
+a register of their own, and the array with its PEs, the scatter, the bank arbiter and
+the crossbar take the top's register. Every control, valid and state register uses
+the result as a synchronous active-low reset. Wide datapath registers, the operand strips, the
 column and lane queues' storage and the macros have no reset.
 
 The minimum assertion is 8 cycles of ``clk`` at core_clk. One edge can be lost when
@@ -773,8 +775,7 @@ same outline, pins, macros, power grid and clock tree.
   320 ps and 350 ps at SS. A register clocked earlier (a short branch near the north
   pin, for example at 200 ps) would see the neighbour's data 150 ps late, cutting the
   578 ps input budget to 428 ps, and on an output it would take 150 ps from the
-  neighbour's hold margin. The check of this rule on the routed block is not built
-  yet.
+  neighbour's hold margin.
 * Power. The block's 3% static drop is counted from bumps 50 um apart on M9. Any
   drop in the package and chip grid above that point adds to it and must be budgeted
   by the chip.

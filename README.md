@@ -129,7 +129,7 @@ Every figure names the commit and the run that made it; the runs are recorded in
 | global-route overflow | 0 | 2 x 1: 0 before and after repair; 2 x 2: 0 | 2db17d8, full_2db17d8; 0ffd6c0, full_0ffd6c0 | met on a first-pass layout |
 | detailed-route violations | 0 | 2 x 1: 0 after the post-route stage's and the second repair's incremental routes and 0 in the sign-off routing check; 0 after pass 7 of the first route (40,559 after pass 0); 2 x 2: 28,222 | c90ff85, signoff_c90ff85; df0ad60, fix_df0ad60; 2db17d8, full_2db17d8 | met |
 | SLVT share | at most 25% | 2 x 1: 3.1% (3,340 of 107,145) on the final database | b26ed66, own checks | met |
-| scan shift and four-state reset | all eight chains shift, no unknown control output | 8 chains of 1,783 flops, each inverting, SCAN SHIFT PASS; XCHECK PASS in 602 cycles, on the final netlist | b26ed66, own checks | met |
+| scan shift and four-state reset | all eight chains shift, no unknown control output | 8 chains of 1,783 flops, each inverting, SCAN SHIFT PASS on the final netlist; XCHECK PASS in 602 cycles on each revision's RTL | b26ed66, own checks; 2c3579d, tests/xcheck/run.sh (revision A's RTL) | met |
 | static IR drop | at most 3% per rail | 2 x 1: 2.83% (19.8 mV) on VDD and 1.86% on VSS with the VDD band over the upper bank row, at 186.2 mW; 3.08% on VDD without the band; 2 x 2: 5.82% and 7.45% | c90ff85, signoff_c90ff85; ca43a0a, signoff_ca43a0a; cf5392d, full_cf5392d | met |
 | timing models against the block | every port arc within 1 ps or 1%, each corner | revision A: 0 of 1,056 arcs beyond at SS, TT and FF (`scripts/check_views.tcl`, worst +2.13 ps at 40 fF, within 1%), and the rebuilt check passes on the committed LEF and Liberty | b26ed66, own checks; c90ff85, signoff_c90ff85 | met |
 | cell count | 95,682 planned, the 2 x 1 synthesis (about 50,000 estimated before any synthesis) | 95,682 synthesized at 2 x 1, 1.9 times the estimate, and 107,145 in the final block after the second repair; 2 x 2: 121,525 synthesized, 137,256 in the final block | 5114408, synth_5114408; b26ed66, own checks; cf5392d, full_cf5392d | set from synthesis |
