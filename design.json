@@ -35,7 +35,7 @@
     "plusargs": [
       "+case=workload",
       "+case=random +seed=1 +gaps=30 +hold=30",
-      "+case=faults +seed=2 +gaps=20 +hold=20",
+      "+case=faults +seed=2 +gaps=20 +hold=20 +then=refault",
       "+case=tree +seed=3 +gaps=10 +hold=10",
       "+case=limits +seed=6 +hold=20",
       "+case=collide +seed=7",

@@ -20,6 +20,7 @@ MAX_BELOW = 62
 UPDATE_SETS = 2
 
 FLAG_LAST = 1
+FLAG_PAUSE = 2
 FLAG_STATUS = 4
 FLAG_END = 8
 STATUS_DONE = 1
@@ -624,7 +625,8 @@ def read_hex(path):
 
 
 def input_beats(lines):
-    return [(bool(flags & FLAG_LAST), data) for flags, data in lines]
+    """s_axis beats of an input file; pause lines only time the testbench."""
+    return [(bool(flags & FLAG_LAST), data) for flags, data in lines if flags != FLAG_PAUSE]
 
 
 def main():

@@ -19,9 +19,12 @@ module chol_tb;
   localparam int CLEAR_CYCLES = 128;
   localparam int DRAIN_CYCLES = 400;
   localparam longint STALL_LIMIT = 40000;
+  localparam longint GROUP_STALL_LIMIT = 5000;
+  localparam int GROUP_DEPTH = 1024;
 
   // case file flags
   localparam logic [3:0] FLAG_LAST = 4'd1;
+  localparam logic [3:0] FLAG_PAUSE = 4'd2;
   localparam logic [3:0] FLAG_STATUS = 4'd4;
   localparam logic [3:0] FLAG_END = 4'd8;
 
@@ -68,6 +71,7 @@ module chol_tb;
 
   // run options
   string case_name;
+  string then_name;
   string case_dir;
   string reset_test;
   int    seed;
@@ -113,6 +117,35 @@ module chol_tb;
   longint      panel1_end_cycle;
   longint      supernode_cycles;
 
+  // pause groups, each a faulted job, a pause and the job after it
+  int     group_count;
+  int     group_pause [GROUP_DEPTH];
+  int     group_in_end [GROUP_DEPTH];
+  int     group_out_end [GROUP_DEPTH];
+  int     group;
+  int     group_total;
+  int     group_failures;
+  int     case_failures_before;
+  bit     group_recover;
+  int     resume_in;
+  int     resume_out;
+  int     resume_group;
+  longint stall_limit;
+
+  // pause timing and the measurements after it
+  int     pause_left;
+  bit     pause_offer;
+  bit     config_due;
+  longint beat_cycle;
+  longint fault_beat_cycle;
+  longint config_offer_cycle;
+  longint config_cycle;
+  longint error_rise_cycle;
+  longint error_fall_cycle;
+  longint done_cycle;
+  bit     ready_counting;
+  int     ready_edges;
+
   // output packet tracking
   int          out_packet_beat;
   logic [6:0]  out_packet_index;
@@ -141,11 +174,57 @@ module chol_tb;
     end
   endtask
 
-  task automatic fail(string reason);
+  // A miss inside a pause group fails that group only, and the sequence resets the block and
+  // goes on with the next group, so that one run reports every group.
+  task automatic fail(string reason, bit whole_run = 0);
+    if (!whole_run && group < group_count && !failed) begin
+      if (!group_recover) begin
+        group_miss(reason);
+      end
+      return;
+    end
     if (!failed) begin
       failed = 1;
       $display("BENCH FAIL cycle %0d: %s", cycle, reason);
       $finish;
+    end
+  endtask
+
+  // cycles from a start to an event, or a dash if either was not seen
+  function automatic string since(longint start, longint event_cycle);
+    if (start < 0 || event_cycle < 0) begin
+      return "-";
+    end
+    return $sformatf("%0d", event_cycle - start);
+  endfunction
+
+  // report a group with its fault number, idle count and measured cycles
+  function automatic string group_report();
+    logic [131:0] line;
+    line = in_lines[group_pause[group]];
+    return {$sformatf("REFAULT group %0d fault %0d idle %0d: error rose %s cycles after the faulting beat, ",
+                      group, line[63:48], line[15:0], since(fault_beat_cycle, error_rise_cycle)),
+            $sformatf("s_axis_tready stayed high %s edges after it, ",
+                      ready_edges < 0 ? "-" : $sformatf("%0d", ready_edges)),
+            $sformatf("the CONFIG was offered %s and taken %s cycles after it, error fell %s and done rose %s cycles after the CONFIG",
+                      since(fault_beat_cycle, config_offer_cycle), since(fault_beat_cycle, config_cycle),
+                      since(config_cycle, error_fall_cycle), since(config_cycle, done_cycle))};
+  endfunction
+
+  task automatic group_miss(string reason);
+    $display("%s: FAIL cycle %0d: %s", group_report(), cycle, reason);
+    group_failures = group_failures + 1;
+    group_recover = 1;
+    checking = 0;
+    drive_mode = DRIVE_OFF;
+  endtask
+
+  // count a group as passed once its last expected line has been seen
+  task automatic group_check();
+    if (group < group_count && out_pointer == group_out_end[group] && !group_recover) begin
+      $display("%s: pass", group_report());
+      group = group + 1;
+      clear_measures();
     end
   endtask
 
@@ -155,7 +234,7 @@ module chol_tb;
     logic [131:0] lines [LINE_DEPTH];
     handle = $fopen(path, "r");
     if (handle == 0) begin
-      fail($sformatf("cannot open %s", path));
+      fail($sformatf("cannot open %s", path), 1);
       return;
     end
     $fclose(handle);
@@ -175,21 +254,38 @@ module chol_tb;
       end
     end
     if (count < 0) begin
-      fail($sformatf("%s has no end marker within %0d lines", path, LINE_DEPTH));
+      fail($sformatf("%s has no end marker within %0d lines", path, LINE_DEPTH), 1);
     end
   endtask
 
   // check the case lines before the run
   task automatic check_lines();
+    int out_end;
     first_job_beats = -1;
+    group_count = 0;
+    out_end = 0;
     for (int i = 0; i < in_count; i++) begin
-      if (in_lines[i][131:128] > FLAG_LAST) begin
-        fail($sformatf("input line %0d has flags %h", i + 1, in_lines[i][131:128]));
+      if (in_lines[i][131:128] == FLAG_PAUSE) begin
+        if (group_count >= GROUP_DEPTH) begin
+          fail($sformatf("more than %0d pause lines", GROUP_DEPTH), 1);
+          return;
+        end
+        out_end = out_end + int'(in_lines[i][47:32]);
+        group_pause[group_count] = i;
+        group_in_end[group_count] = i + 1 + int'(in_lines[i][31:16]);
+        group_out_end[group_count] = out_end;
+        if (group_in_end[group_count] > in_count || out_end > out_count) begin
+          fail($sformatf("pause line %0d ends its group past the end of the case", i + 1), 1);
+        end
+        group_count = group_count + 1;
+        group_total = group_total + 1;
+      end else if (in_lines[i][131:128] > FLAG_LAST) begin
+        fail($sformatf("input line %0d has flags %h", i + 1, in_lines[i][131:128]), 1);
       end
     end
     for (int i = 0; i < out_count; i++) begin
       if (out_lines[i][131:128] > FLAG_LAST && out_lines[i][131:128] != FLAG_STATUS) begin
-        fail($sformatf("expected line %0d has flags %h", i + 1, out_lines[i][131:128]));
+        fail($sformatf("expected line %0d has flags %h", i + 1, out_lines[i][131:128]), 1);
       end
       if (out_lines[i][131:128] == FLAG_STATUS && first_job_beats < 0) begin
         first_job_beats = i;
@@ -213,16 +309,55 @@ module chol_tb;
     end
   end
 
+  // clear the measurements of the current group
+  task automatic clear_measures();
+    fault_beat_cycle = -1;
+    config_offer_cycle = -1;
+    config_cycle = -1;
+    error_rise_cycle = -1;
+    error_fall_cycle = -1;
+    done_cycle = -1;
+    config_due = 0;
+    ready_counting = 0;
+    ready_edges = -1;
+  endtask
+
+  // Take a pause line, which follows the faulting beat. The block may take a later group's
+  // beats before the current group has ended, so only the current group's pause is measured.
+  task automatic start_pause();
+    pause_left = int'(in_lines[in_pointer][15:0]);
+    pause_offer = 1;
+    if (group < group_count && in_pointer == group_pause[group]) begin
+      config_due = 1;
+      fault_beat_cycle = beat_cycle;
+      ready_counting = 1;
+      ready_edges = 0;
+    end
+    in_pointer = in_pointer + 1;
+  endtask
+
   // drive s_axis and m_axis_tready for the next cycle
   task automatic drive_inputs();
     if (drive_mode == DRIVE_CASE) begin
       if (force_offer || !s_axis_tvalid || input_taken) begin
+        if (in_pointer < in_count && in_lines[in_pointer][131:128] == FLAG_PAUSE) begin
+          start_pause();
+        end
+        if (pause_left > 0) begin
+          pause_left = pause_left - 1;
+        end else if (pause_offer) begin
+          pause_offer = 0;
+          force_offer = 1;
+          if (config_due) begin
+            config_offer_cycle = cycle + 1;
+          end
+        end
         if (gap_burst > 0) begin
           gap_burst = gap_burst - 1;
         end else if (gaps > 0 && !force_offer && $urandom_range(255, 0) == 0) begin
           gap_burst = $urandom_range(64, 8);
         end
-        if (in_pointer < in_count && (force_offer || (gap_burst == 0 && !chance(gaps)))) begin
+        if (pause_left == 0 && !pause_offer && in_pointer < in_count && (force_offer || (gap_burst == 0 && !chance(gaps)))) begin
           s_axis_tvalid = 1'b1;
           s_axis_tdata = in_lines[in_pointer][127:0];
           s_axis_tlast = in_lines[in_pointer][128];
@@ -279,15 +414,27 @@ module chol_tb;
       return;
     end
     note($sformatf("cycle %0d: %s as expected (line %0d)", cycle, name, out_pointer + 1));
+    if (status[1] && fault_beat_cycle >= 0 && error_rise_cycle < 0) begin
+      error_rise_cycle = cycle;
+    end
+    if (status[0] && config_cycle >= 0 && done_cycle < 0) begin
+      done_cycle = cycle;
+    end
     last_status = status;
     out_pointer = out_pointer + 1;
     last_progress = cycle;
+    group_check();
   endtask
 
   // record an accepted s_axis beat
   task automatic input_beat();
     logic [131:0] line;
     line = in_lines[in_pointer];
+    beat_cycle = cycle;
+    if (config_due) begin
+      config_cycle = cycle;
+      config_due = 0;
+    end
     if (in_packet_start) begin
       in_packet_type = line[3:0];
       in_packet_index = line[14:8];
@@ -353,6 +500,7 @@ module chol_tb;
     out_pointer = out_pointer + 1;
     beats_seen = beats_seen + 1;
     last_progress = cycle;
+    group_check();
   endtask
 
   // check the ports that must stay quiet
@@ -405,6 +553,15 @@ module chol_tb;
         check_quiet($sformatf("%0d cycles after reset", release_edges));
       end
 
+      // count the edges with s_axis_tready high after a faulting beat, up to the first low one
+      if (ready_counting) begin
+        if (s_axis_tready) begin
+          ready_edges = ready_edges + 1;
+        end else begin
+          ready_counting = 0;
+        end
+      end
+
       // s_axis handshake and stream rules
       if (s_stalled && (s_axis_tvalid !== 1'b1 || {s_axis_tlast, s_axis_tdata} !== s_stalled_beat)) begin
         fail("s_axis beat changed before it was accepted");
@@ -446,12 +603,17 @@ module chol_tb;
       if (!error && error_previous && !config_since_rise) begin
         fail("error fell before a CONFIG header was accepted");
       end
+      if (!error && error_previous && config_cycle >= 0 && error_fall_cycle < 0 && in_pointer <= group_in_end[group]) begin
+        error_fall_cycle = cycle;
+      end
       if (done && !done_previous) begin
         config_since_rise = 0;
         status_event(2'b01);
       end
+      // A CONFIG taken after a pause but before the fault's error rose still lets error fall,
+      // because the block may hold it and start its job when the clear has ended.
       if (error && !error_previous) begin
-        config_since_rise = 0;
+        config_since_rise = config_cycle >= 0 && error_rise_cycle < 0;
         status_event(2'b10);
       end
       done_previous = done;
@@ -469,21 +631,26 @@ module chol_tb;
       end
 
       // watchdogs
-      if (cycle - last_progress > STALL_LIMIT) begin
+      if (cycle - last_progress > stall_limit) begin
         fail($sformatf("no progress for %0d cycles (input line %0d of %0d, expected line %0d of %0d, s_axis_tready %b)",
-                       STALL_LIMIT, in_pointer + 1, in_count, out_pointer + 1, out_count, s_axis_tready));
+                       stall_limit, in_pointer + 1, in_count, out_pointer + 1, out_count, s_axis_tready));
       end
     end
 
     if (cycle > timeout_cycles) begin
-      fail($sformatf("timeout after %0d cycles", timeout_cycles));
+      fail($sformatf("timeout after %0d cycles", timeout_cycles), 1);
     end
   end
 
   // rewind the case to its start
   task automatic rewind();
-    in_pointer = 0;
-    out_pointer = 0;
+    in_pointer = resume_in;
+    out_pointer = resume_out;
+    group = resume_group;
+    pause_left = 0;
+    pause_offer = 0;
+    beat_cycle = -1;
+    clear_measures();
     beats_seen = 0;
     in_packet_start = 1;
     in_packet_type = '0;
@@ -521,6 +688,67 @@ module chol_tb;
     note($sformatf("cycle %0d: rst_n released, first beat offered", cycle));
   endtask
 
+  // reset the block after a failed group and go on with the next one
+  task automatic recover_group();
+    resume_in = group_in_end[group];
+    resume_out = group_out_end[group];
+    resume_group = group + 1;
+    group = group + 1;
+    group_recover = 0;
+    note($sformatf("cycle %0d: group %0d abandoned, reset before group %0d", cycle, group - 1, group));
+    apply_reset();
+  endtask
+
+  // load a case and check its lines
+  task automatic load_case(string name, string reset_name);
+    case_failures_before = group_failures;
+    load_lines({case_dir, "/", name, ".in.hex"}, 0, in_count);
+    load_lines({case_dir, "/", name, ".out.hex"}, 1, out_count);
+    check_lines();
+    stall_limit = group_count > 0 ? GROUP_STALL_LIMIT : STALL_LIMIT;
+    note($sformatf("case %s: %0d input beats, %0d expected events, seed %0d, gaps %0d%%, hold %0d%%, reset %s",
+             name, in_count, out_count, seed, gaps, hold, reset_name));
+  endtask
+
+  // run the case from the ready after the clear to its last event and the drain after it
+  task automatic finish_case();
+    while (s_axis_tready !== 1'b1) begin
+      step();
+    end
+    note($sformatf("cycle %0d: s_axis_tready high %0d cycles after reset", cycle, release_edges));
+
+    while (in_pointer < in_count || out_pointer < out_count) begin
+      step();
+      if (group_recover) begin
+        recover_group();
+      end
+    end
+    if (group_failures > case_failures_before) begin
+      note($sformatf("cycle %0d: every group has ended", cycle));
+    end else begin
+      note($sformatf("cycle %0d: every input beat accepted and every expected event seen", cycle));
+    end
+
+    // nothing may follow the last expected event
+    repeat (DRAIN_CYCLES) begin
+      step();
+    end
+    if (s_axis_tready !== 1'b1) begin
+      fail("s_axis_tready is low at the end");
+    end
+    if (last_status != 2'b00 && {error, done} !== last_status) begin
+      fail($sformatf("done=%b error=%b at the end, expected the last event to hold", done, error));
+    end
+  endtask
+
+  // print the counts of the case
+  task automatic case_summary();
+    note($sformatf("%0d factor packets and %0d events in %0d cycles", packets_seen, out_count, cycle));
+    if (group_count > 0) begin
+      note($sformatf("%0d of %0d groups passed", group_count - (group_failures - case_failures_before), group_count));
+    end
+  endtask
+
   // main sequence
   initial begin
     int trigger_beat;
@@ -529,6 +757,9 @@ module chol_tb;
 
     if (!$value$plusargs("case=%s", case_name)) begin
       case_name = "workload";
+    end
+    if (!$value$plusargs("then=%s", then_name)) begin
+      then_name = "";
     end
     if (!$value$plusargs("cases=%s", case_dir)) begin
       case_dir = "tests/cases";
@@ -576,13 +807,16 @@ module chol_tb;
     m_stalled = 0;
     done_previous = 1'b0;
     error_previous = 1'b0;
+    group_count = 0;
+    group_total = 0;
+    group_failures = 0;
+    group_recover = 0;
+    resume_in = 0;
+    resume_out = 0;
+    resume_group = 0;
+    stall_limit = STALL_LIMIT;
     rewind();
-
-    load_lines({case_dir, "/", case_name, ".in.hex"}, 0, in_count);
-    load_lines({case_dir, "/", case_name, ".out.hex"}, 1, out_count);
-    check_lines();
-    note($sformatf("case %s: %0d input beats, %0d expected events, seed %0d, gaps %0d%%, hold %0d%%, reset %s",
-             case_name, in_count, out_count, seed, gaps, hold, reset_test));
+    load_case(case_name, reset_test);
 
     // start from the power-up state with traffic and no reset
     if (reset_test == "random") begin
@@ -639,27 +873,7 @@ module chol_tb;
       apply_reset();
     end
 
-    // wait for the ready after the clear
-    while (s_axis_tready !== 1'b1) begin
-      step();
-    end
-    note($sformatf("cycle %0d: s_axis_tready high %0d cycles after reset", cycle, release_edges));
-
-    while (in_pointer < in_count || out_pointer < out_count) begin
-      step();
-    end
-    note($sformatf("cycle %0d: every input beat accepted and every expected event seen", cycle));
-
-    // nothing may follow the last expected event
-    repeat (DRAIN_CYCLES) begin
-      step();
-    end
-    if (s_axis_tready !== 1'b1) begin
-      fail("s_axis_tready is low at the end");
-    end
-    if (last_status != 2'b00 && {error, done} !== last_status) begin
-      fail($sformatf("done=%b error=%b at the end, expected the last event to hold", done, error));
-    end
+    finish_case();
 
     if (case_name == "workload" && gaps == 0 && hold == 0 && reset_test == "none") begin
       if (supernode_cycles < 0) begin
@@ -668,8 +882,25 @@ module chol_tb;
       note($sformatf("FIGURE supernode_cycles %0d", supernode_cycles));
       note($sformatf("FIGURE array_pes %0d", ARRAY_PES));
     end
-    note($sformatf("%0d factor packets and %0d events in %0d cycles", packets_seen, out_count, cycle));
-    if (!failed) begin
+    case_summary();
+
+    // A second case runs from a reset of minimum length, with the run's gaps and holds and no
+    // reset test, and its result counts in the one verdict of the run.
+    if (then_name != "") begin
+      drive_mode = DRIVE_OFF;
+      resume_in = 0;
+      resume_out = 0;
+      resume_group = 0;
+      group = 0;
+      load_case(then_name, "none");
+      apply_reset();
+      finish_case();
+      case_summary();
+    end
+
+    if (!failed && group_failures > 0) begin
+      $display("BENCH FAIL cycle %0d: %0d of %0d groups failed", cycle, group_failures, group_total);
+    end else if (!failed) begin
       $display("BENCH PASS");
     end
     $finish;
