@@ -237,6 +237,12 @@ and both fall when a CONFIG header is accepted. ``done`` rises after the last be
 the last FACTOR packet has been transferred and the final bank clear has finished.
 ``error`` rises when a fault is found.
 
+Both fall at most 3 cycles after the CONFIG header is transferred. ``error`` rises at
+most 8 cycles after the beat on which a fault 1 to 5 is found: 4 cycles for faults 1,
+2, 3 and 5, and up to 8 for fault 4, whose beat is the one that carries the descriptor.
+Here N cycles after a beat means that you sample the new level at the Nth rising edge
+after the one at which the beat transfers.
+
 When a fault is found on the CONFIG beat that started a job, ``error`` is low for at
 least one cycle after that beat, so every fault shows as a rise of ``error``.
 
@@ -274,9 +280,12 @@ After a fault, the block stops every bank and update write and clears the sixtee
 panel banks in 128 cycles with ``s_axis_tready`` low. It then raises
 ``s_axis_tready`` and is idle, so it discards whole packets until a CONFIG header
 starts a new job. When the fault was found inside a packet, the rest of that packet is
-discarded too, up to its ``tlast``. Discarded packets are
-not checked. No FACTOR packet is ever cut short by a fault, because every fault is
-found while no FACTOR packet is in progress. A pivot fault of supernode s is found
+discarded too, up to its ``tlast``. ``s_axis_tready`` can stay high for up to 8 cycles
+after the beat on which a fault is found: 1 cycle for faults 1, 2, 3 and 5, up to 8 for
+fault 4, and none when that beat is the last of its packet. Beats transferred then are
+handled as if transferred after the clear. Discarded packets are not checked. No FACTOR
+packet is ever cut short by a fault, because every fault is found while no FACTOR packet
+is in progress. A pivot fault of supernode s is found
 before the FACTOR packet of s starts, so you see no beat of it.
 
 
@@ -294,7 +303,7 @@ PANEL body                                             1, low for a cycle at tim
 last PANEL beat of s until the next header may pass    0
 the cycle after the last beat of any packet            0
 after DESCRIPTORS until every descriptor is checked    0
-clear after a fault                                    0
+after a fault until its clear has ended (see Faults)   0
 =====================================================  ================================
 
 The block writes one descriptor or one index-map word a cycle, so the DESCRIPTORS and
