@@ -3,10 +3,13 @@
 # each, and fail at the end if any of them failed, so that one run shows every miss. Called by
 # make signoff once revision A's final database is built.
 #
-# Independent steps run side by side only where memory allows: the ECO's router takes about
-# 28 GB, so revision A's views (one corner at a time) run beside it, and no sign-off run runs
-# beside a router or another sign-off run. Each step's elapsed time and peak memory are
-# appended to the build folder's stage_times.txt.
+# Revision A's sign-off run comes first, so that its verdict does not wait for the ECO.
+# Independent steps run side by side only where memory allows. The ECO's router takes about
+# 23 GB, and a router beside a sign-off run has been killed for memory, so no sign-off run
+# runs beside a router or another sign-off run, and only the own scripts (a few GB) run
+# beside a sign-off run.
+# Each step's elapsed time and peak memory are appended to the build folder's
+# stage_times.txt.
 set -u
 make_quiet="${MAKE:-make} --no-print-directory"
 build=$1
@@ -44,19 +47,17 @@ collect() {
   rm -f "$build/$name.status"
 }
 
-# revision A's views beside revision B's ECO, then revision B's views beside revision A's
-# sign-off run, then revision A's own scripts beside revision B's sign-off run, then revision
-# B's own scripts
-background views $make_quiet views
-step eco $make_quiet eco
-collect views
-background views-eco $make_quiet views-eco
-step signoff_$block signoff run signoff/$block.toml
-collect views-eco
+# revision A's views, then its sign-off run beside its own scripts, then revision B's ECO,
+# then its views, then its sign-off run beside its own scripts
+step views $make_quiet views
 background signoff-scripts $make_quiet signoff-scripts
-step signoff_${block}_eco signoff run signoff/${block}_eco.toml
+step signoff_$block signoff run signoff/$block.toml
 collect signoff-scripts
-step signoff-scripts-eco $make_quiet signoff-scripts-eco
+step eco $make_quiet eco
+step views-eco $make_quiet views-eco
+background signoff-scripts-eco $make_quiet signoff-scripts-eco
+step signoff_${block}_eco signoff run signoff/${block}_eco.toml
+collect signoff-scripts-eco
 
 if [ $status -ne 0 ]; then
   echo "make signoff failed:$failed"
