@@ -249,7 +249,7 @@ class Case:
 
     def pause(self, idle, fault):
         """Idle cycles after the last beat so far, before the next job, which closes the group."""
-        self.pauses.append({"at": self.beat_count, "idle": idle, "fault": fault})
+        self.pauses.append({"at": self.beat_count, "idle": idle, "fault": fault, "job": len(self.jobs) - 1})
 
     def beats(self):
         return [beat for packet in self.packets for beat in packet]
@@ -281,6 +281,17 @@ def job_estimate(record, beats):
         if record["fault"] and "pivot" in record["fault"]:
             cycles += descriptors[len(record["factors"])].pivots * 80
     return cycles
+
+
+def fault_kind(reason):
+    """Number of the fault in the fault table of the interface, from the model's reason."""
+    for prefix, kind in (("header type", 1), ("CONFIG", 2), ("tlast", 3), ("descriptor", 4),
+                         ("PANEL header", 5), ("scatter", 7)):
+        if reason.startswith(prefix):
+            return kind
+    if ": pivot" in reason:
+        return 6
+    raise RuntimeError(f"no fault number for '{reason}'")
 
 
 def run_case(case):
@@ -716,6 +727,15 @@ def case_refault():
     window.descriptors[0].pivots = 0
     fault("K = 1, its only descriptor with n = 0", "descriptor 0: n = 0", window_packets(window)[:2], pauses=8)
 
+    # Sent without gaps, the three body beats of a K = 6 job back up in the block's input queue,
+    # so the descriptors of the third beat are checked latest.
+    chain = random_rows([2] * 6, [1, 2, 3, 4, 5, -1], random.Random(804), sizes=[2] * 5 + [None])
+    for index, half in ((4, "lower"), (5, "upper")):
+        window = make_window(chain, 804)
+        window.descriptors[index].pivots = 0
+        fault(f"descriptor {index} ({half} half of the third and last beat of a K = 6 job) with n = 0",
+              f"descriptor {index}: n = 0", window_packets(window)[:2], pauses=1)
+
     # each fault, then a pause, then a correct job
     structures = refault_structures()
     for number, (description, reason, packets, pauses) in enumerate(faults, 1):
@@ -725,8 +745,10 @@ def case_refault():
             case.pause(idle, number)
             window = make_window(structures[group % len(structures)], 900 + group)
             case.add(window_packets(window), f"correct job {idle} idle cycles after fault {number}", window)
-    case.notes = [f"fault {number}: {description}, 0 to {pauses - 1} idle cycles"
-                  for number, (description, _, _, pauses) in enumerate(faults, 1)]
+    case.notes = []
+    for number, (description, _, _, pauses) in enumerate(faults, 1):
+        idle = f"0 to {pauses - 1} idle cycles" if pauses > 1 else "0 idle cycles"
+        case.notes.append(f"fault {number}: {description}, {idle}")
     return case
 
 
@@ -926,7 +948,9 @@ def input_lines(case, beats):
         pause = pauses.get(number)
         if pause:
             following = pause["end"] - pause["at"]
-            lines.append((FLAG_PAUSE, pause["idle"] | following << 16 | pause["events"] << 32 | pause["fault"] << 48))
+            kind = fault_kind(case.jobs[pause["job"]]["record"]["fault"])
+            lines.append((FLAG_PAUSE, pause["idle"] | following << 16 | pause["events"] << 32 | pause["fault"] << 48
+                          | kind << 64))
         lines.append((FLAG_LAST if last else 0, data))
     return lines
 
@@ -1012,6 +1036,7 @@ Bits     Field
 [31:16]  beats that follow the pause up to the end of its group
 [47:32]  expected lines of the group in ``NAME.out.hex``
 [63:48]  fault number, as listed in ``NAME.txt``
+[71:64]  number of that fault in the fault table of the interface
 =======  ===================================================================
 
 The testbench holds ``s_axis_tvalid`` low for exactly the given number of cycles, counted from the
@@ -1075,30 +1100,39 @@ the root.
 Faults on a last beat
 ---------------------
 
-The refault case checks that a job offered right after a fault is not lost. Every fault that the
-block finds on a beat with ``tlast`` is sent once for each pause length: a header of the wrong type, a
+The refault case checks that a job offered right after a fault is not lost. Every fault that the block
+finds on a beat with ``tlast`` is sent once for each pause length: a header of the wrong type, a
 CONFIG header inside a job, a CONFIG with a bad K or M, ``tlast`` on a header or early in a body, a
 PANEL header for the wrong supernode, and descriptor faults in the last DESCRIPTORS beat, where the
 faulty descriptor is the only one, or in the lower or upper half of a K = 4 job's last beat. The
 faulted job stops at the faulting beat. After 0 to 5 idle cycles, or 0 to 7 after a descriptor fault
 because the block finds it a few cycles after the beat, a correct job of one or two small supernodes
 follows. Its CONFIG may wait with ``s_axis_tready`` low until the clear after the fault has ended, or
-be taken earlier and start its job when the clear has ended. Either way ``error`` must fall, the
-job's FACTOR packets must match and ``done`` must rise. When the CONFIG is taken before ``error``
-has risen for the fault, the testbench lets it count for the fall that follows the rise.
+be taken earlier and start its job when the clear has ended. Either way ``error`` must fall, the job's
+FACTOR packets must match and ``done`` must rise. When the CONFIG is taken before ``error`` has risen
+for the fault, the testbench lets it count for the fall that follows the rise.
 
-The testbench prints a ``REFAULT`` line as each group ends. It gives the number of cycles from the
-edge that transferred the faulting beat to the first edge at which ``error`` is high, the number of
-edges after that transfer at which ``s_axis_tready`` was still high before it first fell, and the
-cycles to the edges at which the CONFIG was first offered and transferred. It also gives the cycles
-from that transfer to the first edge at which ``error`` is low and to the first at which ``done`` is
-high. A group that fails is marked FAIL on its line. The testbench then resets the block and goes on
-with the next group, so that one run reports every group, and the run fails at its end.
+Two more descriptor faults are sent with 0 idle cycles only, in the lower and upper half of the third
+and last body beat of a K = 6 job. With no gap before it, that beat waits in the block's input queue
+behind the two beats before it, so its descriptors are checked later than those of any other
+descriptor fault.
+
+The testbench prints a ``REFAULT`` line as each group ends. It gives the fault's number in the fault
+table of the interface, the number of cycles from the edge that transferred the faulting beat to the
+first edge at which ``error`` is high, the number of edges after that transfer at which
+``s_axis_tready`` was still high before it first fell, and the cycles to the edges at which the CONFIG
+was first offered and transferred. It also gives the cycles from that transfer to the first edge at
+which ``error`` is low and to the first at which ``done`` is high. A group fails when ``error`` rises
+later than section Done and error of the interface allows for the fault's number, or when
+``s_axis_tready`` is high at the edge after the faulting beat, which is always the last beat of its
+packet here. A group that fails is marked FAIL on its line. The testbench then resets the block and
+goes on with the next group, so that one run reports every group, and the run fails at its end.
 
 The case has no bench run of its own. The faults run with seed 2 names it with ``+then=refault``, so
-the testbench runs it after the faults case has ended, from a new reset and with the same gaps and
-holds, and the run passes only when both cases pass. You can also run it alone with
-``tests/bench/run.sh +case=refault``.
+the testbench runs it after the faults case has ended, from a new reset, with the same holds and
+without random input gaps, and the run passes only when both cases pass. The pause lines give the idle
+cycles, and a random gap before a faulting beat would empty the input queue and hide the latest error.
+You can also run it alone with ``tests/bench/run.sh +case=refault``.
 """
 
 

@@ -14,8 +14,15 @@ module chol_tb;
   // Outputs must be quiet from the sixth rising edge of a reset on, and the block may
   // still accept or offer a beat at the edges before it.
   localparam int RESET_EFFECT = 6;
-  // Cycles within which done and error must fall after a CONFIG header is accepted.
-  localparam longint CONFIG_CLEAR = 4;
+  // Rising edge after a CONFIG header's transfer at which done and error must be sampled low.
+  localparam longint CONFIG_CLEAR = 3;
+  // Latest edge after a faulting beat for the rise of error, and the edges after it at which
+  // s_axis_tready may still be high, for faults 1, 2, 3 and 5 and for fault 4.
+  localparam longint ERROR_RISE = 4;
+  localparam longint ERROR_RISE_DESCRIPTOR = 8;
+  localparam int READY_AFTER_FAULT = 1;
+  localparam int READY_AFTER_DESCRIPTOR = 8;
+  localparam int FAULT_DESCRIPTOR = 4;
   localparam int CLEAR_CYCLES = 128;
   localparam int DRAIN_CYCLES = 400;
   localparam longint STALL_LIMIT = 40000;
@@ -145,6 +152,9 @@ module chol_tb;
   longint done_cycle;
   bit     ready_counting;
   int     ready_edges;
+  int     fault_kind;
+  longint rise_limit;
+  int     ready_limit;
 
   // output packet tracking
   int          out_packet_beat;
@@ -159,6 +169,7 @@ module chol_tb;
   logic [128:0] m_stalled_beat;
   logic         done_previous;
   logic         error_previous;
+  bit           tlast_taken;
 
   function automatic bit chance(int percent);
     return $urandom_range(99, 0) < percent;
@@ -202,8 +213,9 @@ module chol_tb;
   function automatic string group_report();
     logic [131:0] line;
     line = in_lines[group_pause[group]];
-    return {$sformatf("REFAULT group %0d fault %0d idle %0d: error rose %s cycles after the faulting beat, ",
-                      group, line[63:48], line[15:0], since(fault_beat_cycle, error_rise_cycle)),
+    return {$sformatf("REFAULT group %0d fault %0d (interface fault %0d) idle %0d: ",
+                      group, line[63:48], line[71:64], line[15:0]),
+            $sformatf("error rose %s cycles after the faulting beat, ", since(fault_beat_cycle, error_rise_cycle)),
             $sformatf("s_axis_tready stayed high %s edges after it, ",
                       ready_edges < 0 ? "-" : $sformatf("%0d", ready_edges)),
             $sformatf("the CONFIG was offered %s and taken %s cycles after it, error fell %s and done rose %s cycles after the CONFIG",
@@ -320,11 +332,15 @@ module chol_tb;
     config_due = 0;
     ready_counting = 0;
     ready_edges = -1;
+    fault_kind = 0;
+    rise_limit = -1;
+    ready_limit = -1;
   endtask
 
   // Take a pause line, which follows the faulting beat. The block may take a later group's
   // beats before the current group has ended, so only the current group's pause is measured.
   task automatic start_pause();
+    bit last;
     pause_left = int'(in_lines[in_pointer][15:0]);
     pause_offer = 1;
     if (group < group_count && in_pointer == group_pause[group]) begin
@@ -332,6 +348,17 @@ module chol_tb;
       fault_beat_cycle = beat_cycle;
       ready_counting = 1;
       ready_edges = 0;
+
+      // set the bounds of the fault's number, none for faults 6 and 7
+      fault_kind = int'(in_lines[in_pointer][71:64]);
+      last = in_lines[in_pointer - 1][128];
+      if (fault_kind == FAULT_DESCRIPTOR) begin
+        rise_limit = ERROR_RISE_DESCRIPTOR;
+        ready_limit = last ? 0 : READY_AFTER_DESCRIPTOR;
+      end else if (fault_kind >= 1 && fault_kind <= 5) begin
+        rise_limit = ERROR_RISE;
+        ready_limit = last ? 0 : READY_AFTER_FAULT;
+      end
     end
     in_pointer = in_pointer + 1;
   endtask
@@ -416,6 +443,10 @@ module chol_tb;
     note($sformatf("cycle %0d: %s as expected (line %0d)", cycle, name, out_pointer + 1));
     if (status[1] && fault_beat_cycle >= 0 && error_rise_cycle < 0) begin
       error_rise_cycle = cycle;
+      if (rise_limit >= 0 && error_rise_cycle - fault_beat_cycle > rise_limit) begin
+        fail($sformatf("error rose %0d cycles after the beat of fault %0d, later than %0d",
+                       error_rise_cycle - fault_beat_cycle, fault_kind, rise_limit));
+      end
     end
     if (status[0] && config_cycle >= 0 && done_cycle < 0) begin
       done_cycle = cycle;
@@ -527,6 +558,7 @@ module chol_tb;
       reset_edges = reset_edges + 1;
       release_edges = 0;
       s_stalled = 0;
+      tlast_taken = 0;
       m_stalled = 0;
       last_progress = cycle;
       if (reset_edges > RESET_EFFECT) begin
@@ -557,16 +589,27 @@ module chol_tb;
       if (ready_counting) begin
         if (s_axis_tready) begin
           ready_edges = ready_edges + 1;
+          if (ready_limit >= 0 && ready_edges > ready_limit) begin
+            fail($sformatf("s_axis_tready high %0d edges after the beat of fault %0d, more than %0d",
+                           ready_edges, fault_kind, ready_limit));
+          end
         end else begin
           ready_counting = 0;
         end
       end
+
+      // check s_axis_tready at the edge after a beat with tlast
+      if (tlast_taken && s_axis_tready !== 1'b0) begin
+        fail($sformatf("s_axis_tready is %b at the edge after a beat with tlast", s_axis_tready));
+      end
+      tlast_taken = 0;
 
       // s_axis handshake and stream rules
       if (s_stalled && (s_axis_tvalid !== 1'b1 || {s_axis_tlast, s_axis_tdata} !== s_stalled_beat)) begin
         fail("s_axis beat changed before it was accepted");
       end
       if (s_axis_tvalid && s_axis_tready) begin
+        tlast_taken = s_axis_tlast;
         if (drive_mode != DRIVE_CASE) begin
           fail("s_axis beat accepted outside the case");
         end else begin
@@ -807,6 +850,7 @@ module chol_tb;
     m_stalled = 0;
     done_previous = 1'b0;
     error_previous = 1'b0;
+    tlast_taken = 0;
     group_count = 0;
     group_total = 0;
     group_failures = 0;
@@ -884,10 +928,13 @@ module chol_tb;
     end
     case_summary();
 
-    // A second case runs from a reset of minimum length, with the run's gaps and holds and no
-    // reset test, and its result counts in the one verdict of the run.
+    // A second case runs from a reset of minimum length, with the run's holds and no reset test,
+    // and its result counts in the one verdict of the run. It is sent without random gaps,
+    // because its pause lines give the idle cycles and a gap before a faulting beat would empty
+    // the block's input queue and hide the latest error.
     if (then_name != "") begin
       drive_mode = DRIVE_OFF;
+      gaps = 0;
       resume_in = 0;
       resume_out = 0;
       resume_group = 0;
