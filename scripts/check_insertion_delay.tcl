@@ -31,9 +31,6 @@ read_db $database
 set ::clock_tree_built 1
 read_sdc [set design_sdc_$mode]
 
-# OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so the
-# scan enable is freed for the shift mode. The tree's delays do not depend on it.
-unset_case_analysis [get_ports scan_en]
 foreach corner $corners {
   read_spef -corner $corner $parasitics
 }
