@@ -138,4 +138,8 @@ iter_9e4de49           9e4de49   2nd repair    +31.6     0          +2.1       -
 ci_3993f83             3993f83   CI            --        --         --         --        --     --           release_1_0.rst
 post_014253d           014253d   post-route    +8.2      0          -36.7      --        --     14,757 um2   release_1_0.rst
 post_rounds            063e491   post-route    +8.2      0          -36.7      --        --     14,757 um2   release_1_0.rst
+rtl_fix1               2c3579d   RTL bench     --        --         --         --        --     --           fault_window.rst
+refault_6163512        6163512   RTL bench     --        --         --         --        --     --           fault_window.rst
+rtl_0112dd4            0112dd4   RTL bench     --        --         --         --        --     --           fault_window.rst
+early_2c3579d          2c3579d   global place  --        --         --         --        --     --           clean_2c3579d.rst
 =====================  ========  ============  ========  =========  =========  ========  =====  ===========  ==========================
