@@ -11,15 +11,17 @@ what the ports do cycle by cycle, and the specification gives the design behind 
 These notes give what you need to place, power, clock, time and test the block in the
 chip.
 
-Both revisions end in SIGNOFF PASS and pass every own check, the clock insertion delay
-among them, and both pass their ``--release`` runs. The block is not released: ``make
-signoff`` from a clean checkout (run clean_256e463) did not rebuild those databases, since its
-placement came out different and its sign-off run fails rebuilt, electrical and clocks, so
-no view is for hand-off. The flow has since been made repeatable, and its iteration run
-(iter_f059027) routes without a router stop but misses the clock insertion cap at the
-stream input (394.7 ps); the release record in runs/ gives both runs. Every figure that
-comes from the layout names its run. Run full_2db17d8 is the latest full pass of the
-2 x 1 block, with the leaf buffer at the macro clock pins, and its detailed routing
+No view is for hand-off yet. The RTL changed at commit 2c3579d: the stream input now
+holds ``s_axis_tready`` low at the edge after every beat with ``tlast`` and after the
+DESCRIPTORS packet until the sequencer has checked every descriptor, so that a job sent
+right after a faulting packet is no longer lost (the interface document gives the ready
+window). The shift constraints now leave ``scan_en`` free, so that its tree is timed.
+The layouts, sign-off runs and committed LEF and Liberty below are of the RTL of commit
+5114408, whose two revisions ended in SIGNOFF PASS with every own check passing, but whose
+databases a clean checkout did not rebuild (run clean_256e463). The first clean run of the
+current RTL is run clean_2c3579d, and every figure that comes from the layout names its
+run. Run full_2db17d8 is the latest full pass of the RTL of 5114408 behind these notes,
+with the leaf buffer at the macro clock pins, and its detailed routing
 converged to zero markers. Revision A's final database is made by the flow at commit
 df0ad60 from those detailed routes. The post-route stage (run post_cf27e07) makes three
 clock adjustments inside the block, which the clock section describes, and repairs setup
