@@ -142,4 +142,9 @@ rtl_fix1               2c3579d   RTL bench     --        --         --         -
 refault_6163512        6163512   RTL bench     --        --         --         --        --     --           fault_window.rst
 rtl_0112dd4            0112dd4   RTL bench     --        --         --         --        --     --           fault_window.rst
 early_2c3579d          2c3579d   global place  --        --         --         --        --     --           clean_2c3579d.rst
+ci_4be27d3             4be27d3   CI            --        --         --         --        --     --           clean_2c3579d.rst
+clean_2c3579d          2c3579d   placement     -0.6      -1         -14.9      --        --     13,661 um2   clean_2c3579d.rst
+clean_2c3579d          2c3579d   clock tree    -0.4      -1         +8.7       --        --     14,656 um2   clean_2c3579d.rst
+clean_2c3579d          2c3579d   GR no repair  -251.8    -26,668    -33.6      0         --     14,656 um2   clean_2c3579d.rst
+clean_2c3579d          2c3579d   global route  -172.7    -8,661     -45.4      1         --     14,872 um2   clean_2c3579d.rst
 =====================  ========  ============  ========  =========  =========  ========  =====  ===========  ==========================
