@@ -30,9 +30,10 @@ stage_times.txt::
                        to 340.3 ps, 61 port buffers, 1,807 hold buffers;
                        after repair setup -172.7, hold -45.4, 1 cell with
                        an overflow of 1 in the repair's incremental route
-    detailed route     40,504 markers after pass 0, 7,527 after pass 1,
-                       6,248 after pass 2, still running when this was
-                       written
+    detailed route     40,504 markers after pass 0, 7,527 after pass 1,     6,314 s  21.7 GB
+                       6,248 after pass 2, 248 after pass 3, then 20, 1,
+                       1 and 0 after pass 7; setup -172.8, hold -45.4 on
+                       the stage's own estimates
 
 The early sign-off run on the global placement (``signoff run --early``, run
 early_2c3579d) passes lock, placement, exceptions, constrained and sdc with the shift mode's

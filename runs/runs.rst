@@ -147,4 +147,5 @@ clean_2c3579d          2c3579d   placement     -0.6      -1         -14.9      -
 clean_2c3579d          2c3579d   clock tree    -0.4      -1         +8.7       --        --     14,656 um2   clean_2c3579d.rst
 clean_2c3579d          2c3579d   GR no repair  -251.8    -26,668    -33.6      0         --     14,656 um2   clean_2c3579d.rst
 clean_2c3579d          2c3579d   global route  -172.7    -8,661     -45.4      1         --     14,872 um2   clean_2c3579d.rst
+clean_2c3579d          2c3579d   detail route  -172.8    -8,607     -45.4      --        0      14,872 um2   clean_2c3579d.rst
 =====================  ========  ============  ========  =========  =========  ========  =====  ===========  ==========================

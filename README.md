@@ -48,8 +48,9 @@ What is closed and what is open, with the figures of the runs that each line nam
   clean checkout of commit 4be27d3 in 26 minutes 56 seconds beside a router stage (run
   ci_4be27d3).
 - Layout of the current RTL: run clean_2c3579d, `make signoff` of commit 2c3579d in a fresh
-  clone, reached detailed routing with 0 overflow cells before the global-route repair
-  and -172.7 ps of setup and -45.4 ps of hold after it (runs/clean_2c3579d.rst). Its
+  clone, reached 0 overflow cells before the global-route repair, -172.7 ps of setup and -45.4 ps
+  of hold after it, and 0 markers after pass 7 of the detailed route (105 min, 21.7 GB;
+  runs/clean_2c3579d.rst). Its
   sign-off runs, its ECO and its own checks have not run yet.
 - Layout of the RTL of 5114408: revision A's final database, made by the flow at commit
   df0ad60 in a build folder that had grown over many runs, ends in SIGNOFF PASS (run
@@ -85,12 +86,12 @@ is of the RTL before it, and was not measured again.
 | clock slew | at most 60 ps | current RTL: not yet judged; RTL of 5114408, 2 x 1: 35.1 ps at TT by the sign-off run's clocks check; 2 x 2: 77.0 ps | c90ff85, signoff_c90ff85; cf5392d, full_cf5392d | met on the RTL of 5114408 |
 | slew and capacitance | Liberty and SDC limits | current RTL: 238 slew misses after the global-route repair, before the post-route repair; RTL of 5114408, 2 x 1: no miss on the final database by the sign-off run's electrical check; 2 x 2: 328 and 7 | 2c3579d, clean_2c3579d; c90ff85, signoff_c90ff85; cf5392d, full_cf5392d | met on the RTL of 5114408 |
 | full sign-off run, both modes | SIGNOFF PASS | current RTL: not yet run; RTL of 5114408: revision A SIGNOFF PASS, 29 checks (run signoff_c90ff85, `--record`), and 30 with the release bars (run release_f82418b); revision B SIGNOFF PASS, 30 checks (run signoff_eco_ca3e350, `--record`), and 31 with the release bars (run release_eco_0fe9078) | c90ff85, signoff_c90ff85; f82418b, release_f82418b; ca3e350, signoff_eco_ca3e350; 0fe9078, release_eco_0fe9078 | met on the RTL of 5114408; open on the current RTL |
-| `make signoff` from a clean checkout | SIGNOFF PASS at every level, own scripts pass | current RTL: run clean_2c3579d is in detailed routing. RTL of 5114408: the clean run clean_256e463 differed from the signed-off build from placement on and fails rebuilt, electrical and clocks at sign-off; the iteration run iter_9e4de49 (kept folder) missed the insertion cap (351.2 ps) and the port register window (3 at 317.5 ps) on its post-route database | 2c3579d, clean_2c3579d; 256e463, clean_256e463; 9e4de49, iter_9e4de49 | open |
+| `make signoff` from a clean checkout | SIGNOFF PASS at every level, own scripts pass | current RTL: run clean_2c3579d routed to 0 markers in its first detailed route and is in its post-route stage. RTL of 5114408: the clean run clean_256e463 differed from the signed-off build from placement on and fails rebuilt, electrical and clocks at sign-off; the iteration run iter_9e4de49 (kept folder) missed the insertion cap (351.2 ps) and the port register window (3 at 317.5 ps) on its post-route database | 2c3579d, clean_2c3579d; 256e463, clean_256e463; 9e4de49, iter_9e4de49 | open |
 | port registers' clock | 320 to 350 ps at SS | current RTL: 265 port registers on 40 leaves at 289.7 to 340.3 ps on the global routes before the route stage's 61 port buffers; not yet measured on extracted routes; RTL of 5114408, 2 x 1: 0 of 265 outside, 324.1 to 345.9 ps, on the build behind the sign-off runs; 3 of 265 outside (317.5 ps) on the post-route database of run iter_9e4de49; 2 x 2: 17 of 266 outside | 2c3579d, clean_2c3579d; b26ed66, own checks; 9e4de49, iter_9e4de49; cf5392d, full_cf5392d | met on the RTL of 5114408; open on the current RTL |
 | outline and utilization | 1.5:1 at 52% | 258.390 x 172.260 um, 1.500 at 52.0% with the 12,001 um2 of cells in the settings (current RTL: 12,024.3 um2 synthesized, the same outline) | 2c3579d, clean_2c3579d (floorplan stage); 8891fe1, ci_8891fe1 | met at floorplan |
 | signal layers | M1 to M7 | current RTL: not yet checked; RTL of 5114408: signals on M2 to M7 only, on the final database (`scripts/check_outline.tcl`) | b26ed66, own checks | met on the RTL of 5114408 |
 | global-route overflow | 0 | current RTL: 0 before repair and 1 after it; RTL of 5114408, 2 x 1: 0 before and after repair; 2 x 2: 0 | 2c3579d, clean_2c3579d; 2db17d8, full_2db17d8; 0ffd6c0, full_0ffd6c0 | met before repair on the current RTL; 1 overflow cell after repair |
-| detailed-route violations | 0 | current RTL: detailed routing in progress (6,248 markers after pass 2); RTL of 5114408, 2 x 1: 0 after the incremental routes and in the sign-off routing check; 2 x 2: 28,222 | 2c3579d, clean_2c3579d; c90ff85, signoff_c90ff85; df0ad60, fix_df0ad60 | met on the RTL of 5114408; open on the current RTL |
+| detailed-route violations | 0 | current RTL: 0 markers after pass 7 of the first detailed route (40,504 after pass 0); RTL of 5114408, 2 x 1: 0 after the incremental routes and in the sign-off routing check; 2 x 2: 28,222 | 2c3579d, clean_2c3579d; c90ff85, signoff_c90ff85; df0ad60, fix_df0ad60 | met on the RTL of 5114408; open on the current RTL |
 | SLVT share | at most 25% | current RTL: not yet checked; RTL of 5114408, 2 x 1: 3.1% (3,340 of 107,145) on the final database | b26ed66, own checks | met on the RTL of 5114408 |
 | scan shift and four-state reset | all eight chains shift, no unknown control output | 8 chains of 1,783 flops on the current RTL's scan stitch; SCAN SHIFT PASS on the final netlist of the RTL of 5114408 (not yet run on the current RTL); XCHECK PASS in 602 cycles on each revision's current RTL | 2c3579d, clean_2c3579d (global placement); b26ed66, own checks; 2c3579d, tests/xcheck/run.sh | four-state check met at RTL; scan shift met on the RTL of 5114408 |
 | static IR drop | at most 3% per rail | current RTL: not yet run; RTL of 5114408, 2 x 1: 2.83% (19.8 mV) on VDD and 1.86% on VSS with the VDD band over the upper bank row, at 186.2 mW; 2 x 2: 5.82% and 7.45% | c90ff85, signoff_c90ff85; cf5392d, full_cf5392d | met on the RTL of 5114408 |
