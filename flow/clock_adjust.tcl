@@ -175,7 +175,8 @@ proc advance_late_delay_buffers {pattern limit_ps need_ps corner} {
 # have changed (EST-0104). Return the new cell.
 set restored_steps 0
 proc restore_clock_step {master location orient input_net loads prefix} {
-  global restored_steps
+  global restored_steps parasitics_stale
+  set parasitics_stale 1
   set block [ord::get_db_block]
   set name $prefix$restored_steps
   incr restored_steps
@@ -198,8 +199,24 @@ proc restore_clock_step {master location orient input_net loads prefix} {
 # the new cell (a database instance). Its two nets are timed on placement estimates until they
 # are routed, the rest on the extracted wires.
 proc add_clock_step {pins buffer_cell prefix} {
+  global parasitics_stale
+  if {$parasitics_stale} {
+    refresh_parasitics
+  }
   set cell [insert_buffer -buffer_cell $buffer_cell -load_pins $pins -buffer_name $prefix]
   return [sta::sta_to_db_inst $cell]
+}
+
+# A step taken out or put back in the database leaves the parasitics in a state that the
+# buffer insertion refuses (EST-0104), as the first run of clean_2c3579d stopped after two
+# port register steps were taken out. They are set up again before the next insertion, the
+# changed nets on placement estimates and the rest from the detailed routes.
+set parasitics_stale 0
+proc refresh_parasitics {} {
+  global build_dir block before rewired_nets parasitics_stale
+  estimate_parasitics -placement
+  read_routes_except $build_dir/9_route.spef [lsort -unique [concat [nets_of_changed_cells $block $before] $rewired_nets]]
+  set parasitics_stale 0
 }
 
 # Take a buffer that add_clock_step inserted out again: its loads go back to its input net,
@@ -207,7 +224,8 @@ proc add_clock_step {pins buffer_cell prefix} {
 # flow/post_route_lib.tcl), since none of its cells is new or moved.
 set rewired_nets {}
 proc remove_clock_step {buffer} {
-  global rewired_nets
+  global rewired_nets parasitics_stale
+  set parasitics_stale 1
   set input_net [[$buffer findITerm A] getNet]
   lappend rewired_nets [$input_net getName]
   set output_net [[$buffer findITerm Y] getNet]
@@ -329,11 +347,20 @@ proc advance_port_registers {pins prefix corner low_ps high_ps} {
       }
     }
     if {$driver eq "" || ![string match ${prefix}* [$driver getName]]} break
-    set buffer_cell [[$driver getMaster] getName]
+    set master [[$driver getMaster] getName]
+    set location [$driver getLocation]
+    set orient [$driver getOrient]
+    set input_net [[$driver findITerm A] getNet]
+    set loads {}
+    foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+      if {[$iterm getInst] ne $driver} {
+        lappend loads $iterm
+      }
+    }
     remove_clock_step $driver
     set new_mids [lmap pin $pins {clock_mid_arrival $pin $corner}]
     if {[tcl::mathfunc::min {*}$new_mids] < $low_ps} {
-      add_clock_step $pins $buffer_cell $prefix
+      restore_clock_step $master $location $orient $input_net $loads clkback_
       break
     }
     set mids $new_mids

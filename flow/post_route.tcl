@@ -129,8 +129,7 @@ read_routes_except $build_dir/9_route.spef {}
 # setup slack from 82.7 to 54.1 ps (a trial of this stage on that database).
 set advanced_buffers [advance_late_delay_buffers delaybuf_* $clock_aim_ps $post_route_pass_setup_margin_ps slow]
 puts "9_post_route: $advanced_buffers delay buffers of the tree builder taken out"
-estimate_parasitics -placement
-read_routes_except $build_dir/9_route.spef [lsort -unique [concat [nets_of_changed_cells $block $before] $rewired_nets]]
+refresh_parasitics
 set lane_buffers 0
 foreach gate [get_cells -hierarchical $lane_gate_pattern] {
   incr lane_buffers [delay_capture_leaves $gate $lane_leaf_buffer $lane_leaf_max_steps \
@@ -138,8 +137,7 @@ foreach gate [get_cells -hierarchical $lane_gate_pattern] {
 }
 puts "9_post_route: $lane_buffers buffers in front of the lanes' late capture leaves"
 set clock_changed [nets_of_changed_cells $block $before]
-estimate_parasitics -placement
-read_routes_except $build_dir/9_route.spef $clock_changed
+refresh_parasitics
 
 # Delay the stream port registers into the 320 to 350 ps window of the neighbouring blocks'
 # trees on the extracted wires. The route stage does it on global-route estimates, which read
