@@ -207,10 +207,12 @@ proc add_clock_step {pins buffer_cell prefix} {
   return [sta::sta_to_db_inst $cell]
 }
 
-# A step taken out or put back in the database leaves the parasitics in a state that the
-# buffer insertion refuses (EST-0104), as the first run of clean_2c3579d stopped after two
-# port register steps were taken out. They are set up again before the next insertion, the
-# changed nets on placement estimates and the rest from the detailed routes.
+# Taking out a step that the stage did not add, or putting one back, in the database leaves
+# the parasitics in a state that the buffer insertion refuses (EST-0104), as the first run of
+# clean_2c3579d stopped after two route-stage port register steps were taken out. They are
+# set up again before the next insertion, the changed nets on placement estimates and the
+# rest from the detailed routes. A step that the stage added itself has no extracted wires,
+# and taking it out needs no such refresh, which would cost a read of the extraction.
 set parasitics_stale 0
 proc refresh_parasitics {} {
   global build_dir block before rewired_nets parasitics_stale
@@ -224,8 +226,10 @@ proc refresh_parasitics {} {
 # flow/post_route_lib.tcl), since none of its cells is new or moved.
 set rewired_nets {}
 proc remove_clock_step {buffer} {
-  global rewired_nets parasitics_stale
-  set parasitics_stale 1
+  global rewired_nets parasitics_stale before
+  if {[info exists before] && [dict exists $before [$buffer getName]]} {
+    set parasitics_stale 1
+  }
   set input_net [[$buffer findITerm A] getNet]
   lappend rewired_nets [$input_net getName]
   set output_net [[$buffer findITerm Y] getNet]
