@@ -51,3 +51,44 @@ of 5114408) this run has more hold buffers (4,581 at the tree against 3,828, and
 global route against 747), moved no leaf parent at the tree stage (two there), and reads
 -172.7 ps of setup and -45.4 ps of hold after the global-route repair against -113.1 ps and
 -29.5 ps.
+
+The post-route stage
+--------------------
+
+The stage's first attempt stopped. On the detailed routes (setup -167.0 ps, hold -34.2 ps,
+extracted) it swapped three late clock gates to the super-low threshold voltage variant
+(bank 14's write gate, latest sink 370.9 ps; the stream input's port gate, 346.3 ps; the
+stream output's gate, 357.6 ps), kept the five balancing buffers of the register trunk
+(delaybuf_10 to delaybuf_14, 1,698 sinks at up to 364.5 ps, whose registers capture a path
+at -64.3 ps), and then, for the first time in a run, took two route-stage port register
+steps out::
+
+    clock_adjust: 8 port registers of net7540 latest at 351.2 ps, 328.7 to 328.7 ps after 1 steps taken out
+    clock_adjust: 11 port registers of net7542 latest at 353.5 ps, 330.4 to 330.4 ps after 1 steps taken out
+    [ERROR EST-0104] inconsistent parasitics state
+
+The removal edits the database directly, and the next buffer insertion of the port rounds
+refused the parasitics. Commit d826baf sets them up again before an insertion after such
+a removal, and puts a port step back in the database rather than by insert_buffer. Its
+first run refreshed after every removal, also of the lane leaves' own last steps, which
+cost a read of the extraction each (six leaves in eight minutes), so it was stopped, and
+commit 3d2aec6 refreshes only after a step that the stage did not add itself. The stage
+then ran from the detailed routes again with clock_adjust.tcl, post_route.tcl and signoff.sh of
+commit 3d2aec6 checked out in the clone, every other input of the stage and of the later
+stages being that of commit 2c3579d. Its second port round added no buffer after 15 in
+the first, and it added 37 lane buffers and 8 read enable buffers.
+
+Stage figures of the second attempt (1,854 s, 9.3 GB)::
+
+    9_post_route_clock: setup WNS -170.2 ps, TNS -3272 ps, hold WNS -34.2 ps, 107724 cells
+    9_post_route_pass_1: setup WNS -49.1 ps, TNS -675 ps
+    9_post_route_pass_2: setup WNS -38.8 ps, TNS -189 ps
+    9_post_route_pass_3: setup WNS -27.0 ps, TNS -53 ps
+    9_post_route: arbiter issue paths to the read enable registers, worst setup slack 125.2 ps
+    9_post_route_hold_view: setup WNS -14.3 ps, TNS -14 ps, hold WNS -36.9 ps, 107945 cells
+    9_post_route: 1016 cells added, 205 resized or moved, 277 swapped in place to another Vt,
+      2349 nets changed, 2405 nets to route again, 63 of them because they end on a pin away
+      from its access points
+
+Against run iter_9e4de49 (RTL of 5114408), its repair passes end at -27.0 ps of setup
+against +8.2 ps, and its hold view reads -36.9 ps against -36.7 ps.

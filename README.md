@@ -28,8 +28,10 @@ clean checkout, with every own check passing. The RTL changed at commit 2c3579d,
 job whose CONFIG was sent right after a faulting packet was lost (runs/fault_window.rst),
 and the shift constraints now leave `scan_en` free so that its tree is timed. No layout of
 this RTL has been signed off yet: its first clean `make signoff` (run clean_2c3579d,
-runs/clean_2c3579d.rst) is under way, and the figures it has reached stand in the table below. The sign-off runs that passed, and every layout figure
-marked "RTL of 5114408" below, are of the RTL before that change.
+runs/clean_2c3579d.rst) had reached the routing of its post-route stage when this was
+written, and the figures it has reached stand in the table below. The sign-off runs that
+passed, and every layout figure marked "RTL of 5114408" below, are of the RTL before that
+change.
 
 What is closed and what is open, with the figures of the runs that each line names:
 
@@ -50,7 +52,12 @@ What is closed and what is open, with the figures of the runs that each line nam
 - Layout of the current RTL: run clean_2c3579d, `make signoff` of commit 2c3579d in a fresh
   clone, reached 0 overflow cells before the global-route repair, -172.7 ps of setup and -45.4 ps
   of hold after it, and 0 markers after pass 7 of the detailed route (105 min, 21.7 GB;
-  runs/clean_2c3579d.rst). Its
+  runs/clean_2c3579d.rst). Its post-route stage stopped with EST-0104 the first time that
+  it took route-stage port register steps out, and ran again from the detailed routes with
+  the repair of commits d826baf and 3d2aec6: on the extracted wires its setup passes went
+  from -170.2 ps to -27.0 ps, its hold view read -36.9 ps, and it kept the five balancing
+  buffers of the register trunk, whose 1,698 sinks reach 364.5 ps but capture a path at
+  -64.3 ps. Its
   sign-off runs, its ECO and its own checks have not run yet.
 - Layout of the RTL of 5114408: revision A's final database, made by the flow at commit
   df0ad60 in a build folder that had grown over many runs, ends in SIGNOFF PASS (run
@@ -76,18 +83,18 @@ is of the RTL before it, and was not measured again.
 | a job sent right after a fault (interface document, Faults, Done and error) | the job ends in done; error at most 4 cycles after the faulting beat (8 for fault 4); `s_axis_tready` low at the edge after a last beat; done and error low 3 cycles after a CONFIG | 252 of 252 refault groups pass: error at 4 cycles (faults 1, 2, 3, 5) and 5 to 8 (fault 4), `s_axis_tready` high at no edge after the faulting beat, error low at 3; on the RTL before commit 2c3579d, 102 of 250 groups fail | 0112dd4, rtl_0112dd4; ff6a1e7, refault_6163512 | met at RTL |
 | coverage, lines and branches | 90% | 99.4% and 99.0% | 0112dd4, rtl_0112dd4 | met at RTL |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30 and 17 of 20 at 2 x 1. Survivors 103 and 110 are caught by unit cases, and 105 is proved to change no output (tests/mutants/run.sh at commit 2c3579d) | 0112dd4, rtl_0112dd4 | met at RTL |
-| setup at SS, 900 MHz, OCV | WNS >= 0 signed off | current RTL: -172.7 ps after the global-route repair, on the return registers' paths into the lanes' adders; not yet routed and extracted; RTL of 5114408, 2 x 1: +31.1 ps by the sign-off run, worst from the diagonal unit's operand slot to its FMA input, and -121.6 ps on the detailed routes, from the return registers into the lanes' adders; 2 x 2: -91.0 ps | 2c3579d, clean_2c3579d; c90ff85, signoff_c90ff85; cf27e07, post_cf27e07; cf5392d, full_cf5392d | met on the RTL of 5114408; not yet signed off on the current RTL |
-| hold at SS and FF | >= 0 signed off | current RTL: -45.4 ps after the global-route repair; not yet routed and extracted; RTL of 5114408, 2 x 1: +4.5 ps at FF and +21.5 ps at SS by the sign-off run; 2 x 2: -14.9 ps at FF | 2c3579d, clean_2c3579d; c90ff85, signoff_c90ff85; cf5392d, full_cf5392d | met on the RTL of 5114408; not yet signed off on the current RTL |
+| setup at SS, 900 MHz, OCV | WNS >= 0 signed off | current RTL: -167.0 ps on the extracted detailed routes and -27.0 ps after the post-route stage's repair passes, in its own view before routing (-172.7 ps after the global-route repair, on the return registers' paths into the lanes' adders); RTL of 5114408, 2 x 1: +31.1 ps by the sign-off run, worst from the diagonal unit's operand slot to its FMA input, and -121.6 ps on the detailed routes, from the return registers into the lanes' adders; 2 x 2: -91.0 ps | 2c3579d, clean_2c3579d; c90ff85, signoff_c90ff85; cf27e07, post_cf27e07; cf5392d, full_cf5392d | met on the RTL of 5114408; not yet signed off on the current RTL |
+| hold at SS and FF | >= 0 signed off | current RTL: -34.2 ps on the extracted detailed routes and -36.9 ps in the post-route stage's hold view before routing (-45.4 ps after the global-route repair); RTL of 5114408, 2 x 1: +4.5 ps at FF and +21.5 ps at SS by the sign-off run; 2 x 2: -14.9 ps at FF | 2c3579d, clean_2c3579d; c90ff85, signoff_c90ff85; cf5392d, full_cf5392d | met on the RTL of 5114408; not yet signed off on the current RTL |
 | scan enable in the shift mode | setup and hold >= 0 at SS and FF, 5 ns budget | current RTL: hold +9.0 ps at FF and +57.6 ps at SS, setup over 3.4 ns, on the clock tree database with the flow's wire estimates (a scratch script); not yet judged by a sign-off run. Not timed on the RTL of 5114408, whose shift constraints held `scan_en` at 1 | 2c3579d, clean_2c3579d | open |
 | hold buffers (review finding R9) | 3,000 to 15,000 | current RTL: 6,388 at global route (4,581 at the tree, 1,807 in the global-route repair); RTL of 5114408, 2 x 1: 5,643 in the final block; 2 x 2: 9,418 | 2c3579d, clean_2c3579d; df0ad60, fix_df0ad60; cf5392d, full_cf5392d | met on the RTL of 5114408 |
 | port budgets and constraints, both modes | sdc, constrained, exceptions | current RTL: pass on the global placement with `scan_en` free in the shift mode (`--early`); RTL of 5114408: pass on both revisions' final databases | 2c3579d, early_2c3579d; c90ff85, signoff_c90ff85; ca3e350, signoff_eco_ca3e350 | met before routing on the current RTL |
 | netlist against RTL and synthesis | equiv, rtl, gatesim | current RTL: not yet run; RTL of 5114408, 2 x 1: all three pass on the final database (rtl: 46,037 compare points, 3 of them on 20,000 random cycles); 2 x 2: all three pass | c90ff85, signoff_c90ff85; cf5392d, full_cf5392d | met on the RTL of 5114408 |
-| clock insertion delay | at most 350 ps at SS | current RTL: not yet measured on routes; the tree stage's placement estimates put the leaves at 337.0 to 407.0 ps before its last pass; RTL of 5114408, 2 x 1: 348.1 ps at bank 10's write data register, both modes, extracted wires (`scripts/check_insertion_delay.tcl`), 348.0 ps in revision B; 351.2 ps on the post-route database of the iteration run iter_9e4de49 | 2c3579d, clean_2c3579d; b26ed66, own checks; c90ff85, own checks (revision B); 9e4de49, iter_9e4de49 | met on the RTL of 5114408; open on the current RTL |
+| clock insertion delay | at most 350 ps at SS | current RTL: on the extracted detailed routes the post-route stage read bank 14's write registers at 370.9 ps and the register trunk's 1,698 sinks at up to 364.5 ps, over the cap; it swapped three late clock gates and kept the trunk's balancing buffers, whose sinks capture a path at -64.3 ps; the own check has not yet run on a routed database; RTL of 5114408, 2 x 1: 348.1 ps at bank 10's write data register, both modes, extracted wires (`scripts/check_insertion_delay.tcl`), 348.0 ps in revision B; 351.2 ps on the post-route database of the iteration run iter_9e4de49 | 2c3579d, clean_2c3579d; b26ed66, own checks; c90ff85, own checks (revision B); 9e4de49, iter_9e4de49 | met on the RTL of 5114408; open on the current RTL |
 | clock slew | at most 60 ps | current RTL: not yet judged; RTL of 5114408, 2 x 1: 35.1 ps at TT by the sign-off run's clocks check; 2 x 2: 77.0 ps | c90ff85, signoff_c90ff85; cf5392d, full_cf5392d | met on the RTL of 5114408 |
-| slew and capacitance | Liberty and SDC limits | current RTL: 238 slew misses after the global-route repair, before the post-route repair; RTL of 5114408, 2 x 1: no miss on the final database by the sign-off run's electrical check; 2 x 2: 328 and 7 | 2c3579d, clean_2c3579d; c90ff85, signoff_c90ff85; cf5392d, full_cf5392d | met on the RTL of 5114408 |
+| slew and capacitance | Liberty and SDC limits | current RTL: 1 slew miss in the post-route stage's hold view before routing (238 after the global-route repair); RTL of 5114408, 2 x 1: no miss on the final database by the sign-off run's electrical check; 2 x 2: 328 and 7 | 2c3579d, clean_2c3579d; c90ff85, signoff_c90ff85; cf5392d, full_cf5392d | met on the RTL of 5114408 |
 | full sign-off run, both modes | SIGNOFF PASS | current RTL: not yet run; RTL of 5114408: revision A SIGNOFF PASS, 29 checks (run signoff_c90ff85, `--record`), and 30 with the release bars (run release_f82418b); revision B SIGNOFF PASS, 30 checks (run signoff_eco_ca3e350, `--record`), and 31 with the release bars (run release_eco_0fe9078) | c90ff85, signoff_c90ff85; f82418b, release_f82418b; ca3e350, signoff_eco_ca3e350; 0fe9078, release_eco_0fe9078 | met on the RTL of 5114408; open on the current RTL |
-| `make signoff` from a clean checkout | SIGNOFF PASS at every level, own scripts pass | current RTL: run clean_2c3579d routed to 0 markers in its first detailed route and is in its post-route stage. RTL of 5114408: the clean run clean_256e463 differed from the signed-off build from placement on and fails rebuilt, electrical and clocks at sign-off; the iteration run iter_9e4de49 (kept folder) missed the insertion cap (351.2 ps) and the port register window (3 at 317.5 ps) on its post-route database | 2c3579d, clean_2c3579d; 256e463, clean_256e463; 9e4de49, iter_9e4de49 | open |
-| port registers' clock | 320 to 350 ps at SS | current RTL: 265 port registers on 40 leaves at 289.7 to 340.3 ps on the global routes before the route stage's 61 port buffers; not yet measured on extracted routes; RTL of 5114408, 2 x 1: 0 of 265 outside, 324.1 to 345.9 ps, on the build behind the sign-off runs; 3 of 265 outside (317.5 ps) on the post-route database of run iter_9e4de49; 2 x 2: 17 of 266 outside | 2c3579d, clean_2c3579d; b26ed66, own checks; 9e4de49, iter_9e4de49; cf5392d, full_cf5392d | met on the RTL of 5114408; open on the current RTL |
+| `make signoff` from a clean checkout | SIGNOFF PASS at every level, own scripts pass | current RTL: run clean_2c3579d routed to 0 markers in its first detailed route; its post-route stage stopped once with EST-0104 and, mended, was routing when this was written. RTL of 5114408: the clean run clean_256e463 differed from the signed-off build from placement on and fails rebuilt, electrical and clocks at sign-off; the iteration run iter_9e4de49 (kept folder) missed the insertion cap (351.2 ps) and the port register window (3 at 317.5 ps) on its post-route database | 2c3579d, clean_2c3579d; 256e463, clean_256e463; 9e4de49, iter_9e4de49 | open |
+| port registers' clock | 320 to 350 ps at SS | current RTL: the post-route stage took two route-stage port steps out (19 registers at 351.2 and 353.5 ps to 328.7 and 330.4 ps) and added 15 port buffers in its first round and none in its second, on the extracted wires; the own check has not yet run on a routed database; RTL of 5114408, 2 x 1: 0 of 265 outside, 324.1 to 345.9 ps, on the build behind the sign-off runs; 3 of 265 outside (317.5 ps) on the post-route database of run iter_9e4de49; 2 x 2: 17 of 266 outside | 2c3579d, clean_2c3579d; b26ed66, own checks; 9e4de49, iter_9e4de49; cf5392d, full_cf5392d | met on the RTL of 5114408; open on the current RTL |
 | outline and utilization | 1.5:1 at 52% | 258.390 x 172.260 um, 1.500 at 52.0% with the 12,001 um2 of cells in the settings (current RTL: 12,024.3 um2 synthesized, the same outline) | 2c3579d, clean_2c3579d (floorplan stage); 8891fe1, ci_8891fe1 | met at floorplan |
 | signal layers | M1 to M7 | current RTL: not yet checked; RTL of 5114408: signals on M2 to M7 only, on the final database (`scripts/check_outline.tcl`) | b26ed66, own checks | met on the RTL of 5114408 |
 | global-route overflow | 0 | current RTL: 0 before repair and 1 after it; RTL of 5114408, 2 x 1: 0 before and after repair; 2 x 2: 0 | 2c3579d, clean_2c3579d; 2db17d8, full_2db17d8; 0ffd6c0, full_0ffd6c0 | met before repair on the current RTL; 1 overflow cell after repair |
@@ -119,9 +126,14 @@ signoff/pending, which is now empty):
   three port registers at 317.5 ps on its post-route database. The post-route steps that
   answer them, taking the tree builder's balancing buffer out above banks 0 and 10 (commit
   014253d) and judging every port register again after each round of steps (commit
-  063e491), first run in a full build in run clean_2c3579d. The placement estimates read
-  the tree about 35 ps later than extraction at the median, by an amount that differs by
-  branch.
+  063e491), first ran in a full build in run clean_2c3579d. There the first took no buffer
+  out, because the register trunk's sinks, at up to 364.5 ps on the extracted detailed
+  routes, capture a path at -64.3 ps, and bank 14's write registers read 370.9 ps before
+  the gate swap; the second added 15 port buffers and then none. The latest sinks on this
+  RTL are later than on the RTL of 5114408, so the insertion cap is expected to be missed
+  on this build; the tree builder's balancing of the trunks is the cause to work on. The
+  placement estimates read the tree about 35 ps later than extraction at the median, by
+  an amount that differs by branch.
 - Repeatable stages: floorplan to global placement, placement at its pinned one thread,
   the clock-tree stage and global routing with its repair gave byte-identical databases in
   repeated runs (runs/release_1_0.rst). Detailed routing and the later stages have not yet
