@@ -48,7 +48,7 @@ What is closed and what is open, with the figures of the runs that each line nam
   17 of 20 control) with the three survivors settled by unit cases and a proof (run
   rtl_0112dd4). The four-state reset check passes on both revisions' RTL. CI passes on a
   clean checkout of commit 4be27d3 in 26 minutes 56 seconds beside a router stage (run
-  ci_4be27d3).
+  ci_4be27d3); the commits after it change the post-route stage, records and documents.
 - Layout of the current RTL: run clean_2c3579d, `make signoff` of commit 2c3579d in a fresh
   clone, reached 0 overflow cells before the global-route repair, -172.7 ps of setup and -45.4 ps
   of hold after it, and 0 markers after pass 7 of the detailed route (105 min, 21.7 GB;
@@ -57,8 +57,8 @@ What is closed and what is open, with the figures of the runs that each line nam
   the repair of commits d826baf and 3d2aec6: on the extracted wires its setup passes went
   from -170.2 ps to -27.0 ps, its hold view read -36.9 ps, and it kept the five balancing
   buffers of the register trunk, whose 1,698 sinks reach 364.5 ps but capture a path at
-  -64.3 ps. Its
-  sign-off runs, its ECO and its own checks have not run yet.
+  -64.3 ps. Its post-route routing was still in its first pass when this was written, and
+  its second repair, finish stage, sign-off runs, ECO and own checks have not run.
 - Layout of the RTL of 5114408: revision A's final database, made by the flow at commit
   df0ad60 in a build folder that had grown over many runs, ends in SIGNOFF PASS (run
   signoff_c90ff85, 29 checks, and release_f82418b with the release bars), and revision B,
