@@ -93,7 +93,8 @@ Stage figures of the second attempt (1,854 s, 9.3 GB)::
 Against run iter_9e4de49 (RTL of 5114408), its repair passes end at -27.0 ps of setup
 against +8.2 ps, and its hold view reads -36.9 ps against -36.7 ps.
 
-The routing of the post-route stage's 2,405 nets was in its first pass (12,899 markers at
-80% of it, after 28 minutes) when this record was written, and the second repair, the
+The routing of the post-route stage's 2,405 nets had left 16,313 markers after its first
+pass (14,502 in run iter_9e4de49) and was in its second pass, after 38 minutes, when this
+record was written, and the second repair, the
 finish stage, the views, both sign-off runs, revision B's ECO and the own checks had not
 run, so no verdict of this build is recorded.

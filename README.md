@@ -57,7 +57,8 @@ What is closed and what is open, with the figures of the runs that each line nam
   the repair of commits d826baf and 3d2aec6: on the extracted wires its setup passes went
   from -170.2 ps to -27.0 ps, its hold view read -36.9 ps, and it kept the five balancing
   buffers of the register trunk, whose 1,698 sinks reach 364.5 ps but capture a path at
-  -64.3 ps. Its post-route routing was still in its first pass when this was written, and
+  -64.3 ps. Its post-route routing was in its second pass (16,313 markers after the first) when this
+  was written, and
   its second repair, finish stage, sign-off runs, ECO and own checks have not run.
 - Layout of the RTL of 5114408: revision A's final database, made by the flow at commit
   df0ad60 in a build folder that had grown over many runs, ends in SIGNOFF PASS (run
