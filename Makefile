@@ -59,6 +59,7 @@ INPUTS_post_route := flow/post_route.tcl flow/post_route_lib.tcl flow/extract.tc
 INPUTS_route_changed := flow/route_changed.tcl $(SESSION)
 INPUTS_route_report := flow/route_report.tcl flow/post_route_lib.tcl $(SESSION)
 INPUTS_post_route_fix := flow/post_route_fix.tcl flow/post_route_lib.tcl $(SESSION)
+INPUTS_slew_fix := flow/slew_fix.tcl flow/post_route_lib.tcl $(SESSION)
 INPUTS_finish := flow/finish.tcl flow/arbiter_names.tcl flow/register_names.tcl flow/grid_band.tcl flow/array_widths.tcl $(RTL_FILES) $(SESSION)
 
 .PHONY: FORCE

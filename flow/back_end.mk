@@ -4,7 +4,7 @@
 # the command line moves every database of the back end.
 export BUILD_DIR := $(BUILD)
 
-.PHONY: cts route post_route post_route_fix finish signoff-scripts
+.PHONY: cts route post_route post_route_fix slew_fix finish signoff-scripts
 
 # clock tree and routing
 cts: $(BUILD)/8_cts.odb
@@ -55,11 +55,21 @@ $(BUILD)/9_post_route_fix.odb: $(BUILD)/9_post_route_fix_repaired.odb $(BUILD)/i
 $(BUILD)/9_post_route_fix.spef: $(BUILD)/9_post_route_fix.odb $(BUILD)/inputs/route_report.sha256
 	$(call route_report,9_post_route_fix)
 
+# the slew repair on the second repair's routes (flow/slew_fix.tcl)
+slew_fix: $(BUILD)/9_slew_fix.spef
+	@echo "slew_fix: $(BUILD)/9_slew_fix.odb"
+$(BUILD)/9_slew_fix_repaired.odb: $(BUILD)/9_post_route_fix.spef $(BUILD)/inputs/slew_fix.sha256
+	$(call stage,slew_fix)
+$(BUILD)/9_slew_fix.odb: $(BUILD)/9_slew_fix_repaired.odb $(BUILD)/inputs/route_changed.sha256
+	$(call route_changed,9_slew_fix_repaired.odb,9_slew_fix)
+$(BUILD)/9_slew_fix.spef: $(BUILD)/9_slew_fix.odb $(BUILD)/inputs/route_report.sha256
+	$(call route_report,9_slew_fix)
+
 # fill, final database, DEF, netlist, GDS and parasitics
 finish: $(BUILD)/final.gds
 	@echo "finish: $(BUILD)/final.odb, $(BUILD)/final.def and $<"
-$(BUILD)/final.gds: export FINISH_INPUT := 9_post_route_fix.odb
-$(BUILD)/final.gds: $(BUILD)/9_post_route_fix.spef $(BUILD)/inputs/finish.sha256
+$(BUILD)/final.gds: export FINISH_INPUT := 9_slew_fix.odb
+$(BUILD)/final.gds: $(BUILD)/9_slew_fix.spef $(BUILD)/inputs/finish.sha256
 	$(call stage,finish)
 	@grep -E "^final:" $(BUILD)/finish.log
 

@@ -9,7 +9,7 @@ if {[info exists ::env(BUILD_DIR)]} {
   file mkdir $build_dir/reports
 }
 set ::clock_tree_built 1
-# Revision A's finish reads the second repair's database, revision B's the ECO's.
+# Revision A's finish reads the slew repair's database, revision B's the ECO's.
 set finish_input [expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "9_post_route.odb"}]
 open_stage $build_dir/$finish_input
 set block [ord::get_db_block]

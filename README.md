@@ -176,7 +176,7 @@ floorplan check.
 | `make synth`, `make floorplan`, `make place` | flow stages, each saving a database in build/chol/ |
 | `make congestion`, `make image` | global route of the placed block and its picture |
 | `make cts`, `make route`, `make finish` | clock tree, global and detailed routing, fill, GDS and parasitics |
-| `make post_route`, `make post_route_fix` | the post-route stage on the extracted routes (clock adjustments, repair passes) and the second repair on its routes, each followed by the router in a process of its own and the extraction and timing of its routes in another; `make finish` runs both |
+| `make post_route`, `make post_route_fix`, `make slew_fix` | the post-route stage on the extracted routes (clock adjustments, repair passes), the second repair on its routes, and the slew repair on the second repair's routes (clock and signal pins over the sign-off's slew limits, then hold and setup on the changed nets), each followed by the router in a process of its own and the extraction and timing of its routes in another; `make finish` runs all three |
 | `make image-final` | picture of the routed block, build/chol/chol_final.png |
 | `make signoff` | both revisions to GDS and their views (revision B by `make eco`), then `signoff run` on `signoff/chol.toml` and `signoff/chol_eco.toml` and the own checks of each, independent steps side by side where memory allows (flow/signoff.sh) |
 | `make signoff-scripts` | the own checks alone: insertion delay in both modes, Vt share, port registers' clock, outline and layers, revision B room, the timing models' port arcs at each corner, scan shift simulation and the four-state reset simulation |
