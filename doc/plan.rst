@@ -740,9 +740,14 @@ Port timing
 ===========
 
 Port budgets count from the mean clock arrival at the block's registers. Every stream
-port is registered at the block edge (a skid buffer on each stream), so a port path is
-the port register, one cell level and the wire to the pin. The inside budget is the
-period less the outside delay and the 33 ps setup uncertainty.
+port is registered at the block edge (a skid buffer on each stream). Between the pin and
+its register, ``s_axis_tdata``, ``s_axis_tready``, ``m_axis_tdata``, ``m_axis_tvalid``,
+``m_axis_tlast``, ``done`` and ``error`` pass only buffers and inverters. Three inputs
+also pass logic. ``s_axis_tvalid`` and ``s_axis_tlast`` reach the ``s_axis_tready``
+register through up to six logic levels, because that register goes low at the edge after
+a beat with ``tlast``. ``m_axis_tready`` reaches the output registers through up to
+three. The inside budget is the period less the outside delay and the 33 ps setup
+uncertainty.
 
 =========================================  ==============  ==============
 Ports                                      Outside delay   Inside budget
