@@ -201,8 +201,6 @@ dict for {net_name iterms} $over_signal {
 }
 puts "9_slew_fix: [dict size $over_clock] clock nets over $clock_slew_limit_ps ps: $moved_leaves leaf drivers moved, $rewired_registers registers moved onto a leaf; $slew_buffers signal buffers"
 
-legalize_changed $block $before 1
-
 # The changed nets are timed on placement estimates, the rest on their extracted wires.
 estimate_parasitics -placement
 read_routes_except $spef [concat [nets_of_changed_cells $block $before] $rewired_nets]
@@ -216,6 +214,12 @@ repair_timing -setup -setup_margin $post_route_setup_margin_ps -repair_tns 100 \
 report_stage 9_slew_fix_setup
 repair_timing -hold -hold_margin $post_route_hold_margin_ps -setup_margin $post_route_setup_margin_ps
 report_stage 9_slew_fix_hold
+
+# Legalize after the repairs, whose new and resized cells need it too: legalized before
+# them, the stage's first run left its hold buffers off the rows, overlapping the bank 6
+# write registers, and the router stopped in its seventh pass with DRT-1231 on a pin of one
+# of them (616 markers left).
+legalize_changed $block $before 1
 
 # what the estimates read after the changes
 set clock_left 0
