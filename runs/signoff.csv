@@ -1,34 +1,34 @@
 name,figure,value
 chol,bench_array_pes,2
 chol,bench_supernode_cycles,19654
-chol,cell_area_um2,14828.5
+chol,cell_area_um2,14983.3
 chol,core_area_um2,44510.3
 chol,die_area_um2,46389.3
 chol,excepted_endpoints,4
-chol,exceptions,6
-chol,hold_slack_ns,0.004453
+chol,exceptions,5
+chol,hold_slack_ns,0.003724
 chol,max_delays_ns,1.111
 chol,period_ns,1.111
-chol,power_mw,186.155
-chol,setup_slack_ns,0.031113
+chol,power_mw,187.032
+chol,setup_slack_ns,0.029162
 chol,supernode_cycles_x_pes,39308
-chol,synth_cells,95659
-chol,timed_endpoints,63656
-chol,wire_length_um,998464
+chol,synth_cells,95716
+chol,timed_endpoints,78064
+chol,wire_length_um,1.02714e+06
 chol_eco,bench_array_pes,2
 chol_eco,bench_supernode_cycles,19632
-chol_eco,cell_area_um2,14850.8
+chol_eco,cell_area_um2,15005.5
 chol_eco,core_area_um2,44510.3
 chol_eco,die_area_um2,46389.3
-chol_eco,eco_cells_changed,338
+chol_eco,eco_cells_changed,337
 chol_eco,excepted_endpoints,4
-chol_eco,exceptions,6
-chol_eco,hold_slack_ns,0.005026
+chol_eco,exceptions,5
+chol_eco,hold_slack_ns,0.004388
 chol_eco,max_delays_ns,1.111
 chol_eco,period_ns,1.111
-chol_eco,power_mw,186.172
-chol_eco,setup_slack_ns,0.030954
+chol_eco,power_mw,187.048
+chol_eco,setup_slack_ns,0.022838
 chol_eco,supernode_cycles_x_pes,39264
-chol_eco,synth_cells,95793
-chol_eco,timed_endpoints,63668
-chol_eco,wire_length_um,1.00106e+06
+chol_eco,synth_cells,95778
+chol_eco,timed_endpoints,78079
+chol_eco,wire_length_um,1.0292e+06
