@@ -93,8 +93,142 @@ Stage figures of the second attempt (1,854 s, 9.3 GB)::
 Against run iter_9e4de49 (RTL of 5114408), its repair passes end at -27.0 ps of setup
 against +8.2 ps, and its hold view reads -36.9 ps against -36.7 ps.
 
-The routing of the post-route stage's 2,405 nets had left 16,313 markers after its first
-pass (14,502 in run iter_9e4de49) and was in its second pass, after 38 minutes, when this
-record was written, and the second repair, the
-finish stage, the views, both sign-off runs, revision B's ECO and the own checks had not
-run, so no verdict of this build is recorded.
+Post-route routing and the second repair
+----------------------------------------
+
+The post-route stage's routing of its 2,405 nets ran in a process of its own from the
+repaired database (9_post_route_repaired.odb), in one call. The checkout of the clone was
+moved from commit 2c3579d to commit da8b22d before it. Between the two, synthesis's inputs
+differ only in design.json's list of testbench runs (the faults run gained
+``+then=refault``), which flow/synth.tcl does not read, so the synthesis digest was
+written again by hand with the new file's checksum and no stage was rerun for it; every
+other stage digest was unchanged. The stage figures::
+
+    post-route routing     one call, 0 markers after pass 7 (16,313 after      5,890 s  22.0 GB
+                           pass 0, 2,750 after pass 1, 2,326, 69, 6, 2, 2)
+    post-route timing      setup +10.1 ps at SS, hold +6.8 ps at SS and        --       --
+                           -10.2 ps at FF, 108,680 cells, 14,975 um2, slew 1
+    second repair          setup passes +6.1, +19.7, +30.3, +30.3 ps;          --       --
+                           101 cells added, 239 nets to route again (31 of
+                           them ending away from their access points)
+
+The own checks were run by hand on the post-route database and its extraction
+(9_post_route.odb, 9_post_route.spef) while the second repair ran::
+
+    PASS func slow: insertion delay 346.8 ps at u_bank_crossbar.g_bank[6].u_sram.wr_data[4]$_DFF_P_/CLK, at most 350 ps
+    PASS shift slow: insertion delay 346.8 ps at u_bank_crossbar.g_bank[6].u_sram.wr_data[4]$_DFF_P_/CLK, at most 350 ps
+    check_insertion_delay: func slow, 14266 flops from 267.4 to 346.8 ps, mean 302.4 ps
+    check_insertion_delay: func slow, 39 macro clock pins from 216.0 to 330.7 ps
+    check_port_registers: 265 port registers behind 264 ports, arrival min 326.2, mean 332.5, max 343.7 ps
+    PASS 0 of 265 port registers outside 320 to 350 ps at the slow corner, 0 ports without a register
+
+So on the routed and extracted wires the register trunk's sinks and bank 14's write
+registers, which the post-route stage's own view put at 364.5 ps and 370.9 ps before its
+changes, are under the cap. The second repair changes no clock net.
+
+The port register check also gives the logic between each port and its registers::
+
+    check_port_registers: s_axis_tdata, ports 128, registers 128, through buffers and inverters only
+    check_port_registers: s_axis_tvalid, ports 1, registers 2, through buffers, inverters and a logic depth of 6
+    check_port_registers: s_axis_tlast, ports 1, registers 2, through buffers, inverters and a logic depth of 5
+    check_port_registers: m_axis_tready, ports 1, registers 4, through buffers, inverters and a logic depth of 3
+
+``s_axis_tvalid`` and ``s_axis_tlast`` reach the ``s_axis_tready`` register through the
+hold after a beat with ``tlast``, so the specification's sentence that a port path is the
+port register, one cell level and the wire to the pin did not hold for them; it is
+corrected in the specification (Port timing) and the integration notes (Ports).
+
+The second repair's routing (9_post_route_fix) took its 239 nets to 0 markers in one call
+(5,057 s, 23.1 GB). Its routes read +29.2 ps of setup at SS, +7.8 ps of hold at SS and
++3.7 ps at FF.
+
+First final database and its sign-off runs
+------------------------------------------
+
+The finish stage read the second repair's database: 108,781 cells on 14,983 um2, 7,207 of
+them hold buffers, every signal net with wires, setup +29.2 ps at SS and hold +3.7 ps at
+FF. ``make views`` built revision A's views from it, whose LEF has the pins of the views
+before commit 2c3579d and only the lower edge of its obstructions moved (0.181 um to
+0.103 um). Revision B was built by ``make eco`` on that database: 24 of the arbiter's 529
+end points change, 337 cells added (3 flops), 140 removed, 0 moved, 14,087 fill cells
+removed around the new cells, 616 nets routed again to 0 markers, the new logic at +22.8 ps
+of setup and +24.8 ps of hold on the routed block, and every end point of the arbiter's
+cones matching revision B in the proof.
+
+Both sign-off runs (``signoff run signoff/chol.toml -j 8 --record`` and the same on
+signoff/chol_eco.toml, runs signoff_clean_2c3579d and signoff_eco_clean_2c3579d) ended in
+SIGNOFF FAIL, with the same two checks failed in each and every other check passing (27
+of revision A's, 28 of revision B's, slack 36 of 36 items, the shift mode among them at
+every corner)::
+
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 1 pins over; worst u_diag.slot_requests[5][0]$_SDFFE_PP0P_/SI 0.3306 ns (at most 0.32)
+            fail slew/shift/SS: 1 pins over; worst u_diag.slot_requests[5][0]$_SDFFE_PP0P_/SI 0.3306 ns (at most 0.32)
+    FAIL  clocks       8 of 10 items passed
+            fail slew/func/TT: 147.38 ps (at most 60), u_scatter.g_lane[3].u_add.c[3]$_DFF_P_/CLK; 37 of 14266 pins over
+            fail slew/shift/TT: 147.38 ps (at most 60), u_scatter.g_lane[3].u_add.c[3]$_DFF_P_/CLK; 37 of 14266 pins over
+    figures (A): setup_slack_ns=0.029162 hold_slack_ns=0.003724 power_mw=187.03 cell_area_um2=14983
+    figures (B): setup_slack_ns=0.022838 hold_slack_ns=0.004388 power_mw=187.05 cell_area_um2=15006 eco_cells_changed=337
+
+The own checks (``make signoff-scripts`` and ``make signoff-scripts-eco``) passed on both:
+insertion delay 344.9 ps at SS in revision A and 346.0 ps in revision B, both at
+``u_scatter.g_lane[2].u_add.c[3]``, 0 of 265 port registers outside 320 to 350 ps, SLVT
+3.4%, outline and layers, the revision B room, 1,056 model arcs at each corner, the scan
+shift and the four-state reset.
+
+The 37 clock pins and the scan input were read on the final database at TT and SS (a
+scratch script listing each clock pin over 60 ps with its net, driver and loads). The TT
+and SS slews of these pins differ by 0.4 to 2 ps, so the wires set them:
+
+=============================================  =====  =========  =====================================================
+Net                                            Pins   TT slew    Cause
+=============================================  =====  =========  =====================================================
+bank 6 write gate, leaf clknet_3_7             9      141 ps     leaf buffer at (157, 75) um, its registers at
+                                                                 (179 to 182, 96 to 99) um
+bank 6 write gate, leaf clknet_3_6             10     88-90 ps   leaf buffer at (157, 86) um, registers 25 um east
+bank 14 write gate, leaf clknet_3_2            10     66-77 ps   leaf buffer at (143, 156) um, registers 25 to 30 um west
+stream-in slot 2, leaf clknet_4_13             7      76-79 ps   leaf buffer at (54, 166) um, registers 15 to 21 um east
+lane adders, trunk clknet_2_1                  1      147 ps     ``g_lane[3].u_add.c[3]`` on the trunk net itself,
+                                                                 40 um from the trunk's driver, with no leaf buffer
+scan input of ``u_diag.slot_requests[5][0]``   1      331 ps SS  driven by the QN of bank 14's ``wr_data[44]``
+                                                                 (SDFHx1) over a 41 um branch, 23.8 fF
+=============================================  =====  =========  =====================================================
+
+The next clock pin reads 50.6 ps at TT. The slew repair stage of commit 1a23f2c
+(flow/slew_fix.tcl) answers these on the second repair's extracted wires; it ran in this
+build from the second repair's database.
+
+The slew repair
+---------------
+
+Before the stage, every stage digest of the build folder was compared with the content of
+the clone's checkout (the flow of commit 1a23f2c): all matched except the finish stage's,
+whose input changed, so no earlier stage ran again. The stage's first run (run
+slew_1a23f2c, 10 min)::
+
+    9_slew_fix_before: setup WNS 29.2 ps, TNS 0 ps, hold WNS 3.7 ps, 108781 cells, 14983 um2 of cells, slew 1, cap 0
+    9_slew_fix: leaf clknet_3_2 (bank 14), 10 pins over 60.0 ps, driver moved from (142.5, 155.9) to (115.0, 150.2) um
+    9_slew_fix: leaf clknet_3_6 (bank 6), 10 pins over 60.0 ps, driver moved from (157.0, 86.0) to (181.4, 93.7) um
+    9_slew_fix: leaf clknet_3_7 (bank 6), 9 pins over 60.0 ps, driver moved from (157.0, 75.2) to (180.2, 97.4) um
+    9_slew_fix: trunk clknet_2_1 (lanes), u_scatter.g_lane[3].u_add.c[3] at 152.5 ps moved onto leaf clknet_leaf_8, 10.2 um away
+    9_slew_fix: leaf clknet_4_13 (stream-in slot 2), 7 pins over 60.0 ps, driver moved from (53.8, 165.9) to (71.6, 166.7) um
+    9_slew_fix: signal net _024924_, 2 loads over 300.0 ps, moved onto slewbuf_0 beside the driver wr_data[44]
+    9_slew_fix_moved: setup WNS -6.1 ps, TNS -9 ps, hold WNS -49.5 ps
+    9_slew_fix_setup: setup WNS 10.9 ps, TNS 0 ps, hold WNS -49.5 ps
+    9_slew_fix_hold: setup WNS 10.9 ps, TNS 0 ps, hold WNS 5.0 ps, 108981 cells, 14998 um2 of cells, slew 0, cap 0
+    9_slew_fix: 0 clock pins over 60.0 ps on estimates after the changes
+    9_slew_fix: 200 cells added, 12 resized or moved, 16 swapped in place to another Vt, 358 nets changed, 384 nets to route again
+
+(net names shortened). The shorter leaf wires clock bank 6's write registers 40 to 50 ps
+earlier against their macro's clock at FF, which the hold repair answers with 197 hold
+buffers, and the lane trunk without its long branch brings lane 3's operand registers
+earlier (setup -6.1 ps on estimates before the setup repair).
+
+The stage legalized before its repairs, so the hold buffers stayed off the rows, on top
+of bank 6's write registers. Its router call left 3,050 markers after pass 0, 1,814 after
+pass 1, then 1,828, 666, 632 and 617, and stopped in its seventh pass::
+
+    [ERROR DRT-1231] Pin u_bank_crossbar.g_bank\[6\].u_sram.wr_data\[15\]$_DFF_P_/QN does not have access point
+
+Commit 5f366a0 legalizes after the repairs, as the second repair stage does, and the
+stage ran again from the same database; its figures follow when it ends.
