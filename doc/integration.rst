@@ -12,18 +12,19 @@ These notes give what you need to place, power, clock, time and test the block i
 chip.
 
 The layouts and figures in these notes are of the current RTL (commit 2c3579d and later),
-built in a fresh clone (run clean_2c3579d, runs/clean_2c3579d.rst). The flow is that of
-commit da8b22d, before the slew repair stage. The post-route stage makes four kinds of
-clock adjustment inside the block, which the clock section describes, and repairs setup on
-the extracted wires; a second repair on its routes mends setup and hold without changing
-the tree, and the incremental routes end at zero markers. The finish stage then gives the
-flops of the widened register arrays their RTL names again and puts a VDD band on M9 over
-the upper bank row. Revision A's final block holds 108,781 cells on 14,983 um2, 7,207 of
-them hold buffers, with 29.2 ps of setup slack at SS and 3.7 ps of hold slack at FF (run
-signoff_clean_2c3579d). The state of sign-off is given under Misses, and no view is for
-hand-off until both revisions are signed off. Where no 2 x 1 run has measured a figure,
-the figure of the 2 x 2 array's last full pass (run full_cf5392d, die 281.34 x 189.00 um)
-is given and marked as such.
+built in a fresh clone (run clean_2c3579d, runs/clean_2c3579d.rst). Revision A's final
+database is that of the flow of commit 5f366a0, whose slew repair stage mends two slew
+misses of the database before it; revision B is still the ECO of that earlier database.
+The post-route stage makes four kinds of clock adjustment inside the block, which the
+clock section describes, and repairs setup on the extracted wires; a second repair on its
+routes mends setup and hold without changing the tree, and the incremental routes end at
+zero markers. The finish stage then gives the flops of the widened register arrays their
+RTL names again and puts a VDD band on M9 over the upper bank row. Revision A's final
+block holds 108,981 cells on 14,998 um2, 7,404 of them hold buffers, with 23.6 ps of setup
+slack at SS and 2.9 ps of hold slack at FF (run signoff_5f366a0). The state of sign-off is
+given under Misses, and no view is for hand-off until both revisions are signed off. Where
+no 2 x 1 run has measured a figure, the figure of the 2 x 2 array's last full pass (run
+full_cf5392d, die 281.34 x 189.00 um) is given and marked as such.
 
 
 Views
@@ -59,17 +60,18 @@ clean_2c3579d from revision A's final database of that run. Against the views of
 before commit 2c3579d, the LEF's pins are unchanged and only the lower edge of its
 obstructions moved (0.181 um to 0.103 um). The LEF and Liberty models under
 views/chol_eco/ were built by ``make views-eco`` from revision B's final database, made by
-``make eco`` on revision A's in the same run. The same builds wrote these checksums of the
-files that are not committed.
+``make eco`` on revision A's database before the slew repair; revision B has not yet been
+made again on the repaired one. The same builds wrote these checksums of the files that
+are not committed.
 
 ==================  ================================================================
 File                sha256
 ==================  ================================================================
-chol.gds            0cd57f23e8e3fedf66d76b2d1b725174d124cc4e863cb82721bd742bc72c615e
-chol.v              4e886625c493f32ef62c1124a0d65b9da405056991f5f574107b067a7ca9c451
-chol_SS.spef        61057b93a42821209dca5f3198822b57d9b49b013e4111c2897e24a9a101ccbe
-chol_TT.spef        61057b93a42821209dca5f3198822b57d9b49b013e4111c2897e24a9a101ccbe
-chol_FF.spef        61057b93a42821209dca5f3198822b57d9b49b013e4111c2897e24a9a101ccbe
+chol.gds            6ea0cce4501d935b15ed2ab090d25e440073e0f31e87e747630880987ce8cdb6
+chol.v              9c3e80136da3f49c19ea75c1e0fb840c32b063e40e1ff8bb984666e57335da31
+chol_SS.spef        1b70ed363fcb0ca0986ce8319d2defd4622d278c9b685feb3d1ef2fbdc66f805
+chol_TT.spef        1b70ed363fcb0ca0986ce8319d2defd4622d278c9b685feb3d1ef2fbdc66f805
+chol_FF.spef        1b70ed363fcb0ca0986ce8319d2defd4622d278c9b685feb3d1ef2fbdc66f805
 chol_eco.gds        0df03ff38d55bbabfeb3310aa39e85f2229bcf6e66ae7d6446578102ee33e1b1
 chol_eco.v          c9b722944f95d5e89a4378bee104cc23292bf7aedcc0096698c64b59aef94ea5
 chol_eco_SS.spef    c38404b20c746701f9da08233a37101d2ee9bc165e3002d3a37caa715ee3d78d
@@ -166,9 +168,9 @@ done, error                                                           500.9 ps S
 
 A hold figure of 160 ps means that you must keep the input stable for 160 ps after the
 clock edge at the block's clock pin. The neighbours' stream registers are clocked at about
-the same time as the block's port registers, 228.5 ps on average after that edge at FF
-(``make signoff-scripts`` in run clean_2c3579d), so the data that they launch changes
-later than that.
+the same time as the block's port registers, 228.6 ps on average after that edge at FF
+(``make signoff-scripts`` on revision A's final database of run clean_2c3579d, flow of
+commit 5f366a0), so the data that they launch changes later than that.
 
 
 Clock
@@ -192,23 +194,26 @@ to 428 ps, and on an output it would take 150 ps from the neighbour's hold margi
 =====================  ============================  ============================  ============================
 Sinks, ps at           SS                            TT                            FF
 =====================  ============================  ============================  ============================
-14,266 flops           267.6 to 344.9, mean 302.3    213.2 to 278.7, mean 238.7    184.4 to 245.9, mean 206.9
-39 macro clock pins    216.1 to 330.6                169.8 to 280.5                146.3 to 255.4
-265 port registers     326.5 to 343.2, mean 332.5    mean 263.5                    mean 228.5
+14,266 flops           270.9 to 345.1, mean 302.4    214.5 to 274.9, mean 238.8    184.4 to 242.1, mean 206.9
+39 macro clock pins    216.1 to 331.0                169.8 to 280.8                146.3 to 255.6
+265 port registers     326.5 to 343.2, mean 332.6    mean 263.6                    mean 228.6
 =====================  ============================  ============================  ============================
 
 The figures are from the extracted wires of revision A's final database in the functional
 mode, measured by scripts/check_insertion_delay.tcl and scripts/check_port_registers.tcl
-(``make signoff-scripts`` in run clean_2c3579d). The shift mode reads the same. The latest
-sink is the lane adder register ``u_scatter.g_lane[2].u_add.c[3]`` at 344.9 ps at SS, 5.1
-ps under the cap, and no port register lies outside its window. The sign-off run's port
-skew check passes with none of its 281 port registers over (run signoff_clean_2c3579d).
+(``make signoff-scripts`` on revision A's final database of run clean_2c3579d, flow of
+commit 5f366a0). The shift mode reads the same. The latest sink is the lane adder register
+``u_scatter.g_lane[2].u_add.c[3]`` at 345.1 ps at SS, 4.9 ps under the cap, and no port
+register lies outside its window. The sign-off run's port skew check passes with none of
+its 281 port registers over (run signoff_5f366a0).
 
 The clock slew must be at most 60 ps at TT at every register clock pin. On revision A's
-final database the sign-off's clocks check reads 147.38 ps at TT, with 37 of 14,266 pins
-over (run signoff_clean_2c3579d): the registers of four leaf buffers of gated trees (banks
-6 and 14 and stream-in slot 2) that stand 15 to 30 um from them, and one lane adder
-register on a trunk net of its tree. This is a miss, listed under Misses.
+final database the sign-off's clocks check reads 50.6 ps at TT, at
+``u_array.g_row[1].g_col[0].u_pe.u_fma.stage4_fraction[0]``, with no pin over (run
+signoff_5f366a0). The flow's slew repair stage (flow/slew_fix.tcl) moved four leaf buffers
+of gated trees (banks 6 and 14 and stream-in slot 2) to the middle of their registers, and
+one lane adder register from a trunk net onto a leaf, because on the database before it
+their registers read up to 147.4 ps at TT.
 
 Four groups of cells inside the block take their clock off the balanced tree on purpose,
 and you will see them in the netlist. The post-route stage makes them
@@ -298,20 +303,22 @@ in the northernmost, and reordered after the clock tree to visit the flops leaf 
 The order of the flops is therefore that of the final netlist, and
 scripts/scan_shift_sim/chains.tcl traces it there.
 
-Every chain holds 1,783 flops (``make signoff-scripts`` in run clean_2c3579d). The scan
-flops have an inverting output only, and each QN drives the next SI pin, so every flop
-inverts. A chain of odd length returns the complement of what you shifted in, and all
-eight chains of revision A do. In revision B the ECO stitches its three new flops into
-chain 6, which then holds 1,786 flops and does not invert.
+Every chain holds 1,783 flops (``make signoff-scripts`` on revision A's final database of
+run clean_2c3579d, flow of commit 5f366a0). The scan flops have an inverting output only,
+and each QN drives the next SI pin, so every flop inverts. A chain of odd length returns
+the complement of what you shifted in, and all eight chains of revision A do. In revision
+B the ECO stitches its three new flops into chain 6, which then holds 1,786 flops and does
+not invert.
 
 The scan shift simulation (scripts/scan_shift_sim) shifts random bits through all eight
 chains of the final netlist with ``rst_n`` held low, and passes (SCAN SHIFT PASS) on
-revision A's final netlist (``make signoff-scripts`` in run clean_2c3579d) and on revision
-B's (``make signoff-scripts-eco`` in run clean_2c3579d). The four-state reset simulation
-converts each revision's RTL to plain Verilog and simulates it, and no netlist is read. It
-passes on both with no unknown control output in 602 cycles (XCHECK PASS,
-tests/xcheck/run.sh at commit 2c3579d). The capture cycle is timed only as the functional
-mode, and no ATPG patterns or test protocol file come with the block.
+revision A's final netlist (``make signoff-scripts`` on revision A's final database of run
+clean_2c3579d, flow of commit 5f366a0) and on revision B's (``make signoff-scripts-eco``
+on revision B's final database, the ECO of the database before the slew repair). The
+four-state reset simulation converts each revision's RTL to plain Verilog and simulates
+it, and no netlist is read. It passes on both with no unknown control output in 602 cycles
+(XCHECK PASS, tests/xcheck/run.sh at commit 2c3579d). The capture cycle is timed only as
+the functional mode, and no ATPG patterns or test protocol file come with the block.
 
 
 Power
@@ -326,10 +333,10 @@ um there. This VDD band is there because the nearest VDD bumps lie about 25 um f
 from that row than the VSS bumps. The M8 straps under the M9 straps run east to west at
 the same width and pitch. M8 and M9 carry only power, and every signal of the block is
 routed on M1 to M7, as the outline check finds on the final database (``make
-signoff-scripts`` in run clean_2c3579d). Thin M5, M6 and M7 straps bring the supply down
-to the cells, and every macro has M5, M6 and M7 straps of its own with via stacks to its
-M4 rails. The Liberty models give VDD and VSS as supply pins, VDD at 0.63 V (SS), 0.70 V
-(TT) and 0.77 V (FF).
+signoff-scripts`` on revision A's final database of run clean_2c3579d, flow of commit
+5f366a0). Thin M5, M6 and M7 straps bring the supply down to the cells, and every macro
+has M5, M6 and M7 straps of its own with via stacks to its M4 rails. The Liberty models
+give VDD and VSS as supply pins, VDD at 0.63 V (SS), 0.70 V (TT) and 0.77 V (FF).
 
 The block's grid assumes that the chip feeds each rail from bumps 50 um apart, VDD and
 VSS interleaved, each bump reaching the M9 straps under its 16 um pad. Every bump lands
@@ -348,11 +355,11 @@ chip must budget it out of whatever its supply tolerance leaves after the block'
 =================================  ======================================================
 Figure                             Value
 =================================  ======================================================
-block power                        187.0 mW on the workload at TT (run signoff_clean_2c3579d)
+block power                        187.0 mW on the workload at TT (run signoff_5f366a0)
 macro power, as the drop assumes   3 mW per panel bank, 4 mW per update buffer, 1 mW for
                                    each other macro, 67 mW in all
-static drop                        2.90% (20.3 mV) on VDD and 1.86% (13 mV) on VSS with the
-                                   VDD band (run signoff_clean_2c3579d)
+static drop                        2.90% (20.3 mV) on VDD and 1.86% (13.0 mV) on VSS with the
+                                   VDD band (run signoff_5f366a0)
 =================================  ======================================================
 
 
@@ -367,7 +374,7 @@ derates out, so your own apply at chip level. The models carry no power tables.
 You should know three properties of the models before you rely on them.
 
 * The clock-to-output arcs hold the late path only. The early path to an output is up
-  to 33.5 ps shorter at SS, 26.2 ps at TT and 22.5 ps at FF (``make signoff-scripts`` in run clean_2c3579d), where two
+  to 33.5 ps shorter at SS, 26.3 ps at TT and 22.5 ps at FF (``make signoff-scripts`` on revision A's final database of run clean_2c3579d, flow of commit 5f366a0), where two
   registers of a skid buffer reach one port, so a hold check at chip level on a path from the block's outputs is that
   much optimistic.
 * The writer adds your load to an output through the output buffer's table as a lumped
@@ -376,7 +383,7 @@ You should know three properties of the models before you rely on them.
   and writes those delays into the table. The slew tables stay as the writer gave them.
   On the final database all 1,056 arcs agree with the block's own timing within 1 ps or
   1% at SS, TT and FF. The largest difference is +1.79 ps at TT (+1.75 ps at SS, +1.74 ps at FF), on the
-  clock-to-output arc of ``m_axis_tdata[94]`` at 40 fF, which is within 1% (``make signoff-scripts`` in run clean_2c3579d).
+  clock-to-output arc of ``m_axis_tdata[94]`` at 40 fF, which is within 1% (``make signoff-scripts`` on revision A's final database of run clean_2c3579d, flow of commit 5f366a0).
 * The models read only the functional mode, with ``scan_en`` at 0.
 
 ``make check-views`` (and ``make check-views-eco``) compares every stream and status
@@ -399,11 +406,12 @@ costs changes: the workload takes 19,632 cycles x 2 PEs = 39,264 in revision B a
 signoff_clean_2c3579d). The netlist's top module and the models' cell are named ``chol``
 in both revisions, so you swap the files, not the instance.
 
-Revision B's views are built by ``make views-eco`` from the ECO's final database. In run
-clean_2c3579d, ``make eco`` on revision A's final database changed 24 of the arbiter's
-529 end points. Its three new pointer flops join the clock leaf
-``clknet_leaf_2_clk_regs``, which then has 23 sinks, so no clock cell is added, and they
-are stitched into chain 6, which then holds 1,786 flops. The arbiter's cones match
+Revision B's views are built by ``make views-eco`` from the ECO's final database. Revision
+B has not yet been made again on revision A's slew-repaired database, so its figures here
+are those of the ECO on revision A's database before the slew repair. There, ``make eco``
+changed 24 of the arbiter's 529 end points. Its three new pointer flops join the clock
+leaf ``clknet_leaf_2_clk_regs``, which then has 23 sinks, so no clock cell is added, and
+they are stitched into chain 6, which then holds 1,786 flops. The arbiter's cones match
 revision B's RTL on 4,096 patterns and in the Yosys proof. The ECO removes 14,087 fill
 cells around the new cells, and its incremental route takes 616 nets to zero markers.
 
@@ -417,8 +425,9 @@ new logic, setup and hold          +22.8 and +24.8 ps on the routed block
 block, setup at SS and hold at FF  +22.8 and +4.4 ps (run signoff_eco_clean_2c3579d)
 =================================  ======================================================
 
-Revision B's sign-off run (signoff_eco_clean_2c3579d, ``--record``) fails the same two
-checks as revision A's, on the same pins (see Misses), and passes the other 28, the
+Revision B's sign-off run (signoff_eco_clean_2c3579d, ``--record``) fails the clock slew
+and one signal slew, on the pins that the slew repair mends in revision A (see Misses),
+and passes the other 28, the
 frozen check (10 of 10 items) and the ECO goal (337 changed cells against 400) among
 them. The own checks on revision B (``make signoff-scripts-eco`` in run clean_2c3579d)
 pass the insertion delay (346.0 ps at SS, at ``u_scatter.g_lane[2].u_add.c[3]``), the
@@ -431,36 +440,31 @@ revision B keeps revision A's floorplan.
 Misses
 ======
 
-Neither revision is signed off. The sign-off runs on run clean_2c3579d's final databases
-(signoff_clean_2c3579d and signoff_eco_clean_2c3579d) end in SIGNOFF FAIL, each on two
-checks:
+Revision A is signed off: its sign-off run on the slew-repaired final database
+(signoff_5f366a0, ``--record``) ends in SIGNOFF PASS with 29 checks passing, and every own
+check passes on it. Setup is +23.6 ps at SS and hold +2.9 ps at FF; the shift mode passes
+at every corner with ``scan_en`` free; the clock slew reads 50.6 ps, at
+``u_array.g_row[1].g_col[0].u_pe.u_fma.stage4_fraction[0]``, 0 of 14,266 pins over at TT;
+no pin misses a slew or capacitance limit; routing, DRC in the judged rules, LVS, equiv,
+rtl, gatesim, power and the static drop pass.
+
+The block is not signed off, because revision B is not:
 
 ============================  ==================================================  ====================================
 Item                          Miss                                                Cause
 ============================  ==================================================  ====================================
-clock slew (clocks)           147.4 ps at TT against 60 ps, at                    four leaf buffers of gated trees
-                              ``u_scatter.g_lane[3].u_add.c[3]``; 37 of 14,266    (bank 6 twice, bank 14, stream-in
-                              register clock pins over, both modes, both          slot 2) stand 15 to 30 um from their
-                              revisions                                           registers; one lane adder register
-                                                                                  hangs on a trunk net, 40 um from
-                                                                                  its driver
-signal slew (electrical)      330.6 ps at SS against 320 ps, at the scan input    the QN of bank 14's ``wr_data[44]``
-                              of ``u_diag.slot_requests[5][0]``, both modes,      (SDFHx1) drives a 41 um branch to it
-                              both revisions
-hand-off views                no view is for hand-off                             the block is not signed off
+revision B sign-off           SIGNOFF FAIL (signoff_eco_clean_2c3579d): clock     revision B is the ECO of revision
+                              slew 147.7 ps at TT against 60 ps, 37 of 14,269     A's database before the slew repair,
+                              register clock pins over; the scan input of         whose four misplaced leaf buffers,
+                              ``u_diag.slot_requests[5][0]`` at 330.6 ps          trunk register and scan input branch
+                              against 320 ps at SS                                it keeps; it has not yet been made
+                                                                                  again on the repaired database
+hand-off views                no view is for hand-off                             both revisions must be signed off
 ============================  ==================================================  ====================================
 
-The slew repair stage (flow/slew_fix.tcl) answers both misses on the routed block: it
-moves each leaf driver over the limit to the middle of its registers, moves the trunk's
-register onto the nearest leaf, buffers the scan input's branch, and repairs setup and
-hold on the nets that changed. Its first run in this build stopped in the router
-(DRT-1231), because its hold buffers were left off the rows; with that mended (commit
-5f366a0) its second run was routing when these notes were written, so no layout with the
-repair has been signed off.
-
-Every other check passes in both runs: setup +29.2 ps at SS and hold +3.7 ps at FF in
-revision A (+22.8 and +4.4 ps in revision B), the shift mode at every corner with
-``scan_en`` free (slack, 36 of 36 items), the port budgets, constraints and exceptions,
-routing, DRC in the judged rules, LVS, equiv, rtl, gatesim, power and the static drop.
-The own checks pass on both revisions.
+The slew repair stage (flow/slew_fix.tcl) moves each clock leaf driver over the limit to
+the middle of its registers, moves a register off a trunk net onto the nearest leaf,
+buffers a signal branch over the limit, and repairs setup and hold on the nets that
+changed. Its first run stopped in the router (DRT-1231) because it legalized before its
+hold repair; commit 5f366a0 mends the order.
 

@@ -231,4 +231,54 @@ pass 1, then 1,828, 666, 632 and 617, and stopped in its seventh pass::
     [ERROR DRT-1231] Pin u_bank_crossbar.g_bank\[6\].u_sram.wr_data\[15\]$_DFF_P_/QN does not have access point
 
 Commit 5f366a0 legalizes after the repairs, as the second repair stage does, and the
-stage ran again from the same database; its figures follow when it ends.
+stage ran again from the same database (run slew_5f366a0). Its changes and its figures on
+estimates are those of the first run, to the cell (the same 200 cells added and 12 moved),
+and its legalization left every cell on the rows; 26 of its 384 nets were routed again
+because they ended away from their access points (31 in the first run). Stage figures::
+
+    slew repair            as above; 384 nets to route again                   475 s    4.9 GB
+    slew repair routing    one call, 0 markers after pass 7 (2,119 after       4,585 s  22.4 GB
+                           pass 0, 982, then 9, 1, 1 and 0)
+    extraction and timing  setup +23.5 ps at SS, hold +7.8 ps at SS and       243 s    3.1 GB
+                           +2.9 ps at FF, 108,981 cells, 14,998 um2, slew 0
+    finish                 0 signal nets without wires, 7,404 hold buffers,
+                           setup +23.6 ps at SS, hold +2.9 ps at FF
+
+The same scratch scripts, run on the new final database and its extraction, find no
+register clock pin over 60 ps at TT, and ``scan_en`` in the shift mode at +2,250.2 ps of
+setup at SS, +77.4 ps of hold at SS and +11.1 ps at FF (to ``u_stream_in.column[1]``). The
+clock groups of the post-route stage read, at SS: lane steps (37 cells) 740 sinks at 304.6
+to 345.1 ps; read enable steps (8 cells) 328.2 to 339.6 ps; port steps (74 cells) 507
+sinks at 326.5 to 343.2 ps; bank 14's write gate 73 sinks at 324.2 to 342.6 ps, the stream
+input's port gate 128 sinks at 326.5 to 340.9 ps and the stream output's gate 128 sinks at
+328.6 to 336.9 ps. ``make views`` gave a LEF equal to that of the first final database,
+line for line below its header.
+
+Sign-off of the slew-repaired revision A
+----------------------------------------
+
+``make views`` and then ``signoff run signoff/chol.toml -j 8 --record`` (run
+signoff_5f366a0, 2,450 s of checks) on the new final database, with its views copied to
+views/chol/ first, ended in SIGNOFF PASS::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       10 of 10 items passed
+            slew/func/TT: 50.576 ps (at most 60), u_array.g_row[1].g_col[0].u_pe.u_fma.stage4_fraction[0]$_DFF_P_/CLK; 0 of 14266 pins over
+            setup/func/SS: 0.02355 ns, u_sequencer.bank_mode[1]$_SDFFE_PN1P_/QN to u_bank_crossbar.g_bank[6].u_sram.wr_data[1]$_DFF_P_/D
+            hold/func/FF: 0.002886 ns, u_scatter.addend_d[2][26]$_DFF_P_/QN to u_scatter.g_lane[2].u_add.c[26]$_DFF_P_/D
+            drop/VDD: 2.9003 % (at most 3), 20.3 mV; drop/VSS: 1.8634 %, 13 mV
+    figures: bench_supernode_cycles=19654 synth_cells=95716 cell_area_um2=14998 power_mw=187.04 setup_slack_ns=0.02355 hold_slack_ns=0.002886 supernode_cycles_x_pes=39308
+    SIGNOFF PASS chol: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+``make signoff-scripts`` beside it passed every own check: insertion delay 345.1 ps at SS
+at ``u_scatter.g_lane[2].u_add.c[3]`` in both modes (flops 270.9 to 345.1 ps, mean 302.4
+ps), 0 of 265 port registers outside 320 to 350 ps (326.5 to 343.2 ps), SLVT 3,740 of
+108,981 cells (3.4%), outline and layers, the revision B room (43.0% against a mean of
+45.6%), 1,056 model arcs within 1 ps or 1% at SS, TT and FF, the scan shift and the
+four-state reset.
+
+Revision B's ECO on the repaired database was started after the finish stage and had not
+ended when this record was written, so revision B's figures and sign-off run are still
+those of the ECO on the database before the slew repair. CI on a clean checkout of
+commit dff03d2 passed in 37 min 23 s beside the slew repair's router (run ci_dff03d2).

@@ -1,20 +1,20 @@
 name,figure,value
 chol,bench_array_pes,2
 chol,bench_supernode_cycles,19654
-chol,cell_area_um2,14983.3
+chol,cell_area_um2,14998
 chol,core_area_um2,44510.3
 chol,die_area_um2,46389.3
 chol,excepted_endpoints,4
 chol,exceptions,5
-chol,hold_slack_ns,0.003724
+chol,hold_slack_ns,0.002886
 chol,max_delays_ns,1.111
 chol,period_ns,1.111
-chol,power_mw,187.032
-chol,setup_slack_ns,0.029162
+chol,power_mw,187.042
+chol,setup_slack_ns,0.02355
 chol,supernode_cycles_x_pes,39308
 chol,synth_cells,95716
 chol,timed_endpoints,78064
-chol,wire_length_um,1.02714e+06
+chol,wire_length_um,1.02721e+06
 chol_eco,bench_array_pes,2
 chol_eco,bench_supernode_cycles,19632
 chol_eco,cell_area_um2,15005.5

@@ -19,77 +19,76 @@ corner, and the standard cells in red.
 ![Routed block](runs/chol_final.png)
 
 Revision A's routed final database of the current RTL (run clean_2c3579d, the flow of
-commit da8b22d, before the slew repair stage; drawn by `make image-final` and reduced to
-700 pixels and 64 colours), signal wires over the cells, supply nets hidden.
+commit 5f366a0 with its slew repair stage; drawn by `make image-final` and reduced to 700
+pixels and 64 colours), signal wires over the cells, supply nets hidden.
 
 **The block is not signed off, and release 1.0 has not been made.** The requirements ask
 for SIGNOFF PASS for both revisions from one `make signoff` on a clean checkout, with
-every own check passing. Both revisions of the current RTL are laid out and have been
-through the sign-off command once: each run ends in SIGNOFF FAIL on the clock slew (37
-register clock pins over 60 ps at TT, worst 147.4 ps) and on one signal slew (a scan
-input at 330.6 ps against 320 ps at SS), and passes every other check, setup, hold, the
-shift mode's `scan_en` and the port budgets among them (runs signoff_clean_2c3579d and
-signoff_eco_clean_2c3579d); every own check passes on both. The slew repair stage of
-the flow (flow/slew_fix.tcl) answers those two misses on the routed block. Its first run
-stopped in the router, and its second run was routing when this was written; no layout
-with it has been signed off. The views under views/ are those of the failing layouts
-and are not for hand-off.
+every own check passing. Revision A of the current RTL ends in SIGNOFF PASS with every
+own check passing (run signoff_5f366a0, 29 checks), on the final database that the
+flow's slew repair stage made from a database whose sign-off had failed on the clock slew
+(37 register clock pins over 60 ps at TT) and on one signal slew. Revision B has not yet
+been made again on the repaired database: its last sign-off run, on the ECO of the
+database before the repair, fails the same two slews (run signoff_eco_clean_2c3579d). A
+`make signoff` of one commit from an empty build folder has not been run. The LEF and
+Liberty under views/chol/ are revision A's signed-off views; those under views/chol_eco/
+are of the failing revision B. No view is for hand-off until both revisions are signed
+off.
 
 ## Targets and measured results
 
 Every figure is of the current RTL (commit 2c3579d and later, the repair of a job sent
 right after a fault) and names the commit and the run that made it; the runs are recorded
-in runs/. The layout figures are of run clean_2c3579d: revision A's final database, built
-in a fresh clone by the flow of commit da8b22d, and revision B, made by `make eco` on it
-(runs/clean_2c3579d.rst). The sign-off runs signoff_clean_2c3579d and
-signoff_eco_clean_2c3579d are `signoff run signoff/chol.toml --record` and `signoff run
-signoff/chol_eco.toml --record` on those databases, with their views in views/.
+in runs/. The layout figures are of run clean_2c3579d, built in a fresh clone: revision A's
+final database by the flow of commit 5f366a0, whose every stage digest matches that
+commit's content, and revision B made by `make eco` on revision A's database before the
+slew repair, by the flow of commit da8b22d (runs/clean_2c3579d.rst). The sign-off runs
+signoff_5f366a0 (revision A) and signoff_eco_clean_2c3579d (revision B) are `signoff run
+... --record` on those databases; views/ holds their views.
 
 | target | limit | measured | commit, run | state |
 |---|---|---|---|---|
-| supernode cycles x array PEs (n = 15, r = 60) | at most 48,000 | revision A 19,654 x 2 = 39,308, revision B 19,632 x 2 = 39,264, by the sign-off runs' bench; 10,339 x 4 = 41,356 at 2 x 2 | da8b22d, signoff_clean_2c3579d and signoff_eco_clean_2c3579d; ff6a1e7, `CHOL_ARRAY_COLS=2 tests/bench/run.sh` (2 x 2) | met |
-| top-level testbench, 12 runs | all pass | 12 of 12 at 2 x 1, the faults run with the refault case after it; 12 of 12 at 2 x 2 and on revision B's RTL; the sign-off runs' bench check passes (15 of 15 items) | 0112dd4, rtl_0112dd4; da8b22d, signoff_clean_2c3579d | met |
+| supernode cycles x array PEs (n = 15, r = 60) | at most 48,000 | revision A 19,654 x 2 = 39,308, revision B 19,632 x 2 = 39,264, by the sign-off runs' bench; 10,339 x 4 = 41,356 at 2 x 2 | 5f366a0, signoff_5f366a0; da8b22d, signoff_eco_clean_2c3579d; ff6a1e7, `CHOL_ARRAY_COLS=2 tests/bench/run.sh` (2 x 2) | met |
+| top-level testbench, 12 runs | all pass | 12 of 12 at 2 x 1, the faults run with the refault case after it; 12 of 12 at 2 x 2 and on revision B's RTL; the sign-off runs' bench check passes (15 of 15 items) | 0112dd4, rtl_0112dd4; 5f366a0, signoff_5f366a0 | met |
 | a job sent right after a fault (interface document, Faults, Done and error) | the job ends in done; error at most 4 cycles after the faulting beat (8 for fault 4); `s_axis_tready` low at the edge after a last beat; done and error low 3 cycles after a CONFIG | 252 of 252 refault groups pass: error at 4 cycles (faults 1, 2, 3, 5) and 5 to 8 (fault 4), `s_axis_tready` high at no edge after the faulting beat, error low at 3 | 0112dd4, rtl_0112dd4 | met at RTL |
-| coverage, lines and branches | 90% | 99.4% and 99.0% | da8b22d, signoff_clean_2c3579d | met |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30 and 17 of 20 at 2 x 1. Survivors 103 and 110 are caught by unit cases, and 105 is proved to change no output (tests/mutants/run.sh) | da8b22d, signoff_clean_2c3579d; 0112dd4, rtl_0112dd4 | met |
-| setup at SS, 900 MHz, OCV | WNS >= 0 signed off | revision A +29.2 ps, from `u_bank_crossbar.return_bank_d[3][2]` to `u_scatter.g_lane[3].u_add.a[1]`; revision B +22.8 ps | da8b22d, signoff_clean_2c3579d and signoff_eco_clean_2c3579d | met in both runs, not signed off |
-| hold at SS and FF | >= 0 signed off | revision A +3.7 ps at FF and +7.8 ps at SS; revision B +4.4 ps at FF | da8b22d, signoff_clean_2c3579d and signoff_eco_clean_2c3579d | met in both runs, not signed off |
-| scan enable in the shift mode | setup and hold >= 0 at SS and FF, 5 ns budget | `scan_en` free in the shift mode; the sign-off slack check passes all 36 items, the shift mode at SS, TT and FF among them, in both revisions. `scan_en` alone, read on the extracted final databases by a scratch script: revision A setup +2,250.4 ps at SS, hold +78.7 ps at SS and +10.3 ps at FF (to `u_stream_in.column[1]`); revision B +2,248.4, +78.2 and +11.5 ps | da8b22d, signoff_clean_2c3579d and signoff_eco_clean_2c3579d | met in both runs, not signed off |
-| hold buffers (review finding R9) | 3,000 to 15,000 | 7,207 in revision A's final block | da8b22d, clean_2c3579d (finish) | met |
-| port budgets and constraints, both modes | sdc, constrained, exceptions | pass in both revisions; `s_axis_tvalid` and `s_axis_tlast` reach the `s_axis_tready` register through up to six and five logic levels, within their budget | da8b22d, signoff_clean_2c3579d and signoff_eco_clean_2c3579d; scripts/check_port_registers.tcl in clean_2c3579d | met in both runs, not signed off |
-| netlist against RTL and synthesis | equiv, rtl, gatesim | all three pass in both revisions (rtl: 46,028 compare points in revision A, 3 of them on 20,000 random cycles) | da8b22d, signoff_clean_2c3579d and signoff_eco_clean_2c3579d | met in both runs, not signed off |
-| clock insertion delay | at most 350 ps at SS | revision A 344.9 ps, revision B 346.0 ps, at `u_scatter.g_lane[2].u_add.c[3]`, both modes (`scripts/check_insertion_delay.tcl`) | da8b22d, own checks of clean_2c3579d | met |
-| clock slew | at most 60 ps at TT | 147.4 ps at `u_scatter.g_lane[3].u_add.c[3]`, 37 of 14,266 register clock pins over, in both revisions | da8b22d, signoff_clean_2c3579d and signoff_eco_clean_2c3579d | **missed**; the slew repair stage is not yet signed off |
-| slew and capacitance | Liberty and SDC limits | 1 slew miss: the scan input of `u_diag.slot_requests[5][0]` at 330.6 ps against 320 ps at SS, in both revisions; no capacitance miss | da8b22d, signoff_clean_2c3579d and signoff_eco_clean_2c3579d | **missed**; the slew repair stage is not yet signed off |
-| full sign-off run, both modes | SIGNOFF PASS | SIGNOFF FAIL in both: revision A 27 checks pass, revision B 28; clocks and electrical fail in each | da8b22d, signoff_clean_2c3579d and signoff_eco_clean_2c3579d | **missed** |
-| `make signoff` from a clean checkout | SIGNOFF PASS at every level, own scripts pass | not run as one command of one commit: run clean_2c3579d was built stage by stage in a fresh clone, its flow moved from commit 2c3579d to da8b22d on the way (runs/clean_2c3579d.rst) | -- | open |
-| port registers' clock | 320 to 350 ps at SS | 0 of 265 outside: 326.5 to 343.2 ps, mean 332.5 ps, in revision A; 0 of 265 in revision B | da8b22d, own checks of clean_2c3579d | met |
+| coverage, lines and branches | 90% | 99.4% and 99.0% | 5f366a0, signoff_5f366a0 | met |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30 and 17 of 20 at 2 x 1. Survivors 103 and 110 are caught by unit cases, and 105 is proved to change no output (tests/mutants/run.sh) | 5f366a0, signoff_5f366a0; 0112dd4, rtl_0112dd4 | met |
+| setup at SS, 900 MHz, OCV | WNS >= 0 signed off | revision A +23.6 ps, from `u_sequencer.bank_mode[1]` to `u_bank_crossbar.g_bank[6].u_sram.wr_data[1]`; revision B +22.8 ps | 5f366a0, signoff_5f366a0; da8b22d, signoff_eco_clean_2c3579d | signed off in revision A |
+| hold at SS and FF | >= 0 signed off | revision A +2.9 ps at FF and +2.9 ps_SS at SS; revision B +4.4 ps at FF | 5f366a0, signoff_5f366a0; da8b22d, signoff_eco_clean_2c3579d | signed off in revision A |
+| scan enable in the shift mode | setup and hold >= 0 at SS and FF, 5 ns budget | `scan_en` free in the shift mode; the sign-off slack check passes all 36 items, the shift mode at SS, TT and FF among them. `scan_en` alone, read on the extracted final database by a scratch script: revision A setup +2,250.2 ps at SS, hold +77.4 ps at SS and +11.1 ps at FF (to `u_stream_in.column[1]`); revision B +2,248.4, +78.2 and +11.5 ps | 5f366a0, signoff_5f366a0; da8b22d, signoff_eco_clean_2c3579d | signed off in revision A |
+| hold buffers (review finding R9) | 3,000 to 15,000 | 7,404 in revision A's final block | 5f366a0, clean_2c3579d (finish) | met |
+| port budgets and constraints, both modes | sdc, constrained, exceptions | pass in both revisions; `s_axis_tvalid` and `s_axis_tlast` reach the `s_axis_tready` register through up to six and five logic levels, within their budget | 5f366a0, signoff_5f366a0; da8b22d, signoff_eco_clean_2c3579d; scripts/check_port_registers.tcl in clean_2c3579d | signed off in revision A |
+| netlist against RTL and synthesis | equiv, rtl, gatesim | all three pass in both revisions (rtl: 46,028 compare points in revision A, 3 of them on 20,000 random cycles) | 5f366a0, signoff_5f366a0; da8b22d, signoff_eco_clean_2c3579d | signed off in revision A |
+| clock insertion delay | at most 350 ps at SS | revision A 345.1 ps, revision B 346.0 ps, at `u_scatter.g_lane[2].u_add.c[3]`, both modes (`scripts/check_insertion_delay.tcl`) | 5f366a0, own checks of clean_2c3579d; da8b22d, own checks (revision B) | met |
+| clock slew | at most 60 ps at TT | revision A 50.6 ps, at `u_array.g_row[1].g_col[0].u_pe.u_fma.stage4_fraction[0]`, 0 of 14,266 pins over; revision B 147.7 ps, 37 of 14,269 register clock pins over | 5f366a0, signoff_5f366a0; da8b22d, signoff_eco_clean_2c3579d | signed off in revision A; **missed** in revision B |
+| slew and capacitance | Liberty and SDC limits | revision A: no miss; revision B: the scan input of `u_diag.slot_requests[5][0]` at 330.6 ps against 320 ps at SS | 5f366a0, signoff_5f366a0; da8b22d, signoff_eco_clean_2c3579d | signed off in revision A; **missed** in revision B |
+| full sign-off run, both modes | SIGNOFF PASS | revision A SIGNOFF PASS, 29 checks; revision B SIGNOFF FAIL, 28 checks pass, clocks and electrical fail | 5f366a0, signoff_5f366a0; da8b22d, signoff_eco_clean_2c3579d | signed off in revision A; **missed** in revision B |
+| `make signoff` from a clean checkout | SIGNOFF PASS at every level, own scripts pass | not run as one command of one commit: run clean_2c3579d was built stage by stage in a fresh clone, its flow moved from commit 2c3579d to 5f366a0 on the way (runs/clean_2c3579d.rst) | -- | open |
+| port registers' clock | 320 to 350 ps at SS | 0 of 265 outside: 326.5 to 343.2 ps, mean 332.6 ps, in revision A; 0 of 265 in revision B | 5f366a0, own checks of clean_2c3579d; da8b22d, own checks (revision B) | met |
 | outline and utilization | 1.5:1 at 52% | 258.390 x 172.260 um, 1.500 at 52.0% with the 12,001 um2 of cells in the settings (12,024.3 um2 synthesized, the same outline) | 2c3579d, clean_2c3579d (floorplan stage) | met |
-| signal layers | M1 to M7 | signals on M1 to M7 only, on both final databases (`scripts/check_outline.tcl`) | da8b22d, own checks of clean_2c3579d | met |
+| signal layers | M1 to M7 | signals on M1 to M7 only, on both final databases (`scripts/check_outline.tcl`) | 5f366a0, own checks of clean_2c3579d | met |
 | global-route overflow | 0 | 0 before repair and 1 cell after it | 2c3579d, clean_2c3579d | 1 overflow cell after repair, routed clean |
-| detailed-route violations | 0 | 0 markers after every router call, and the sign-off routing check passes in both revisions | da8b22d, clean_2c3579d; signoff_clean_2c3579d and signoff_eco_clean_2c3579d | met |
-| SLVT share | at most 25% | 3.4% (3,724 of 108,781 cells) in revision A, 3.4% in revision B | da8b22d, own checks of clean_2c3579d | met |
-| scan shift and four-state reset | all eight chains shift, no unknown control output | SCAN SHIFT PASS on both final netlists (8 chains of 1,783 flops; chain 6 of 1,786 in revision B); XCHECK PASS in 602 cycles on each revision's RTL | da8b22d, own checks of clean_2c3579d | met |
-| static IR drop | at most 3% per rail | 2.90% (20.3 mV) on VDD and 1.86% on VSS at 187.0 mW | da8b22d, signoff_clean_2c3579d | met |
-| timing models against the block | every port arc within 1 ps or 1%, each corner | 0 of 1,056 arcs beyond at SS, TT and FF in both revisions (`scripts/check_views.tcl`); the rebuilt check passes on the committed LEF and Liberty | da8b22d, own checks of clean_2c3579d; signoff_clean_2c3579d | met |
-| cell count | 95,682 planned, the 2 x 1 synthesis (about 50,000 estimated before any synthesis) | 95,716 synthesized (the sign-off's count), 108,781 in revision A's final block | da8b22d, signoff_clean_2c3579d | set from synthesis |
-| revision B room | arbiter's neighbourhood below mean density | 43.0% against a mean of 45.5% (`scripts/check_eco_room.tcl`, fill left out) | da8b22d, own checks of clean_2c3579d | met |
-| DRC, LVS, antennas | clean | DRC clean in the judged rules of the windows drawn and LVS clean in both revisions; antennas: not applicable, the kit has no antenna rules | da8b22d, signoff_clean_2c3579d and signoff_eco_clean_2c3579d | met in both runs |
-| revision B (ECO) | same targets, 400 cells | 337 added, 140 removed, 0 moved, cones equal on 4,096 patterns and by proof, 0 router markers, new logic +22.8 ps setup and +24.8 ps hold; frozen 10 of 10 and the ECO goal (337 of 400) pass; fails clocks and electrical as revision A | da8b22d, signoff_eco_clean_2c3579d | **missed** with revision A |
+| detailed-route violations | 0 | 0 markers after every router call that ended, and the sign-off routing check passes in both revisions | 5f366a0, clean_2c3579d; signoff_5f366a0 and signoff_eco_clean_2c3579d | met |
+| SLVT share | at most 25% | 3.4% (3,740 of 108,981 cells) in revision A, 3.4% in revision B | 5f366a0, own checks of clean_2c3579d | met |
+| scan shift and four-state reset | all eight chains shift, no unknown control output | SCAN SHIFT PASS on both final netlists (8 chains of 1,783 flops; chain 6 of 1,786 in revision B); XCHECK PASS in 602 cycles on each revision's RTL | 5f366a0, own checks of clean_2c3579d; da8b22d, own checks (revision B) | met |
+| static IR drop | at most 3% per rail | 2.90% (20.3 mV) on VDD and 1.86% (13.0 mV) on VSS at 187.0 mW, in revision A | 5f366a0, signoff_5f366a0 | signed off in revision A |
+| timing models against the block | every port arc within 1 ps or 1%, each corner | 0 of 1,056 arcs beyond at SS, TT and FF in both revisions (`scripts/check_views.tcl`); the rebuilt check passes on the committed LEF and Liberty | 5f366a0, own checks of clean_2c3579d; signoff_5f366a0 | met |
+| cell count | 95,682 planned, the 2 x 1 synthesis (about 50,000 estimated before any synthesis) | 95,716 synthesized (the sign-off's count), 108,981 in revision A's final block | 5f366a0, signoff_5f366a0 | set from synthesis |
+| revision B room | arbiter's neighbourhood below mean density | 43.0% against a mean of 45.6% (`scripts/check_eco_room.tcl`, fill left out) | 5f366a0, own checks of clean_2c3579d | met |
+| DRC, LVS, antennas | clean | DRC clean in the judged rules of the windows drawn and LVS clean in both revisions; antennas: not applicable, the kit has no antenna rules | 5f366a0, signoff_5f366a0; da8b22d, signoff_eco_clean_2c3579d | signed off in revision A |
+| revision B (ECO) | same targets, 400 cells | on revision A's database before the slew repair: 337 added, 140 removed, 0 moved, cones equal on 4,096 patterns and by proof, 0 router markers, new logic +22.8 ps setup and +24.8 ps hold; frozen 10 of 10 and the ECO goal (337 of 400) pass; fails clocks and electrical; not yet made again on the repaired database | da8b22d, signoff_eco_clean_2c3579d | **missed** |
 
 Open items, besides the misses in the table (signoff/pending lists none of them, since
 each is a miss of the layout, not of the sign-off command):
 
-- Sign-off: the slew repair stage (flow/slew_fix.tcl) must end in SIGNOFF PASS for
-  revision A, and revision B must then be made again by `make eco` on its database and
-  signed off, with every own check passing. Its first run in build clean_2c3579d stopped
-  in the router (DRT-1231), because it legalized before its hold repair; commit 5f366a0
-  mends the order. Then one `make signoff` of one commit from an empty build folder, a
-  second clean build with the same checksums and both `--release` runs are needed for
-  release 1.0. Until then no view is for hand-off.
+- Revision B: `make eco` must be run on revision A's slew-repaired database and its
+  result signed off with every own check passing. Then one `make signoff` of one commit
+  from an empty build folder, a second clean build with the same checksums and both
+  `--release` runs are needed for release 1.0. Until then no view is for hand-off.
 - Repeatable stages: floorplan to global placement, placement at its pinned one thread,
   the clock-tree stage and global routing with its repair gave byte-identical databases in
-  repeated runs (runs/release_1_0.rst). Detailed routing and the later stages have not yet
+  repeated runs (runs/release_1_0.rst), and the slew repair stage gave the same changes in
+  its two runs from one database. Detailed routing and the other later stages have not yet
   been run twice from one input.
 - Router stops: the flow routes again the nets whose wires end on a pin away from its
   access points before each router call, runs each router call in a process of its own and
@@ -98,7 +97,7 @@ each is a miss of the layout, not of the sign-off command):
   into the lanes' adders are the worst on the global and detailed routes (-172.7 ps after
   the global-route repair of run clean_2c3579d), and they meet setup only through the
   lanes' leaves that the post-route stage delays, under an insertion cap that then leaves
-  little room (the latest sink, a lane adder register, at 344.9 ps). The fix at the cause
+  little room (the latest sink, a lane adder register, at 345.1 ps). The fix at the cause
   (floorplan or RTL) is a later job.
 - The timing models' arc figures in the integration notes (Ports) are those of the 2 x 2
   array's models and have not been read again from the committed models.
