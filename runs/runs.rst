@@ -154,5 +154,6 @@ signoff_clean_2c3579d      da8b22d   sign-off      +29.2     0          +3.7    
 signoff_eco_clean_2c3579d  da8b22d   sign-off B    +22.8     0          +4.4       --        0      15,006 um2   clean_2c3579d.rst
 slew_1a23f2c               1a23f2c   slew repair   +10.9     0          +5.0       --        616    14,998 um2   clean_2c3579d.rst
 slew_5f366a0               5f366a0   slew repair   +23.5     0          +2.9       --        0      14,998 um2   clean_2c3579d.rst
+signoff_5f366a0            5f366a0   sign-off      +23.6     0          +2.9       --        0      14,998 um2   clean_2c3579d.rst
 ci_dff03d2                 dff03d2   CI            --        --         --         --        --     --           clean_2c3579d.rst
 =========================  ========  ============  ========  =========  =========  ========  =====  ===========  ==========================
