@@ -78,8 +78,9 @@ signoff_5f366a0 (revision A) and signoff_eco_clean_2c3579d (revision B) are `sig
 | DRC, LVS, antennas | clean | DRC clean in the judged rules of the windows drawn and LVS clean in both revisions; antennas: not applicable, the kit has no antenna rules | 5f366a0, signoff_5f366a0; da8b22d, signoff_eco_clean_2c3579d | signed off in revision A |
 | revision B (ECO) | same targets, 400 cells | on revision A's database before the slew repair: 337 added, 140 removed, 0 moved, cones equal on 4,096 patterns and by proof, 0 router markers, new logic +22.8 ps setup and +24.8 ps hold; frozen 10 of 10 and the ECO goal (337 of 400) pass; fails clocks and electrical; not yet made again on the repaired database | da8b22d, signoff_eco_clean_2c3579d | **missed** |
 
-Open items, besides the misses in the table (signoff/pending lists none of them, since
-each is a miss of the layout, not of the sign-off command):
+Open items, besides the misses in the table (signoff/pending lists revision B's two
+misses, clocks and electrical, with their figures and cause, so that a sign-off run of
+revision B shows them as open items):
 
 - Revision B: `make eco` must be run on revision A's slew-repaired database and its
   result signed off with every own check passing. Then one `make signoff` of one commit
