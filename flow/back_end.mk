@@ -73,7 +73,7 @@ $(BUILD)/final.gds: $(BUILD)/9_slew_fix.spef $(BUILD)/inputs/finish.sha256
 	$(call stage,finish)
 	@grep -E "^final:" $(BUILD)/finish.log
 
-SIGNOFF_SCRIPTS := scripts/check_insertion_delay.tcl scripts/check_vt_mix.tcl scripts/check_port_registers.tcl \
+SIGNOFF_SCRIPTS := scripts/check_insertion_delay.tcl scripts/check_clock_slew.tcl scripts/check_vt_mix.tcl scripts/check_port_registers.tcl \
   scripts/check_outline.tcl scripts/check_eco_room.tcl scripts/check_views.tcl $(wildcard scripts/scan_shift_sim/*) \
   $(wildcard tests/xcheck/*)
 # Run every own check on a final layout, and fail afterwards if any of them failed. The
@@ -90,6 +90,12 @@ define own_checks
 	  grep -E "^(PASS|FAIL|check_insertion_delay:)" $(1)/check_insertion_delay_$$mode.log \
 	    || tail -20 $(1)/check_insertion_delay_$$mode.log; \
 	done; \
+	for mode in func shift; do for corner in SS TT FF; do \
+	  MODE=$$mode CORNER=$$corner $(OPENROAD) scripts/check_clock_slew.tcl > $(1)/check_clock_slew_$${mode}_$$corner.log 2>&1 \
+	    || failed="$$failed check_clock_slew($$mode,$$corner)"; \
+	  grep -E "^(PASS|FAIL|check_clock_slew:)" $(1)/check_clock_slew_$${mode}_$$corner.log \
+	    || tail -20 $(1)/check_clock_slew_$${mode}_$$corner.log; \
+	done; done; \
 	$(OPENROAD) scripts/check_vt_mix.tcl > $(1)/check_vt_mix.log 2>&1 || failed="$$failed check_vt_mix"; \
 	grep -E "^(PASS|FAIL|check_vt_mix:)" $(1)/check_vt_mix.log || tail -20 $(1)/check_vt_mix.log; \
 	$(OPENROAD) scripts/check_port_registers.tcl > $(1)/check_port_registers.log 2>&1 || failed="$$failed check_port_registers"; \

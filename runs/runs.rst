@@ -5,7 +5,7 @@ Each row is one run that decided something. Timing is at SS unless noted; hold i
 worst hold slack of the run's corners. Rows post_014253d and post_rounds give the stage's
 own view before its hold repair and routing (setup after its third pass, hold in its hold
 view). A dash means that the stage did not produce the figure. runs/signoff.csv is generated: ``signoff run signoff/chol.toml --record`` writes it,
-and it holds the figures of the last recorded sign-off runs, signoff_clean_2c3579d for
+and it holds the figures of the last recorded sign-off runs, signoff_5f366a0 for
 revision A and signoff_eco_clean_2c3579d for revision B.
 
 =========================  ========  ============  ========  =========  =========  ========  =====  ===========  ==========================
