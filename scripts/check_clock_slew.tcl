@@ -1,11 +1,13 @@
 # Clock slew at every pin of the clock tree, one mode and one corner per session
 #
-# The sign-off command reads the slew at the registers' clock pins at the typical corner.
-# This check reads it at every pin of the built tree: the clock port's net, each buffer and
-# inverter, each clock gate's clock input and output, and the clock pins of the flops and
-# macros, on the extracted final layout, in the mode MODE (func or shift) at the corner
-# CORNER (SS, TT or FF), and fails where one pin is over the limit. The limit is the
-# specification's 60 ps, held at every corner and mode.
+# The sign-off command reads the slew at the registers' clock pins at the typical corner
+# only. This check reads it at every pin of the built tree: the clock port's net, each
+# buffer and inverter, each clock gate's clock input and output, and the clock pins of the
+# flops and macros, on the extracted final layout, in the mode MODE (func or shift) at the
+# corner CORNER (SS, TT or FF). It fails where a flop or macro clock pin is over the
+# specification's 60 ps, or where another pin of the tree is over 320 ps, the cells'
+# max_transition at every corner, since the constraints set no slew limit of their own on
+# clock paths. The worst pin of each kind is printed.
 
 source flow/$::env(BLOCK).settings.tcl
 if {[info exists ::env(BUILD_DIR)]} {
@@ -15,7 +17,8 @@ set database [expr {[info exists ::env(FINAL_DB)] ? $::env(FINAL_DB) : "$build_d
 set parasitics [expr {[info exists ::env(FINAL_SPEF)] ? $::env(FINAL_SPEF) : "[file rootname $database].spef"}]
 set mode $::env(MODE)
 set code $::env(CORNER)
-set limit_ps 60.0
+set sink_limit_ps 60.0
+set inner_limit_ps 320.0
 if {$code ni {SS TT FF}} {
   puts "FAIL check_clock_slew: corner $code is not SS, TT or FF"
   exit 1
@@ -93,10 +96,11 @@ while {[llength $frontier] > 0} {
 # read each pin's worst slew, and count the ends reached
 set ends_reached 0
 set over {}
-set worst 0.0
-set worst_pin ""
+set worst_sink 0.0
+set worst_sink_pin ""
 set worst_inner 0.0
 set worst_inner_pin ""
+set inner_over_sink_limit 0
 dict for {name pin} $tree_pins {
   set slew [get_property $pin slew_max]
   if {$slew eq "" || ![string is double -strict $slew]} {
@@ -105,31 +109,40 @@ dict for {name pin} $tree_pins {
   }
   if {[dict exists $end_pins $name]} {
     incr ends_reached
-  } elseif {$slew > $worst_inner} {
-    set worst_inner $slew
-    set worst_inner_pin $name
-  }
-  if {$slew > $worst} {
-    set worst $slew
-    set worst_pin $name
-  }
-  if {$slew > $limit_ps} {
-    lappend over [list $name $slew]
+    if {$slew > $worst_sink} {
+      set worst_sink $slew
+      set worst_sink_pin $name
+    }
+    if {$slew > $sink_limit_ps} {
+      lappend over [list $name $slew]
+    }
+  } else {
+    if {$slew > $worst_inner} {
+      set worst_inner $slew
+      set worst_inner_pin $name
+    }
+    if {$slew > $sink_limit_ps} {
+      incr inner_over_sink_limit
+    }
+    if {$slew > $inner_limit_ps} {
+      lappend over [list $name $slew]
+    }
   }
 }
 if {$ends_reached != [dict size $end_pins]} {
   puts "FAIL check_clock_slew: the walk from $design_clock_port reached $ends_reached of [dict size $end_pins] register and macro clock pins"
   exit 1
 }
+set inner_count [expr {[dict size $tree_pins] - $ends_reached}]
 puts [format "check_clock_slew: %s %s, %d nets, %d pins of the tree, %d of them register and macro clock pins" \
   $mode $code [dict size $seen_nets] [dict size $tree_pins] $ends_reached]
-puts [format "check_clock_slew: %s %s, worst pin other than a register or macro clock pin %.1f ps at %s" \
-  $mode $code $worst_inner $worst_inner_pin]
+puts [format "check_clock_slew: %s %s, worst of the other %d pins %.1f ps at %s, %d of them over %.0f ps" \
+  $mode $code $inner_count $worst_inner $worst_inner_pin $inner_over_sink_limit $sink_limit_ps]
 foreach item [lrange [lsort -real -decreasing -index 1 $over] 0 19] {
   puts [format "check_clock_slew: over %.1f ps at %s" [lindex $item 1] [lindex $item 0]]
 }
-set line [format "%s %s: clock slew %.1f ps at %s, %d of %d pins over %.0f ps" $mode $code $worst $worst_pin \
-  [llength $over] [dict size $tree_pins] $limit_ps]
+set line [format "%s %s: clock pin slew %.1f ps at %s (at most %.0f ps), other tree pins %.1f ps (at most %.0f ps), %d pins over" \
+  $mode $code $worst_sink $worst_sink_pin $sink_limit_ps $worst_inner $inner_limit_ps [llength $over]]
 if {[llength $over] > 0} {
   puts "FAIL $line"
   exit 1

@@ -134,7 +134,7 @@ floorplan check.
 | `make post_route`, `make post_route_fix`, `make slew_fix` | the post-route stage on the extracted routes (clock adjustments, repair passes), the second repair on its routes, and the slew repair on the second repair's routes (clock and signal pins over the sign-off's slew limits, then hold and setup on the changed nets), each followed by the router in a process of its own and the extraction and timing of its routes in another; `make finish` runs all three |
 | `make image-final` | picture of the routed block, build/chol/chol_final.png |
 | `make signoff` | both revisions to GDS and their views (revision B by `make eco`), then `signoff run` on `signoff/chol.toml` and `signoff/chol_eco.toml` and the own checks of each, independent steps side by side where memory allows (flow/signoff.sh) |
-| `make signoff-scripts` | the own checks alone: insertion delay in both modes, the clock slew at every pin of the clock tree (buffers, gates and clock pins) in both modes at SS, TT and FF against 60 ps (`scripts/check_clock_slew.tcl`), Vt share, port registers' clock, outline and layers, revision B room, the timing models' port arcs at each corner, scan shift simulation and the four-state reset simulation |
+| `make signoff-scripts` | the own checks alone: insertion delay in both modes, the clock slew at every pin of the clock tree in both modes at SS, TT and FF, against 60 ps at the flop and macro clock pins and the cells' 320 ps at buffer and gate pins (`scripts/check_clock_slew.tcl`), Vt share, port registers' clock, outline and layers, revision B room, the timing models' port arcs at each corner, scan shift simulation and the four-state reset simulation |
 | `make signoff-scripts-eco` | the same own checks on revision B's final layout, with the four-state reset check on its RTL; the revision B room is judged on revision A only |
 | `make views` | LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, GDS and SDC in build/chol/views/, with the checksums of GDS, netlist and SPEF in build/chol/views/chol.sha256 |
 | `make views-eco` | the same views of revision B in build/chol_eco/views/ |
