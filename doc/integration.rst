@@ -62,7 +62,10 @@ obstructions moved (0.181 um to 0.103 um). The LEF and Liberty models under
 views/chol_eco/ were built by ``make views-eco`` from revision B's final database, made by
 ``make eco`` on revision A's database before the slew repair; revision B has not yet been
 made again on the repaired one. The same builds wrote these checksums of the files that
-are not committed.
+are not committed. The GDS and parasitics files carry the time they were written (the GDS
+dates and the SPEF's ``*DATE`` line), so a rebuild of the same layout gives other
+checksums for them; revision A's rebuild (run clean_8073170) gave a byte-identical netlist,
+LEF and Liberty.
 
 ==================  ================================================================
 File                sha256
@@ -214,6 +217,14 @@ signoff_5f366a0). The flow's slew repair stage (flow/slew_fix.tcl) moved four le
 of gated trees (banks 6 and 14 and stream-in slot 2) to the middle of their registers, and
 one lane adder register from a trunk net onto a leaf, because on the database before it
 their registers read up to 147.4 ps at TT.
+
+The own check scripts/check_clock_slew.tcl reads the slew at every pin of the tree in both
+modes at SS, TT and FF, on revision A's rebuilt final database (run clean_8073170). The
+flop and macro clock pins read at most 55.5 ps at SS, 50.6 ps at TT and 50.3 ps at FF. The
+tree's buffer and gate pins read up to 294.6 ps at FF, at the input of the macro clock
+buffer ``clkbuf_macro_19``, which sits at the end of a long wire; 302 of those 5,356 pins
+are over 60 ps at SS. They are within the cells' 320 ps limit, and the timing at sign-off
+uses these slews.
 
 Four groups of cells inside the block take their clock off the balanced tree on purpose,
 and you will see them in the netlist. The post-route stage makes them
@@ -446,7 +457,9 @@ check passes on it. Setup is +23.6 ps at SS and hold +2.9 ps at FF; the shift mo
 at every corner with ``scan_en`` free; the clock slew reads 50.6 ps, at
 ``u_array.g_row[1].g_col[0].u_pe.u_fma.stage4_fraction[0]``, 0 of 14,266 pins over at TT;
 no pin misses a slew or capacitance limit; routing, DRC in the judged rules, LVS, equiv,
-rtl, gatesim, power and the static drop pass.
+rtl, gatesim, power and the static drop pass. The same layout, rebuilt from an empty build
+folder (run clean_8073170), ends in SIGNOFF PASS again (run signoff_899f649), and every own
+check passes on it, the clock slew at every pin of the tree among them.
 
 The block is not signed off, because revision B is not:
 
@@ -457,8 +470,8 @@ revision B sign-off           SIGNOFF FAIL (signoff_eco_clean_2c3579d): clock   
                               slew 147.7 ps at TT against 60 ps, 37 of 14,269     A's database before the slew repair,
                               register clock pins over; the scan input of         whose four misplaced leaf buffers,
                               ``u_diag.slot_requests[5][0]`` at 330.6 ps          trunk register and scan input branch
-                              against 320 ps at SS                                it keeps; it has not yet been made
-                                                                                  again on the repaired database
+                              against 320 ps at SS                                it keeps; its ECO on the repaired
+                                                                                  database has no recorded result
 hand-off views                no view is for hand-off                             both revisions must be signed off
 ============================  ==================================================  ====================================
 

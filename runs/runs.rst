@@ -156,4 +156,11 @@ slew_1a23f2c               1a23f2c   slew repair   +10.9     0          +5.0    
 slew_5f366a0               5f366a0   slew repair   +23.5     0          +2.9       --        0      14,998 um2   clean_2c3579d.rst
 signoff_5f366a0            5f366a0   sign-off      +23.6     0          +2.9       --        0      14,998 um2   clean_2c3579d.rst
 ci_dff03d2                 dff03d2   CI            --        --         --         --        --     --           clean_2c3579d.rst
+ci_edca977                 edca977   CI            --        --         --         --        --     --           clean_8073170.rst
+clean_8073170              8073170   global route  -172.7    -8,661     -45.4      0         --     14,872 um2   clean_8073170.rst
+clean_8073170              8073170   detail route  -172.8    -8,607     -45.4      --        0      14,872 um2   clean_8073170.rst
+clean_8073170              8073170   post-route    +10.1     0          -10.2      --        0      14,975 um2   clean_8073170.rst
+clean_8073170              8073170   2nd repair    +29.2     0          +3.7       --        0      14,983 um2   clean_8073170.rst
+clean_8073170              8073170   slew repair   +23.5     0          +2.9       --        0      14,998 um2   clean_8073170.rst
+signoff_899f649            899f649   sign-off      +23.6     0          +2.9       --        0      14,998 um2   clean_8073170.rst
 =========================  ========  ============  ========  =========  =========  ========  =====  ===========  ==========================

@@ -25,15 +25,18 @@ pixels and 64 colours), signal wires over the cells, supply nets hidden.
 **The block is not signed off, and release 1.0 has not been made.** The requirements ask
 for SIGNOFF PASS for both revisions from one `make signoff` on a clean checkout, with
 every own check passing. Revision A of the current RTL ends in SIGNOFF PASS with every
-own check passing (run signoff_5f366a0, 29 checks), on the final database that the
-flow's slew repair stage made from a database whose sign-off had failed on the clock slew
-(37 register clock pins over 60 ps at TT) and on one signal slew. Revision B has not yet
-been made again on the repaired database: its last sign-off run, on the ECO of the
-database before the repair, fails the same two slews (run signoff_eco_clean_2c3579d). A
-`make signoff` of one commit from an empty build folder has not been run. The LEF and
-Liberty under views/chol/ are revision A's signed-off views; those under views/chol_eco/
-are of the failing revision B. No view is for hand-off until both revisions are signed
-off.
+own check passing, on run clean_2c3579d's final database (run signoff_5f366a0) and on the
+same layout rebuilt from an empty build folder by `make signoff` of commit 8073170 (run
+clean_8073170, sign-off run signoff_899f649, 28 checks, and its lock check run alone), whose stage figures, netlist, LEF and Liberty
+equal run clean_2c3579d's. Revision B has not yet been signed off on that database: its
+ECO on the rebuilt revision A has no recorded result, and its last finished sign-off run,
+on the ECO of revision A's database before the slew repair (flow of commit da8b22d), fails
+the clock slew and one signal slew (run signoff_eco_clean_2c3579d); signoff/pending lists
+those two misses. Run clean_8073170 was stopped at revision A's views, so a `make signoff`
+of one commit from an empty build folder has still not run to its end; it takes about
+eight hours (4 h 30 min to revision A's final database in that run). The LEF and Liberty
+under views/chol/ are revision A's signed-off views; those under views/chol_eco/ are of
+the failing revision B. No view is for hand-off until both revisions are signed off.
 
 ## Targets and measured results
 
@@ -44,7 +47,9 @@ final database by the flow of commit 5f366a0, whose every stage digest matches t
 commit's content, and revision B made by `make eco` on revision A's database before the
 slew repair, by the flow of commit da8b22d (runs/clean_2c3579d.rst). The sign-off runs
 signoff_5f366a0 (revision A) and signoff_eco_clean_2c3579d (revision B) are `signoff run
-... --record` on those databases; views/ holds their views.
+... --record` on those databases; views/ holds their views. Run clean_8073170 rebuilt
+revision A from an empty build folder with the same stage figures, netlist and views, and
+its sign-off run signoff_899f649 gives the figures named with it (runs/clean_8073170.rst).
 
 | target | limit | measured | commit, run | state |
 |---|---|---|---|---|
@@ -60,10 +65,10 @@ signoff_5f366a0 (revision A) and signoff_eco_clean_2c3579d (revision B) are `sig
 | port budgets and constraints, both modes | sdc, constrained, exceptions | pass in both revisions; `s_axis_tvalid` and `s_axis_tlast` reach the `s_axis_tready` register through up to six and five logic levels, within their budget | 5f366a0, signoff_5f366a0; da8b22d, signoff_eco_clean_2c3579d; scripts/check_port_registers.tcl in clean_2c3579d | signed off in revision A |
 | netlist against RTL and synthesis | equiv, rtl, gatesim | all three pass in both revisions (rtl: 46,028 compare points in revision A, 3 of them on 20,000 random cycles) | 5f366a0, signoff_5f366a0; da8b22d, signoff_eco_clean_2c3579d | signed off in revision A |
 | clock insertion delay | at most 350 ps at SS | revision A 345.1 ps, revision B 346.0 ps, at `u_scatter.g_lane[2].u_add.c[3]`, both modes (`scripts/check_insertion_delay.tcl`) | 5f366a0, own checks of clean_2c3579d; da8b22d, own checks (revision B) | met |
-| clock slew | at most 60 ps at TT | revision A 50.6 ps, at `u_array.g_row[1].g_col[0].u_pe.u_fma.stage4_fraction[0]`, 0 of 14,266 pins over; revision B 147.7 ps, 37 of 14,269 register clock pins over | 5f366a0, signoff_5f366a0; da8b22d, signoff_eco_clean_2c3579d | signed off in revision A; **missed** in revision B |
+| clock slew | at most 60 ps at TT (sign-off); own check: 60 ps at every flop and macro clock pin and the cells' 320 ps at the tree's buffer and gate pins, both modes, SS, TT and FF | revision A 50.6 ps, at `u_array.g_row[1].g_col[0].u_pe.u_fma.stage4_fraction[0]`, 0 of 14,266 pins over; own check on revision A: clock pins 55.5 ps at SS, 50.6 ps at TT, 50.3 ps at FF, the tree's other pins up to 294.6 ps at FF (`clkbuf_macro_19/A`), 0 pins over in either mode; revision B 147.7 ps, 37 of 14,269 register clock pins over | 5f366a0, signoff_5f366a0; 899f649, own checks of clean_8073170; da8b22d, signoff_eco_clean_2c3579d | signed off in revision A; **missed** in revision B |
 | slew and capacitance | Liberty and SDC limits | revision A: no miss; revision B: the scan input of `u_diag.slot_requests[5][0]` at 330.6 ps against 320 ps at SS | 5f366a0, signoff_5f366a0; da8b22d, signoff_eco_clean_2c3579d | signed off in revision A; **missed** in revision B |
-| full sign-off run, both modes | SIGNOFF PASS | revision A SIGNOFF PASS, 29 checks; revision B SIGNOFF FAIL, 28 checks pass, clocks and electrical fail | 5f366a0, signoff_5f366a0; da8b22d, signoff_eco_clean_2c3579d | signed off in revision A; **missed** in revision B |
-| `make signoff` from a clean checkout | SIGNOFF PASS at every level, own scripts pass | not run as one command of one commit: run clean_2c3579d was built stage by stage in a fresh clone, its flow moved from commit 2c3579d to 5f366a0 on the way (runs/clean_2c3579d.rst) | -- | open |
+| full sign-off run, both modes | SIGNOFF PASS | revision A SIGNOFF PASS, 29 checks, and on its rebuild 28 checks with the lock check passing in a run of its own (signoff_899f649, the same figures); revision B SIGNOFF FAIL, 28 checks pass, clocks and electrical fail | 5f366a0, signoff_5f366a0; 899f649, signoff_899f649; da8b22d, signoff_eco_clean_2c3579d | signed off in revision A; **missed** in revision B |
+| `make signoff` from a clean checkout | SIGNOFF PASS at every level, own scripts pass | not run to its end: run clean_8073170, `make signoff` of commit 8073170 from an empty build folder, built revision A's final database in 4 h 30 min with every stage figure equal to run clean_2c3579d's and was stopped at revision A's views; revision A's sign-off run, its own checks and revision B's ECO then ran one by one on that folder | 8073170, clean_8073170 | open |
 | port registers' clock | 320 to 350 ps at SS | 0 of 265 outside: 326.5 to 343.2 ps, mean 332.6 ps, in revision A; 0 of 265 in revision B | 5f366a0, own checks of clean_2c3579d; da8b22d, own checks (revision B) | met |
 | outline and utilization | 1.5:1 at 52% | 258.390 x 172.260 um, 1.500 at 52.0% with the 12,001 um2 of cells in the settings (12,024.3 um2 synthesized, the same outline) | 2c3579d, clean_2c3579d (floorplan stage) | met |
 | signal layers | M1 to M7 | signals on M1 to M7 only, on both final databases (`scripts/check_outline.tcl`) | 5f366a0, own checks of clean_2c3579d | met |
@@ -82,18 +87,27 @@ Open items, besides the misses in the table (signoff/pending lists revision B's 
 misses, clocks and electrical, with their figures and cause, so that a sign-off run of
 revision B shows them as open items):
 
-- Revision B: `make eco` must be run on revision A's slew-repaired database and its
-  result signed off with every own check passing. Then one `make signoff` of one commit
-  from an empty build folder, a second clean build with the same checksums and both
-  `--release` runs are needed for release 1.0. Until then no view is for hand-off.
+- Revision B: `make eco` on revision A's slew-repaired database must end in a sign-off
+  run that passes, with every own check passing. Then one `make signoff` of one commit from
+  an empty build folder, run to its end, and both `--release` runs are needed for release
+  1.0. Until then no view is for hand-off.
 - Repeatable stages: floorplan to global placement, placement at its pinned one thread,
   the clock-tree stage and global routing with its repair gave byte-identical databases in
-  repeated runs (runs/release_1_0.rst), and the slew repair stage gave the same changes in
-  its two runs from one database. Detailed routing and the other later stages have not yet
-  been run twice from one input.
+  repeated runs (runs/release_1_0.rst). Run clean_8073170 repeated every stage of run
+  clean_2c3579d from the empty folder to revision A's final database, each router call
+  with the same marker count after every pass, and gave the same netlist, LEF and Liberty
+  byte for byte. Its GDS and parasitics file cannot match an earlier build's byte for byte,
+  because each carries the time it was written (the GDS dates and the SPEF's `*DATE`); a
+  comparison of two builds must leave those out.
 - Router stops: the flow routes again the nets whose wires end on a pin away from its
   access points before each router call, runs each router call in a process of its own and
-  fails the stage on a router error. A whole clean build without a stop has not been seen.
+  fails the stage on a router error. Run clean_8073170 built revision A without a stop.
+- Clock tree slews inside the tree: the tree meets 60 ps at every flop and macro clock
+  pin, but its buffer and gate pins reach 294.6 ps at FF (`clkbuf_macro_19/A`, a macro
+  clock buffer's input at the end of a long wire), and 302 of its 5,356 such pins are over
+  60 ps at SS, under the cells' 320 ps limit. The constraints set no slew limit on clock
+  paths, so the own check holds those pins to the cells' limit; a 60 ps limit on every pin
+  of the tree would fail both revisions and need the tree built again.
 - Setup margin and the return-path class (review finding C4): the return registers' paths
   into the lanes' adders are the worst on the global and detailed routes (-172.7 ps after
   the global-route repair of run clean_2c3579d), and they meet setup only through the
