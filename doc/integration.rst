@@ -12,9 +12,11 @@ These notes give what you need to place, power, clock, time and test the block i
 chip.
 
 The layouts and figures in these notes are of the current RTL (commit 2c3579d and later),
-built in a fresh clone (run clean_2c3579d, runs/clean_2c3579d.rst). Revision A's final
-database is that of the flow of commit 5f366a0, whose slew repair stage mends two slew
-misses of the database before it; revision B is still the ECO of that earlier database.
+built in a fresh clone (run clean_2c3579d, runs/clean_2c3579d.rst) and rebuilt from an
+empty build folder with the same figures (run clean_8073170, runs/clean_8073170.rst).
+Revision A's final database is that of the flow of commit 5f366a0, whose slew repair stage
+mends two slew misses of the database before it; revision B is the ECO of the rebuilt
+revision A.
 The post-route stage makes four kinds of clock adjustment inside the block, which the
 clock section describes, and repairs setup on the extracted wires; a second repair on its
 routes mends setup and hold without changing the tree, and the incremental routes end at
@@ -56,33 +58,33 @@ LVS                    chol.v, chol.gds              the netlist and layout of o
 =====================  ============================  ===============================================
 
 The LEF and Liberty models committed under views/chol/ were built by ``make views`` in run
-clean_2c3579d from revision A's final database of that run. Against the views of the RTL
-before commit 2c3579d, the LEF's pins are unchanged and only the lower edge of its
-obstructions moved (0.181 um to 0.103 um). The LEF and Liberty models under
-views/chol_eco/ were built by ``make views-eco`` from revision B's final database, made by
-``make eco`` on revision A's database before the slew repair; revision B has not yet been
-made again on the repaired one. The same builds wrote these checksums of the files that
-are not committed. The GDS and parasitics files carry the time they were written (the GDS
-dates and the SPEF's ``*DATE`` line), so a rebuild of the same layout gives other
-checksums for them; revision A's rebuild (run clean_8073170) gave a byte-identical netlist,
-LEF and Liberty.
+clean_2c3579d from revision A's final database of that run, and ``make views`` on the
+same layout rebuilt from an empty build folder (run clean_8073170) gave them again byte for
+byte. Against the views of the RTL before commit 2c3579d, the LEF's pins are unchanged and
+only the lower edge of its obstructions moved (0.181 um to 0.103 um). The LEF and Liberty
+models under views/chol_eco/ were built by ``make views-eco`` from revision B's final
+database, made by ``make eco`` on that rebuilt revision A. The checksums below of the files
+that are not committed are those of run clean_8073170's builds. The GDS and parasitics
+files carry the time they were written (the GDS dates and the SPEF's ``*DATE`` line), so
+another build of the same layout gives other checksums for them.
 
 ==================  ================================================================
 File                sha256
 ==================  ================================================================
-chol.gds            6ea0cce4501d935b15ed2ab090d25e440073e0f31e87e747630880987ce8cdb6
+chol.gds            780eb66dfd5d85c10394a6820830d88670a3f8fb0f8f9e5c0237dfdd2da0d457
 chol.v              9c3e80136da3f49c19ea75c1e0fb840c32b063e40e1ff8bb984666e57335da31
-chol_SS.spef        1b70ed363fcb0ca0986ce8319d2defd4622d278c9b685feb3d1ef2fbdc66f805
-chol_TT.spef        1b70ed363fcb0ca0986ce8319d2defd4622d278c9b685feb3d1ef2fbdc66f805
-chol_FF.spef        1b70ed363fcb0ca0986ce8319d2defd4622d278c9b685feb3d1ef2fbdc66f805
-chol_eco.gds        0df03ff38d55bbabfeb3310aa39e85f2229bcf6e66ae7d6446578102ee33e1b1
-chol_eco.v          c9b722944f95d5e89a4378bee104cc23292bf7aedcc0096698c64b59aef94ea5
-chol_eco_SS.spef    c38404b20c746701f9da08233a37101d2ee9bc165e3002d3a37caa715ee3d78d
-chol_eco_TT.spef    c38404b20c746701f9da08233a37101d2ee9bc165e3002d3a37caa715ee3d78d
-chol_eco_FF.spef    c38404b20c746701f9da08233a37101d2ee9bc165e3002d3a37caa715ee3d78d
+chol_SS.spef        a06a01e6c4e6cdac62e596621c83a779780839c848541d2254be938d80fbc2ec
+chol_TT.spef        a06a01e6c4e6cdac62e596621c83a779780839c848541d2254be938d80fbc2ec
+chol_FF.spef        a06a01e6c4e6cdac62e596621c83a779780839c848541d2254be938d80fbc2ec
+chol_eco.gds        b23da2731c3bcb79b71a0fc32fa943dc4c3d87250801ce3260a5238924f7b09a
+chol_eco.v          4d85b08fc2a030d2ecc0ac83a7dae2708c20d2990c086113c8d57f75574b6087
+chol_eco_SS.spef    a07fccedebf5d290a57086bc69605e3a549ded665aa553ca08ce7e5112ad45e0
+chol_eco_TT.spef    a07fccedebf5d290a57086bc69605e3a549ded665aa553ca08ce7e5112ad45e0
+chol_eco_FF.spef    a07fccedebf5d290a57086bc69605e3a549ded665aa553ca08ce7e5112ad45e0
 ==================  ================================================================
 
-No view is for hand-off until the block is signed off.
+No view is for hand-off until the block is signed off by a clean ``make signoff`` and
+release 1.0 is made.
 
 Use the SS model for setup, and the FF model for hold. The kit has one set of
 extraction rules, so the three parasitics files hold one extraction and are identical.
@@ -325,7 +327,7 @@ The scan shift simulation (scripts/scan_shift_sim) shifts random bits through al
 chains of the final netlist with ``rst_n`` held low, and passes (SCAN SHIFT PASS) on
 revision A's final netlist (``make signoff-scripts`` on revision A's final database of run
 clean_2c3579d, flow of commit 5f366a0) and on revision B's (``make signoff-scripts-eco``
-on revision B's final database, the ECO of the database before the slew repair). The
+on revision B's final database, the ECO of revision A as rebuilt in run clean_8073170). The
 four-state reset simulation converts each revision's RTL to plain Verilog and simulates
 it, and no netlist is read. It passes on both with no unknown control output in 602 cycles
 (XCHECK PASS, tests/xcheck/run.sh at commit 2c3579d). The capture cycle is timed only as
@@ -413,40 +415,42 @@ made on revision A's routed database, and the outline, pins, macros, power grid 
 tree are frozen, so the LEF, the pins and the power grid above hold for both. The ports
 behave the same and return the same words. Only the number of cycles that a bank conflict
 costs changes: the workload takes 19,632 cycles x 2 PEs = 39,264 in revision B against
-19,654 x 2 = 39,308 in revision A (runs signoff_eco_clean_2c3579d and
-signoff_clean_2c3579d). The netlist's top module and the models' cell are named ``chol``
+19,654 x 2 = 39,308 in revision A (runs signoff_eco_899f649 and
+signoff_899f649). The netlist's top module and the models' cell are named ``chol``
 in both revisions, so you swap the files, not the instance.
 
-Revision B's views are built by ``make views-eco`` from the ECO's final database. Revision
-B has not yet been made again on revision A's slew-repaired database, so its figures here
-are those of the ECO on revision A's database before the slew repair. There, ``make eco``
-changed 24 of the arbiter's 529 end points. Its three new pointer flops join the clock
-leaf ``clknet_leaf_2_clk_regs``, which then has 23 sinks, so no clock cell is added, and
-they are stitched into chain 6, which then holds 1,786 flops. The arbiter's cones match
-revision B's RTL on 4,096 patterns and in the Yosys proof. The ECO removes 14,087 fill
-cells around the new cells, and its incremental route takes 616 nets to zero markers.
+Revision B's views are built by ``make views-eco`` from the ECO's final database, made by
+``make eco`` on revision A's slew-repaired final database as rebuilt in run clean_8073170.
+``make eco`` changed 24 of the arbiter's 529 end points. Its three new pointer flops join
+the clock leaf ``clknet_leaf_2_clk_regs``, which then has 23 sinks, so no clock cell is
+added, and they are stitched into chain 6, which then holds 1,786 flops. The arbiter's
+cones match revision B's RTL on 4,096 patterns and in the Yosys proof. The ECO removes
+14,087 fill cells around the new cells, and its incremental route takes 612 nets to zero
+markers in one router call.
 
 =================================  ======================================================
-Figure                             Run clean_2c3579d
+Figure                             Run clean_8073170
 =================================  ======================================================
 cells added                        337, three of them pointer flops
 revision A cells removed           140
 cells moved                        0
-new logic, setup and hold          +22.8 and +24.8 ps on the routed block
-block, setup at SS and hold at FF  +22.8 and +4.4 ps (run signoff_eco_clean_2c3579d)
+new logic, setup and hold          +26.4 and +25.0 ps on the routed block
+block, setup at SS and hold at FF  +22.6 and +2.9 ps (run signoff_eco_899f649)
 =================================  ======================================================
 
-Revision B's sign-off run (signoff_eco_clean_2c3579d, ``--record``) fails the clock slew
-and one signal slew, on the pins that the slew repair mends in revision A (see Misses),
-and passes the other 28, the
-frozen check (10 of 10 items) and the ECO goal (337 changed cells against 400) among
-them. The own checks on revision B (``make signoff-scripts-eco`` in run clean_2c3579d)
-pass the insertion delay (346.0 ps at SS, at ``u_scatter.g_lane[2].u_add.c[3]``), the
-port registers (0 of 265 outside 320 to 350 ps), the SLVT share (3,724 of 108,978 cells,
-3.4%), the outline, the timing models at SS, TT and FF, the scan shift and the four-state
-reset on revision B's RTL. The outline check reads revision A's floorplan report, since
-revision B keeps revision A's floorplan.
-
+Revision B's sign-off run (signoff_eco_899f649, ``--record``) ends in SIGNOFF PASS with 30
+checks passing, the frozen check (10 of 10 items) and the ECO goal (337 changed cells
+against 400) among them. Its clock slew reads 50.6 ps at TT at the same pin as revision
+A's, with none of its 14,269 register clock pins over, and no pin misses a slew or
+capacitance limit (the worst, ``clkbuf_macro_19/A``, at 293.2 ps against 320 ps at SS).
+The static drop is 2.90% on VDD and 1.86% on VSS at 187.0 mW. The own checks on revision B
+(``make signoff-scripts-eco`` at commit 899f649) pass the insertion delay (345.7 ps at SS,
+at ``u_scatter.g_lane[2].u_add.c[3]``, both modes), the clock slew at every pin of the tree
+(the figures of revision A in both modes at SS, TT and FF), the port registers (0 of 265
+outside 320 to 350 ps, 328.0 to 343.1 ps), the SLVT share (3,740 of 109,178 cells, 3.4%),
+the outline, the timing models at SS, TT and FF, the scan shift and the four-state reset on
+revision B's RTL. The outline check reads revision A's floorplan report, since revision B
+keeps revision A's floorplan.
 
 Misses
 ======
@@ -461,18 +465,19 @@ rtl, gatesim, power and the static drop pass. The same layout, rebuilt from an e
 folder (run clean_8073170), ends in SIGNOFF PASS again (run signoff_899f649), and every own
 check passes on it, the clock slew at every pin of the tree among them.
 
-The block is not signed off, because revision B is not:
+Revision B, the ECO of that rebuilt layout, ends in SIGNOFF PASS too (run
+signoff_eco_899f649, 30 checks), and every own check passes on it.
+
+The block is still not signed off by the requirements' measure:
 
 ============================  ==================================================  ====================================
 Item                          Miss                                                Cause
 ============================  ==================================================  ====================================
-revision B sign-off           SIGNOFF FAIL (signoff_eco_clean_2c3579d): clock     revision B is the ECO of revision
-                              slew 147.7 ps at TT against 60 ps, 37 of 14,269     A's database before the slew repair,
-                              register clock pins over; the scan input of         whose four misplaced leaf buffers,
-                              ``u_diag.slot_requests[5][0]`` at 330.6 ps          trunk register and scan input branch
-                              against 320 ps at SS                                it keeps; its ECO on the repaired
-                                                                                  database has no recorded result
-hand-off views                no view is for hand-off                             both revisions must be signed off
+clean ``make signoff``        no ``make signoff`` of one commit from an empty     run clean_8073170 was stopped at
+                              build folder has run to its end                     revision A's views, and its later
+                                                                                  steps were run one by one
+hand-off views                no view is for hand-off                             release 1.0 needs that clean run
+                                                                                  and both ``--release`` runs
 ============================  ==================================================  ====================================
 
 The slew repair stage (flow/slew_fix.tcl) moves each clock leaf driver over the limit to

@@ -134,3 +134,78 @@ change::
 So revision B's ECO below starts from the layout that run signoff_5f366a0 judged: the same
 netlist, LEF and Liberty byte for byte, the same stage figures, and the same sign-off
 figures.
+
+Revision B
+----------
+
+``make eco`` at commit 899f649 on the rebuilt final database, beside revision A's views,
+own checks and sign-off run::
+
+    step               figures                                            time     memory
+    patch and          21 RTL files patched; 3 revision B pointer flops;    --       --
+    synthesis          95,801 cells
+    ECO                24 of the arbiter's 529 end points change; 337       1,418 s  5.5 GB
+                       cells added (3 flops, on clock leaf
+                       clknet_leaf_2_clk_regs, now 23 sinks, and stitched
+                       into the arbiter's scan chain), 140 removed, 0
+                       moved, 14,087 fill cells removed around the new
+                       cells, no new cell on a clock net; new logic +15.2
+                       ps setup and +24.5 ps hold after placement, 0 hold
+                       buffers needed; all 529 end points equal to
+                       revision B on 4,096 patterns; 612 nets to route
+                       again (23 of them ending away from their access
+                       points)
+    ECO routing        one call, 2,601 markers after pass 0, 1,059, 1,025,  2,208 s  22.6 GB
+                       10 and 0 after pass 4
+    extraction and     new logic +26.4 ps setup and +25.0 ps hold on the    205 s    3.7 GB
+    timing             routed block; setup +22.6 at SS, hold +7.8 at SS
+                       and +2.9 at FF
+    proof              every end point of the arbiter's cones matches       --       --
+                       revision B
+    finish             0 signal nets without wires, setup +22.6 at SS,      575 s    6.3 GB
+                       hold +2.9 at FF
+    views              ``make -j 4 views-eco``, three corners side by       516 s    2.1 GB
+                       side
+
+The ECO's figures (cells added, removed and moved, the new flops' leaf, the fill removed)
+are those of the ECO on revision A's database before the slew repair in run clean_2c3579d.
+
+Revision B's views are the three Liberty models and LEF of ``make -j 4 views-eco``, copied
+to views/chol_eco/ before its sign-off run. The LEF is byte-identical to the committed one
+of the ECO on the database before the slew repair; the Liberty models changed.
+
+``signoff run signoff/chol_eco.toml -j 12 --record`` at commit 899f649 (run
+signoff_eco_899f649, 2,103 s and 15.4 GB, beside revision B's own checks), with the
+locked limits beside the clone, ended in SIGNOFF PASS::
+
+    PASS  clocks       10 of 10 items passed
+            slew/func/TT: 50.575 ps (at most 60), u_array.g_row[1].g_col[0].u_pe.u_fma.stage4_fraction[0]$_DFF_P_/CLK; 0 of 14269 pins over
+            setup/func/SS: 0.022647 ns, u_sequencer.bank_mode[1]$_SDFFE_PN1P_/QN to u_bank_crossbar.g_bank[6].u_sram.wr_data[1]$_DFF_P_/D
+            hold/func/FF: 0.002874 ns, u_scatter.addend_d[2][26]$_DFF_P_/QN to u_scatter.g_lane[2].u_add.c[26]$_DFF_P_/D
+    PASS  electrical   13 of 13 items passed
+            slew/func/SS: 0 pins over; worst clkbuf_macro_19/A 0.2932 ns (at most 0.32)
+    PASS  ir           drop/VDD 2.8993 % (20.3 mV), drop/VSS 1.8621 % (13 mV)
+    figures: bench_supernode_cycles=19632 synth_cells=95778 cell_area_um2=15020 wire_length_um=1.0292e+06
+      power_mw=187.04 setup_slack_ns=0.022647 hold_slack_ns=0.002874 supernode_cycles_x_pes=39264 eco_cells_changed=337
+    SIGNOFF PASS chol_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+(item lines taken from the run's report.json). The two misses of run
+signoff_eco_clean_2c3579d, which came from revision A's layout before the slew repair, are
+gone, and the ECO brought no slew or timing miss back.
+
+``make signoff-scripts-eco`` beside it passed every own check: insertion delay 345.7 ps at
+SS at ``u_scatter.g_lane[2].u_add.c[3]`` in both modes (14,269 flops from 270.9 ps, mean
+302.7 ps), the clock slew at every pin of the tree with revision A's figures in both modes
+at SS, TT and FF (clock pins 55.5, 50.6 and 50.3 ps, the tree's other pins up to 294.6 ps),
+0 of 265 port registers outside 320 to 350 ps (328.0 to 343.1 ps, mean 333.2 ps), SLVT
+3,740 of 109,178 cells (3.4%), outline and layers, 1,056 model arcs within 1 ps or 1% at
+SS, TT and FF, the scan shift through all eight chains (chain 6 of 1,786 flops) and the
+four-state reset on revision B's RTL.
+
+CI on a clean checkout of commit d79f499 passed in 22 min 42 s beside the ECO's router and
+revision B's sign-off run (run ci_d79f499).
+
+What this run leaves open: it was not one ``make signoff`` to its end. The make command
+built revision A and was stopped; revision A's sign-off run and own checks, the ECO,
+revision B's views, sign-off run and own checks were each run by hand on its build folder,
+at a commit whose changes touch no stage input. The ``--release`` runs were not made.

@@ -6,7 +6,7 @@ worst hold slack of the run's corners. Rows post_014253d and post_rounds give th
 own view before its hold repair and routing (setup after its third pass, hold in its hold
 view). A dash means that the stage did not produce the figure. runs/signoff.csv is generated: ``signoff run signoff/chol.toml --record`` writes it,
 and it holds the figures of the last recorded sign-off runs, signoff_5f366a0 for
-revision A and signoff_eco_clean_2c3579d for revision B.
+revision A and signoff_eco_899f649 for revision B.
 
 =========================  ========  ============  ========  =========  =========  ========  =====  ===========  ==========================
 Run                        Commit    Stage         WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC    Cell area    Record
@@ -163,4 +163,6 @@ clean_8073170              8073170   post-route    +10.1     0          -10.2   
 clean_8073170              8073170   2nd repair    +29.2     0          +3.7       --        0      14,983 um2   clean_8073170.rst
 clean_8073170              8073170   slew repair   +23.5     0          +2.9       --        0      14,998 um2   clean_8073170.rst
 signoff_899f649            899f649   sign-off      +23.6     0          +2.9       --        0      14,998 um2   clean_8073170.rst
+ci_d79f499                 d79f499   CI            --        --         --         --        --     --           clean_8073170.rst
+signoff_eco_899f649        899f649   sign-off B    +22.6     0          +2.9       --        0      15,020 um2   clean_8073170.rst
 =========================  ========  ============  ========  =========  =========  ========  =====  ===========  ==========================
