@@ -67,7 +67,7 @@ the views under views/chol_eco/ built from it (runs/clean_8073170.rst).
 | clock slew | at most 60 ps at TT (sign-off); own check: 60 ps at every flop and macro clock pin and the cells' 320 ps at the tree's buffer and gate pins, both modes, SS, TT and FF | revision A 50.6 ps, at `u_array.g_row[1].g_col[0].u_pe.u_fma.stage4_fraction[0]`, 0 of 14,266 pins over; own check on revision A: clock pins 55.5 ps at SS, 50.6 ps at TT, 50.3 ps at FF, the tree's other pins up to 294.6 ps at FF (`clkbuf_macro_19/A`), 0 pins over in either mode; revision B 50.6 ps at the same pin, 0 of 14,269 pins over, and the same own check figures | 5f366a0, signoff_5f366a0; 899f649, own checks of clean_8073170; 899f649, signoff_eco_899f649 | SIGNOFF PASS in both revisions |
 | slew and capacitance | Liberty and SDC limits | revision A: no miss; revision B: no miss (worst `clkbuf_macro_19/A` at 293.2 ps against 320 ps at SS) | 5f366a0, signoff_5f366a0; 899f649, signoff_eco_899f649 | SIGNOFF PASS in both revisions |
 | full sign-off run, both modes | SIGNOFF PASS | revision A SIGNOFF PASS, 29 checks, and on its rebuild 28 checks with the lock check passing in a run of its own (signoff_899f649, the same figures); revision B SIGNOFF PASS, 30 checks (signoff_eco_899f649) | 5f366a0, signoff_5f366a0; 899f649, signoff_899f649; 899f649, signoff_eco_899f649 | SIGNOFF PASS in both revisions |
-| `make signoff` from a clean checkout | SIGNOFF PASS at every level, own scripts pass | not run to its end: run clean_8073170, `make signoff` of commit 8073170 from an empty build folder, built revision A's final database in 4 h 30 min with every stage figure equal to run clean_2c3579d's and was stopped at revision A's views; revision A's sign-off run, its own checks and revision B's ECO then ran one by one on that folder | 8073170, clean_8073170 | open |
+| `make signoff` from a clean checkout | SIGNOFF PASS at every level, own scripts pass | not run to its end: run clean_8073170, `make signoff` of commit 8073170 from an empty build folder, built revision A's final database in 4 h 30 min with every stage figure equal to run clean_2c3579d's and was stopped at revision A's views; revision A's sign-off run and own checks, revision B's ECO, views, sign-off run and own checks then ran one by one on that folder at commit 899f649 | 8073170, clean_8073170 | open |
 | port registers' clock | 320 to 350 ps at SS | 0 of 265 outside: 326.5 to 343.2 ps, mean 332.6 ps, in revision A; 0 of 265 in revision B (328.0 to 343.1 ps) | 5f366a0, own checks of clean_2c3579d; 899f649, own checks of clean_8073170 (revision B) | met |
 | outline and utilization | 1.5:1 at 52% | 258.390 x 172.260 um, 1.500 at 52.0% with the 12,001 um2 of cells in the settings (12,024.3 um2 synthesized, the same outline) | 2c3579d, clean_2c3579d (floorplan stage) | met |
 | signal layers | M1 to M7 | signals on M1 to M7 only, on both final databases (`scripts/check_outline.tcl`) | 5f366a0, own checks of clean_2c3579d | met |
@@ -82,7 +82,7 @@ the views under views/chol_eco/ built from it (runs/clean_8073170.rst).
 | DRC, LVS, antennas | clean | DRC clean in the judged rules of the windows drawn and LVS clean in both revisions; antennas: not applicable, the kit has no antenna rules | 5f366a0, signoff_5f366a0; 899f649, signoff_eco_899f649 | SIGNOFF PASS in both revisions |
 | revision B (ECO) | same targets, 400 cells | on revision A's slew-repaired database, rebuilt in run clean_8073170: 337 added (3 flops on an existing leaf and chain), 140 removed, 0 moved, no new cell on a clock net, cones equal on 4,096 patterns and by proof, 0 router markers, new logic +26.4 ps setup and +25.0 ps hold; frozen 10 of 10 and the ECO goal (337 of 400) pass; SIGNOFF PASS, every own check passing | 899f649, signoff_eco_899f649, own checks of clean_8073170 | SIGNOFF PASS |
 
-Open items, besides the misses in the table (signoff/pending lists none, since both
+Open items, besides the misses in the table (there is no signoff/pending, since both
 revisions' sign-off runs pass):
 
 - Release 1.0: one `make signoff` of one commit from an empty build folder, run to its end,
