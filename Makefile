@@ -17,7 +17,7 @@ BUILD := build/$(BLOCK)
 # OpenROAD runs under a fixed environment (flow/openroad.sh), which its results depend on.
 OPENROAD = flow/openroad.sh -exit -no_init -no_splash -threads $(THREADS)
 
-.PHONY: all bench model xcheck synth floorplan pins pdn scan global_place place congestion image image-final check-floorplan ci bumps signoff \
+.PHONY: all bench model xcheck synth floorplan pins pdn scan global_place place congestion image image-final check-floorplan ci bumps signoff bench-2x2 \
         clean
 
 all: place
@@ -36,6 +36,10 @@ endef
 # testbench, reference model and four-state runs
 bench:
 	tests/bench/run.sh
+# The 2 x 2 array (ARRAY_COLS = 2), whose logic the sign-off command's bench, coverage and
+# mutant checks never build, since they take the 2 x 1 default
+bench-2x2:
+	CHOL_ARRAY_COLS=2 tests/bench/run.sh
 model:
 	tests/model/run.sh
 xcheck:
@@ -117,6 +121,7 @@ check-floorplan: $(PLACED)
 # Continuous integration stops at the legalized global placement, which keeps it near 20 minutes.
 ci:
 	signoff run signoff/$(BLOCK).toml --only lock,design,bench,coverage,mutants
+	$(MAKE) bench-2x2
 	$(MAKE) global_place
 	signoff run signoff/$(BLOCK).toml --early $(BUILD)/6_global_place.odb
 	$(MAKE) check-floorplan PLACED=$(BUILD)/6_global_place.odb

@@ -228,8 +228,9 @@ Choosing the size
 -----------------
 
 The package takes ``ARRAY_COLS`` from the define ``CHOL_ARRAY_COLS``, with 1 as the
-default that synthesis, CI and the sign-off run use. To run a testbench on the 2 x 2
-array, set the environment variable of the same name::
+default that synthesis and the sign-off run use. CI runs the top-level testbench at both
+sizes, the 2 x 2 array by ``make bench-2x2``. To run a testbench on the 2 x 2 array, set
+the environment variable of the same name::
 
     CHOL_ARRAY_COLS=2 tests/bench/run.sh
     CHOL_ARRAY_COLS=2 tests/unit/array/run.sh

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Surviving mutants, settled by proof or by a unit case
+# Surviving mutants, settled by proof, by a unit case or by a testbench run
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -135,6 +135,28 @@ expect_case "real RTL passes" "$out/scatter_110/real.log" '^17 passed, 0 failed$
 expect_case "mutant fails" "$out/scatter_110/mutant.log" '^FAIL index_fault' yes
 grep '^FAIL' "$out/scatter_110/mutant.log" | sed 's/^/    /' || true
 
+# The strip's last-fill term at 2 x 2 (ARRAY_COLS = 2) compared with the count plus 0 in
+# place of plus 1, so a strip slot is never seen full and the loader stalls. The sign-off
+# command's draw builds only the 2 x 1 default, so the top-level testbench's workload run
+# at 2 x 2 (make bench-2x2, which CI runs) must catch it.
+echo "== top-level testbench at 2 x 2 against the strip last-fill mutant"
+mkdir -p "$out/strip_fill"
+mutate rtl/chol_array.sv "" "$out/strip_fill/chol_array.sv" \
+  $'? strip_count[1] : strip_count[0]) + 6\'d1 == loader_words);\n' \
+  $'? strip_count[1] : strip_count[0]) + 6\'d0 == loader_words);\n'
+python3 - "$out/strip_fill" <<'PYTHON'
+import json, sys
+design = json.load(open("design.json"))
+design["files"] = [f"{sys.argv[1]}/chol_array.sv" if f == "rtl/chol_array.sv" else f for f in design["files"]]
+json.dump(design, open(f"{sys.argv[1]}/design.json", "w"), indent=1)
+PYTHON
+CHOL_ARRAY_COLS=2 THREADS="$threads" tests/bench/run.sh +case=workload > "$out/strip_fill/real.log" 2>&1 || true
+CHOL_DESIGN="$out/strip_fill/design.json" CHOL_ARRAY_COLS=2 THREADS="$threads" tests/bench/run.sh +case=workload \
+  > "$out/strip_fill/mutant.log" 2>&1 || true
+expect_case "real RTL passes" "$out/strip_fill/real.log" '^case=workload +pass ' yes
+expect_case "mutant fails" "$out/strip_fill/mutant.log" '^case=workload +FAIL .*no progress' yes
+grep '^case=workload' "$out/strip_fill/mutant.log" | sed 's/^/    /' || true
+
 # The proofs take minutes each, so they come last. Each stops at one hour with TIMEOUT,
 # which counts as a failure. The sequencer proof runs from zeros and again from any state
 # after the minimum reset.
@@ -146,6 +168,6 @@ prove sequencer start PASS
 prove sequencer start_broken FAIL
 
 if [ "$status" -eq 0 ]; then
-  echo "every proof passed, every broken copy failed, and every unit case caught its mutant"
+  echo "every proof passed, every broken copy failed, and every unit case and testbench run caught its mutant"
 fi
 exit "$status"

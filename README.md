@@ -56,7 +56,7 @@ the views under views/chol_eco/ built from it (runs/clean_8073170.rst).
 | top-level testbench, 12 runs | all pass | 12 of 12 at 2 x 1, the faults run with the refault case after it; 12 of 12 at 2 x 2 and on revision B's RTL; the sign-off runs' bench check passes (15 of 15 items) | 0112dd4, rtl_0112dd4; 5f366a0, signoff_5f366a0 | met |
 | a job sent right after a fault (interface document, Faults, Done and error) | the job ends in done; error at most 4 cycles after the faulting beat (8 for fault 4); `s_axis_tready` low at the edge after a last beat; done and error low 3 cycles after a CONFIG | 252 of 252 refault groups pass: error at 4 cycles (faults 1, 2, 3, 5) and 5 to 8 (fault 4), `s_axis_tready` high at no edge after the faulting beat, error low at 3 | 0112dd4, rtl_0112dd4 | met at RTL |
 | coverage, lines and branches | 90% | 99.4% and 99.0% | 5f366a0, signoff_5f366a0 | met |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30 and 17 of 20 at 2 x 1. Survivors 103 and 110 are caught by unit cases, and 105 is proved to change no output (tests/mutants/run.sh) | 5f366a0, signoff_5f366a0; 0112dd4, rtl_0112dd4 | met |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30 and 17 of 20 at 2 x 1. Survivors 103 and 110 are caught by unit cases, and 105 is proved to change no output (tests/mutants/run.sh). The draw builds only the 2 x 1 array; a mutant of the 2 x 2 strip loader's last-fill term (plus 0 for plus 1), outside the draw, stalls the 2 x 2 workload run, which CI now runs (tests/mutants/run.sh) | 5f366a0, signoff_5f366a0; 0112dd4, rtl_0112dd4 | met |
 | setup at SS, 900 MHz, OCV | WNS >= 0 signed off | revision A +23.6 ps, from `u_sequencer.bank_mode[1]` to `u_bank_crossbar.g_bank[6].u_sram.wr_data[1]`; revision B +22.6 ps, the same path | 5f366a0, signoff_5f366a0; 899f649, signoff_eco_899f649 | SIGNOFF PASS in both revisions |
 | hold at SS and FF | >= 0 signed off | revision A +2.9 ps at FF and +2.9 ps_SS at SS; revision B +2.9 ps at FF, the same path | 5f366a0, signoff_5f366a0; 899f649, signoff_eco_899f649 | SIGNOFF PASS in both revisions |
 | scan enable in the shift mode | setup and hold >= 0 at SS and FF, 5 ns budget | `scan_en` free in the shift mode; the sign-off slack check passes all 36 items, the shift mode at SS, TT and FF among them. `scan_en` alone, read on the extracted final database by a scratch script: revision A setup +2,250.2 ps at SS, hold +77.4 ps at SS and +11.1 ps at FF (to `u_stream_in.column[1]`); revision B not read by that script on its layout of run clean_8073170 | 5f366a0, signoff_5f366a0; 899f649, signoff_eco_899f649 | SIGNOFF PASS in both revisions |
@@ -112,6 +112,10 @@ revisions' sign-off runs pass):
   (floorplan or RTL) is a later job.
 - The timing models' arc figures in the integration notes (Ports) are those of the 2 x 2
   array's models and have not been read again from the committed models.
+- The sign-off command's bench, coverage and mutant checks build only the 2 x 1 array. The
+  2 x 2 array's own logic (the `ARRAY_COLS == 2` branches of `chol_array`) is run by the
+  twelve 2 x 2 testbench runs in CI, with no coverage figure and no mutant draw of its own;
+  only the one hand-written mutant of its strip loader is known to be caught.
 - Bench gaps: the testbench checks the rise of `error` and the ready window only in the
   refault case, whose faulting beats are all last beats. In the faults case it cannot tell
   which beat faulted, and a fault on a beat that is not the last of its packet, for which
@@ -130,13 +134,14 @@ The test command, which CI runs, is
     make ci
 
 It runs `signoff run signoff/chol.toml --only lock,design,bench,coverage,mutants`, the
-flow through global placement, `signoff run --early` on the placed database and the
+top-level testbench on the 2 x 2 array (`make bench-2x2`), the flow through global placement, `signoff run --early` on the placed database and the
 floorplan check.
 
 | target | what it does |
 |---|---|
 | `make ci` | the checks above |
 | `make bench` | the top-level testbench under Verilator, every run |
+| `make bench-2x2` | the same runs on the 2 x 2 array (`CHOL_ARRAY_COLS=2`), whose own logic the sign-off command's checks never build |
 | `make model` | the reference model's self-checks and the test cases |
 | `make synth`, `make floorplan`, `make place` | flow stages, each saving a database in build/chol/ |
 | `make congestion`, `make image` | global route of the placed block and its picture |
