@@ -199,3 +199,52 @@ hide a difference that reaches an output. The sequencer proofs keep pdr alone.
 
 The command's mutant check runs only the top-level testbench, so a new run of this draw
 still lists 103, 105 and 110 as survivors. The bars (26 of 30 and 14 of 20) are met with them.
+
+Strip last-fill mutant at 2 x 2
+-------------------------------
+
+The sign-off command's bench, coverage and mutant checks build only the 2 x 1 default, so
+no CI test built the ``ARRAY_COLS == 2`` branches of ``chol_array``. A mutant there, in the
+2 x 2 strip loader, passed every CI test of commit fbd4f66::
+
+    old: assign strip_last_fill = strip_fill && ((fill_tag.select ? strip_count[1] : strip_count[0]) + 6'd1 == loader_words);
+    new: assign strip_last_fill = strip_fill && ((fill_tag.select ? strip_count[1] : strip_count[0]) + 6'd0 == loader_words);
+
+With it a strip slot is never seen full, the loader never moves to the next column, and
+``s_axis_tready`` stays low. Each of the twelve top-level runs at 2 x 2 on the mutated copy
+ended with ``BENCH FAIL ... no progress for 40000 cycles`` (the workload run at cycle
+40,484, input line 303 of 906), while all twelve pass on the RTL. Since commit fc293b7
+``make ci`` runs the twelve runs at 2 x 2 (``make bench-2x2``), and tests/mutants/run.sh
+builds the mutated copy and checks that the 2 x 2 workload run passes on the RTL and fails
+on it.
+
+Run ``mutants_fc293b7``: ``tests/mutants/run.sh`` (THREADS=3) on the tree of commit
+fc293b7, 54 min 40 s, status 0::
+
+    == top-level testbench at 2 x 2 against the strip last-fill mutant
+      real RTL passes: as expected (log build/mutants/strip_fill/real.log)
+      mutant fails: as expected (log build/mutants/strip_fill/mutant.log)
+        case=workload   FAIL   0.92 s  BENCH FAIL cycle 40484: no progress for 40000 cycles (input line 303 of 906, expected line 1 of 891, s_axis_tready 0)
+    == proof stream_in proof, expecting PASS
+      PASS, 8 s
+    == proof stream_in broken, expecting FAIL
+      FAIL at step 27, 309 s
+    == proof sequencer proof, expecting PASS
+      PASS, 1428 s
+    == proof sequencer broken, expecting FAIL
+      FAIL at step 154, 40 s
+    == proof sequencer start, expecting PASS
+      PASS, 1212 s
+    == proof sequencer start_broken, expecting FAIL
+      FAIL at step 162, 81 s
+    every proof passed, every broken copy failed, and every unit case and testbench run caught its mutant
+
+The unit cases against mutants 103 and 110 gave the result expected as before.
+
+Run ``ci_fc293b7``: ``.ci/run`` on a fresh clone of commit fc293b7 with an empty HOME,
+31 min 18 s, passed. Its ``make bench-2x2`` step: 12 runs, 0 failed, 23.8 s of runs,
+``FIGURE supernode_cycles 10339`` with ``FIGURE array_pes 4``, and the collide run reaching
+same-word updates at distances 1 (6) and 2 (4).
+
+No coverage figure is measured at 2 x 2 and no mutant is drawn from its logic; this
+mutant is the only one of that logic known to be caught.

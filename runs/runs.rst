@@ -165,4 +165,6 @@ clean_8073170              8073170   slew repair   +23.5     0          +2.9    
 signoff_899f649            899f649   sign-off      +23.6     0          +2.9       --        0      14,998 um2   clean_8073170.rst
 ci_d79f499                 d79f499   CI            --        --         --         --        --     --           clean_8073170.rst
 signoff_eco_899f649        899f649   sign-off B    +22.6     0          +2.9       --        0      15,020 um2   clean_8073170.rst
+mutants_fc293b7            fc293b7   RTL mutants   --        --         --         --        --     --           rtl_bench_mutants.rst
+ci_fc293b7                 fc293b7   CI            --        --         --         --        --     --           rtl_bench_mutants.rst
 =========================  ========  ============  ========  =========  =========  ========  =====  ===========  ==========================

@@ -53,10 +53,10 @@ the views under views/chol_eco/ built from it (runs/clean_8073170.rst).
 | target | limit | measured | commit, run | state |
 |---|---|---|---|---|
 | supernode cycles x array PEs (n = 15, r = 60) | at most 48,000 | revision A 19,654 x 2 = 39,308, revision B 19,632 x 2 = 39,264, by the sign-off runs' bench; 10,339 x 4 = 41,356 at 2 x 2 | 5f366a0, signoff_5f366a0; 899f649, signoff_eco_899f649; ff6a1e7, `CHOL_ARRAY_COLS=2 tests/bench/run.sh` (2 x 2) | met |
-| top-level testbench, 12 runs | all pass | 12 of 12 at 2 x 1, the faults run with the refault case after it; 12 of 12 at 2 x 2 and on revision B's RTL; the sign-off runs' bench check passes (15 of 15 items) | 0112dd4, rtl_0112dd4; 5f366a0, signoff_5f366a0 | met |
+| top-level testbench, 12 runs | all pass | 12 of 12 at 2 x 1, the faults run with the refault case after it; 12 of 12 at 2 x 2 and on revision B's RTL; the sign-off runs' bench check passes (15 of 15 items); 12 of 12 at 2 x 2 in CI (`make bench-2x2`) | 0112dd4, rtl_0112dd4; 5f366a0, signoff_5f366a0; fc293b7, ci_fc293b7 | met |
 | a job sent right after a fault (interface document, Faults, Done and error) | the job ends in done; error at most 4 cycles after the faulting beat (8 for fault 4); `s_axis_tready` low at the edge after a last beat; done and error low 3 cycles after a CONFIG | 252 of 252 refault groups pass: error at 4 cycles (faults 1, 2, 3, 5) and 5 to 8 (fault 4), `s_axis_tready` high at no edge after the faulting beat, error low at 3 | 0112dd4, rtl_0112dd4 | met at RTL |
 | coverage, lines and branches | 90% | 99.4% and 99.0% | 5f366a0, signoff_5f366a0 | met |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30 and 17 of 20 at 2 x 1. Survivors 103 and 110 are caught by unit cases, and 105 is proved to change no output (tests/mutants/run.sh). The draw builds only the 2 x 1 array; a mutant of the 2 x 2 strip loader's last-fill term (plus 0 for plus 1), outside the draw, stalls the 2 x 2 workload run, which CI now runs (tests/mutants/run.sh) | 5f366a0, signoff_5f366a0; 0112dd4, rtl_0112dd4 | met |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30 and 17 of 20 at 2 x 1. Survivors 103 and 110 are caught by unit cases, and 105 is proved to change no output (tests/mutants/run.sh). The draw builds only the 2 x 1 array; a mutant of the 2 x 2 strip loader's last-fill term (plus 0 for plus 1), outside the draw, stalls the 2 x 2 workload run, which CI now runs (tests/mutants/run.sh) | 5f366a0, signoff_5f366a0; 0112dd4, rtl_0112dd4; fc293b7, mutants_fc293b7 | met |
 | setup at SS, 900 MHz, OCV | WNS >= 0 signed off | revision A +23.6 ps, from `u_sequencer.bank_mode[1]` to `u_bank_crossbar.g_bank[6].u_sram.wr_data[1]`; revision B +22.6 ps, the same path | 5f366a0, signoff_5f366a0; 899f649, signoff_eco_899f649 | SIGNOFF PASS in both revisions |
 | hold at SS and FF | >= 0 signed off | revision A +2.9 ps at FF and +2.9 ps_SS at SS; revision B +2.9 ps at FF, the same path | 5f366a0, signoff_5f366a0; 899f649, signoff_eco_899f649 | SIGNOFF PASS in both revisions |
 | scan enable in the shift mode | setup and hold >= 0 at SS and FF, 5 ns budget | `scan_en` free in the shift mode; the sign-off slack check passes all 36 items, the shift mode at SS, TT and FF among them. `scan_en` alone, read on the extracted final database by a scratch script: revision A setup +2,250.2 ps at SS, hold +77.4 ps at SS and +11.1 ps at FF (to `u_stream_in.column[1]`); revision B not read by that script on its layout of run clean_8073170 | 5f366a0, signoff_5f366a0; 899f649, signoff_eco_899f649 | SIGNOFF PASS in both revisions |
